@@ -1,0 +1,60 @@
+# ============================================================================
+# Makefile : iqeq build, tests and sign-off
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/iqeq.toml
+JOBS    ?= 8
+
+.PHONY: all cases check-model bench mutants ci-function early check-floorplan ci signoff help
+
+all: help
+
+help:
+	@echo "make cases          regenerate the testbench vectors from the model"
+	@echo "make check-model    model self-test and vector consistency"
+	@echo "make bench          signoff: lock, design and bench"
+	@echo "make mutants        signoff: mutants"
+	@echo "make place          flow through global placement"
+	@echo "make early          signoff --early on the placed database"
+	@echo "make check-floorplan  floorplan and scan targets on the placed database"
+	@echo "make ci             everything that CI runs"
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# ----------------------------------------------------------------------------
+# Function checks by signoff
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh

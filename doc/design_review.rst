@@ -1,0 +1,153 @@
+.. ==========================================================================
+.. design_review.rst : review findings on the iqeq plan
+.. ==========================================================================
+
+############################
+iqeq Design Review Findings
+############################
+
+1. Findings
+===========
+
+The block plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan later found
+four more cases (R-13 to R-16). Each row gives the failing case, its severity,
+the fix taken, and the testbench run or flow check that covers it. Testbench
+runs are named as the bench's ``+test=`` argument, and flow checks by the
+script that makes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A core reset released at bin -1000 leaves buffer words from before the
+       reset. Bins 1000 to 2047 pair with them, and the engines write wrong W
+       and P for 1048 pairs. A dropped negative bin does the same to one pair.
+     - high
+     - Negative-half complete flag: set only when the whole negative half
+       arrived in order since the last core reset with nothing dropped.
+       Without it pairs are filtered and output but not dispatched, and
+       counted in SKIP_COUNT.
+     - ``reset_core`` (reset in mid-negative-half), ``random`` (dropped
+       negative bin); both compare every later output with the model.
+   * - DR-2
+     - With one buffer read register filled in natural order, bin 0 pairs
+       with the previous symbol's bin -2048, and a reset or a dropped bin
+       leaves up to eight pairs on the wrong word.
+     - high
+     - The buffer word is read for every pair from the arriving index and
+       lane-selected into the filter operands, like the coefficients.
+     - ``extremes`` (symbol start, pair 0 with bin -2048), ``reset_core``
+       (reset in mid-positive-half), ``random`` (dropped positive bin).
+   * - DR-3
+     - Clock-gate enables come from dispatch state that the reset clears, so
+       gated valid and write-back flops keep their start values through the
+       reset and the first dispatch writes them.
+     - high
+     - The synchronized core reset is ORed into every clock-gate enable; the
+       minimum core reset length covers the gated pipeline.
+     - ``reset_core`` (reset in mid-update); sign-off gate-level simulation
+       from all ones and random starts.
+   * - DR-4
+     - P1 flush north with its pin edge at the keep-out puts 21 pins in the
+       keep-out's band, so their slices fall in the placement blockage.
+     - high
+     - P1's pin edge stays at least 6 um west of the keep-out.
+     - ``scripts/check_floorplan.tcl`` in CI; ``flow/bitslice_report.tcl``.
+   * - DR-5
+     - Conjugating x(-k) with Q = -32768 wraps to -32768 and flips two product
+       signs; conjugating a saturated output again saturates twice.
+     - medium
+     - Conjugation folded into product signs; the second output row is
+       negated on the full-precision sum and rounded and saturated once.
+     - ``extremes`` (-32768 on every input, outputs into saturation).
+   * - DR-6
+     - At 4-cycle spacing a whole symbol gives 125 pairs/us, so 250 is never
+       reached over whole symbols.
+     - medium
+     - The figure is taken over each positive half and the lowest is printed.
+     - ``workload`` (FIGURE pairs_per_us).
+   * - DR-7
+     - At 204.8 Msps each engine starts pairs 8, 9 or 10 cycles apart, and a
+       modulo-8 schedule collides.
+     - medium
+     - Each shared engine unit is used only within one 8-cycle window of a
+       pair's schedule.
+     - ``spacing`` (4/5-cycle pattern), ``random`` (random spacing of 4 or
+       more).
+   * - DR-8
+     - 1/lambda has no finite binary form, so the division has no exact
+       result.
+     - medium
+     - Multiply by c_n, 1/lambda rounded half to even to 20 fraction bits.
+     - ``midsymbol`` and ``convergence`` (n from 4 to 8), ``model/test_model.py``
+       (c_n table).
+   * - DR-9
+     - A one-sided reset during a transfer makes the core write reset values
+       or the fabric read a cleared value.
+     - medium
+     - Four-phase handshake with unreset payload registers copied on the
+       synchronized edge; each reset drops only its own side; ERROR for a
+       transfer that saw the core in reset.
+     - ``reset_fabric``, ``reset_core``.
+   * - DR-10
+     - n changed in mid-symbol mixes two values of lambda in one update.
+     - medium
+     - n is copied from a shadow register at bin -2048 and travels with each
+       pair; a write outside 4 to 8 gets ERROR.
+     - ``midsymbol``.
+   * - DR-11
+     - scan_en held at 1 in the flow's SDC leaves gated registers untimed.
+     - medium
+     - The flow reads the SDC with scan_en free; only the sign-off mode files
+       hold it.
+     - CI flow through global placement (no unconstrained endpoint);
+       sign-off hold in mode shift.
+   * - DR-12
+     - With balanced SRAM clocks about 600 SRAM inputs miss the 50 ps hold
+       at FF.
+     - medium
+     - Each SRAM clock arrives 40 to 50 ps before its slice registers.
+     - Post-CTS and sign-off hold at FF (not run yet).
+   * - R-13
+     - The second row of W was updated with e_neg unconjugated. Since
+       y2 = conj(eq_neg), an imaginary error on bin -k grows instead of
+       shrinking, while a model built from the same equations agrees.
+     - high
+     - e = (e_pos, conj(e_neg)), with the conjugation folded into the product
+       signs, in the specification and the model.
+     - ``convergence``: the model's generator asserts that the error power of
+       both bins falls; the bench compares the RTL bit-exactly.
+   * - R-14
+     - Separate saturation of the P terms after a signal dropout makes P
+       indefinite, so the gain changes sign when the signal returns.
+     - high
+     - Hold case: when scaling by c_n would saturate any P term, the update
+       stores P - g pi^H without the scaling.
+     - ``dropout``: P stays positive definite through several hundred
+       symbols without signal, and the error falls after recovery.
+   * - R-15
+     - Pilot pairs were dispatched. Constant pilots never excite one
+       direction of u, so P grows there until it clips and the gain changes
+       sign.
+     - high
+     - A pair is dispatched only when both profile codes are QAM; pilots are
+       still sliced.
+     - ``dropout`` (a pair of constant pilots over several hundred symbols
+       keeps its P).
+   * - R-16
+     - An AHB write whose address phase ends while the fabric reset
+       synchronizer still holds the slave in reset is completed by the reset
+       outputs with OKAY and lost.
+     - medium
+     - The address-phase capture takes priority over the synchronized fabric
+       reset; a transfer captured in the reset's tail is held with hreadyout
+       low and served.
+     - ``reset_fabric`` (accesses in each of the first three hclk cycles
+       after hresetn rises).

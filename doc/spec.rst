@@ -1,0 +1,330 @@
+.. ==========================================================================
+.. spec.rst : iqeq block specification
+.. ==========================================================================
+
+###############################################
+iqeq Widely-Linear IQ-Image Equalizer Datasheet
+###############################################
+
+1. Design
+=========
+
+iqeq corrects the I/Q imbalance of a zero-IF DOCSIS 3.1 OFDM receiver on
+each subcarrier pair. The 4096-point FFT delivers bins -2048 to 2047 in
+natural order on a valid-only stream of signed Q1.15 complex samples. The
+negative half of each symbol is stored in a pairing buffer. When positive bin
+k arrives, its image bin -k is read from the buffer, and the pair is equalized
+by its own 2x2 complex widely-linear matrix W. The per-bin slicer then forms
+decisions and errors, and decision-directed RLS engines refresh W and the
+pair's 2x2 Hermitian inverse correlation P.
+
+The block is one flat hard macro on ASAP7 at 1.0 GHz with seven single-port
+SRAMs. The chip places two instances, one for each OFDM receive path.
+
+Pair p (0 to 2047) couples bin p with bin -p. The buffer index of a negative
+bin b is b + 2048, and the image of bin k is read at buffer index
+(2048 - k) mod 2048. Pair 0 therefore couples bin 0 with bin -2048. The
+profile normally marks bins 0 and -2048 excluded.
+
+1.1 Units
+---------
+
+The units are listed in data-flow order. Each is one module.
+
+=================== ==========================================================
+Unit                Function
+=================== ==========================================================
+input stage         port registers, symbol and half tracking, spacing and
+                    sequence checks, negative-half complete flag
+pairing buffer      256x256 SRAM (8 bins a word), 256-bit write-assembly
+                    register, 256-bit read data slice
+pairing crossbar    8:1 lane select of bin -k, pair steering to filter and
+                    engines
+coefficient store   three 2048x39 SRAMs, one 117-bit word a pair
+correlation store   two 2048x39 SRAMs, one 78-bit word a pair
+port scheduler      one access a cycle on each SRAM: stream reads first,
+                    write-back queue next, AHB last
+filter              16 real multipliers, y = W u, round and saturate to Q1.15
+profile store       256x64 SRAM, 4-bit code a bin
+slicer              per-bin decision and error from the profile code
+update engines      NUM_ENGINES (1 or 2, default 2) RLS datapaths, one pair
+                    every 8 cycles each
+reciprocal          table seed and one Newton step, inside each engine
+register file       control, n, counters, indirect memory access (core clock)
+AHB-Lite slave      fabric-clock protocol engine with a four-phase handshake
+=================== ==========================================================
+
+2. Number Formats
+=================
+
+All values are signed two's complement. Qm.f denotes m integer bits, sign
+included, and f fraction bits. Every product and sum inside a step keeps full
+precision. Each named result below is rounded half to even once, at the
+fraction width given, and then saturated once to its width. A value marked
+exact needs neither.
+
+The table gives the format of every named quantity.
+
+============== ========= ====== ================================================
+Quantity       Format    Width  Definition
+============== ========= ====== ================================================
+x(k), x(-k)    Q1.15     16+16  input sample (I, Q)
+u              Q1.15     2x32   u1 = x(k), u2 = conj(x(-k)), never formed
+W              Q2.12     8x14   W11, W12, W21, W22 (re, im)
+eq_pos         Q1.15     16+16  y1 = W11 u1 + W12 u2
+eq_neg         Q1.15     16+16  conj(y2), y2 = W21 u1 + W22 u2
+d_pos, d_neg   Q1.15     16+16  slicer decisions, exact
+e_pos, e_neg   Q2.15     17+17  d - eq for each bin, exact
+e              Q2.15     2x34   e1 = e_pos, e2 = conj(e_neg), never formed
+P              Q3.15     4x18   P11, P22, Re P12, Im P12; P21 = conj(P12)
+pi             Q4.16     4x20   pi = P u
+delta          Q5.19     24     lambda + Re(u^H pi), limited to [0.5, 16)
+m, e_d         Q1.22     23     delta = m * 2^e_d, 1 <= m < 2, -1 <= e_d <= 3
+seed r0        Q1.10     11     table of 64 entries, exact by definition
+rm             Q2.16     18     r0 (2 - m r0)
+r              -         -      rm * 2^-e_d, never rounded on its own
+g              Q5.15     4x20   r pi, rounded from rm pi 2^-e_d
+W'             Q2.12     8x14   W + e g^H
+Q              Q3.15     4x18   P - g pi^H (only stored in the hold case)
+c_n            Q1.20     21     1/lambda, rounded half to even
+P'             Q3.15     4x18   c_n Q, or Q in the hold case
+lambda         exact     -      1 - 2^-n, n = 4 to 8
+============== ========= ====== ================================================
+
+Conjugation never negates a stored operand, because -(-32768) does not fit
+Q1.15. The sign is folded into the product terms instead, and the second row
+of the filter output is conjugated on the full-precision sum, before rounding.
+
+3. Filter
+=========
+
+With u1 = a + jb = x(k) and x(-k) = c + jd, so that u2 = c - jd, the four
+full-precision sums are:
+
+==================== ===========================================================
+Sum                  Terms (all products Q2.12 x Q1.15, 27 fraction bits)
+==================== ===========================================================
+Re y1                W11r a - W11i b + W12r c + W12i d
+Im y1                W11r b + W11i a + W12i c - W12r d
+Re y2                W21r a - W21i b + W22r c + W22i d
+Im y2                W21r b + W21i a + W22i c - W22r d
+==================== ===========================================================
+
+The outputs are eq_pos = (Re y1, Im y1) and eq_neg = (Re y2, -Im y2), each
+rounded half to even from 27 to 15 fraction bits and saturated to 16 bits. The
+negation of Im y2 is applied to the full-precision sum.
+
+4. Slicer
+=========
+
+The profile gives each bin a 4-bit code. The slicer works on the rounded and
+saturated outputs eq_pos and eq_neg.
+
+====== ==================== ====================================================
+Code   Meaning              Decision
+====== ==================== ====================================================
+0      excluded             none, e = 0
+1      pilot                BPSK on the I axis: d = (+16384, 0) when I >= 0,
+                            else (-16384, 0)
+2, 3   reserved             as excluded
+4-12   2^m-QAM, m = code    grid below
+13-15  reserved             as excluded
+====== ==================== ====================================================
+
+For 2^m-QAM let K = ceil(m / 2) and S = 2^(15 - K). Each axis is sliced
+separately on L = 2^K levels: the level index is floor(v / S), limited to
+[-2^(K-1), 2^(K-1) - 1], and the decision is index * S + S / 2. The levels
+lie at odd multiples of S / 2, and the outermost at just under 0.5 of full
+scale. An odd m is sliced on the grid of the square constellation of order
+2^(m+1), of which the cross constellation is a subset. The pilot level is
+0.5 of full scale (16384).
+
+The error of a bin is e = d - eq, exact in Q2.15. An excluded or reserved
+code gives d = 0 and e = 0.
+
+5. Update
+=========
+
+5.1 Dispatch rule
+-----------------
+
+A pair is dispatched to an engine only when all of these hold:
+
+* both bins' profile codes are QAM (4 to 12), so pilot and excluded pairs are
+  never updated,
+* the negative-half complete flag of the current symbol is set,
+* the positive index is greater than every positive index accepted before in
+  this symbol,
+* CTRL.UPDATE_EN is 1,
+* the engine selected by the dispatch toggle is the one chosen (below).
+
+A pair that fails only the flag is counted in SKIP_COUNT. A pair that fails
+only the index order is counted in SEQ_COUNT. Either way it is still filtered
+and output.
+
+The dispatch toggle flips on every accepted positive-half sample, and is set
+at bin -2048 to the symbol parity. With NUM_ENGINES = 2 the toggle selects the
+engine. With NUM_ENGINES = 1 only arrivals with the toggle at 0 are
+dispatched, so each pair updates every second symbol. Either way one engine
+sees a new pair at most every 8 cycles, because accepted samples are at least
+4 cycles apart.
+
+5.2 Negative-half complete flag
+-------------------------------
+
+The flag is set when bin -1 is accepted after every bin from -2048 to -1 was
+accepted in order since the last core reset, with no sample dropped in
+between. It is cleared by a core reset, by bin -2048, and by any negative bin
+that is not the next expected one. A sample dropped for spacing during the
+negative half also clears it.
+
+5.3 Recursion
+-------------
+
+For one pair, with lambda = 1 - 2^-n and n taken from the value that travels
+with the pair:
+
+=================== ============================================================
+Step                Full-precision terms, then rounding
+=================== ============================================================
+pi1                 P11 u1 + P12 u2, to Q4.16
+pi2                 conj(P12) u1 + P22 u2, to Q4.16
+delta               lambda + Re(conj(u1) pi1 + conj(u2) pi2), to Q5.19, then
+                    limited to [0.5, 16 - 2^-19]
+m, e_d              delta = m 2^e_d, exact shift
+r0                  T[i], i = bits 21 to 16 of m (the six fraction bits
+                    below the leading one)
+rm                  r0 (2 - m r0), to Q2.16
+g1, g2              rm pi 2^-e_d, to Q5.15
+W'                  W_ij + e_i conj(g_j), to Q2.12
+Q11, Q22            P11 - Re(g1 conj(pi1)), P22 - Re(g2 conj(pi2))
+Q12                 P12 - g1 conj(pi2)
+P'                  c_n Q, to Q3.15, unless the hold case applies
+=================== ============================================================
+
+With P12 = p + jq, u1 = a + jb and u2 = c + jd (d = -Im x(-k)), the terms are:
+
+* Re pi1 = P11 a + p c - q d, Im pi1 = P11 b + p d + q c
+* Re pi2 = p a + q b + P22 c, Im pi2 = p b - q a + P22 d
+* Re(u^H pi) = a Re pi1 + b Im pi1 + c Re pi2 + d Im pi2
+
+The seed table holds T[i] = round(2^17 / (129 + 2i)) for i = 0 to 63, which
+is 1 / (1 + (i + 0.5) / 64) at 10 fraction bits. The divisor is odd, so no
+entry is a tie.
+
+The constant c_n is round(2^20 2^n / (2^n - 1)) / 2^20. The table gives it.
+
+=== ===================== ==========
+n   c_n x 2^20            c_n
+=== ===================== ==========
+4   1118481               1.0666666
+5   1082401               1.0322580
+6   1065220               1.0158729
+7   1056824               1.0078735
+8   1052689               1.0039215
+=== ===================== ==========
+
+The hold case: when rounding c_n Q to Q3.15 would saturate any of the four P
+terms, all four are stored as Q rounded to Q3.15 and saturated, without the
+factor c_n. This keeps P positive definite through a signal dropout, in which
+u is near zero and each update would otherwise grow P by 1/lambda until the
+terms clip separately.
+
+The error vector is e = (e_pos, conj(e_neg)). The second row of W produces
+y2 = conj(eq_neg), so its error is conj(d_neg - eq_neg). The conjugation is
+folded into the product signs.
+
+5.4 Dynamic range
+-----------------
+
+The steady value of a diagonal P term is about (1 - lambda) / A, where A is
+the mean power of a bin. With P at Q3.15 (at most 4), the recursion stays out
+of saturation for A above 2^-n / 4, which is -18 dBFS at n = 4 and -30 dBFS at
+n = 8. Below that the hold case keeps P bounded.
+
+6. Pipeline and Latency
+=======================
+
+The stream path from bin k at the input pins to its equalized pair at the
+output pins takes the same number of cycles for every pair. The latency is
+counted in rising edges of clk, from the edge that samples the bin at the fft_
+ports to the edge at which the equalized pair is first sampled at the eq_
+ports. It is at most 13.
+
+The stage table and the final count are given in section 6.1, filled in from
+the RTL.
+
+6.1 Stage table
+---------------
+
+(Filled in from the RTL.)
+
+7. Memories
+===========
+
+7.1 Word layouts
+----------------
+
+Each table gives the bit fields of one memory word. Unused bits are written
+as 0 and ignored on read.
+
+The coefficient word of pair p is at address p. Bits 38 to 0 are in u_coef0,
+77 to 39 in u_coef1, and 116 to 78 in u_coef2.
+
+========= ==========
+Bits      Field
+========= ==========
+13:0      W11 re
+27:14     W11 im
+41:28     W12 re
+55:42     W12 im
+69:56     W21 re
+83:70     W21 im
+97:84     W22 re
+111:98    W22 im
+116:112   unused
+========= ==========
+
+The correlation word of pair p is at address p. Bits 38 to 0 are in u_corr0
+and 77 to 39 in u_corr1.
+
+========= ==========
+Bits      Field
+========= ==========
+17:0      P11
+35:18     P22
+53:36     Re P12
+71:54     Im P12
+77:72     unused
+========= ==========
+
+The profile word w holds the codes of profile indices 16w to 16w + 15, where
+the profile index of bin b is b + 2048. Bits 4j + 3 to 4j hold index 16w + j.
+
+The buffer word w holds buffer indices 8w to 8w + 7. Bits 32j + 15 to 32j hold
+I and bits 32j + 31 to 32j + 16 hold Q of index 8w + j.
+
+7.2 Port schedule
+-----------------
+
+Every SRAM is single-port with one access a cycle. The table gives the
+accesses in each 4-cycle pair slot.
+
+============== ================================ =============== ===========
+Array          Stream reads                     Write-backs     Free cycles
+============== ================================ =============== ===========
+coefficients   1 (filter, at arrival)           1 (engine)      2
+correlation    1 (engine, at arrival)           1 (engine)      2
+profile        2 (codes of k and -k)            0               2
+pairing buffer 1 word read per positive bin     1 word per 8    at least 3
+                                                negative bins
+============== ================================ =============== ===========
+
+Stream accesses take fixed cycles after arrival. A write-back waits at most
+one cycle behind a stream access, in a queue of two entries per array. AHB
+accesses take only cycles that no stream access or write-back claims.
+
+8. Register Map
+===============
+
+(See the interface document for every port and register.)
