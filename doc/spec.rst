@@ -219,9 +219,9 @@ n   c_n x 2^20            c_n
 === ===================== ==========
 4   1118481               1.0666666
 5   1082401               1.0322580
-6   1065220               1.0158729
-7   1056824               1.0078735
-8   1052689               1.0039215
+6   1065220               1.0158730
+7   1056833               1.0078745
+8   1052688               1.0039215
 === ===================== ==========
 
 The hold case: when rounding c_n Q to Q3.15 would saturate any of the four P
@@ -323,6 +323,62 @@ pairing buffer 1 word read per positive bin     1 word per 8    at least 3
 Stream accesses take fixed cycles after arrival. A write-back waits at most
 one cycle behind a stream access, in a queue of two entries per array. AHB
 accesses take only cycles that no stream access or write-back claims.
+
+8. Clocks, Resets and Modes
+===========================
+
+8.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other in functional
+mode.
+
+====== ====== =========== =====================================================
+Clock  Port   Frequency   Domain
+====== ====== =========== =====================================================
+clk    clk    1.0 GHz     stream path, SRAMs, filter, engines, register file
+hclk   hclk   250 MHz     AHB-Lite slave and the fabric half of the handshake
+====== ====== =========== =====================================================
+
+Only the four-phase handshake crosses between the domains. Its request and
+acknowledge levels pass two-stage synchronizers, and its payload registers
+are copied by the receiving side once the synchronized level rises, when the
+payload has been stable for at least two cycles of the receiving clock. The
+core's reset state reaches the fabric through a synchronizer of its own.
+
+8.2 Resets
+----------
+
+Each raw reset reaches only its own two-stage synchronizer, and every flop has
+a synchronous reset or none. A core reset alone clears the stream pipeline,
+the input stage, the engines and the register file, and keeps the SRAM
+contents, so the block keeps its W and P across it. A fabric reset alone
+clears the AHB slave, and the core keeps filtering with its current settings.
+The minimum lengths and the behaviour at the ports are given in the interface
+document.
+
+8.3 Modes
+---------
+
+In mode func, clk and hclk are asynchronous and scan_en is held at 0. In mode
+shift, both clock ports take the tester's 100 MHz clock in phase and scan_en is
+held at 1. The flow itself times the design with scan_en free, so that the
+registers behind the clock gates stay timed and shift paths get hold repair.
+
+9. Clock Gating and Test
+========================
+
+Clock gates (ICGx1_ASAP7_75t_L) cover each engine's datapath registers, by
+window, and the pairing buffer's write-assembly register. Their test enable is
+scan_en. The synchronized core reset is ORed into every gate's enable, so that
+a gated register with a reset is cleared in the first reset cycle.
+
+Every flop is replaced by its scan equivalent after synthesis, and the flops
+are stitched by placement into 8 chains whose lengths differ by at most 5%.
+A chain that passes from hclk to clk registers does so through a lockup latch
+(DLLx1), and no chain ends on the first stage of a synchronizer. The scan ports
+scan_in[7:0], scan_out[7:0] and scan_en stand in the RTL; scan_out is tied to 0
+there and connected by the flow.
 
 8. Register Map
 ===============
