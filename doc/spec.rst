@@ -58,7 +58,7 @@ AHB-Lite slave      fabric-clock protocol engine with a four-phase handshake
 =================
 
 All values are signed two's complement. Qm.f denotes m integer bits, sign
-included, and f fraction bits. Every product and sum inside a step keeps full
+included, and f fraction bits, and UQm.f an unsigned value. Every product and sum inside a step keeps full
 precision. Each named result below is rounded half to even once, at the
 fraction width given, and then saturated once to its width. A value marked
 exact needs neither.
@@ -79,15 +79,15 @@ e              Q2.15     2x34   e1 = e_pos, e2 = conj(e_neg), never formed
 P              Q3.15     4x18   P11, P22, Re P12, Im P12; P21 = conj(P12)
 pi             Q4.16     4x20   pi = P u
 delta          Q5.19     24     lambda + Re(u^H pi), limited to [0.5, 16)
-m, e_d         Q1.22     23     delta = m * 2^e_d, 1 <= m < 2, -1 <= e_d <= 3
+m, e_d         UQ1.22    23     delta = m * 2^e_d, 1 <= m < 2, -1 <= e_d <= 3
 seed r0        Q1.10     11     table of 64 entries, exact by definition
 rm             Q2.16     18     r0 (2 - m r0)
 r              -         -      rm * 2^-e_d, never rounded on its own
 g              Q5.15     4x20   r pi, rounded from rm pi 2^-e_d
 W'             Q2.12     8x14   W + e g^H
-Q              Q3.15     4x18   P - g pi^H (only stored in the hold case)
-c_n            Q1.20     21     1/lambda, rounded half to even
-P'             Q3.15     4x18   c_n Q, or Q in the hold case
+Q              exact     4      P - g pi^H at 31 fraction bits
+c_n            UQ1.20    21     1/lambda, rounded half to even
+P'             Q3.15     4x18   c_n Q, or Q in the hold case, rounded once
 lambda         exact     -      1 - 2^-n, n = 4 to 8
 ============== ========= ====== ================================================
 
@@ -158,12 +158,16 @@ A pair is dispatched to an engine only when all of these hold:
 * CTRL.UPDATE_EN is 1,
 * the engine selected by the dispatch toggle is the one chosen (below).
 
-A pair that fails only the flag is counted in SKIP_COUNT. A pair that fails
-only the index order is counted in SEQ_COUNT. Either way it is still filtered
-and output.
+A pair with both codes QAM, the index order holding, UPDATE_EN set and the
+engine chosen, but the flag clear, is counted in SKIP_COUNT. Every positive
+sample whose index is not greater than the last positive index accepted in
+the symbol is counted in SEQ_COUNT, whatever its codes. Either way the pair is
+still filtered and output.
 
 The dispatch toggle flips on every accepted positive-half sample, and is set
-at bin -2048 to the symbol parity. With NUM_ENGINES = 2 the toggle selects the
+at bin -2048 to the symbol parity. The symbol parity is 0 after a core reset
+and flips at every accepted bin -2048, so the first symbol after a reset has
+parity 1. A sample is steered by the toggle's value before its own flip. With NUM_ENGINES = 2 the toggle selects the
 engine. With NUM_ENGINES = 1 only arrivals with the toggle at 0 are
 dispatched, so each pair updates every second symbol. Either way one engine
 sees a new pair at most every 8 cycles, because accepted samples are at least
@@ -172,11 +176,21 @@ sees a new pair at most every 8 cycles, because accepted samples are at least
 5.2 Negative-half complete flag
 -------------------------------
 
-The flag is set when bin -1 is accepted after every bin from -2048 to -1 was
-accepted in order since the last core reset, with no sample dropped in
-between. It is cleared by a core reset, by bin -2048, and by any negative bin
-that is not the next expected one. A sample dropped for spacing during the
-negative half also clears it.
+Two bits track each symbol. Clean is set at bin -2048 and means that every
+bin since then arrived in order with nothing dropped. The flag is set when
+bin -1 is accepted while clean is set, and allows dispatch for the rest of the
+symbol.
+
+* A core reset clears both, and bin -2048 clears the flag and sets clean.
+* A negative bin other than the next expected one clears both and is counted
+  in SEQ_COUNT. While clean is clear, every negative bin other than -2048 is
+  counted this way, up to the next bin -2048.
+* A sample dropped for spacing while clean is set clears both, so a drop in
+  the positive half also stops dispatch for the rest of that symbol.
+
+A sample is dropped for spacing when another sample was accepted at any of
+the three edges before its own accept edge, so accepted samples are at least
+4 cycles apart. The first sample after a core reset is always accepted.
 
 5.3 Recursion
 -------------
@@ -251,13 +265,51 @@ counted in rising edges of clk, from the edge that samples the bin at the fft_
 ports to the edge at which the equalized pair is first sampled at the eq_
 ports. It is at most 13.
 
-The stage table and the final count are given in section 6.1, filled in from
-the RTL.
+The latency is 12 cycles: edge t samples the bin and edge t+12 is the first
+edge that samples the equalized pair. One stage of the plan's three-stage
+reserve is left unused.
 
 6.1 Stage table
 ---------------
 
-(Filled in from the RTL.)
+The table gives the registers loaded at each edge of the stream path, counted
+from the edge t that captures a bin at the fft_ ports.
+
+===== ===================================== ==================================================
+Edge  Registers                             Content
+===== ===================================== ==================================================
+t     input port registers                  fft_valid (cleared by the core reset), fft_index,
+                                            fft_i, fft_q
+t+1   accept history and symbol state       accept or drop, flag, clean, parity, toggle, n copy
+t+1   stage 1 registers                     x(k), k, image lane, dispatch terms
+t+1   SRAM inputs, sampled by the SRAMs     coefficient and correlation word k, buffer word
+                                            ((2048 - k) mod 2048) >> 3, profile word of bin k
+t+1   write-assembly lane (negative bin b)  x(b) in lane (b + 2048) mod 8
+t+2   read data slices                      W, P, buffer word, profile word of bin k
+t+2   crossbar stage registers              x(k), image lane
+t+2   SRAM inputs, sampled by the SRAMs     profile word of bin -k, or the buffer word write
+                                            after lane 7
+t+3   filter operand registers              x(k), x(-k) from the 8:1 lane select, W
+t+3   engine operand registers              x(k), x(-k), W, P
+t+3   profile code register                 code of bin k; the read slice takes the word of -k
+t+4   filter products                       five carry-save rows per output
+t+4   dispatch registers                    engine start, SKIP and UPDATE events, codes, k
+t+5   filter carry-save pair                two rows per output
+t+6   filter sums                           full-precision sums, Q5.27
+t+7   filter rounding                       rounded and saturated to Q1.15
+t+8   filter output register                eq_pos, eq_neg
+t+9   output pipeline 1                     eq_pos, eq_neg
+t+10  output pipeline 2                     eq_pos, eq_neg
+t+11  output registers                      eq_valid, eq_index, eq_pos_i, eq_pos_q, eq_neg_i,
+                                            eq_neg_q
+t+12  slicer decision registers             d_pos, d_neg
+t+13  slicer error registers                e_pos, e_neg, error_valid
+===== ===================================== ==================================================
+
+A dispatched pair starts its engine at edge t+5 with u, W, P, n and the pair
+index, and the engine takes the errors at edge t+14. The engine's write-back
+reaches the coefficient and correlation SRAMs at edge t+31, or at t+32 when a
+stream read holds the port at t+31.
 
 7. Memories
 ===========

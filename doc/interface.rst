@@ -1,0 +1,505 @@
+.. ==========================================================================
+.. interface.rst : iqeq ports, registers and timing
+.. ==========================================================================
+
+###################################
+iqeq Interface Datasheet
+###################################
+
+1. Design
+=========
+
+iqeq is the widely-linear IQ-image equalizer of one OFDM receive path. It
+takes the FFT output as a stream of bins on the core clock and returns one
+equalized pair for every positive bin, a fixed 12 cycles later. Software
+configures and observes it through an AHB-Lite slave on the fabric clock.
+
+The block has two clock domains. clk (1.0 GHz) runs the stream, the
+memories, the update engines and every register of the register map. hclk
+(250 MHz, asynchronous to clk) runs only the AHB-Lite slave. The slave
+passes each transfer to the core through a four-phase handshake and waits
+for the answer. Each domain has its own reset input.
+
+This document covers what is visible at the ports and in the registers.
+Number formats, the filter, the slicer, the update recursion and the memory
+word layouts are given in the iqeq Widely-Linear IQ-Image Equalizer
+Datasheet (the block specification).
+
+The block has one parameter. NUM_ENGINES (1 or 2, default 2) sets the number
+of update engines, and only changes which pairs are dispatched
+(section 3.4).
+
+2. Ports
+========
+
+Every output is driven from a register, except hreadyout and hresp, which
+are a small decode of the slave's registers.
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset ports are listed below.
+
+=========== ===== ===== ========== ==========================================
+Port        Dir   Width Clock      Description
+=========== ===== ===== ========== ==========================================
+clk         in    1     (clock)    core clock, 1.0 GHz
+rst_n       in    1     async      core reset, active low
+hclk        in    1     (clock)    fabric clock, 250 MHz, asynchronous to clk
+hresetn     in    1     async      fabric reset, active low
+=========== ===== ===== ========== ==========================================
+
+Both reset inputs may be asserted and released at any time. Each passes a
+two-stage synchronizer on its own clock (section 7).
+
+2.2 Stream
+----------
+
+The stream ports are sampled and driven on the rising edge of clk.
+
+=========== ===== ===== ========== ==========================================
+Port        Dir   Width Clock      Description
+=========== ===== ===== ========== ==========================================
+fft_valid   in    1     clk        a sample is present
+fft_index   in    12    clk        bin b, two's complement, -2048 to 2047
+fft_i       in    16    clk        in-phase part, Q1.15
+fft_q       in    16    clk        quadrature part, Q1.15
+eq_valid    out   1     clk        an equalized pair is present
+eq_index    out   12    clk        positive bin k of the pair, 0 to 2047
+eq_pos_i    out   16    clk        equalized bin k, in-phase, Q1.15
+eq_pos_q    out   16    clk        equalized bin k, quadrature, Q1.15
+eq_neg_i    out   16    clk        equalized bin -k, in-phase, Q1.15
+eq_neg_q    out   16    clk        equalized bin -k, quadrature, Q1.15
+=========== ===== ===== ========== ==========================================
+
+2.3 AHB-Lite slave
+------------------
+
+The AHB-Lite ports are sampled and driven on the rising edge of hclk.
+
+=========== ===== ===== ========== ==========================================
+Port        Dir   Width Clock      Description
+=========== ===== ===== ========== ==========================================
+hsel        in    1     hclk       slave select
+haddr       in    17    hclk       byte address
+htrans      in    2     hclk       transfer type (IDLE, BUSY, NONSEQ, SEQ)
+hwrite      in    1     hclk       1 for a write
+hsize       in    3     hclk       transfer size, only 2 (word) is accepted
+hburst      in    3     hclk       ignored
+hprot       in    4     hclk       ignored
+hmastlock   in    1     hclk       ignored
+hwdata      in    32    hclk       write data
+hready      in    1     hclk       previous transfer complete on the bus
+hreadyout   out   1     hclk       this slave's data phase may complete
+hresp       out   1     hclk       1 for ERROR, 0 for OKAY
+hrdata      out   32    hclk       read data
+=========== ===== ===== ========== ==========================================
+
+2.4 Test
+--------
+
+The scan ports are used only in scan shift mode.
+
+=========== ===== ===== ========== ==========================================
+Port        Dir   Width Clock      Description
+=========== ===== ===== ========== ==========================================
+scan_en     in    1     static     scan shift enable and test enable of every
+                                   clock gate, 0 in functional mode
+scan_in     in    8     (scan)     scan chain inputs
+scan_out    out   8     (scan)     scan chain outputs
+=========== ===== ===== ========== ==========================================
+
+3. Stream Interface
+===================
+
+3.1 Input
+---------
+
+A sample is presented on fft_index, fft_i and fft_q with fft_valid high and
+is sampled at a rising clk edge, called edge t below. The FFT delivers at
+most one sample every 4 clk cycles.
+
+A sample sampled at edge t is accepted when all of the following hold:
+
+* fft_valid is 1 at edge t,
+* the core is out of reset at edges t and t+1 (section 7.1),
+* no sample sampled at edge t-3, t-2 or t-1 was accepted.
+
+The first sample after a core reset is always accepted. A valid sample that
+fails only the spacing rule is dropped and counted in DROP_COUNT. A sample
+that meets a reset edge is ignored and is not counted.
+
+3.2 Output
+----------
+
+Every accepted positive bin k (0 to 2047) produces exactly one pair. The
+output registers load the pair at edge t+11, so eq_valid is high in the
+cycle that ends at edge t+12, and the receiver samples the pair there. The
+latency from the edge that samples the bin to the edge that samples its pair
+is 12 clk cycles for every pair. Negative bins produce no output.
+
+The table gives the port events of one positive bin.
+
+======= ==================================================================
+Edge    At the ports
+======= ==================================================================
+t       fft_valid, fft_index, fft_i and fft_q sampled
+t+1     sample accepted, or dropped and counted
+t+11    eq_valid rises, eq_index, eq_pos_* and eq_neg_* take the pair
+t+12    pair sampled by the receiver, eq_valid falls
+======= ==================================================================
+
+eq_index, eq_pos_* and eq_neg_* are valid only while eq_valid is 1. Pairs
+leave in the order in which their bins were accepted.
+
+3.3 Image sample
+----------------
+
+Bin k is paired with the stored sample of bin -k, and pair 0 couples bin 0
+with bin -2048. Negative bins are stored in groups of eight, group w holding
+the bins with b + 2048 from 8w to 8w + 7. A group is written to the store
+when its last bin (b + 2048 = 8w + 7) is accepted. Each of the eight
+positions of the written group holds the last accepted negative bin at that
+position modulo 8, which is the group's own bin whenever the whole group
+was accepted. A positive bin uses its image group as stored when the bin is
+accepted. The store is not cleared by either reset.
+
+3.4 Symbol tracking and dispatch
+--------------------------------
+
+The block follows the symbol structure at the accept edge t+1 of every
+sample. Its state is visible in STATUS as the negative-half complete flag,
+the symbol parity and the clean bit. The table gives the effect of each
+event.
+
+======================================= =====================================
+Event                                   Effect
+======================================= =====================================
+bin -2048 accepted                      a symbol starts with flag 0, clean 1,
+                                        parity toggled and n copied from
+                                        LAMBDA
+negative bin accepted, clean is 1 and   the next expected bin advances, and
+it is the next expected bin (-2047      bin -1 sets the flag
+upward)
+any other negative bin accepted         clean 0, flag 0, SEQ_COUNT + 1
+valid sample dropped for spacing        DROP_COUNT + 1, and clean 0 and flag
+                                        0 if clean was 1
+positive bin accepted, index above      the pair may be dispatched
+every positive bin accepted before in
+the symbol
+any other positive bin accepted         SEQ_COUNT + 1, not dispatched
+core reset                              flag 0, clean 0, parity 0
+======================================= =====================================
+
+The first bin -2048 after a core reset therefore starts a symbol with parity
+1. Positive bins that arrive before any bin -2048 since the reset are
+filtered and output but never dispatched.
+
+A pair is dispatched to an update engine when all of these hold at its
+accept edge:
+
+* both bins' profile codes are QAM (4 to 12),
+* the flag is set,
+* the positive bin passes the index order rule above,
+* CTRL.UPDATE_EN is 1,
+* with NUM_ENGINES = 1, the dispatch toggle is 0.
+
+The dispatch toggle is set to the new parity at bin -2048 and flips at every
+accepted positive bin. With NUM_ENGINES = 2 it only selects the engine.
+UPDATE_COUNT counts dispatched pairs, and SKIP_COUNT counts pairs that meet
+every condition except the flag. A pair that is not dispatched is still
+filtered and output. A dispatched pair's W and P are written back to its
+coefficient and correlation words at the fixed delay given in the block
+specification, computed with the n copied at the symbol's bin -2048.
+
+4. Register Map
+===============
+
+All registers are 32 bits wide and belong to the core clock domain. Offsets
+are byte addresses on haddr[16:0], and the map is fully decoded. Bits that
+are not listed read 0 and are ignored on write.
+
+The table lists every register with its reset value.
+
+====== ============= ========== =========== =====================================
+Offset Name          Access     Reset       Fields
+====== ============= ========== =========== =====================================
+0x00   ID            RO         0x49510001  block identifier
+0x04   CTRL          RW         0x00000000  bit 0 UPDATE_EN, pairs may be
+                                            dispatched
+0x08   LAMBDA        RW         0x00000006  bits 3:0 n, 4 to 8, forgetting
+                                            factor 1 - 2^-n
+0x0C   STATUS        RO         0x00000000  bit 0 negative-half complete flag,
+                                            bit 1 symbol parity, bit 2 clean
+0x10   DROP_COUNT    RO, WC     0x00000000  bits 15:0 samples dropped for
+                                            spacing
+0x14   SEQ_COUNT     RO, WC     0x00000000  bits 15:0 sequence errors
+0x18   SKIP_COUNT    RO, WC     0x00000000  bits 15:0 pairs not dispatched for
+                                            the flag alone
+0x1C   UPDATE_COUNT  RO, WC     0x00000000  bits 15:0 dispatched pairs
+0x20   MEM_ADDR      RW         0x00000000  bits 10:0 word address, bits 17:16
+                                            memory
+0x24   MEM_CMD       WO         (reads 0)   bit 0 operation, 1 write, 0 read
+0x30   MEM_DATA0     RW         0x00000000  memory word bits 31:0
+0x34   MEM_DATA1     RW         0x00000000  memory word bits 63:32
+0x38   MEM_DATA2     RW         0x00000000  memory word bits 95:64
+0x3C   MEM_DATA3     RW         0x00000000  memory word bits 127:96
+====== ============= ========== =========== =====================================
+
+In the table, WC marks a counter that any write clears, whatever the write
+data. The other rules are these:
+
+* A write to ID or STATUS gets OKAY and changes nothing.
+* A write to LAMBDA whose bits 3:0 lie outside 4 to 8 gets ERROR and leaves
+  LAMBDA unchanged. LAMBDA reads the new value at once, and the engines take
+  it at the next accepted bin -2048.
+* STATUS is read live from the symbol tracking of section 3.4.
+* The counters are 16 bits wide and stop at 0xFFFF. An event in the core
+  clock cycle in which a clearing write takes effect is counted after the
+  clear, so the counter then reads 1 and no event is lost.
+* MEM_ADDR, MEM_CMD and MEM_DATA0 to MEM_DATA3 are described in section 6.
+
+5. AHB-Lite Transfers
+=====================
+
+5.1 Normal transfers
+--------------------
+
+The slave takes an address phase when hsel, hready and htrans[1] are all 1
+at an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. Every NONSEQ
+or SEQ transfer is passed to the core on its own, and its data phase has
+wait states (hreadyout low, hresp low) until the core answers. A register
+transfer ends at the eighth or ninth hclk edge after its address phase (7 or
+8 wait states). A MEM_CMD transfer also waits for its memory access
+(section 6). hburst, hprot and hmastlock are ignored, so a burst is served
+as a string of single transfers.
+
+hrdata holds the read data in the last cycle of an OKAY read. It is
+undefined in every other cycle.
+
+5.2 Error responses
+-------------------
+
+An error uses the two-cycle response, hresp high with hreadyout low, then
+hresp high with hreadyout high. A transfer that gets ERROR has no effect,
+except for the reset cases of section 7. The table lists the transfers that
+get ERROR.
+
+=============================================== ==============================
+Transfer                                        Response
+=============================================== ==============================
+hsize other than 2                              ERROR
+haddr[1:0] other than 0                         ERROR
+address not in the register map (0x28, 0x2C,    ERROR
+0x40 and above)
+write to LAMBDA with bits 3:0 outside 4 to 8    ERROR, LAMBDA unchanged
+write to MEM_CMD while MEM_ADDR selects memory  ERROR, no memory access
+3, or memory 2 with a word address above 255
+transfer that meets a core reset (section 7.6)  ERROR
+any other transfer                              OKAY
+=============================================== ==============================
+
+6. Memory Access
+================
+
+Software reaches the coefficient, correlation and profile memories through
+MEM_ADDR, MEM_DATA0 to MEM_DATA3 and MEM_CMD. MEM_ADDR bits 17:16 select the
+memory and bits 10:0 the word. The memory words are laid out as in the block
+specification (section 7.1, Word layouts).
+
+The table gives the memories that can be selected.
+
+====== ============= ===== ====== ============================================
+Memory Content       Words Width  Word in MEM_DATA
+====== ============= ===== ====== ============================================
+0      coefficients  2048  117    bits 116:0, W of pair p at word p
+1      correlation   2048  78     bits 77:0, P of pair p at word p
+2      profile       256   64     bits 63:0, 16 bin codes a word
+3      (none)                     MEM_CMD gets ERROR
+====== ============= ===== ====== ============================================
+
+A write to MEM_CMD starts one access to the selected word. With bit 0 set it
+writes MEM_DATA bits below the memory's width to the word, as they are,
+including the unused fields, which should be written as 0. With bit 0 clear
+it reads the word into MEM_DATA and sets the bits above the memory's width
+to 0. MEM_DATA bits above the width keep any value written to them until the
+next read.
+
+The MEM_CMD transfer ends only after the memory access is done, so the word
+has been written, or MEM_DATA holds the word, when the transfer ends. The
+memories serve the stream first, the engines' write-backs next and MEM_CMD
+last, in cycles that neither of the others claims. A memory access never
+delays the stream or an update, and only adds wait states to its own
+transfer. At the full input rate every memory has at least two free cycles
+in four.
+
+A typical word write sets MEM_ADDR, writes MEM_DATA0 to MEM_DATA3 and writes
+1 to MEM_CMD. A read sets MEM_ADDR, writes 0 to MEM_CMD and reads MEM_DATA0
+to MEM_DATA3.
+
+7. Resets
+=========
+
+7.1 Reset timing
+----------------
+
+Each reset input passes a two-stage synchronizer. For rst_n, let a be the
+first clk edge that samples it low and b the first clk edge that samples it
+high again. The core is in reset at clk edges a+2 to b+1, where every
+control register is cleared, and works normally from edge b+2. For hresetn,
+let a' and b' be the corresponding hclk edges. The AHB slave is in reset at
+hclk edges a'+2 to b'+1. A level change that meets an edge within the
+synchronizer's resolution window may be taken at that edge or at the next.
+Both clocks must run during either reset.
+
+7.2 Minimum lengths
+-------------------
+
+The table gives the shortest low time of each reset input at the nominal
+clock frequencies, and the number of edges that it guarantees to sample low.
+
+=========== ======================== ====================
+Input       Minimum low time         Edges sampled low
+=========== ======================== ====================
+rst_n       8 clk periods (8 ns)     7
+hresetn     5 hclk periods (20 ns)   4
+=========== ======================== ====================
+
+A low time of N + 1 periods at any phase gives at least N clean low samples.
+
+The core reset length is set by the handshake, because the datapath clears
+in one edge (the reset also opens every clock gate). A core reset can start
+just as the core answers a transfer. The fabric side may still take that
+answer and end the transfer with OKAY, but only if it has not yet seen the
+reset, so it drops its request less than one hclk period after clk edge
+a+2, that is before clk edge a+6. The core's synchronizer shows the drop at
+edge a+9 at the latest, and the core must still be in reset until then, or
+it would run the transfer a second time. With b+2 at least a+9, rst_n must
+be sampled low at 7 edges. The same length keeps the core's reset state set
+for more than one hclk period, so the fabric side always sees a core reset
+and ends a waiting transfer with ERROR. For another clock ratio the count is
+3 + T(hclk) / T(clk) edges.
+
+The fabric reset length is set by the master. Let m be the hclk edge at
+which the master first samples hresetn low. The slave's synchronizer samples
+it low at edge m or m+1, so the slave drops a transfer in progress at edge
+m+2 or m+3. A master that leaves reset at edge m+L must find the slave idle
+with hreadyout high, so L is at least 4. The handshake needs less, because
+the first new request after the reset starts at edge b'+4 at the earliest,
+when any answer to the dropped request has already passed.
+
+7.3 Core reset alone
+--------------------
+
+A core reset clears the input stage, the pairs in flight, the update engines
+with their pending write-backs, and the register file (CTRL 0, LAMBDA 6,
+counters 0, MEM_ADDR and MEM_DATA 0, a memory access in progress
+abandoned). It keeps the contents of the coefficient, correlation and
+profile memories and of the stored negative half. At the ports this means:
+
+* samples that meet a reset edge are ignored (section 3.1),
+* a pair whose output load edge t+11 is at or after edge a+2 is lost,
+* an update whose write-back falls at or after edge a+2 is lost, so every
+  pair word holds either its old value or a complete update,
+* STATUS reads 0, and no pair is dispatched until a complete negative half
+  has arrived after the reset,
+* the AHB slave keeps running, and transfers get ERROR as in section 7.6.
+
+7.4 Fabric reset alone
+----------------------
+
+A fabric reset clears only the AHB slave. The core keeps filtering and
+updating with its current register values. hreadyout is high from the
+slave's first reset edge on, except while the slave holds a transfer as
+described below.
+
+A transfer in its data phase at edge a'+2 gets no response, since the master
+is in reset. It may still complete in the core, where a write that the
+slave had already passed on takes effect and a MEM_CMD access is done. A
+write whose address phase ends at the edge at which the master first samples
+hresetn low never reaches the core, because its write data is undefined.
+
+An address phase that ends at hclk edge b' or b'+1, the last edges of the
+slave's reset, is taken even though the slave is still in reset. The slave
+holds the transfer with hreadyout low and serves it from edge b'+2, so a
+master that leaves reset one edge ahead of the slave loses no transfer. A
+master drives IDLE while it samples hresetn low, so its first address phase
+ends at edge b' or later.
+
+7.5 Both resets
+---------------
+
+With both resets asserted, each side clears as in sections 7.3 and 7.4, and
+both sides are in their reset state once both resets have ended. A transfer
+cut by the fabric reset may still complete in the core, before the core
+reset or after it ends. If hresetn is released first, transfers get ERROR until the core
+leaves reset (section 7.6). If rst_n is released first, the slave starts
+from its reset state with the core running. At power-up both resets must be
+held for their minimum lengths with both clocks running.
+
+7.6 Transfers and the core reset
+--------------------------------
+
+The fabric side sees the core's reset state through a synchronizer, two hclk
+periods late. With a and b as in section 7.1, a transfer whose address phase
+ends at hclk edge E and which ends at edge F obeys these rules:
+
+* If E falls between clk edges a+2 and b+2, the transfer gets ERROR at edge
+  E+4 and has no effect.
+* If clk edge a+2 falls after E, the transfer ends by the sixth hclk edge
+  after clk edge a+2, and with ERROR unless the core answered it before the
+  reset.
+* A transfer that gets OKAY has no core reset between edge E and edge F-3,
+  so it ran once in the core, before the reset.
+* If E falls after clk edge b+2, the transfer is served normally.
+
+Clk edge b+2 comes 2 to 3 ns after rst_n rises. An address phase that ends
+at the first hclk edge after rst_n rises therefore gets ERROR or OKAY, and
+one that ends at any later edge gets OKAY.
+
+A transfer that gets ERROR because of a core reset may still take effect in
+the core. It may have run before the reset, and then its effect on the
+registers is cleared while a memory write stays. It may also run once after
+the core reset ends, because the fabric side keeps its request until the
+core answers it, and that answer is discarded. A write that got ERROR in
+this way can therefore still take effect after the core reset. The next
+transfer waits until that answer has been given.
+
+8. Concurrent Requests
+======================
+
+Requests from the stream, the engines and the AHB slave can meet on one
+register or memory word. The table gives the outcome in each case.
+
+=============================== ================================================
+Requests                        Outcome
+=============================== ================================================
+AHB write and engine write-back The later write wins. An update is computed
+on one pair word                from the word read at its pair's arrival, so an
+                                AHB write between that arrival and the
+                                write-back is overwritten by the update.
+                                Clearing UPDATE_EN and waiting 100 clk cycles
+                                before writing avoids the race.
+AHB read and engine write-back  The read returns the word from before or after
+on one pair word                the write-back, by the order of their memory
+                                cycles.
+AHB access and the stream on    The stream goes first, the write-back next and
+one memory                      the AHB access last. The AHB transfer only gets
+                                more wait states.
+Profile write and the stream's  A sample sampled after the MEM_CMD transfer
+read of that word               ends uses the new codes. A sample sampled
+                                before the end of that transfer's address phase
+                                uses the old codes. Samples in between may use
+                                either.
+LAMBDA written in mid-symbol    LAMBDA reads the new value at once. The engines
+                                use it from the next accepted bin -2048. A bin
+                                -2048 sampled after the transfer ends copies the
+                                new n, and one sampled before the end of its
+                                address phase copies the old n.
+UPDATE_EN written while pairs   Pairs sampled after the transfer ends see the
+stream                          new value, and pairs sampled before the end of
+                                its address phase see the old value.
+Counter clear and a counted     The event is counted after the clear.
+event in the same cycle
+Transfers during either reset   As in sections 7.4 to 7.6.
+=============================== ================================================
