@@ -25,7 +25,7 @@ Number formats, the filter, the slicer, the update recursion and the memory
 word layouts are given in the iqeq Widely-Linear IQ-Image Equalizer
 Datasheet (the block specification).
 
-The block has one parameter. NUM_ENGINES (1 or 2, default 2) sets the number
+The block has one parameter. NUM_ENGINES (1 or 2, default 1) sets the number
 of update engines, and only changes which pairs are dispatched
 (section 3.4).
 

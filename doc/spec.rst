@@ -47,7 +47,7 @@ port scheduler      one access a cycle on each SRAM: stream reads first,
 filter              16 real multipliers, y = W u, round and saturate to Q1.15
 profile store       256x64 SRAM, 4-bit code a bin
 slicer              per-bin decision and error from the profile code
-update engines      NUM_ENGINES (1 or 2, default 2) RLS datapaths, one pair
+update engines      NUM_ENGINES (1 or 2, default 1) RLS datapaths, one pair
                     every 8 cycles each
 reciprocal          table seed and one Newton step, inside each engine
 register file       control, n, counters, indirect memory access (core clock)
@@ -160,7 +160,7 @@ A pair is dispatched to an engine only when all of these hold:
 
 A pair with both codes QAM, the index order holding, UPDATE_EN set and the
 engine chosen, but the flag clear, is counted in SKIP_COUNT. Every positive
-sample whose index is not greater than the last positive index accepted in
+sample whose index is not greater than the highest positive index accepted in
 the symbol is counted in SEQ_COUNT, whatever its codes. Either way the pair is
 still filtered and output.
 
@@ -308,8 +308,8 @@ t+13  slicer error registers                e_pos, e_neg, error_valid
 
 A dispatched pair starts its engine at edge t+5 with u, W, P, n and the pair
 index, and the engine takes the errors at edge t+14. The engine's write-back
-reaches the coefficient and correlation SRAMs at edge t+31, or at t+32 when a
-stream read holds the port at t+31.
+reaches the coefficient and correlation SRAMs at edge t+30, or at t+31 when a
+stream read holds the port at t+30.
 
 7. Memories
 ===========

@@ -10,29 +10,43 @@ import iqeq_arith as arith
 # Stream timing, clk edges after the capture edge t
 # ----------------------------------------------------------------------------
 
-WRITEBACK_EDGE_OFFSET = 60
 OUTPUT_EDGE_OFFSET = 11
 LATENCY_CYCLES = OUTPUT_EDGE_OFFSET + 1
-NUM_ENGINES = 2
+WRITEBACK_EDGE_OFFSET = 30
+WRITEBACK_HOLD_EDGES = 1
+EVENT_EDGE_LAST = 6
+NUM_ENGINES = 1
 MIN_SPACING = 4
-DISPATCH_EDGE_LAST = 8
-WRITEBACK_KILL_MARGIN = 1
 
 # ----------------------------------------------------------------------------
-# Bus timing bounds in clk cycles, counted from the cycle a transfer starts
+# Resets
 # ----------------------------------------------------------------------------
 
-# These bound what the AHB slave, the handshake and the bench may take. The
-# model only accepts stimulus whose outcome holds anywhere inside them.
-BUS_LAND_MIN = 6
-BUS_LAND_MAX = 40
-BUS_DONE_MIN = 8
-BUS_DONE_MAX = 64
-BUS_TRANSFER_ESTIMATE = 24
-CORE_FLAG_SETTLE = 16
-CORE_FLAG_CLEAR = 16
-FABRIC_TAIL = 12
+CORE_RESET_MIN_CYCLES = 8
+FABRIC_RESET_MIN_HCLK = 5
 HCLK_CYCLES = 4
+RESET_MARGIN = 1
+
+# ----------------------------------------------------------------------------
+# Bus timing in clk cycles
+# ----------------------------------------------------------------------------
+
+# Bounds on what the AHB slave, the handshake and the testbench take. An
+# address phase follows the issue cycle of a transfer on an idle bus, and a
+# queued transfer takes its address phase at the end of the one before. The
+# model accepts only stimulus whose outcome holds anywhere inside the bounds.
+ADDRESS_MIN = 4
+ADDRESS_MAX = 9
+REGISTER_DONE_MIN = 32
+REGISTER_DONE_MAX = 36
+MEMORY_DONE_MAX = 60
+LAND_MIN = 6
+REGISTER_LAND_MAX = 20
+MEMORY_LAND_MAX = 24
+FABRIC_HOLD = 2 * HCLK_CYCLES
+ORPHAN_DELAY = 64
+ABORT_EDGES = 6
+ERROR_END = 3 * HCLK_CYCLES
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -60,6 +74,7 @@ COUNTERS = {
     REG_SKIP_COUNT: "skip",
     REG_UPDATE_COUNT: "update",
 }
+COUNTER_REGISTER = {name: register for register, name in COUNTERS.items()}
 
 REGISTERS = {REG_ID, REG_CTRL, REG_LAMBDA, REG_STATUS, REG_MEM_ADDR,
              REG_MEM_CMD} | set(COUNTERS) | set(REG_MEM_DATA)
@@ -70,6 +85,7 @@ MEM_PROFILE = 2
 MEM_DEPTH = {MEM_COEF: 2048, MEM_CORR: 2048, MEM_PROFILE: 256}
 MEM_WIDTH = {MEM_COEF: arith.COEF_BITS, MEM_CORR: arith.CORR_BITS,
              MEM_PROFILE: arith.PROFILE_BITS}
+MEM_ADDR_MASK = 0x307FF
 
 # ----------------------------------------------------------------------------
 # Vector encoding
@@ -84,6 +100,7 @@ OP_AHB_IDLE_WAIT = 0x06
 OP_MARK = 0x07
 OP_END = 0x0F
 
+END_CYCLES = 200
 WAIT_MAX = (1 << 24) - 1
 INFINITE = float("inf")
 
@@ -93,7 +110,7 @@ class ModelError(Exception):
 
 
 class AmbiguityError(ModelError):
-    """Outcome depends on timing or on an open reading of the interface rules."""
+    """Outcome depends on timing that the interface leaves open."""
 
 
 def encode_op(opcode, wait, payload):
@@ -110,14 +127,21 @@ def encode_output(record):
     return word
 
 
-def ahb_payload(addr, data, error, compare, nonblocking, hsize):
+def ahb_payload(addr, data, error, compare, nonblocking, hsize, either=False,
+                cut=False):
     payload = addr & 0x1FFFF
     payload |= (data & 0xFFFFFFFF) << 32
     payload |= int(error) << 64
     payload |= int(compare) << 65
     payload |= int(nonblocking) << 66
     payload |= (hsize & 7) << 67
+    payload |= int(either) << 70
+    payload |= int(cut) << 71
     return payload
+
+
+def reset_payload(cycles, follow_up):
+    return (cycles & 0xFFFF) | ((follow_up & 0xF) << 16)
 
 
 # ----------------------------------------------------------------------------
@@ -134,13 +158,17 @@ class Output:
 
 
 class PendingWrite:
-    def __init__(self, epoch, low, high, value, source, closes_epoch=False):
+    def __init__(self, epoch, low, high, value, source, closes_epoch=False,
+                 writeback=False):
         self.epoch = epoch
         self.low = low
         self.high = high
         self.value = value
         self.source = source
         self.closes_epoch = closes_epoch
+        self.writeback = writeback
+        self.held = False
+        self.cancelled = False
 
     def span(self):
         return (self.epoch, self.low, self.high, self.closes_epoch)
@@ -154,14 +182,44 @@ class Window:
         self.closes_epoch = closes_epoch
         self.what = what
 
+    def span(self):
+        return (self.epoch, self.low, self.high, self.closes_epoch)
+
 
 class Transfer:
-    def __init__(self, epoch, start_low, start_high, done_high, error):
+    def __init__(self, epoch, post, address, land, done, write, addr,
+                 either, cut):
         self.epoch = epoch
-        self.start_low = start_low
-        self.start_high = start_high
-        self.done_high = done_high
-        self.error = error
+        self.post = post
+        self.address = address
+        self.land = land
+        self.done = done
+        self.write = write
+        self.addr = addr
+        self.either = either
+        self.cut = cut
+
+
+class CoreReset:
+    def __init__(self, epoch, first_low, first_high):
+        self.epoch = epoch
+        self.first_low = first_low
+        self.first_high = first_high
+
+    @property
+    def first_edge(self):
+        return self.first_low + 2
+
+    @property
+    def settled_edge(self):
+        return self.first_high + 2
+
+
+class FabricReset:
+    def __init__(self, epoch, fall, release):
+        self.epoch = epoch
+        self.fall = fall
+        self.release = release
 
 
 # ----------------------------------------------------------------------------
@@ -169,22 +227,24 @@ class Transfer:
 # ----------------------------------------------------------------------------
 
 class IqeqModel:
-    def __init__(self, writeback_offset=WRITEBACK_EDGE_OFFSET,
-                 num_engines=NUM_ENGINES, update=arith.update):
+    def __init__(self, num_engines=NUM_ENGINES, update=arith.update,
+                 writeback_offset=WRITEBACK_EDGE_OFFSET):
         if num_engines not in (1, 2):
             raise ModelError("NUM_ENGINES must be 1 or 2")
-        self.writeback_offset = writeback_offset
         self.num_engines = num_engines
         self.update_function = update
+        self.writeback_offset = writeback_offset
 
         # stimulus
         self.ops = []
         self.outputs = []
         self.samples = []
         self.cycle = 0
+        self.ended = False
+
+        # cycle estimate for the testbench run
         self.estimate = 0
         self.estimate_bus = 0
-        self.ended = False
 
         # timeline epochs: lower-bound times plus the slack of each boundary
         self.epoch = 0
@@ -200,16 +260,16 @@ class IqeqModel:
         self.pending = {}
         self.buffer = [[None] * 8 for _ in range(256)]
         self.assembly = [None] * 8
+        self.buffer_write = None
 
         # pipeline and bus
         self.pending_outputs = []
         self.windows = {}
         self.touches = {}
         self.transfers = []
-        self.bus_done_low = -1
-        self.bus_done_high = -1
         self.core_resets = []
         self.fabric_resets = []
+        self.orphan_until = None
         self.core_started = False
         self.fabric_started = False
 
@@ -220,19 +280,21 @@ class IqeqModel:
     # ------------------------------------------------------------------------
 
     def clear_core_state(self):
-        self.flag = [0, 0]
-        self.clean = [0, 0]
-        self.expected = [None, None]
+        self.flag = 0
+        self.clean = 0
+        self.expected = None
         self.parity = 0
         self.toggle = 0
         self.max_positive = None
-        self.n_shadow = None
+        self.last_positive = None
+        self.n_shadow = LAMBDA_RESET
         self.last_accept = None
         self.ctrl = 0
         self.n = LAMBDA_RESET
-        self.counts = {name: [0, 0] for name in COUNTERS.values()}
+        self.counts = {name: 0 for name in COUNTERS.values()}
         self.mem_addr = 0
         self.mem_data = 0
+        self.mem_unknown = set()
 
     # ------------------------------------------------------------------------
     # Timeline
@@ -253,7 +315,7 @@ class IqeqModel:
         return self.slack_finite[second] - self.slack_finite[first]
 
     def difference(self, early, late):
-        """Range of true (late - early) for two (epoch, time) points."""
+        """Range of the true (late - early) for two (epoch, time) points."""
         base = late[1] - early[1]
         if early[0] == late[0]:
             return base, base
@@ -261,16 +323,24 @@ class IqeqModel:
             return base, base + self.slack(early[0], late[0])
         return base - self.slack(late[0], early[0]), base
 
-    def at_least(self, early, late, amount, what):
+    def certain(self, early, late, amount):
+        """True or False when (late - early) >= amount is decided, else None."""
         low, high = self.difference(early, late)
         if low >= amount:
             return True
         if high < amount:
             return False
-        raise AmbiguityError("%s: timing not fixed (%s .. %s against %d)"
-                             % (what, low, high, amount))
+        return None
 
-    def overlaps(self, first, second, what):
+    def at_least(self, early, late, amount, what):
+        result = self.certain(early, late, amount)
+        if result is None:
+            low, high = self.difference(early, late)
+            raise AmbiguityError("%s: timing not fixed (%s .. %s against %d)"
+                                 % (what, low, high, amount))
+        return result
+
+    def overlaps(self, first, second):
         """Whether two spans (epoch, low, high, closes) may overlap.
 
         A closing span runs to the end of its epoch.
@@ -285,6 +355,9 @@ class IqeqModel:
                 return False
         return True
 
+    def now(self, time):
+        return (self.epoch, time)
+
     # ------------------------------------------------------------------------
     # Resource bookkeeping
     # ------------------------------------------------------------------------
@@ -292,9 +365,7 @@ class IqeqModel:
     def touch(self, resource, low, high, what):
         item = (self.epoch, low, high, False)
         for window in self.windows.get(resource, []):
-            span = (window.epoch, window.low, window.high,
-                    window.closes_epoch)
-            if self.overlaps(span, item, what):
+            if self.overlaps(window.span(), item):
                 raise AmbiguityError("%s meets %s on %s"
                                      % (what, window.what, resource))
         touches = self.touches.setdefault(resource, [])
@@ -305,7 +376,7 @@ class IqeqModel:
     def add_window(self, resource, low, high, closes_epoch, what):
         item = (self.epoch, low, high, closes_epoch)
         for other in self.touches.get(resource, []):
-            if self.overlaps(other, item, what):
+            if self.overlaps(other, item):
                 raise AmbiguityError("%s meets a stream access on %s"
                                      % (what, resource))
         windows = self.windows.setdefault(resource, [])
@@ -336,18 +407,17 @@ class IqeqModel:
         return value
 
     def add_pending(self, memory, address, low, high, value, source,
-                    closes_epoch=False):
+                    closes_epoch=False, writeback=False):
         key = (memory, address)
         write = PendingWrite(self.epoch, low, high, value, source,
-                             closes_epoch)
+                             closes_epoch, writeback)
         span = write.span()
         for other in self.pending.get(key, []):
-            if self.overlaps(other.span(), span, source):
+            if self.overlaps(other.span(), span):
                 raise AmbiguityError("%s and %s on word %d of memory %d meet"
                                      % (source, other.source, address, memory))
         for window in self.windows.get(("mem", key), []):
-            if self.overlaps((window.epoch, window.low, window.high,
-                              window.closes_epoch), span, source):
+            if self.overlaps(window.span(), span):
                 raise AmbiguityError("%s meets %s on word %d of memory %d"
                                      % (source, window.what, address, memory))
         writes = self.pending.setdefault(key, [])
@@ -355,17 +425,16 @@ class IqeqModel:
         writes.sort(key=lambda item: (item.epoch, item.low))
         return write
 
-    def retire(self):
-        """Commit writes and outputs that are certainly in the past."""
-        now = (self.epoch, self.cycle)
+    def retire(self, time):
+        """Commit writes, outputs and transfers that are certainly past."""
         for key in list(self.pending):
             keep = []
             for write in self.pending[key]:
                 if write.closes_epoch:
-                    past = now[0] > write.epoch
+                    past = time[0] > write.epoch
                 else:
                     past = self.difference((write.epoch, write.high),
-                                           now)[0] >= 2
+                                           time)[0] >= 2
                 if past and not keep:
                     self.memory[key[0]][key[1]] = write.value
                 else:
@@ -376,10 +445,14 @@ class IqeqModel:
                 del self.pending[key]
         while self.pending_outputs:
             record = self.pending_outputs[0]
-            low, _ = self.difference(record.time, now)
+            low, _ = self.difference(record.time, time)
             if low < 1:
                 break
             self.finalize(self.pending_outputs.pop(0))
+        self.transfers = [transfer for transfer in self.transfers
+                          if self.difference((transfer.epoch,
+                                              transfer.done[1]),
+                                             time)[0] < 1]
 
     def finalize(self, record):
         if record.values is None:
@@ -424,100 +497,115 @@ class IqeqModel:
         capture = s + 1
         self.cycle = s + 1
         self.require_started("sample")
-        self.retire()
-        now = (self.epoch, capture)
+        now = self.now(capture)
+        self.retire(now)
         record = {"line": line, "index": index, "x": (i, q),
                   "capture": capture, "epoch": self.epoch,
                   "accepted": False, "dropped": False}
         self.samples.append(record)
 
         if self.in_core_reset(now):
+            record["ignored"] = True
             return record
 
         accept = capture + 1
         if self.last_accept is not None and not self.at_least(
                 self.last_accept, now, MIN_SPACING, "sample spacing"):
             record["dropped"] = True
-            self.count("drop", 1, 1, accept, accept + 1)
-            if index < 0 and self.clean[0]:
-                self.clean[0] = 0
-                self.flag[0] = 0
-            if self.clean[1]:
-                self.clean[1] = 0
-                self.flag[1] = 0
-            self.touch(("reg", REG_STATUS), accept, accept + 1, "spacing drop")
+            self.count("drop", 1, accept, capture + EVENT_EDGE_LAST)
+            if index >= 0:
+                self.check_dropped_read(accept)
+            if self.clean:
+                self.clean = 0
+                self.flag = 0
+            self.touch(("reg", REG_STATUS), accept, accept, "spacing drop")
             return record
 
         record["accepted"] = True
         self.last_accept = now
         if index < 0:
-            self.accept_negative(index, i, q, accept)
+            self.accept_negative(index, i, q, capture, accept)
         else:
             self.accept_positive(record, index, i, q, capture, accept, line)
         return record
 
     def in_core_reset(self, now):
-        for epoch, first_low, first_high in self.core_resets[-4:]:
-            after = self.at_least((epoch, first_low + 1), now, 0,
+        """A sample whose capture or accept edge is a reset edge is ignored."""
+        for reset in self.core_resets[-4:]:
+            after = self.at_least((reset.epoch, reset.first_low + 1), now, 0,
                                   "sample against core reset")
             if not after:
                 continue
-            before = self.at_least(now, (epoch, first_high + 1), 0,
-                                   "sample against core reset")
+            before = self.at_least(now, (reset.epoch, reset.first_high + 1),
+                                   0, "sample against core reset")
             if before:
                 return True
         return False
 
-    def accept_negative(self, index, i, q, accept):
+    def accept_negative(self, index, i, q, capture, accept):
         position = index + 2048
         self.assembly[position & 7] = (i, q)
         if position & 7 == 7:
-            self.buffer[position >> 3] = list(self.assembly)
+            word = position >> 3
+            self.buffer_write = (self.epoch, capture + 2, word,
+                                 self.buffer[word])
+            self.buffer[word] = list(self.assembly)
 
         if index == -2048:
             self.parity ^= 1
             self.toggle = self.parity
-            self.flag = [0, 0]
-            self.clean = [1, 1]
-            self.expected = [-2047, -2047]
+            self.flag = 0
+            self.clean = 1
+            self.expected = -2047
             self.n_shadow = self.n
             self.max_positive = None
-            self.touch(("reg", REG_LAMBDA), accept, accept + 1, "bin -2048")
+            self.last_positive = None
+            self.touch(("reg", REG_LAMBDA), accept, accept, "bin -2048")
+        elif self.clean and index == self.expected:
+            self.expected += 1
+            if index == -1:
+                self.flag = 1
         else:
-            for world in (0, 1):
-                if self.clean[world] and index == self.expected[world]:
-                    self.expected[world] += 1
-                    if index == -1:
-                        self.flag[world] = 1
-                elif world == 0 or self.clean[world]:
-                    self.clean[world] = 0
-                    self.flag[world] = 0
-                    self.count_world("seq", world, 1, accept, accept + 1)
-        self.touch(("reg", REG_STATUS), accept, accept + 1, "negative bin")
+            self.clean = 0
+            self.flag = 0
+            self.count("seq", 1, accept, capture + EVENT_EDGE_LAST)
+        self.touch(("reg", REG_STATUS), accept, accept, "negative bin")
 
     def read_code(self, profile_index, edge):
         word = self.read_memory(MEM_PROFILE, profile_index >> 4,
-                                (self.epoch, edge), "profile read")
+                                self.now(edge), "profile read")
         self.touch(("mem", (MEM_PROFILE, profile_index >> 4)), edge, edge,
                    "profile read")
         if word is None:
             return None
         return arith.profile_code(word, profile_index)
 
-    def accept_positive(self, record, k, i, q, capture, accept, line):
-        now = (self.epoch, accept)
-        self.delay_writebacks(accept)
+    def order_holds(self, k):
+        """Positive index order against the symbol's earlier positive bins.
 
-        order_ok = self.max_positive is None or k > self.max_positive
+        The rules compare with every positive index accepted before in the
+        symbol. A stimulus in which the last accepted index would give
+        another answer is refused, so the vectors hold under either wording.
+        """
+        above_all = self.max_positive is None or k > self.max_positive
+        above_last = self.last_positive is None or k > self.last_positive
+        if above_all != above_last:
+            raise AmbiguityError("bin %d: order against the highest and the"
+                                 " last positive bin differ" % k)
+        return above_all
+
+    def accept_positive(self, record, k, i, q, capture, accept, line):
+        now = self.now(accept)
+        self.hold_writebacks(accept)
+
+        order_ok = self.order_holds(k)
         if order_ok:
             self.max_positive = k
+        self.last_positive = k
         toggle = self.toggle
         self.toggle ^= 1
         engine_ok = self.num_engines == 2 or toggle == 0
-        if self.flag[0] != self.flag[1]:
-            raise AmbiguityError("negative-half flag depends on the drop rule"
-                                 " at bin %d" % k)
-        flag = self.flag[0]
+        flag = self.flag
 
         # stream reads at the accept edge
         coef_word = self.read_memory(MEM_COEF, k, now, "coefficient read")
@@ -538,68 +626,59 @@ class IqeqModel:
                 errors = (slice_pos[2:], slice_neg[2:])
                 record["decisions"] = (slice_pos[:2], slice_neg[:2])
 
-        # dispatch
+        # dispatch terms, UPDATE_EN sampled at the accept edge
         if code_pos is None or code_neg is None:
-            known_other = [c for c in (code_pos, code_neg) if c is not None]
-            qam = None
-            if any(not arith.is_qam(c) for c in known_other):
-                qam = False
+            known = [c for c in (code_pos, code_neg) if c is not None]
+            qam = False if any(not arith.is_qam(c) for c in known) else None
         else:
             qam = arith.is_qam(code_pos) and arith.is_qam(code_neg)
         update_en = self.ctrl & 1
-        self.touch(("reg", REG_CTRL), accept, capture + DISPATCH_EDGE_LAST,
-                   "dispatch decision")
-        others = flag and order_ok and update_en and engine_ok
+        self.touch(("reg", REG_CTRL), accept, accept, "dispatch decision")
+        qualified = bool(order_ok and update_en and engine_ok)
         if qam is None:
-            dispatch = None if others else False
+            dispatch = None if qualified and flag else False
+            skip = None if qualified and not flag else False
         else:
-            dispatch = bool(qam and others)
+            dispatch = bool(qam and qualified and flag)
+            skip = bool(qam and qualified and not flag)
 
-        # counters, literal reading first, then the narrower reading
-        last = capture + DISPATCH_EDGE_LAST
+        last = capture + EVENT_EDGE_LAST
         if not order_ok:
-            self.count_world("seq", 0, 1, accept, last)
-        if qam is None:
-            if not flag:
-                self.count_world("skip", 0, None, accept, last)
-        elif qam and not flag:
-            self.count_world("skip", 0, 1, accept, last)
-        rest = update_en and engine_ok
-        if not order_ok and flag and rest and qam is not False:
-            self.count_world("seq", 1, 1 if qam else None, accept, last)
-        if order_ok and not flag and rest and qam is not False:
-            self.count_world("skip", 1, 1 if qam else None, accept, last)
-        if dispatch is None:
-            self.count("update", None, None, accept, last)
-        elif dispatch:
-            self.count("update", 1, 1, accept, last)
+            self.count("seq", 1, accept, last)
+        if skip is not False:
+            self.count("skip", None if skip is None else 1, accept, last)
+        if dispatch is not False:
+            self.count("update", None if dispatch is None else 1, accept,
+                       last)
 
         record["pair"] = k
+        record["image"] = x_neg
         record["codes"] = (code_pos, code_neg)
         record["outputs"] = values
         record["errors"] = errors
         record["dispatched"] = dispatch
+        record["skipped"] = skip
+        record["toggle"] = toggle
         record["flag"] = flag
+        record["order"] = order_ok
 
         if dispatch is not False:
             self.dispatch(record, k, i, q, x_neg, coef_word, errors,
                           capture, accept, dispatch)
 
-        output = Output(line, k, (self.epoch, capture + OUTPUT_EDGE_OFFSET),
+        output = Output(line, k, self.now(capture + OUTPUT_EDGE_OFFSET),
                         values, record)
         self.pending_outputs.append(output)
 
     def dispatch(self, record, k, i, q, x_neg, coef_word, errors, capture,
                  accept, dispatch):
-        corr_word = self.read_memory(MEM_CORR, k, (self.epoch, accept),
+        corr_word = self.read_memory(MEM_CORR, k, self.now(accept),
                                      "correlation read")
         self.touch(("mem", (MEM_CORR, k)), accept, accept, "correlation read")
         new_coef = None
         new_corr = None
         if (dispatch and coef_word is not None and corr_word is not None
                 and x_neg is not None and errors is not None):
-            if self.n_shadow is None:
-                raise ModelError("dispatch without a copied n")
             trace = {}
             w_new, p_new = self.update_function(
                 arith.unpack_coef(coef_word), arith.unpack_corr(corr_word),
@@ -617,244 +696,420 @@ class IqeqModel:
         edge = capture + self.writeback_offset
         source = "write-back of pair %d" % k
         coef_write = self.add_pending(MEM_COEF, k, edge, edge, new_coef,
-                                      source)
+                                      source, writeback=True)
         corr_write = self.add_pending(MEM_CORR, k, edge, edge, new_corr,
-                                      source)
+                                      source, writeback=True)
         record["writeback"] = (coef_write, corr_write)
 
-    def delay_writebacks(self, edge):
-        """A stream read on the write-back edge pushes the write one cycle."""
-        now = (self.epoch, edge)
+    def writebacks(self):
         for writes in self.pending.values():
             for write in writes:
-                if not write.source.startswith("write-back"):
-                    continue
-                if write.epoch == self.epoch:
-                    if write.low == write.high == edge:
-                        write.low += 1
-                        write.high += 1
-                    continue
-                low, high = self.difference((write.epoch, write.low), now)
-                if low <= write.high - write.low and high >= 0:
-                    write.high += 1
+                if write.writeback and not write.cancelled:
+                    yield write
+
+    def hold_writebacks(self, edge):
+        """A stream read on the write-back edge holds the write one edge."""
+        now = self.now(edge)
+        for write in self.writebacks():
+            if write.held:
+                continue
+            if write.epoch == self.epoch:
+                if write.low == write.high == edge:
+                    write.low += WRITEBACK_HOLD_EDGES
+                    write.high += WRITEBACK_HOLD_EDGES
+                    write.held = True
+                continue
+            low, high = self.difference((write.epoch, write.low), now)
+            if low <= write.high - write.low and high >= 0:
+                raise AmbiguityError("stream read may meet the %s"
+                                     % write.source)
+
+    def check_dropped_read(self, edge):
+        """A dropped positive bin on a write-back edge is kept out."""
+        now = self.now(edge)
+        for write in self.writebacks():
+            low, high = self.difference((write.epoch, write.low), now)
+            if low <= write.high - write.low and high >= 0:
+                raise AmbiguityError("positive bin dropped on the edge of"
+                                     " the %s" % write.source)
 
     # ------------------------------------------------------------------------
     # Counters
     # ------------------------------------------------------------------------
 
-    def count_world(self, name, world, amount, low, high):
-        value = self.counts[name][world]
+    def count(self, name, amount, low, high):
+        value = self.counts[name]
         if value is not None:
             value = None if amount is None else min(COUNT_MAX, value + amount)
-        self.counts[name][world] = value
-        register = [r for r, n in COUNTERS.items() if n == name][0]
-        self.touch(("reg", register), low, high, "%s count" % name)
-
-    def count(self, name, amount_literal, amount_narrow, low, high):
-        self.count_world(name, 0, amount_literal, low, high)
-        self.count_world(name, 1, amount_narrow, low, high)
+        self.counts[name] = value
+        self.touch(("reg", COUNTER_REGISTER[name]), low, high,
+                   "%s count" % name)
 
     # ------------------------------------------------------------------------
     # Resets
     # ------------------------------------------------------------------------
 
-    def core_reset(self, wait, cycles):
-        if not 1 <= cycles <= 0xFFFF:
+    def core_reset(self, wait, cycles, follow_up=0):
+        if not CORE_RESET_MIN_CYCLES <= cycles <= 0xFFFF:
             raise ModelError("core reset length %d out of range" % cycles)
+        if not 0 <= follow_up <= 3:
+            raise ModelError("follow-up read K = %d out of range" % follow_up)
         s = self.start(wait)
-        self.add_op(OP_CORE_RESET, wait, cycles)
+        self.add_op(OP_CORE_RESET, wait, reset_payload(cycles, follow_up))
         self.cycle = s + 1
-        first_low = s + 1
-        first_high = s + cycles + 1
-        first_edge = first_low + 2
-        if not self.core_started:
-            self.core_started = True
-        else:
-            self.retire()
-        for epoch, low, high in self.core_resets[-4:]:
-            self.at_least((epoch, high + 2), (self.epoch, first_low), 0,
+        reset = CoreReset(self.epoch, s + 1, s + cycles + 1)
+        first_edge = self.now(reset.first_edge)
+        if self.core_started:
+            self.retire(self.now(s + 1))
+        self.core_started = True
+        for other in self.core_resets[-4:]:
+            self.at_least((other.epoch, other.first_high + 2),
+                          self.now(reset.first_low), 0,
                           "overlapping core resets")
 
         # transfers that may still be in flight
+        unknown_lanes = set()
         for transfer in self.transfers:
-            if transfer.error:
+            if self.certain((transfer.epoch, transfer.done[1]), first_edge,
+                            0):
                 continue
-            if not self.at_least((transfer.epoch, transfer.done_high),
-                                 (self.epoch, first_low), 1,
-                                 "transfer across a core reset"):
-                raise AmbiguityError("AHB transfer may be in flight at a core"
-                                     " reset")
+            if not transfer.either:
+                raise AmbiguityError("AHB transfer of 0x%02X may be in flight"
+                                     " at a core reset" % transfer.addr)
+            unknown_lanes |= self.unknown_effect(transfer)
+            self.orphan_until = self.now(reset.first_high + ORPHAN_DELAY)
+            transfer.done = (transfer.done[0],
+                             self.end_at_core_reset(transfer, reset))
 
-        # pairs and updates from before the reset
-        reset_edge = (self.epoch, first_edge)
+        # pairs, buffer writes and updates from before the reset
         keep = []
         for record in self.pending_outputs:
-            if self.at_least(reset_edge, record.time, 0, "output kill"):
+            if self.at_least(first_edge, record.time, 0, "output kill"):
                 record.sample["killed"] = True
             else:
                 keep.append(record)
         self.pending_outputs = keep
+        if self.buffer_write is not None:
+            epoch, edge, word, old = self.buffer_write
+            if self.at_least(first_edge, (epoch, edge), 0,
+                             "buffer write against core reset"):
+                self.buffer[word] = old
+            self.buffer_write = None
+        for write in list(self.writebacks()):
+            if self.at_least(first_edge, (write.epoch, write.high), 0,
+                             "write-back against core reset"):
+                if not self.at_least(first_edge, (write.epoch, write.low), 0,
+                                     "write-back against core reset"):
+                    raise AmbiguityError("%s may land on either side of the"
+                                         " reset" % write.source)
+                write.cancelled = True
+                write.source += " (cancelled)"
         for key in list(self.pending):
-            writes = []
-            for write in self.pending[key]:
-                if not write.source.startswith("write-back"):
-                    writes.append(write)
-                    continue
-                margin = WRITEBACK_KILL_MARGIN
-                low = self.at_least(reset_edge, (write.epoch, write.low),
-                                    margin, "write-back kill")
-                high = self.at_least((write.epoch, write.high), reset_edge,
-                                     1 + margin, "write-back kill")
-                if low:
-                    write.source += " (cancelled)"
-                    continue
-                if not high:
-                    raise AmbiguityError("write-back of word %d lands within"
-                                         " %d of the reset edge"
-                                         % (key[1], margin))
-                writes.append(write)
-            if writes:
-                self.pending[key] = writes
-            else:
+            self.pending[key] = [write for write in self.pending[key]
+                                 if not write.cancelled]
+            if not self.pending[key]:
                 del self.pending[key]
 
-        self.core_resets.append((self.epoch, first_low, first_high))
+        self.core_resets.append(reset)
         self.clear_core_state()
+        self.mem_unknown |= unknown_lanes
+        self.estimate += 2
+        if follow_up:
+            self.follow_up_read(OP_CORE_RESET, follow_up,
+                                reset.first_high - 1)
+        return reset
 
-    def fabric_reset(self, wait, hclk_cycles):
-        if not 1 <= hclk_cycles <= 0xFFFF:
+    def fabric_reset(self, wait, hclk_cycles, follow_up=0):
+        if not FABRIC_RESET_MIN_HCLK <= hclk_cycles <= 0xFFFF:
             raise ModelError("fabric reset length %d out of range"
                              % hclk_cycles)
+        if not 0 <= follow_up <= 3:
+            raise ModelError("follow-up read K = %d out of range" % follow_up)
         s = self.start(wait)
-        self.add_op(OP_FABRIC_RESET, wait, hclk_cycles)
-        self.fabric_started = True
-        for transfer in self.transfers:
-            if not self.at_least((transfer.epoch, transfer.done_high),
-                                 (self.epoch, s), 1,
-                                 "transfer across a fabric reset"):
-                raise AmbiguityError("AHB transfer may be in flight at a"
-                                     " fabric reset")
-        # hresetn falls after the next hclk edge, up to one hclk later
-        self.new_epoch(HCLK_CYCLES)
-        first_low = s
+        self.add_op(OP_FABRIC_RESET, wait,
+                    reset_payload(hclk_cycles, follow_up))
+        self.cycle = s + 1
+        # hresetn falls right after the first hclk edge after the op cycle
+        fall = (s + 1, s + HCLK_CYCLES)
         length = hclk_cycles * HCLK_CYCLES
-        self.fabric_resets.append((self.epoch, first_low, first_low + length,
-                                   first_low + length + FABRIC_TAIL))
-        self.cycle = first_low + 1
-        self.bus_done_low = -1
-        self.bus_done_high = -1
+        release = (fall[0] + length, fall[1] + length)
+        reset = FabricReset(self.epoch, fall, release)
+        if self.fabric_started:
+            self.retire(self.now(s + 1))
+        self.fabric_started = True
+
+        # a transfer in progress is dropped, a queued one must have started
+        open_transfers = [transfer for transfer in self.transfers
+                          if not self.certain((transfer.epoch,
+                                               transfer.done[1]),
+                                              self.now(fall[0]), 0)]
+        if len(open_transfers) > 1:
+            raise AmbiguityError("more than one AHB transfer open at a fabric"
+                                 " reset")
+        for transfer in open_transfers:
+            if not transfer.cut:
+                raise AmbiguityError("AHB transfer of 0x%02X may be in"
+                                     " progress at a fabric reset"
+                                     % transfer.addr)
+            if not self.at_least((transfer.epoch, transfer.post + HCLK_CYCLES),
+                                 self.now(s), 0, "transfer before fabric"
+                                 " reset"):
+                raise AmbiguityError("AHB transfer of 0x%02X may still be"
+                                     " queued at a fabric reset"
+                                     % transfer.addr)
+            self.mem_unknown |= self.unknown_effect(transfer)
         self.transfers = []
+        self.fabric_resets.append(reset)
         self.estimate += 2
+        if follow_up:
+            self.follow_up_read(OP_FABRIC_RESET, follow_up, release[0],
+                                release[1])
+        return reset
+
+    def unknown_effect(self, transfer):
+        """MEM_DATA lanes that a cut or either-way write may have set."""
+        if not transfer.write:
+            return set()
+        if transfer.addr in REG_MEM_DATA:
+            return {REG_MEM_DATA.index(transfer.addr)}
+        if transfer.addr in (REG_ID, REG_STATUS):
+            return set()
+        raise AmbiguityError("write of 0x%02X may or may not take effect"
+                             % transfer.addr)
+
+    def end_at_core_reset(self, transfer, reset):
+        """Latest end of a transfer that a core reset meets.
+
+        One whose address phase precedes the first reset edge ends by the
+        sixth hclk edge after it. One whose address phase falls inside the
+        reset ends with its ERROR three hclk edges later.
+        """
+        if transfer.epoch != reset.epoch:
+            return transfer.done[1]
+        first = reset.first_edge
+        abort = first + ABORT_EDGES * HCLK_CYCLES
+        low, high = transfer.address
+        if high < first:
+            return min(transfer.done[1], abort)
+        if low >= first + RESET_MARGIN and \
+                high <= reset.settled_edge - RESET_MARGIN:
+            return high + ERROR_END
+        if low >= first + RESET_MARGIN:
+            return transfer.done[1]
+        return max(min(transfer.done[1], abort), high + ERROR_END)
+
+    @staticmethod
+    def follow_up_address(follow_up, release_low, release_high):
+        return (release_low + HCLK_CYCLES * (follow_up - 1) + 1,
+                release_high + HCLK_CYCLES * follow_up)
+
+    def bus_free_by(self, edge, reset=None):
+        """Every queued transfer has certainly ended by the given edge."""
+        for transfer in self.transfers:
+            done = transfer.done[1]
+            if reset is not None and not self.certain(
+                    (transfer.epoch, done), self.now(reset.first_edge), 0):
+                done = self.end_at_core_reset(transfer, reset)
+            if not self.certain((transfer.epoch, done), self.now(edge), 0):
+                return False
+        return True
+
+    def follow_up_clear(self, wait, cycles, follow_up):
+        """Whether a core reset issued now can carry the K-th edge read."""
+        s = self.cycle + wait
+        reset = CoreReset(self.epoch, s + 1, s + cycles + 1)
+        address = self.follow_up_address(follow_up, reset.first_high - 1,
+                                         reset.first_high - 1)
+        if not self.bus_free_by(address[0], reset):
+            return False
+        for fabric in self.fabric_resets[-2:]:
+            if not self.certain((fabric.epoch, fabric.release[1]
+                                 + 3 * HCLK_CYCLES), self.now(address[0]), 0):
+                return False
+        return True
+
+    def follow_up_read(self, kind, follow_up, release_low,
+                       release_high=None):
+        """Read of ID at the K-th hclk edge after the reset input rises.
+
+        The testbench holds the read for that edge and fails when the bus is
+        still busy there, so every earlier transfer must have ended.
+        """
+        if release_high is None:
+            release_high = release_low
+        address = self.follow_up_address(follow_up, release_low, release_high)
+        if kind == OP_CORE_RESET:
+            if not self.bus_free_by(address[0]):
+                raise AmbiguityError("bus may be busy at the follow-up read"
+                                     " K = %d" % follow_up)
+            for fabric in self.fabric_resets[-2:]:
+                if not self.certain((fabric.epoch, fabric.release[1]
+                                     + 3 * HCLK_CYCLES),
+                                    self.now(address[0]), 0):
+                    raise AmbiguityError("follow-up read K = %d meets a"
+                                         " fabric reset" % follow_up)
+        outcome = self.reset_outcome(address, self.now(address[1]
+                                                       + REGISTER_DONE_MAX))
+        if kind == OP_FABRIC_RESET or follow_up >= 2:
+            if outcome != "clear":
+                raise AmbiguityError("follow-up read K = %d meets a core"
+                                     " reset" % follow_up)
+        elif outcome == "error":
+            raise ModelError("follow-up read K = 1 inside the core reset")
+        self.estimate = (max(self.estimate, self.estimate_bus)
+                         + HCLK_CYCLES * follow_up + REGISTER_DONE_MAX + 8)
+        self.bus_drained()
+        self.cycle = address[0] + REGISTER_DONE_MIN
+        self.new_epoch(INFINITE)
 
     # ------------------------------------------------------------------------
     # Bus
     # ------------------------------------------------------------------------
 
-    def schedule_transfer(self, s, blocking):
-        self.transfers = self.transfers[-32:]
-        start_low = max(s, self.bus_done_low)
-        start_high = max(s, self.bus_done_high)
+    def reset_outcome(self, address, done):
+        """'clear', 'error' or 'either' against the recent core resets.
 
-        # a transfer that starts in the fabric reset tail waits for it
-        for epoch, low, high, tail in self.fabric_resets[-4:]:
-            if self.at_least((epoch, tail), (self.epoch, start_low), 0,
-                             "transfer against fabric reset"):
+        A transfer whose address phase ends while the core is in reset gets
+        ERROR and has no effect. One that ends before the reset, or whose
+        address phase follows the end of the reset, is served normally.
+        """
+        result = "clear"
+        for reset in self.core_resets[-4:]:
+            first = (reset.epoch, reset.first_edge)
+            settled = (reset.epoch, reset.settled_edge)
+            if self.certain(settled, self.now(address[0]), RESET_MARGIN):
                 continue
-            if not self.at_least((epoch, high), (self.epoch, start_low), 0,
-                                 "transfer against fabric reset"):
-                raise AmbiguityError("AHB transfer starts while hresetn is"
-                                     " low")
-            start_high = max(start_high, tail)
-
-        land_low = start_low + BUS_LAND_MIN
-        done_low = start_low + BUS_DONE_MIN
-        if blocking:
-            land_high = INFINITE
-            done_high = INFINITE
-        else:
-            land_high = start_high + BUS_LAND_MAX
-            done_high = start_high + BUS_DONE_MAX
-        return start_low, start_high, land_low, land_high, done_low, done_high
-
-    def core_in_reset(self, start_low, start_high, done_high):
-        """True when the transfer certainly gets ERROR for a core reset."""
-        result = False
-        for epoch, first_low, first_high in self.core_resets[-4:]:
-            settled = (epoch, first_low + 2 + CORE_FLAG_SETTLE)
-            released = (epoch, first_high + 1)
-            clear = (epoch, first_high + 1 + CORE_FLAG_CLEAR)
-            begin = (self.epoch, start_low)
-            end = (self.epoch, start_high)
-            if self.at_least(clear, begin, 0, "transfer after core reset"):
+            if self.certain(done, first, 0):
                 continue
-            if done_high != INFINITE and self.at_least(
-                    (self.epoch, done_high), (epoch, first_low), 1,
-                    "transfer before core reset"):
+            inside = (self.certain(first, self.now(address[0]), RESET_MARGIN)
+                      and self.certain(self.now(address[1]), settled,
+                                       RESET_MARGIN))
+            if inside:
+                if result == "clear":
+                    result = "error"
                 continue
-            if (self.at_least(settled, begin, 0, "transfer in core reset")
-                    and self.at_least(end, released, 0,
-                                      "transfer in core reset")):
-                result = True
-                continue
-            raise AmbiguityError("AHB transfer meets a core reset edge")
+            result = "either"
         return result
 
-    def bus_op(self, wait, nonblocking):
+    def fabric_delay(self, low, high):
+        """A transfer waits for the end of a fabric reset.
+
+        The master issues nothing while hresetn is low, and the slave holds
+        an address phase taken in its reset tail for two more hclk edges.
+        """
+        extra = 0
+        for reset in self.fabric_resets[-2:]:
+            served = (reset.epoch, reset.release[1] + 3 * HCLK_CYCLES)
+            if self.certain(served, self.now(low), 0):
+                continue
+            if reset.epoch != self.epoch:
+                raise AmbiguityError("AHB transfer may start in an earlier"
+                                     " fabric reset")
+            low = max(low, reset.release[0] + HCLK_CYCLES)
+            high = max(high, reset.release[1] + 2 * HCLK_CYCLES)
+            extra = FABRIC_HOLD
+        return low, high, extra
+
+    def schedule(self, s, memory, blocking):
+        """Address phase, core access and end of a transfer."""
+        address_low = s + ADDRESS_MIN
+        address_high = s + ADDRESS_MAX
+        for transfer in self.transfers:
+            if transfer.epoch != self.epoch:
+                continue
+            address_low = max(address_low, transfer.done[0])
+            address_high = max(address_high, transfer.done[1])
+        address_low, address_high, extra = self.fabric_delay(address_low,
+                                                             address_high)
+        if self.orphan_until is not None and not self.certain(
+                self.orphan_until, self.now(address_low), 0):
+            extra += ORPHAN_DELAY
+        done_max = MEMORY_DONE_MAX if memory else REGISTER_DONE_MAX
+        land_max = MEMORY_LAND_MAX if memory else REGISTER_LAND_MAX
+        address = (address_low, address_high)
+        land = (address_low + LAND_MIN, address_high + land_max + extra)
+        done = (address_low + REGISTER_DONE_MIN,
+                address_high + done_max + extra)
+        if blocking:
+            land = (land[0], INFINITE)
+            done = (done[0], INFINITE)
+        return address, land, done
+
+    def bus_op(self, wait, addr, write, nonblocking, either, cut):
         s = self.start(wait)
         self.require_started("AHB transfer")
-        self.retire()
-        timing = self.schedule_transfer(s, not nonblocking)
-        start_low, start_high, _, _, _, done_high = timing
-        in_reset = self.core_in_reset(start_low, start_high, done_high)
-        return s, timing, in_reset
-
-    def bus_finish(self, s, timing, nonblocking, error):
-        start_low, start_high, _, _, done_low, done_high = timing
-        self.transfers.append(Transfer(self.epoch, start_low, start_high,
-                                       done_high, error))
+        self.retire(self.now(s))
+        memory = write and addr == REG_MEM_CMD
+        address, land, done = self.schedule(s, memory, not nonblocking)
         if nonblocking:
-            self.bus_done_low = done_low
-            self.bus_done_high = done_high
-            self.cycle = s + 1
-            self.estimate_bus = (max(self.estimate_bus, self.estimate)
-                                 + BUS_TRANSFER_ESTIMATE)
+            outcome = self.reset_outcome(address, self.now(done[1]))
         else:
-            self.estimate = (max(self.estimate, self.estimate_bus)
-                             + BUS_TRANSFER_ESTIMATE)
-            self.bus_drained()
-            self.new_epoch(INFINITE)
-            self.cycle = done_low
-            self.bus_done_low = -1
-            self.bus_done_high = -1
-            self.transfers = []
+            outcome = self.reset_outcome(address, self.now(INFINITE))
+        if outcome == "either" and not either:
+            raise AmbiguityError("AHB transfer of 0x%02X meets a core reset"
+                                 % addr)
+        if cut and not nonblocking:
+            raise ModelError("a transfer that a fabric reset may cut must be"
+                             " non-blocking")
+        transfer = Transfer(self.epoch, s, address, land, done, write, addr,
+                            either, cut)
+        return s, transfer, outcome
 
-    def register_window(self, resource, s, timing, blocking, what):
-        land_high = timing[3]
-        if blocking:
-            self.add_window(resource, s, s, True, what)
+    def bus_finish(self, s, transfer, nonblocking, memory):
+        bus_time = 4 * (10 if memory else 9)
+        if nonblocking:
+            self.transfers.append(transfer)
+            self.cycle = s + 1
+            self.estimate_bus = (max(self.estimate_bus, self.estimate + 6)
+                                 + bus_time)
         else:
-            self.add_window(resource, s, land_high, False, what)
+            self.estimate = (max(self.estimate + 6, self.estimate_bus)
+                             + bus_time + 2)
+            self.estimate_bus = self.estimate
+            self.bus_drained()
+            self.cycle = transfer.done[0]
+            self.new_epoch(INFINITE)
+
+    def register_window(self, resource, transfer, blocking, what):
+        if blocking:
+            self.add_window(resource, transfer.land[0], transfer.land[0],
+                            True, what)
+        else:
+            self.add_window(resource, transfer.land[0], transfer.land[1],
+                            False, what)
 
     @staticmethod
     def valid_access(addr, hsize):
         return hsize == 2 and addr & 3 == 0 and addr in REGISTERS
 
-    def ahb_write(self, wait, addr, data, hsize=2, nonblocking=False):
-        s, timing, in_reset = self.bus_op(wait, nonblocking)
-        error = in_reset or not self.valid_access(addr, hsize)
-        if not error:
-            error = self.apply_write(s, timing, not nonblocking, addr, data)
+    def ahb_write(self, wait, addr, data, hsize=2, nonblocking=False,
+                  either=False, cut=False):
+        s, transfer, outcome = self.bus_op(wait, addr, True, nonblocking,
+                                           either, cut)
+        memory = addr == REG_MEM_CMD
+        if outcome == "error" or not self.valid_access(addr, hsize):
+            error = True
+        elif outcome == "either":
+            error = False
+            self.mem_unknown |= self.unknown_effect(transfer)
+        else:
+            error = self.apply_write(transfer, not nonblocking, addr, data)
         self.add_op(OP_AHB_WRITE, wait,
-                    ahb_payload(addr, data, error, False, nonblocking, hsize))
-        self.bus_finish(s, timing, nonblocking, error)
-        return error
+                    ahb_payload(addr, data, error, False, nonblocking, hsize,
+                                either, cut))
+        self.bus_finish(s, transfer, nonblocking, memory)
+        return "either" if either and outcome != "clear" else error
 
-    def ahb_read(self, wait, addr, hsize=2, nonblocking=False, compare=True):
-        s, timing, in_reset = self.bus_op(wait, nonblocking)
-        error = in_reset or not self.valid_access(addr, hsize)
+    def ahb_read(self, wait, addr, hsize=2, nonblocking=False, compare=True,
+                 either=False, cut=False):
+        s, transfer, outcome = self.bus_op(wait, addr, False, nonblocking,
+                                           either, cut)
         data = 0
+        error = outcome == "error" or not self.valid_access(addr, hsize)
         if not error:
-            data = self.apply_read(s, timing, not nonblocking, addr)
+            data = self.apply_read(transfer, not nonblocking, addr)
+            if outcome == "either" and addr != REG_ID:
+                data = None
             if data is None:
                 if compare:
                     raise ModelError("read of 0x%02X returns an unknown value"
@@ -862,113 +1117,109 @@ class IqeqModel:
                 data = 0
         self.add_op(OP_AHB_READ, wait,
                     ahb_payload(addr, data, error, compare and not error,
-                                nonblocking, hsize))
-        self.bus_finish(s, timing, nonblocking, error)
-        return error, data
+                                nonblocking, hsize, either, cut))
+        self.bus_finish(s, transfer, nonblocking, False)
+        return ("either" if either and outcome != "clear" else error), data
 
-    def apply_write(self, s, timing, blocking, addr, data):
+    def apply_write(self, transfer, blocking, addr, data):
         what = "AHB write of 0x%02X" % addr
         if addr in (REG_ID, REG_STATUS):
-            raise AmbiguityError("write to read-only register 0x%02X" % addr)
+            return False
         if addr == REG_CTRL:
-            if data & ~1:
-                raise AmbiguityError("CTRL write sets undefined bits")
-            self.register_window(("reg", REG_CTRL), s, timing, blocking, what)
+            self.register_window(("reg", REG_CTRL), transfer, blocking, what)
             self.ctrl = data & 1
         elif addr == REG_LAMBDA:
-            if not arith.N_MIN <= data <= arith.N_MAX:
+            if not arith.N_MIN <= data & 0xF <= arith.N_MAX:
                 return True
-            self.register_window(("reg", REG_LAMBDA), s, timing, blocking,
+            self.register_window(("reg", REG_LAMBDA), transfer, blocking,
                                  what)
-            self.n = data
+            self.n = data & 0xF
         elif addr in COUNTERS:
-            self.register_window(("reg", addr), s, timing, blocking, what)
-            self.counts[COUNTERS[addr]] = [0, 0]
+            self.register_window(("reg", addr), transfer, blocking, what)
+            self.counts[COUNTERS[addr]] = 0
         elif addr == REG_MEM_ADDR:
-            if data & ~0x307FF:
-                raise AmbiguityError("MEM_ADDR write sets undefined bits")
-            self.mem_addr = data
+            self.mem_addr = data & MEM_ADDR_MASK
         elif addr == REG_MEM_CMD:
-            if data & ~1:
-                raise AmbiguityError("MEM_CMD write sets undefined bits")
-            return self.memory_access(s, timing, blocking, data & 1)
+            return self.memory_access(transfer, blocking, data & 1)
         else:
             lane = REG_MEM_DATA.index(addr)
             self.mem_data &= ~(0xFFFFFFFF << (32 * lane))
             self.mem_data |= (data & 0xFFFFFFFF) << (32 * lane)
+            self.mem_unknown.discard(lane)
         return False
 
-    def memory_access(self, s, timing, blocking, write):
+    def memory_access(self, transfer, blocking, write):
         memory = (self.mem_addr >> 16) & 3
         address = self.mem_addr & 0x7FF
         if memory == 3 or address >= MEM_DEPTH[memory]:
             return True
-        land_low, land_high = timing[2], timing[3]
+        land_low, land_high = transfer.land
         key = (memory, address)
         what = "AHB %s of word %d of memory %d" % (
             "write" if write else "read", address, memory)
         width = MEM_WIDTH[memory]
         if write:
+            lanes = {lane for lane in self.mem_unknown if 32 * lane < width}
+            if lanes:
+                raise ModelError("%s with MEM_DATA lanes %s unknown"
+                                 % (what, sorted(lanes)))
             value = self.mem_data & ((1 << width) - 1)
             high = land_low if blocking else land_high
             self.add_pending(memory, address, land_low, high, value, what,
                              closes_epoch=blocking)
         else:
-            value = self.read_memory(memory, address, (self.epoch, land_low),
+            value = self.read_memory(memory, address, self.now(land_low),
                                      what)
             span = (self.epoch, land_low, land_low if blocking else land_high,
                     blocking)
             for pending in self.pending.get(key, []):
-                if self.overlaps(pending.span(), span, what):
+                if self.overlaps(pending.span(), span):
                     raise AmbiguityError("%s meets %s" % (what,
                                                           pending.source))
             self.add_window(("mem", key), span[1], span[2], blocking, what)
+            if value is None:
+                raise ModelError("%s returns a word never written" % what)
             self.mem_data = value
+            self.mem_unknown = set()
         return False
 
-    def apply_read(self, s, timing, blocking, addr):
+    def apply_read(self, transfer, blocking, addr):
         what = "AHB read of 0x%02X" % addr
         if addr == REG_ID:
             return ID_VALUE
         if addr == REG_CTRL:
-            self.register_window(("reg", REG_CTRL), s, timing, blocking, what)
+            self.register_window(("reg", REG_CTRL), transfer, blocking, what)
             return self.ctrl
         if addr == REG_LAMBDA:
-            self.register_window(("reg", REG_LAMBDA), s, timing, blocking,
+            self.register_window(("reg", REG_LAMBDA), transfer, blocking,
                                  what)
             return self.n
         if addr == REG_STATUS:
-            self.register_window(("reg", REG_STATUS), s, timing, blocking,
+            self.register_window(("reg", REG_STATUS), transfer, blocking,
                                  what)
-            if self.flag[0] != self.flag[1] or self.clean[0] != self.clean[1]:
-                raise AmbiguityError("STATUS depends on the drop rule")
-            return self.flag[0] | (self.parity << 1) | (self.clean[0] << 2)
+            return self.flag | (self.parity << 1) | (self.clean << 2)
         if addr in COUNTERS:
-            self.register_window(("reg", addr), s, timing, blocking, what)
-            literal, narrow = self.counts[COUNTERS[addr]]
-            if literal != narrow:
-                raise AmbiguityError("%s differs between the readings of the"
-                                     " counting rule (%s, %s)"
-                                     % (COUNTERS[addr], literal, narrow))
-            return literal
+            self.register_window(("reg", addr), transfer, blocking, what)
+            return self.counts[COUNTERS[addr]]
         if addr == REG_MEM_ADDR:
             return self.mem_addr
         if addr == REG_MEM_CMD:
             return 0
         lane = REG_MEM_DATA.index(addr)
-        if self.mem_data is None:
+        if lane in self.mem_unknown:
             return None
         return (self.mem_data >> (32 * lane)) & 0xFFFFFFFF
 
     def bus_drained(self):
-        """Every queued transfer has landed before the next operation."""
+        """Every queued transfer has ended before the next operation."""
         for writes in self.pending.values():
             for write in writes:
-                if not write.source.startswith("write-back"):
+                if not write.writeback:
                     write.closes_epoch = True
         for windows in self.windows.values():
             for window in windows:
                 window.closes_epoch = True
+        self.transfers = []
 
     def idle_wait(self, wait):
         s = self.start(wait)
@@ -977,21 +1228,23 @@ class IqeqModel:
         self.bus_drained()
         self.new_epoch(INFINITE)
         self.cycle = s + 1
-        self.bus_done_low = -1
-        self.bus_done_high = -1
-        self.transfers = []
 
     def mark(self, wait, number):
         s = self.start(wait)
         self.add_op(OP_MARK, wait, number & 0xFFFF)
-        self.new_epoch(1)
-        self.cycle = s
+        self.cycle = s + 1
 
     def end(self, wait=0):
         s = self.start(wait)
         self.add_op(OP_END, wait, 0)
-        self.cycle = s + 200
-        self.estimate += 200
+        self.estimate = max(self.estimate, self.estimate_bus) + END_CYCLES
+        self.retire(self.now(s))
+        for transfer in self.transfers:
+            if not self.certain((transfer.epoch, transfer.done[1]),
+                                self.now(s + END_CYCLES), 1):
+                raise ModelError("AHB transfer of 0x%02X may still be open"
+                                 " at the end" % transfer.addr)
+        self.cycle = s + END_CYCLES
         self.new_epoch(INFINITE)
         for record in self.pending_outputs:
             self.finalize(record)
@@ -1047,21 +1300,24 @@ def replay(words, **options):
         elif opcode in (OP_AHB_WRITE, OP_AHB_READ):
             addr = payload & 0x1FFFF
             data = (payload >> 32) & 0xFFFFFFFF
-            error = (payload >> 64) & 1
-            compare = (payload >> 65) & 1
+            compare = bool((payload >> 65) & 1)
             nonblocking = bool((payload >> 66) & 1)
             hsize = (payload >> 67) & 7
+            either = bool((payload >> 70) & 1)
+            cut = bool((payload >> 71) & 1)
             if opcode == OP_AHB_WRITE:
-                model.ahb_write(wait, addr, data, hsize, nonblocking)
+                model.ahb_write(wait, addr, data, hsize, nonblocking, either,
+                                cut)
             else:
-                model.ahb_read(wait, addr, hsize, nonblocking, bool(compare))
+                model.ahb_read(wait, addr, hsize, nonblocking, compare,
+                               either, cut)
             if model.ops[-1] != word:
                 raise ModelError("line %d: recorded response differs from"
                                  " the model" % position)
         elif opcode == OP_CORE_RESET:
-            model.core_reset(wait, payload & 0xFFFF)
+            model.core_reset(wait, payload & 0xFFFF, (payload >> 16) & 0xF)
         elif opcode == OP_FABRIC_RESET:
-            model.fabric_reset(wait, payload & 0xFFFF)
+            model.fabric_reset(wait, payload & 0xFFFF, (payload >> 16) & 0xF)
         elif opcode == OP_AHB_IDLE_WAIT:
             model.idle_wait(wait)
         elif opcode == OP_MARK:

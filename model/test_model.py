@@ -136,14 +136,59 @@ def test_seed_table():
 
 
 def test_c_n():
-    # The specification's table gives 1056824 for n = 7 and 1052689 for
-    # n = 8, which contradicts its own formula round(2^20 2^n / (2^n - 1)).
-    # The model follows the formula.
+    # formula round(2^20 2^n / (2^n - 1)), then the specification's table
+    for n in range(4, 9):
+        exact = Fraction(1 << (20 + n), (1 << n) - 1)
+        assert exact.denominator != 2
+        assert arith.c_n(n) == round(exact), (n, arith.c_n(n))
     table = {4: 1118481, 5: 1082401, 6: 1065220, 7: 1056833, 8: 1052688}
     for n, value in table.items():
         assert arith.c_n(n) == value, (n, arith.c_n(n))
-        exact = Fraction(1 << (20 + n), (1 << n) - 1)
-        assert abs(value - exact) < Fraction(1, 2)
+
+
+def double_rounded(w, p, x_pos, x_neg, e_pos, e_neg, n):
+    """P' with Q rounded to Q3.15 before the factor c_n, the wrong order."""
+    trace = {}
+    arith.update(w, p, x_pos, x_neg, e_pos, e_neg, n, trace)
+    if trace["hold"]:
+        return trace["Q"]
+    return [arith.round_sat(arith.c_n(n) * q, 20, 18) for q in trace["Q"]]
+
+
+def test_q_full_precision():
+    # Q keeps 31 fraction bits and P' is rounded once from c_n Q
+    generator = random.Random(31)
+    differs = 0
+    for _ in range(300):
+        w = [generator.randint(-8192, 8191) for _ in range(8)]
+        p = [generator.randint(2000, 60000), generator.randint(2000, 60000),
+             generator.randint(-500, 500), generator.randint(-500, 500)]
+        x_pos = (generator.randint(-20000, 20000),
+                 generator.randint(-20000, 20000))
+        x_neg = (generator.randint(-20000, 20000),
+                 generator.randint(-20000, 20000))
+        e_pos = (generator.randint(-4000, 4000), generator.randint(-4000, 4000))
+        e_neg = (generator.randint(-4000, 4000), generator.randint(-4000, 4000))
+        n = generator.randint(4, 8)
+        trace = {}
+        _, p_new = arith.update(w, p, x_pos, x_neg, e_pos, e_neg, n, trace)
+        assert trace["Q_frac"] == 31
+        expected = reference_update(w, p, x_pos, x_neg, e_pos, e_neg, n)
+        assert p_new == expected[1]
+        if p_new != double_rounded(w, p, x_pos, x_neg, e_pos, e_neg, n):
+            differs += 1
+    # the order of rounding is visible, so the check above can fail
+    assert differs > 10, differs
+
+
+def test_m_unsigned():
+    for delta in (arith.DELTA_MIN, arith.DELTA_MIN + 1, 1 << 19,
+                  (1 << 20) - 1, 3 << 19, arith.DELTA_MAX):
+        mantissa, exponent = arith.normalize(delta)
+        assert 1 << 22 <= mantissa < 1 << 23, (delta, mantissa)
+        assert -1 <= exponent <= 3
+        assert Fraction(mantissa, 1 << 22) * Fraction(2) ** exponent == \
+            Fraction(delta, 1 << 19)
 
 
 def test_conjugate_at_minimum():
@@ -264,21 +309,166 @@ def test_words():
 
 def started_model():
     m = model.IqeqModel()
-    m.fabric_reset(0, 4)
-    m.core_reset(0, 24)
+    m.fabric_reset(0, model.FABRIC_RESET_MIN_HCLK)
+    m.core_reset(0, model.CORE_RESET_MIN_CYCLES)
     m.idle_wait(64)
     return m
 
 
+def write_word(m, memory, address, value):
+    for lane in range((model.MEM_WIDTH[memory] + 31) // 32):
+        m.ahb_write(0, model.REG_MEM_DATA[lane],
+                    (value >> (32 * lane)) & 0xFFFFFFFF, nonblocking=True)
+    m.ahb_write(0, model.REG_MEM_ADDR, (memory << 16) | address,
+                nonblocking=True)
+    m.ahb_write(0, model.REG_MEM_CMD, 1, nonblocking=True)
+
+
+def loaded_model(pairs, code=4):
+    """Every bin QAM, identity W and a P for the given pairs, CTRL = 1."""
+    m = started_model()
+    word = sum(code << (4 * lane) for lane in range(16))
+    for address in range(256):
+        write_word(m, model.MEM_PROFILE, address, word)
+    identity = arith.pack_coef([4096, 0, 0, 0, 0, 0, 4096, 0])
+    for k in range(16):
+        write_word(m, model.MEM_COEF, k, identity)
+    for k in pairs:
+        write_word(m, model.MEM_CORR, k, arith.pack_corr([30000, 30000, 0,
+                                                          0]))
+    m.ahb_write(0, model.REG_CTRL, 1)
+    m.idle_wait(0)
+    return m
+
+
+def negative_half(m, skip=(), spacing=4):
+    for index in range(-2048, 0):
+        if index not in skip:
+            m.sample(spacing - 1, index, 1000 + index, -300)
+
+
 def test_spacing_and_latency():
     m = started_model()
+    records = [m.sample(0, -2048, 1, 2), m.sample(2, -2047, 1, 2),
+               m.sample(0, -2046, 1, 2), m.sample(3, -2045, 1, 2)]
+    # 3 cycles after an accepted sample is dropped, 4 is accepted
+    assert [r["capture"] - records[0]["capture"] for r in records] == \
+        [0, 3, 4, 8]
+    assert [r["accepted"] for r in records] == [True, False, True, True]
+    assert m.counts["drop"] == 1
+    assert (m.clean, m.flag) == (0, 0)
+    # after the drop every negative bin counts, in order or not
+    assert m.counts["seq"] == 2
+    assert model.LATENCY_CYCLES == 12
+
+
+def test_first_sample_after_reset():
+    m = started_model()
     m.sample(0, -2048, 1, 2)
-    m.sample(2, -2047, 1, 2)
-    m.sample(0, -2046, 1, 2)
-    assert [s["accepted"] for s in m.samples] == [True, False, True]
-    assert m.counts["drop"] == [1, 1]
-    assert m.clean == [0, 0]
-    assert m.counts["seq"] == [1, 0]
+    m.core_reset(0, model.CORE_RESET_MIN_CYCLES)
+    # capture edges a + 1 to b + 1 are ignored, b + 2 is the first accepted
+    m.sample(model.CORE_RESET_MIN_CYCLES, 7, 1, 2)
+    m.sample(0, 8, 1, 2)
+    assert m.samples[-2].get("ignored") and not m.samples[-2]["dropped"]
+    assert m.samples[-1]["accepted"]
+    assert m.counts["drop"] == 0
+    assert (m.parity, m.toggle, m.n_shadow) == (0, 1, 6)
+
+
+def test_flag_and_dispatch():
+    m = loaded_model(range(1, 12))
+    negative_half(m)
+    assert (m.flag, m.clean, m.parity, m.toggle) == (1, 1, 1, 1)
+    records = [m.sample(3, k, 9000, -3000) for k in range(0, 8)]
+    # one engine: only toggle 0, the odd bins of a parity-1 symbol
+    assert [r["dispatched"] for r in records[1:]] == [True, False] * 3 + \
+        [True]
+    assert records[0]["dispatched"] is False
+    # a drop in the positive half clears the flag for the rest of it
+    m.sample(1, 8, 9000, -3000)
+    assert m.samples[-1]["dropped"] and (m.flag, m.clean) == (0, 0)
+    late = [m.sample(3, k, 9000, -3000) for k in (8, 9, 10, 11)]
+    assert [r["dispatched"] for r in late] == [False] * 4
+    assert [r["skipped"] for r in late] == [False, True, False, True]
+    assert m.counts == {"drop": 1, "seq": 0, "skip": 2, "update": 4}
+    # a repeated bin counts in SEQ_COUNT and is not dispatched
+    again = m.sample(3, 11, 9000, -3000)
+    assert not again["order"] and m.counts["seq"] == 1
+
+
+def test_sequence_rules():
+    m = loaded_model([])
+    negative_half(m)
+    m.core_reset(0, model.CORE_RESET_MIN_CYCLES)
+    m.idle_wait(20)
+    # order tracking runs before any bin -2048
+    for k in (5, 3, 9):
+        m.sample(3, k, 100, 100)
+    assert m.counts["seq"] == 1
+    # a negative bin out of order clears clean, and every later one counts
+    for index in (-2048, -2047, -2045, -2044, -2043):
+        m.sample(3, index, 100, 100)
+    assert m.counts["seq"] == 4 and (m.clean, m.flag) == (0, 0)
+    # bin -2048 starts a clean symbol again and flips the parity
+    m.sample(3, -2048, 100, 100)
+    assert (m.clean, m.parity, m.toggle) == (1, 0, 0)
+
+
+def test_lambda_copy():
+    m = loaded_model([1])
+    m.ahb_write(0, model.REG_LAMBDA, 8)
+    m.idle_wait(0)
+    negative_half(m)
+    m.ahb_write(0, model.REG_LAMBDA, 4)
+    m.idle_wait(0)
+    m.sample(3, 0, 100, 100)
+    record = m.sample(3, 1, 100, 100)
+    assert record["update"]["n"] == 8
+    assert m.ahb_write(0, model.REG_LAMBDA, 0xF3) is True
+    assert m.n == 4
+
+
+def test_writeback_edge():
+    m = loaded_model([1, 3])
+    negative_half(m)
+    m.sample(3, 0, 9000, -3000)
+    first = m.sample(3, 1, 9000, -3000)
+    write = first["writeback"][0]
+    assert write.low == write.high == first["capture"] + model.WRITEBACK_EDGE_OFFSET
+    # a positive bin accepted on the write-back edge holds it one edge
+    m.sample(first["capture"] + model.WRITEBACK_EDGE_OFFSET - 2 - m.cycle, 2, 100, 100)
+    assert write.low == write.high == first["capture"] + model.WRITEBACK_EDGE_OFFSET + 1 and write.held
+    probe = m.samples[-1]
+    assert probe["outputs"] == arith.filter_pair(
+        first["update"]["w"], (100, 100), probe["image"])
+    # a core reset whose first edge is the write-back edge loses the update
+    third = m.sample(3, 3, 9000, -3000)
+    edge = third["capture"] + model.WRITEBACK_EDGE_OFFSET
+    m.core_reset(edge - 3 - m.cycle, model.CORE_RESET_MIN_CYCLES)
+    assert third["writeback"][0].cancelled
+    assert not write.cancelled
+
+
+def test_writeback_kept_one_edge_before_reset():
+    m = loaded_model([1])
+    negative_half(m)
+    m.sample(3, 0, 9000, -3000)
+    first = m.sample(3, 1, 9000, -3000)
+    m.core_reset(first["capture"] + model.WRITEBACK_EDGE_OFFSET + 1 - 3 - m.cycle,
+                 model.CORE_RESET_MIN_CYCLES)
+    assert not first["writeback"][0].cancelled
+
+
+def test_reset_kills_output():
+    m = loaded_model([1, 2])
+    negative_half(m)
+    m.sample(3, 1, 100, 0)
+    m.sample(3, 2, 200, 0)
+    # first reset edge (op cycle + 3) on the output edge of bin 2
+    m.core_reset(m.samples[-1]["capture"] + 11 - 3 - m.cycle,
+                 model.CORE_RESET_MIN_CYCLES)
+    m.end(100)
+    assert [record.index for record in m.outputs] == [1]
 
 
 def test_unknown_lane_raises():
@@ -294,36 +484,44 @@ def test_unknown_lane_raises():
     raise AssertionError("unknown image bin reached an output")
 
 
-def test_reset_kills_output():
-    m = started_model()
-    m.ahb_write(0, model.REG_MEM_DATA[0], 4096)
-    for address in (1, 2):
-        m.ahb_write(0, model.REG_MEM_ADDR, address)
-        m.ahb_write(0, model.REG_MEM_CMD, 1)
-    for index in range(-2048, 0):
-        m.sample(3, index, 0, 0)
-    m.sample(3, 1, 100, 0)
-    m.sample(3, 2, 200, 0)
-    # first reset edge (op cycle + 3) on the output edge of bin 2
-    m.core_reset(8, 24)
-    m.end(100)
-    assert [record.index for record in m.outputs] == [1]
-
-
 def test_timing_dependent_write_raises():
-    m = started_model()
-    m.ahb_write(0, model.REG_MEM_DATA[0], 4096)
-    m.ahb_write(0, model.REG_MEM_ADDR, 1)
-    m.ahb_write(0, model.REG_MEM_CMD, 1)
-    m.idle_wait(0)
-    for index in range(-2048, 0):
-        m.sample(3, index, 0, 0)
-    m.ahb_write(0, model.REG_CTRL, 1, nonblocking=True)
+    m = loaded_model([1])
+    negative_half(m)
+    m.sample(3, 0, 100, 0)
+    m.ahb_write(0, model.REG_CTRL, 0, nonblocking=True)
     try:
-        m.sample(2, 1, 100, 0)
+        m.sample(14, 1, 100, 0)
     except model.AmbiguityError:
         return
     raise AssertionError("CTRL write racing a dispatch decision accepted")
+
+
+def test_transfer_across_core_reset():
+    m = started_model()
+    m.ahb_write(0, model.REG_MEM_DATA[0], 5, nonblocking=True)
+    try:
+        m.core_reset(10, model.CORE_RESET_MIN_CYCLES)
+    except model.AmbiguityError:
+        pass
+    else:
+        raise AssertionError("write in flight at a core reset accepted")
+    m = started_model()
+    m.ahb_write(0, model.REG_MEM_DATA[0], 5, nonblocking=True, either=True)
+    m.core_reset(10, model.CORE_RESET_MIN_CYCLES)
+    assert 0 in m.mem_unknown
+    m.ahb_write(20, model.REG_MEM_DATA[0], 6)
+    assert m.ahb_read(0, model.REG_MEM_DATA[0])[1] == 6
+
+
+def test_reset_minimum_lengths():
+    m = started_model()
+    for call, length in ((m.core_reset, model.CORE_RESET_MIN_CYCLES - 1),
+                         (m.fabric_reset, model.FABRIC_RESET_MIN_HCLK - 1)):
+        try:
+            call(0, length)
+        except model.ModelError:
+            continue
+        raise AssertionError("reset shorter than its minimum accepted")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module iqeq #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
