@@ -50,7 +50,7 @@
       "+test=convergence",
       "+test=dropout",
       "+test=cdc_sweep",
-      "+test=workload +hclk_phase_ps=1700"
+      "+test=cdc_sweep +hclk_phase_ps=1700"
     ]
   },
   "spec": "doc/spec.rst",

@@ -409,7 +409,7 @@ def short_symbol(values, groups, positives):
 # The first symbol after reset has parity 1 and sends bins 0 to 1023, the
 # second has parity 0 and starts at bin 1, so the odd pairs meet toggle 0 in
 # both and the one engine takes a pair every 8 cycles throughout.
-WORKLOAD_PAIRS = 1024
+WORKLOAD_PAIRS = 2048
 
 
 def case_workload():
@@ -419,16 +419,17 @@ def case_workload():
     code = 6
     case.power_on(n=n, ctrl=0)
 
+    # Whole symbols: every bin but 0 and -2048 carries 64-QAM
     top = WORKLOAD_PAIRS
-    for k in range(1, top + 1):
+    for k in range(1, top):
         case.set_code(k, code)
         case.set_code(-k, code)
-    case.write_profile(Case.profile_words(range(1, top + 1)))
+    case.write_profile(Case.profile_words(range(1, top)))
     power = 2 * (2048 ** 2 + 6144 ** 2 + 10240 ** 2 + 14336 ** 2) / 4.0
     power /= FULL_SCALE ** 2
     p0 = steady_p(power, n)
-    case.write_pairs({k: IDENTITY for k in range(top + 1)},
-                     {k: p0 for k in range(1, top, 2)})
+    case.write_pairs({k: IDENTITY for k in range(top)},
+                     {k: p0 for k in range(1, top)})
     case.idle()
     case.write(REG_CTRL, 1, blocking=True)
     case.mark()
@@ -441,16 +442,17 @@ def case_workload():
                                      rng.uniform(-0.02, 0.02))
         return mismatches[k]
 
-    for first in (0, 1):
-        pairs = list(range(first, first + top))
+    # One engine: odd pairs update in the first symbol, even ones in the second
+    pairs = list(range(top))
+    for first in (1, 2):
         values = symbol(rng, pairs, mismatch, lambda index: code, noise=16,
                         filler_code=code)
         records = case.stream(negative_half(values)
                               + positive_bins(values, pairs))
-        if dispatched(records) != list(range(1, top, 2)):
-            case.fail("dispatched pairs are not the odd ones")
+        if dispatched(records) != list(range(first, top, 2)):
+            case.fail("dispatched pairs do not alternate by symbol")
 
-    case.counters(drop=0, seq=0, skip=0, update=top)
+    case.counters(drop=0, seq=0, skip=0, update=top - 1)
     case.finish()
     return case
 
