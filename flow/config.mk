@@ -1,0 +1,98 @@
+# =============================================================================
+# config.mk : ORFS settings for iqeq on ASAP7
+# =============================================================================
+
+IQEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+IQEQ_FLOW := $(IQEQ_ROOT)/flow
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME        = iqeq
+export DESIGN_NICKNAME    = iqeq
+export PLATFORM           = asap7
+
+export VERILOG_FILES     ?= $(sort $(wildcard $(IQEQ_ROOT)/rtl/*.sv))
+# One update engine: the first synthesis gave 164,611 cells with two engines
+# and 91,017 with one, which is nearer the planned 50,000. NUM_ENGINES on
+# make's command line overrides it.
+NUM_ENGINES ?= 1
+export VERILOG_TOP_PARAMS = NUM_ENGINES $(NUM_ENGINES)
+export SDC_FILE           = $(IQEQ_ROOT)/constraints/iqeq_func.sdc
+
+# -----------------------------------------------------------------------------
+# SRAM macros
+# -----------------------------------------------------------------------------
+
+IQEQ_MACROS = fakeram7_2048x39 fakeram7_256x256 fakeram_256x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(IQEQ_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(IQEQ_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+# LVT comes first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT SLVT
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Generic adders with -noabc map faster than the platform's FA and HA cells.
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(IQEQ_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL       = $(IQEQ_FLOW)/keepout.tcl
+export POST_FLOORPLAN_TCL  = $(wildcard $(IQEQ_FLOW)/scan_swap.tcl)
+
+export IQEQ_UTILIZATION    = 0.54
+export IQEQ_ASPECT         = 1.2
+export IQEQ_CORE_MARGIN    = 2.16
+export IQEQ_KEEPOUT        = 40
+
+# -----------------------------------------------------------------------------
+# Macros, pins and power grid
+# -----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL  = $(IQEQ_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(IQEQ_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+
+export PDN_TCL = $(IQEQ_FLOW)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_TCL  = $(wildcard $(IQEQ_FLOW)/bitslice.tcl)
+export POST_GLOBAL_PLACE_TCL = $(IQEQ_FLOW)/place_post.tcl
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

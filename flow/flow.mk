@@ -1,0 +1,110 @@
+# =============================================================================
+# flow.mk : ORFS stages of iqeq through global placement
+# =============================================================================
+
+IQEQ_REPO  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK  ?= $(IQEQ_REPO)/build/flow
+FLOW_CORES ?= 8
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/iqeq/base
+FLOW_STAMPS  = $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(IQEQ_REPO)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+FLOW_SETTINGS = $(IQEQ_REPO)/flow/config.mk
+
+SYNTH_INPUTS = $(wildcard $(IQEQ_REPO)/rtl/*.sv) \
+	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
+	$(FLOW_SETTINGS)
+
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
+	$(addprefix $(IQEQ_REPO)/flow/,floorplan.tcl keepout.tcl lookup.tcl macros.tcl pins.tcl pdn.tcl) \
+	$(wildcard $(IQEQ_REPO)/flow/scan_*.tcl) \
+	$(FLOW_SETTINGS)
+
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+	$(IQEQ_REPO)/flow/place_post.tcl \
+	$(wildcard $(IQEQ_REPO)/flow/bitslice*.tcl $(IQEQ_REPO)/flow/scan_*.tcl) \
+	$(FLOW_SETTINGS)
+
+CHECK_INPUTS = $(FLOW_RESULTS)/3_3_place_gp.odb \
+	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
+	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_check.tcl place_timing.tcl place_image.tcl) \
+	$(FLOW_SETTINGS)
+
+# -----------------------------------------------------------------------------
+# Content hashes
+# -----------------------------------------------------------------------------
+
+# A stage runs again only when the hash of its inputs, tool versions included,
+# differs from the one stored after its last successful run. ORFS's own rules
+# go by file dates, so only its do- targets are called.
+flow_hash = { for file in $(sort $(1)); do basename $$file; cat $$file; done; $(2); } | sha256sum | cut -c1-64
+
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$($(call flow_hash,$(2),$(3))) || exit 1; \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "flow: $(1) is up to date"; \
+	else \
+		rm -f $(FLOW_STAMPS)/$(1); \
+		$(5) && echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+# Tool versions and the command-line settings (NUM_ENGINES too, when given)
+# join the hash.
+FLOW_OPTIONS     = echo '$(FLOW_DONT_USE) $(FLOW_CORES) $(NUM_ENGINES)'
+YOSYS_VERSION    = yosys -V; $(FLOW_OPTIONS)
+OPENROAD_VERSION = openroad -version; $(FLOW_OPTIONS)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+SYNTH_RUN     = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+FLOORPLAN_RUN = $(ORFS) do-floorplan
+PLACE_RUN     = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Fails on an unconstrained endpoint, a constraint or exception that matches
+# nothing, an illegal macro or a supply pin off the grid. Timing and the
+# picture follow only a clean check.
+CHECK_RUN = \
+	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_9_place_check \
+		IQEQ_CHECK_REPORT=$(FLOW_WORK)/place_check.rpt && \
+	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_9_place_timing \
+		IQEQ_TIMING_REPORT=$(FLOW_WORK)/place_timing.rpt && \
+	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_image.tcl RUN_LOG_NAME_STEM=3_9_place_image \
+		IQEQ_IMAGE=$(FLOW_WORK)/iqeq_place.png OR_ARGS=-gui
+
+.PHONY: flow place flow-synth flow-floorplan flow-place flow-check flow-clean
+
+flow: flow-check
+place: flow
+
+flow-synth:
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(YOSYS_VERSION),$(FLOW_RESULTS)/1_synth.odb,$(SYNTH_RUN))
+
+flow-floorplan: flow-synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/2_floorplan.odb,$(FLOORPLAN_RUN))
+
+flow-place: flow-floorplan
+	$(call flow_stage,place,$(PLACE_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/3_3_place_gp.odb,$(PLACE_RUN))
+
+flow-check: flow-place
+	$(call flow_stage,check,$(CHECK_INPUTS),$(OPENROAD_VERSION),$(FLOW_WORK)/place_check.rpt,$(CHECK_RUN))
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

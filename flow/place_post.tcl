@@ -1,0 +1,11 @@
+# =============================================================================
+# place_post.tcl : scan stitching and supplies after global placement
+# =============================================================================
+
+set stitch [file join [file dirname [info script]] scan_stitch.tcl]
+if {[file exists $stitch]} {
+    source $stitch
+}
+
+# Port buffers and any lockup latch from the stitch join the supply nets.
+global_connect
