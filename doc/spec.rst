@@ -432,7 +432,112 @@ A chain that passes from hclk to clk registers does so through a lockup latch
 scan_in[7:0], scan_out[7:0] and scan_en stand in the RTL; scan_out is tied to 0
 there and connected by the flow.
 
-8. Register Map
-===============
+10. Size and Floorplan
+======================
 
-(See the interface document for every port and register.)
+10.1 Cell count and engines
+---------------------------
+
+The first synthesis of the whole RTL gave 150,621 cells with two engines
+(run R1). After the engine's multipliers were split into two stages, the same
+RTL gave 164,611 cells with two engines (run R2) and 91,017 with one (run R3).
+Each engine holds about 73,600 cells, most of them in its fifteen multipliers.
+NUM_ENGINES is set to 1, the count nearest to the planned 50,000 cells, so each
+pair is updated every second symbol.
+
+10.2 Outline
+------------
+
+The floorplan script computes the core outline from the synthesized netlist.
+The core area is the standard-cell area plus the macro area, divided by the
+starting utilization of 0.54, with a width to height ratio of 1.2. The height
+is rounded to 2.16 um (8 rows) and the width to 0.432 um (8 sites), so that a
+macro flush with the north edge has its M4 pins on track. The die adds a margin
+of 2.16 um on every side.
+
+The table gives the figures of run R3.
+
+======================== ======================================
+Quantity                 Value
+======================== ======================================
+Standard-cell area       11,616.3 um2
+Macro area               20,430.1 um2
+Core area target         59,345.2 um2
+Core width x height      266.976 x 222.480 um
+Core area, utilization   59,396.8 um2, 0.540
+Core box                 (2.160, 2.160) to (269.136, 224.640)
+Die                      271.296 x 226.800 um
+Keep-out                 (229.122, 184.410) to (269.136, 224.640)
+======================== ======================================
+
+The keep-out covers at least 40 x 40 um at the northeast corner of the core.
+It is a hard placement blockage, and M1 to M4 are obstructed from it out to the
+die edge. Rows stop 2.16 um short of it, so no rail, tap or cell touches it.
+The scan flops, swapped in after the outline is set, raise the utilization at
+the floorplan to 0.549.
+
+10.3 Macro row
+--------------
+
+All seven SRAMs stand upright in one row along the north core edge. The
+profile SRAM abuts the buffer SRAM from below. The strips between macros hold
+the bit-slice columns that face the macro pins. A column is 50 sites (2.7 um)
+wide, for one scan flop with its hold buffers.
+
+A read or write bus needs one column for each register that shares a row
+within its pin span. The 256x256 needs two columns a bus, and the 256x64 and
+the 2048x39 one. Pipeline and operand slices add one column for every 617
+registers, the row count along a 2048x39 array. The minimum strip width is two
+row halos (2.16 um each) plus its columns. S_x is at least 46 um wide, so that
+P1's pin edge stays 6 um west of the keep-out (DR-4). The core width left over
+is shared among the strips in proportion to their columns.
+
+The table gives the strips of run R3, west to east.
+
+====== ======= ====================================== ============ ==========
+Strip  Columns Contents                               Minimum (um) Width (um)
+====== ======= ====================================== ============ ==========
+S_in   4       buffer and profile slices              15.120       22.302
+S_f    6       C0 and C1 slices, filter operands,     20.520       31.320
+               coefficient pipelines
+S_e    5       C2 and P0 slices, write-back pipelines 17.820       26.784
+S_x    3       P1 slices, output pipeline             46.008       51.516
+====== ======= ====================================== ============ ==========
+
+The table gives the macro positions of run R3 (lower-left corner).
+
+======== ================ ====== ========= ========= ===============
+Macro    Master           Orient x (um)    y (um)    Pin edge x (um)
+======== ================ ====== ========= ========= ===============
+u_buf    fakeram7_256x256 MY     2.160     140.640   35.410 (east)
+u_prof   fakeram_256x64   MY     2.160     98.640    18.880 (east)
+u_coef0  fakeram7_2048x39 MY     57.726    58.032    78.056 (east)
+u_coef1  fakeram7_2048x39 R0     109.404   58.032    109.404 (west)
+u_coef2  fakeram7_2048x39 MY     129.762   58.032    150.092 (east)
+u_corr0  fakeram7_2048x39 R0     176.904   58.032    176.904 (west)
+u_corr1  fakeram7_2048x39 MY     197.262   58.032    217.592 (east)
+======== ================ ====== ========= ========= ===============
+
+P1's pin edge lies 11.530 um west of the keep-out.
+
+10.4 Pins
+---------
+
+The FFT inputs are on the west edge below the profile SRAM, and the demapper
+outputs on the east edge from 6 um below the keep-out, both on M4. The clocks,
+resets, AHB-Lite and scan ports are on the south edge on M5. clk sits at the
+middle with rst_n beside it, scan to the west and AHB-Lite to the east.
+
+10.5 Power grid
+---------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh,
+with the block's supply pins on M9. Each SRAM's M4 supply pins are reached by
+M5 straps in a macro grid. No rows and no rails enter the keep-out. Signals use
+M2 to M7.
+
+11. Registers and Ports
+=======================
+
+The ports, the register map and the outcome of colliding requests are given in
+the iqeq Interface Datasheet.

@@ -31,7 +31,7 @@ set strip_rules {
 set macro_keys {u_buf u_prof u_coef0 u_coef1 u_coef2 u_corr0 u_corr1}
 
 # ----------------------------------------------------------------------------
-# Netlist helpers
+# Netlist queries
 # ----------------------------------------------------------------------------
 
 proc bitslice_is_logic {inst} {

@@ -39,7 +39,7 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	$(wildcard $(IQEQ_REPO)/flow/bitslice*.tcl $(IQEQ_REPO)/flow/scan_*.tcl) \
 	$(FLOW_SETTINGS)
 
-CHECK_INPUTS = $(FLOW_RESULTS)/3_3_place_gp.odb \
+CHECK_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
 	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_check.tcl place_timing.tcl place_image.tcl) \
 	$(FLOW_SETTINGS)
@@ -76,7 +76,9 @@ OPENROAD_VERSION = openroad -version; $(FLOW_OPTIONS)
 
 SYNTH_RUN     = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 FLOORPLAN_RUN = $(ORFS) do-floorplan
-PLACE_RUN     = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+# Global placement ends with the resizer's repair of slew, capacitance and
+# fanout (3_4), whose database is the placed design that the checks read.
+PLACE_RUN     = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
 # Fails on an unconstrained endpoint, a constraint or exception that matches
 # nothing, an illegal macro or a supply pin off the grid. Timing and the
@@ -101,7 +103,7 @@ flow-floorplan: flow-synth
 	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/2_floorplan.odb,$(FLOORPLAN_RUN))
 
 flow-place: flow-floorplan
-	$(call flow_stage,place,$(PLACE_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/3_3_place_gp.odb,$(PLACE_RUN))
+	$(call flow_stage,place,$(PLACE_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/3_4_place_resized.odb,$(PLACE_RUN))
 
 flow-check: flow-place
 	$(call flow_stage,check,$(CHECK_INPUTS),$(OPENROAD_VERSION),$(FLOW_WORK)/place_check.rpt,$(CHECK_RUN))

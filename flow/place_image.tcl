@@ -2,7 +2,7 @@
 # place_image.tcl : layout picture after global placement
 # =============================================================================
 
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_4_place_resized.odb
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true

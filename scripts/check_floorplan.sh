@@ -17,7 +17,7 @@ flow_setting() {
 
 MIN_ROUTING_LAYER=$(flow_setting MIN_ROUTING_LAYER)
 MAX_ROUTING_LAYER=$(flow_setting MAX_ROUTING_LAYER)
-PLACED_DB=${PLACED_DB:-$results/3_3_place_gp.odb}
+PLACED_DB=${PLACED_DB:-$results/3_4_place_resized.odb}
 FLOORPLAN_DB=${FLOORPLAN_DB:-$results/2_1_floorplan.odb}
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACED_DB FLOORPLAN_DB
 

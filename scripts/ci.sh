@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 JOBS=${JOBS:-8}
-placed=build/flow/results/asap7/iqeq/base/3_3_place_gp.odb
+placed=build/flow/results/asap7/iqeq/base/3_4_place_resized.odb
 passed=0
 failed=0
 failures=()
@@ -54,6 +54,9 @@ step early signoff_step build/ci/early.log run signoff/iqeq.toml \
 
 # Floorplan and scan targets
 step floorplan scripts/check_floorplan.sh
+
+# Bit-slice registers at their scripted sites, in order
+step bitslice env BITSLICE_DB="$placed" openroad -exit -no_init flow/bitslice_report.tcl
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,33 @@
+.. ==========================================================================
+.. index.rst : run records of the iqeq block
+.. ==========================================================================
+
+#########
+iqeq Runs
+#########
+
+1. Run Table
+============
+
+Each run that decided something has a record of its own. Timing is setup at
+SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty on clk, from placement
+parasitics, before the clock tree. A dash means that the stage was not
+reached, so the figure does not exist.
+
+===== ============================== ============ ========== ============ ====== ======== ===== ===========
+Run   Design                         Stage        WNS (ps)   TNS (ps)     Hold   Overflow DRC   Std area
+                                                                                                 (um2)
+===== ============================== ============ ========== ============ ====== ======== ===== ===========
+R1    two engines, first RTL         placed       -159.9     -58,531      -      -        -     18,371
+R2    two engines                    placed       -61.9      -38,919      -      -        -     21,865
+R3    one engine                     resized      -45.3      -21,772      -      -        -     11,616
+===== ============================== ============ ========== ============ ====== ======== ===== ===========
+
+2. Records
+==========
+
+.. toctree::
+
+   r1_first_synthesis
+   r2_two_engines
+   r3_one_engine

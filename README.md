@@ -1,0 +1,72 @@
+# iqeq
+
+iqeq is a per-subcarrier widely-linear IQ-image equalizer for a DOCSIS 3.1
+cable-modem receiver. The FFT delivers bins -2048 to 2047 on a valid-only
+stream; a pairing buffer holds the negative half of each symbol, each bin pair
+(k, -k) is equalized by its own 2x2 complex matrix, and a decision-directed RLS
+engine refreshes the matrix and the pair's inverse correlation. The block is one
+flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
+OpenROAD-flow-scripts driven by the project's own Tcl hooks.
+
+![Placed layout, run R3](runs/r3_place.png)
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, and the review findings are in `doc/design_review.rst`.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure and the run or check that gave it. Nothing is signed off yet: the block
+has been taken through global placement only.
+
+| Target | Specification | Measured | From |
+|---|---|---|---|
+| Throughput | 250 M pairs/s | 250 pairs/us | bench run `workload` |
+| Latency | at most 13 cycles, fixed | 12 cycles for every pair | every bench run |
+| Bit-exact against the model | all outputs | 12 of 12 runs pass | `signoff --only bench` |
+| Mutants caught | 85% and 70% | 90% and 95% | `signoff --only mutants` |
+| clk setup at SS, placed | 1000 ps period | +23.4 ps functional, -45.3 ps on scan_en paths | run R3 |
+| hclk setup at SS, placed | 4000 ps period | +1,594 ps | run R3 |
+| Cells | about 50,000 | 91,017 after synthesis, one engine | run R3 |
+| Starting utilization | 54% | 54.0% outline, 54.9% with scan cells | run R3 |
+| Outline | 1.2:1, wider than tall | 1.196:1 (271.3 x 226.8 um die) | run R3 |
+| Keep-out 40 x 40 um NE | no cells, no M1-M4 routing | clean | `scripts/check_floorplan.sh` |
+| Pin edges | fft_ west, eq_ east, AHB and scan south | 0 misplaced | `scripts/check_floorplan.sh` |
+| Scan | 8 chains within 5% | 8 chains, spread 3.7% | run R3 |
+| Bit slices | within 1.5 um, in order | 0.000 um, 0 out of order (placed) | `flow/bitslice_report.tcl`, R3 |
+| SLVT share | at most 35% | 39.3% at synthesis (miss) | run R3 |
+| Hold at FF, IR drop, DRC, LVS, routing | see specification | not run yet | - |
+
+Slacks through the SRAMs rest on their typical-only timing views with a 10%
+derate, so they are estimates.
+
+## Test command
+
+```
+make ci
+```
+
+`make ci` (called by `.ci/run`) regenerates the model's vectors and compares
+them with the committed ones, runs `signoff` for lock, design, bench and
+mutants, runs the flow through global placement (failing on an unconstrained
+endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
+runs `signoff --early` on the placed database, and the project's floorplan,
+scan and bit-slice checks. It takes about 30 minutes on 8 threads.
+
+Other targets: `make cases` regenerates the vectors, `make bench` and
+`make mutants` run those checks alone, and `make flow` runs the flow through
+global placement into `build/flow`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the sign-off of
+this block: only its verdict SIGNOFF PASS counts as signed off. It also needs
+Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts and the ASAP7
+platform in `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3 and GNU make.
+iqeq is one flat level, so no separate flat-timing script is needed.
+
+## Status
+
+Open at this commit: the clock tree, routing, GDS, the whole sign-off run in
+both modes, coverage, the SLVT share, and RTL freeze. `signoff/pending` and
+`tb/pending` list what is not met.
