@@ -8,6 +8,8 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/iqeq.toml
 JOBS    ?= 8
 
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all cases check-model bench mutants ci-function early check-floorplan ci signoff help
 
 all: help

@@ -85,6 +85,7 @@ export PDN_TCL = $(IQEQ_FLOW)/pdn.tcl
 
 export PRE_GLOBAL_PLACE_TCL  = $(wildcard $(IQEQ_FLOW)/bitslice.tcl)
 export POST_GLOBAL_PLACE_TCL = $(IQEQ_FLOW)/place_post.tcl
+export POST_RESIZE_TCL       = $(IQEQ_FLOW)/resize_post.tcl
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -96,3 +97,50 @@ export PLACE_DENSITY          = 0.60
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(IQEQ_FLOW)/cts.tcl
+export POST_CTS_TCL = $(IQEQ_FLOW)/post_cts.tcl
+
+# SDC_FILE is unset by the time POST_CTS_TCL runs.
+export IQEQ_SDC := $(SDC_FILE)
+
+# The tree builder levels the four gated branches with the free tree by
+# delay buffers ahead of each gate. With its own root rule, repair after the
+# tree stops with ODB-0445, so the trunk rule is assigned by POST_CTS_TCL
+# once repair is done.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+export IQEQ_SRAM_EARLY_MIN = 40
+export IQEQ_SRAM_EARLY_MAX = 50
+export IQEQ_PORT_SKEW      = 30
+
+# Port budgets count from the built tree, so repair waits for POST_CTS_TCL.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(IQEQ_FLOW)/route.tcl
+# Checked on the saved routing, so that a failed check keeps the routed database.
+export PRE_FILLCELL_TCL      = $(IQEQ_FLOW)/route_check.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Filler only: decap placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(IQEQ_FLOW)/final.tcl
+export POST_FINAL_REPORT_TCL = $(IQEQ_FLOW)/final_report.tcl

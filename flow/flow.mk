@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : ORFS stages of iqeq through global placement
+# flow.mk : ORFS stages of iqeq, synthesis to final and sign-off
 # =============================================================================
 
 IQEQ_REPO  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -35,13 +35,29 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
 	$(FLOW_SETTINGS)
 
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	$(IQEQ_REPO)/flow/place_post.tcl \
+	$(IQEQ_REPO)/flow/place_post.tcl $(IQEQ_REPO)/flow/resize_post.tcl \
 	$(wildcard $(IQEQ_REPO)/flow/bitslice*.tcl $(IQEQ_REPO)/flow/scan_*.tcl) \
 	$(FLOW_SETTINGS)
 
 CHECK_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
 	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_check.tcl place_timing.tcl place_image.tcl) \
+	$(FLOW_SETTINGS)
+
+CTS_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+	$(FLOW_RESULTS)/bitslice_sites.tsv \
+	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
+	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl cts.tcl post_cts.tcl stage_report.tcl) \
+	$(FLOW_SETTINGS)
+
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+	$(FLOW_RESULTS)/bitslice_sites.tsv \
+	$(addprefix $(IQEQ_REPO)/flow/,route.tcl route_check.tcl stage_report.tcl) \
+	$(FLOW_SETTINGS)
+
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	$(FLOW_RESULTS)/bitslice_sites.tsv \
+	$(addprefix $(IQEQ_REPO)/flow/,final.tcl final_report.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
 # -----------------------------------------------------------------------------
@@ -80,6 +96,12 @@ FLOORPLAN_RUN = $(ORFS) do-floorplan
 # fanout (3_4), whose database is the placed design that the checks read.
 PLACE_RUN     = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 
+# Detailed placement opens the clock tree stage, since global placement ends
+# at the resizer. The tree's repair runs in POST_CTS_TCL.
+CTS_RUN   = $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+ROUTE_RUN = $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_RUN = $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Fails on an unconstrained endpoint, a constraint or exception that matches
 # nothing, an illegal macro or a supply pin off the grid. Timing and the
 # picture follow only a clean check.
@@ -91,7 +113,8 @@ CHECK_RUN = \
 	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_image.tcl RUN_LOG_NAME_STEM=3_9_place_image \
 		IQEQ_IMAGE=$(FLOW_WORK)/iqeq_place.png OR_ARGS=-gui
 
-.PHONY: flow place flow-synth flow-floorplan flow-place flow-check flow-clean
+.PHONY: flow place flow-synth flow-floorplan flow-place flow-check flow-clean \
+	flow-cts flow-route flow-final signoff
 
 flow: flow-check
 place: flow
@@ -107,6 +130,34 @@ flow-place: flow-floorplan
 
 flow-check: flow-place
 	$(call flow_stage,check,$(CHECK_INPUTS),$(OPENROAD_VERSION),$(FLOW_WORK)/place_check.rpt,$(CHECK_RUN))
+
+flow-cts: flow-check
+	$(call flow_stage,cts,$(CTS_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN))
+
+flow-route: flow-cts
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/5_route.odb,$(ROUTE_RUN))
+
+flow-final: flow-route
+	$(call flow_stage,final,$(FINAL_INPUTS),$(OPENROAD_VERSION) && klayout -v,$(FLOW_RESULTS)/6_final.gds,$(FINAL_RUN))
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The project's own checks (scan flush, four-state reset simulation, targets
+# that signoff does not measure) each run as one command from the root.
+SIGNOFF         ?= signoff
+SIGNOFF_SCRIPTS ?= $(sort $(wildcard $(IQEQ_REPO)/signoff/scripts/*.sh))
+SIGNOFF_JOBS    ?= $(FLOW_CORES)
+
+signoff: flow-final
+	cd $(IQEQ_REPO) && $(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	@cd $(IQEQ_REPO) && status=0; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		echo "signoff: $$script"; \
+		$$script || status=1; \
+	done; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -1,0 +1,239 @@
+# =============================================================================
+# post_cts.tcl : SRAM clocks, timing repair and trunk rules
+# =============================================================================
+
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+iqeq_update
+
+# -----------------------------------------------------------------------------
+# SRAM clocks
+# -----------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# point of the free clk tree that brings the pin the wanted time ahead of the
+# SRAM's slice registers at the slow corner. Taps are tried in order of the
+# predicted arrival, tap arrival plus a buffer delay that grows with the wire
+# length, and the model is fitted again after each trial. The buffer size then
+# trims the last few picoseconds.
+set early_min    $::env(IQEQ_SRAM_EARLY_MIN)
+set early_max    $::env(IQEQ_SRAM_EARLY_MAX)
+set early_target [expr {($early_min + $early_max) / 2.0}]
+set reach        [expr {80 * $dbu}]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+
+# Taps: outputs of clock buffers on the ungated clk tree
+set taps {}
+foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [iqeq_clock_root $net] eq "clk"} {
+            lappend taps [list $net [$inst getName]/Y {*}[$inst getLocation]]
+        }
+    }
+}
+puts "post_cts: [llength $taps] taps on the free clk tree"
+
+proc iqeq_sram_buffer {size} {
+    return [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+}
+
+proc iqeq_sram_early {macro pins} {
+    iqeq_update
+    set slices [iqeq_mean [lmap pin $pins {iqeq_arrival $pin slow}]]
+    return [expr {$slices - [iqeq_arrival $macro/clk slow]}]
+}
+
+set slice_pins [iqeq_sram_slice_pins]
+set base_delay 25.0
+set wire_delay 0.25
+set sram_joins {}
+
+foreach macro [lsort [dict keys $slice_pins]] {
+    set inst  [$block findInst $macro]
+    set iterm [$inst findITerm clk]
+    set pin_y [[$iterm getBBox] yCenter]
+    set macro_box [$inst getBBox]
+    set master [iqeq_sram_buffer BUFx4]
+    if {[$inst getOrient] eq "MY"} {
+        set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
+    } else {
+        set buffer_x [expr {[$macro_box xMin] - 3 * $dbu - [$master getWidth]}]
+    }
+    set buffer_y [expr {$pin_y - [$master getHeight] / 2}]
+
+    iqeq_update
+    set pins [dict get $slice_pins $macro]
+    set wanted [expr {[iqeq_mean [lmap pin $pins {iqeq_arrival $pin slow}]] - $early_target}]
+
+    set choices {}
+    foreach tap $taps {
+        lassign $tap net pin x y
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+        if {$distance * $dbu > $reach} {
+            continue
+        }
+        lappend choices [list $net [iqeq_arrival $pin slow] $distance]
+    }
+    if {[llength $choices] == 0} {
+        error "no clk tap within reach of $macro/clk"
+    }
+
+    # The buffer and its net keep one name through the trials.
+    set name [string map {/ _} $macro]
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$name]
+    set branch [odb::dbNet_create $block clknet_sram_$name]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+
+    set tried {}
+    set points {}
+    set best {}
+    for {set trial 0} {$trial < 6} {incr trial} {
+        set pick ""
+        set pick_score 1e9
+        foreach choice $choices {
+            lassign $choice net arrival distance
+            if {[$net getName] in $tried} {
+                continue
+            }
+            set predicted [expr {$arrival + $base_delay + $wire_delay * $distance}]
+            set score [expr {abs($predicted - $wanted) + 0.02 * $distance}]
+            if {$score < $pick_score} {
+                set pick $choice
+                set pick_score $score
+            }
+        }
+        if {$pick eq ""} {
+            break
+        }
+        lassign $pick net arrival distance
+        lappend tried [$net getName]
+
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set early [iqeq_sram_early $macro $pins]
+        set sram_arrival [expr {$wanted + $early_target - $early}]
+        puts [format "post_cts: %s from %s (%.0f um), %.1f ps early" $macro [$net getName] $distance $early]
+        if {$best eq "" || abs($early - $early_target) < abs([lindex $best 1] - $early_target)} {
+            set best [list $net $early]
+        }
+        if {$early >= $early_min + 1 && $early <= $early_max - 1} {
+            break
+        }
+
+        # Refit the delay model to every trial so far.
+        lappend points [list $distance [expr {$sram_arrival - $arrival}]]
+        if {[llength $points] == 1} {
+            set base_delay [expr {$sram_arrival - $arrival - $wire_delay * $distance}]
+        } else {
+            set n [llength $points]
+            set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
+            foreach point $points {
+                lassign $point x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                set sxx [expr {$sxx + $x * $x}]
+                set sxy [expr {$sxy + $x * $y}]
+            }
+            set spread [expr {$n * $sxx - $sx * $sx}]
+            if {$spread > 1.0} {
+                set wire_delay [expr {min(1.0, max(0.0, ($n * $sxy - $sx * $sy) / $spread))}]
+            }
+            set base_delay [expr {($sy - $wire_delay * $sx) / $n}]
+        }
+    }
+
+    # Best tap, then the buffer size: smaller buffers are slower.
+    lassign $best net early
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    set size_index [lsearch $buffer_sizes BUFx4]
+    for {set step 0} {$step <= 3} {incr step} {
+        estimate_parasitics -placement
+        set early [iqeq_sram_early $macro $pins]
+        if {$step == 3 || ($early >= $early_min + 1 && $early <= $early_max - 1)} {
+            break
+        }
+        set next [expr {$early > $early_target ? $size_index - 1 : $size_index + 1}]
+        if {$next < 0 || $next >= [llength $buffer_sizes]} {
+            break
+        }
+        set size_index $next
+        $buffer swapMaster [iqeq_sram_buffer [lindex $buffer_sizes $size_index]]
+        puts [format "post_cts: %s was %.1f ps early, buffer now %s" $macro $early [lindex $buffer_sizes $size_index]]
+    }
+    dict set sram_joins $macro [list [$net getName] [lindex $buffer_sizes $size_index] $early]
+    puts [format "post_cts: %s joined at %s with %s, %.1f ps early" $macro [$net getName] \
+        [lindex $buffer_sizes $size_index] $early]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints with the built tree
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(IQEQ_SDC)
+estimate_parasitics -placement
+
+iqeq_stage_report 4_cts_tree.rpt "Clock tree before timing repair" \
+    {iqeq_slack_lines iqeq_cell_lines iqeq_clock_lines}
+
+# -----------------------------------------------------------------------------
+# Timing repair, setup and hold at both corners
+# -----------------------------------------------------------------------------
+
+set hold_before [iqeq_count_insts hold*]
+repair_timing_helper
+set hold_added [expr {[iqeq_count_insts hold*] - $hold_before}]
+puts "post_cts: $hold_added hold buffers added"
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Trunk rule
+# -----------------------------------------------------------------------------
+
+# Nets of the tree that drive no register are the trunk. Their M5 to M7
+# wires get twice the minimum spacing. The tree itself is built without a
+# rule, because repair after a tree with one stops with ODB-0445.
+create_ndr -name clock_trunk \
+    -spacing {M1:M4 *1 M5:M7 *2} \
+    -width   {M1:M7 *1}
+set trunk_count 0
+foreach net [sta::find_all_clk_nets] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $name] && ![string match INV* $name] && ![string match ICG* $name]} {
+                set leaf 1
+                break
+            }
+        }
+    }
+    if {!$leaf} {
+        $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+        incr trunk_count
+    }
+}
+puts "post_cts: clock_trunk rule on $trunk_count nets"
+
+set counts [list list "hold buffers added by repair: $hold_added" "trunk nets with clock_trunk: $trunk_count"]
+iqeq_stage_report 4_cts.rpt "Clock tree after timing repair" \
+    [list $counts iqeq_slack_lines iqeq_cell_lines iqeq_clock_lines {iqeq_worst_lines 10}]
