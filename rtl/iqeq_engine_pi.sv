@@ -223,7 +223,18 @@ module iqeq_engine_pi (
   logic [39:0]      delta_row_sum;
   logic [39:0]      delta_row_carry;
 
-  assign lambda     = 40'h0080000000 - (40'h0080000000 >> n);
+  // lambda = 1 - 2^-n as constants, so that no subtractor sits in front of
+  // the sum
+  always_comb begin
+    case (n)
+      4'd4:    lambda = 40'h0078000000;
+      4'd5:    lambda = 40'h007C000000;
+      4'd6:    lambda = 40'h007E000000;
+      4'd7:    lambda = 40'h007F000000;
+      default: lambda = 40'h007F800000;   // n = 8
+    endcase
+  end
+
   assign delta_rows = {lambda, product_sum[3:0], product_carry[3:0]};
 
   iqeq_engine_compress #(
