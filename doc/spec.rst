@@ -256,6 +256,40 @@ the mean power of a bin. With P at Q3.15 (at most 4), the recursion stays out
 of saturation for A above 2^-n / 4, which is -18 dBFS at n = 4 and -30 dBFS at
 n = 8. Below that the hold case keeps P bounded.
 
+5.5 Engine schedule
+-------------------
+
+Each engine takes one pair per 8 cycles. Its schedule is three windows of 8
+cycles, and every multiplier or adder belongs to one window, so starts of one
+engine may be any 8 or more cycles apart. The table gives the schedule of one
+pair. Edge k counts from the edge that samples start (k = 0), which is edge t+5
+of the stream. The errors arrive with error_valid at k = 9, and the engine's
+write-back leaves at k = 24.
+
+====== ======== =================================================== ===========
+Window Edges    Operations                                          Multipliers
+====== ======== =================================================== ===========
+0      0        capture u, W, P, n, pair; operands of 6 pi products 6 (20x16)
+       1 to 3   6 more pi products; partial, then full pi sums
+       4        pi to Q4.16; operands of Re(u^H pi)
+       5 to 6   products; delta sum (lambda and 8 rows)
+       7        delta to Q5.19, limited, normalized to m, e_d
+1      8        seed T[i], T[i]^2; m T[i]^2 rows                    1 (21x24)
+       9 to 10  2 r0 - m r0^2; rm to Q2.16, times 2^(3 - e_d)       4 (22x20)
+       11 to 13 rm pi 2^-e_d; g to Q5.15
+       13 to 15 products of Q; Q11, Re Q12 at 31 fraction bits
+2      16       Im Q12, Q22; errors taken over; Q rounded (hold)    4 (20x17)
+       16 to 22 c_n Q for the four terms, rounded, saturation flag  1 (42x18)
+       17 to 22 W' products and sums, four terms
+       20 to 23 W' to Q2.12 into the write-back word
+       23       P' (c_n Q, or Q in the hold case), pair index
+====== ======== =================================================== ===========
+
+The Newton step r0 (2 - m r0) is formed as 2 r0 - m r0^2, which is the same
+value at 42 fraction bits and saves one multiply in series; the seed table
+holds T[i] and T[i]^2. Each engine has 16 multipliers, all radix-4 Booth with
+carry-save outputs, and clock gates on each window's registers.
+
 6. Pipeline and Latency
 =======================
 
