@@ -34,8 +34,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(IQEQ_MACROS),$(LIB_DIR)/$(macro).lib)
 # Libraries and corners
 # -----------------------------------------------------------------------------
 
-# LVT comes first, so flops, ties and clock buffers are LVT.
-export ASAP7_USE_VT = LVT SLVT
+# LVT only. With SLVT offered as well, ABC mapped 39.3% of the cells to SLVT
+# (run R3), above the specification's 35%; with LVT alone the placed design
+# came within 34 ps of the period (run R4).
+export ASAP7_USE_VT = LVT
 
 export CORNER         = WC
 export CORNERS        = slow fast

@@ -21,6 +21,7 @@ Run   Design                         Stage        WNS (ps)   TNS (ps)     Hold  
 R1    two engines, first RTL         placed       -159.9     -58,531      -      -        -     18,371
 R2    two engines                    placed       -61.9      -38,919      -      -        -     21,865
 R3    one engine                     resized      -45.3      -21,772      -      -        -     11,616
+R4    one engine, LVT only           resized      -33.8      -4,789       -      -        -     11,365
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -31,3 +32,4 @@ R3    one engine                     resized      -45.3      -21,772      -     
    r1_first_synthesis
    r2_two_engines
    r3_one_engine
+   r4_lvt_only
