@@ -1042,8 +1042,157 @@ def case_ahb_stream():
     for pair in (race_coef, race_corr):
         case.check_word(MEM_COEF, pair)
         case.check_word(MEM_CORR, pair)
+
+    host_writes_against_writebacks(case)
     case.finish()
     return case
+
+
+# Host writes of idle words staged while write-backs arrive. Each burst of
+# positive bins runs across one MEM_CMD write, and the bursts step against
+# the write by one cycle, so that over eight bursts a write-back arrives in
+# every cycle around the host request.
+HOST_BURSTS = 32
+HOST_BURST_BINS = 14
+HOST_BURST_LEAD = 17
+HOST_FIRST_BIN = 48
+HOST_WORDS = {MEM_COEF: 1600, MEM_CORR: 1700}
+HOST_LANES = (0x13572468, 0x0BADF00D, 0x0000ACE1)
+HOST_P22 = 3000
+HOST_GAP = 40
+HOST_N = 8
+
+
+def seed_target(x_pos, x_neg, n, counts):
+    """P11 that puts delta on the least used seed entry within reach."""
+    def trace_of(p11):
+        trace = {}
+        arith.update(IDENTITY, [p11, HOST_P22, 0, 0], x_pos, x_neg, (0, 0),
+                     (0, 0), n, trace)
+        return trace
+
+    p_max = (1 << 17) - 1
+    low = trace_of(0)["delta"]
+    high = trace_of(p_max)["delta"]
+    choices = []
+    for exponent in range(-1, 4):
+        for index in range(64):
+            step = arith.DELTA_FRAC + exponent - 6
+            middle = ((129 + 2 * index) << step) // 2
+            if low <= middle <= high:
+                choices.append((counts[index], index, middle))
+    if not choices:
+        return 0
+    target = min(choices)[2]
+    first, last = 0, p_max
+    while first < last:
+        middle = (first + last) // 2
+        if trace_of(middle)["delta"] < target:
+            first = middle + 1
+        else:
+            last = middle
+    counts[trace_of(first)["seed_index"]] += 1
+    return first
+
+
+def host_writes_against_writebacks(case):
+    rng = case.random
+    n = HOST_N
+    bins = list(range(HOST_FIRST_BIN,
+                      HOST_FIRST_BIN + HOST_BURSTS * HOST_BURST_BINS))
+
+    # P11 of each dispatched pair steers its delta to a seed entry, so the
+    # bursts also walk the whole seed table. Symbol parity is 1, so the
+    # first positive bin meets toggle 1.
+    updated = bins[1::2]
+    for k in bins:
+        case.set_code(k, 8)
+        case.set_code(-k, 8)
+    values = {index: quantize(grid_point(rng, 8), rng, 24)
+              for index in list(range(-2048, 0)) + bins}
+    counts = [0] * 64
+    correlations = {}
+    for k in updated:
+        p11 = seed_target(values[k], values[-k], n, counts)
+        correlations[k] = [p11, HOST_P22, 0, 0]
+    if 0 in counts:
+        case.fail("seed entries %s out of reach"
+                  % [index for index in range(64) if not counts[index]])
+    case.write_profile(Case.profile_words(bins))
+    case.write_pairs({k: IDENTITY for k in bins}, correlations)
+    for lane, part in enumerate(HOST_LANES):
+        case.write(REG_MEM_DATA[lane + 1], part)
+    case.write(REG_LAMBDA, n)
+    case.idle()
+    case.read(REG_LAMBDA, expect=n, blocking=True)
+    case.mark()
+    case.stream(negative_half(values))
+
+    # bursts
+    host = []
+    records = []
+    burst = iter(bins)
+    for number in range(HOST_BURSTS):
+        memory = (MEM_COEF, MEM_CORR)[number % 2]
+        address = HOST_WORDS[memory] + number // 2
+        case.write(REG_MEM_DATA[0], 0x5A000000 | (number << 8) | number)
+        case.write(REG_MEM_ADDR, (memory << 16) | address)
+        value = case.model.mem_data & ((1 << model.MEM_WIDTH[memory]) - 1)
+        issue = case.model.transfers[-1].done[1] + HOST_GAP + number // 16
+        step = (number // 2) % 8
+        start = issue - HOST_BURST_LEAD - step
+        pending = True
+        for _ in range(HOST_BURST_BINS):
+            # a bin that would start in the write's own cycle moves one
+            # slot on, so the bins after the write keep their phase
+            if pending and start >= issue:
+                case.write(REG_MEM_CMD, 1, wait=issue - case.model.cycle)
+                pending = False
+                if start == issue:
+                    start += 4
+            k = next(burst)
+            records.append(case.sample(k, values[k],
+                                       wait=start - case.model.cycle))
+            start += 4
+        if pending:
+            case.fail("burst %d ends before its write" % number)
+        host.append((memory, address, value, issue))
+        case.last_sample = None
+    if dispatched(records) != updated:
+        case.fail("bursts dispatch pairs %s" % dispatched(records)[:8])
+    if {r["update"]["n"] for r in records if r.get("update")} != {n}:
+        case.fail("bursts update with another n")
+    case.idle()
+
+    # every host word, and both words of the pairs whose write-back landed
+    # inside a host write's window
+    near = set()
+    for record in records:
+        if record.get("dispatched"):
+            edge = record["writeback"][0].low
+            if any(model.ADDRESS_MIN + model.LAND_MIN <= edge - written
+                   <= model.ADDRESS_MAX + model.MEMORY_LAND_MAX
+                   for _, _, _, written in host):
+                near.add(record["pair"])
+    for memory, address, value, _ in host:
+        case.check_word(memory, address, expect=value)
+    for k in updated:
+        if k in near:
+            case.check_word(MEM_COEF, k)
+        case.check_word(MEM_CORR, k)
+
+    # counters cleared by writes, then a short symbol whose outputs carry
+    # every updated W
+    for register in (REG_DROP_COUNT, REG_SEQ_COUNT, REG_SKIP_COUNT,
+                     REG_UPDATE_COUNT):
+        case.write(register, 0xFFFFFFFF, blocking=True)
+    case.counters(wait=0, drop=0, seq=0, skip=0, update=0)
+    case.mark()
+    groups = sorted({((2048 - k) % 2048) >> 3 for k in bins})
+    case.stream(short_symbol(values, [0] + groups, bins))
+    counts = case.counters(drop=0, update=0)
+    if not counts["seq"] or not counts["skip"]:
+        case.fail("short symbol counts %s" % counts)
 
 
 # ----------------------------------------------------------------------------
@@ -1145,12 +1294,37 @@ def case_midsymbol():
 
 EXTREMES_SYMBOLS = 2
 
+# Pairs whose delta puts the Newton sum r0 (2 - m r0), at 42 fraction bits,
+# within 2^-35 of a rounding boundary of rm (found by search with n = 4,
+# W = I and code 12 on both bins). Odd pairs update in the first symbol,
+# even ones in the second.
+#   pair: (P, x(k), x(-k))                                      delta 2^19
+NEWTON_PAIRS = {
+    8: ([49767, 89701, -758, -837], (10839, 22558), (2318, 4982)),  # 995689
+    9: ([123029, 14299, -1822, -737], (18776, 15797),
+        (2023, -5516)),                                          # 1597440
+    10: ([128662, 77887, -280, 1504], (25742, -10751),
+         (2935, -152)),                                          # 1991378
+    11: ([104153, 24172, -1401, -1856], (23809, -30040),
+         (-2308, -5708)),                                        # 2798622
+}
+NEWTON_MARGIN = 1 << 7
+
+
+def newton_remainder(trace):
+    """Distance of the Newton sum from the rounding half of rm."""
+    drop = arith.M_FRAC + 2 * arith.R0_FRAC - arith.RM_FRAC
+    r0 = trace["r0"]
+    total = (r0 << (arith.M_FRAC + arith.R0_FRAC + 1)) - trace["m"] * r0 * r0
+    return total % (1 << drop) - (1 << (drop - 1))
+
 
 def case_extremes():
     case = Case("extremes", 808)
     rng = case.random
     n = 4
-    pairs = [0, 1, 2, 3, 4, 5, 6, 7, 2045, 2046, 2047]
+    pairs = [0, 1, 2, 3, 4, 5, 6, 7] + sorted(NEWTON_PAIRS) + [2045, 2046,
+                                                               2047]
     case.power_on(n=n, ctrl=1)
     for k in pairs:
         case.set_code(k, 12)
@@ -1173,6 +1347,7 @@ def case_extremes():
         2046: IDENTITY,
         2047: IDENTITY,
     }
+    coefficients.update({k: IDENTITY for k in NEWTON_PAIRS})
     pmax, pmin = (1 << 17) - 1, -(1 << 17)
     correlations = {
         0: [16384, 16384, 0, 0],
@@ -1187,6 +1362,7 @@ def case_extremes():
         2046: [60000, 60000, 0, 0],
         2047: [32768, 32768, -1000, 1000],
     }
+    correlations.update({k: p for k, (p, _, _) in NEWTON_PAIRS.items()})
     case.write_pairs(coefficients, correlations)
     case.idle()
 
@@ -1207,6 +1383,9 @@ def case_extremes():
         values[-2045] = corner
         values[4] = (rng.between(-200, 200), rng.between(-200, 200))
         values[-4] = (rng.between(-200, 200), rng.between(-200, 200))
+        for k, (_, x_pos, x_neg) in NEWTON_PAIRS.items():
+            values[k] = x_pos
+            values[-k] = x_neg
         return values
 
     for round_index in range(EXTREMES_SYMBOLS):
@@ -1216,6 +1395,13 @@ def case_extremes():
 
     traces = [r["update"]["trace"] for r in case.model.samples
               if r.get("update")]
+    near = [r["pair"] for r in case.model.samples if r.get("update")
+            and r["pair"] in NEWTON_PAIRS
+            and r["update"]["p"] == NEWTON_PAIRS[r["pair"]][0]
+            and abs(newton_remainder(r["update"]["trace"])) <= NEWTON_MARGIN]
+    if sorted(near) != sorted(NEWTON_PAIRS):
+        case.fail("Newton sums near a rounding boundary only for pairs %s"
+                  % near)
     exponents = {trace["e_d"] for trace in traces}
     if not {-1, 3} <= exponents:
         case.fail("exponents reached: %s" % sorted(exponents))
@@ -1403,6 +1589,8 @@ def check_dropout(case):
 CDC_CORE_OFFSETS = range(1, 46)
 CDC_FABRIC_OFFSETS = range(4, 49)
 CDC_BOTH = ((6, 1), (14, 4), (22, 8), (30, 13), (38, 20))
+CDC_HELD_OFFSETS = range(6, 46, 4)
+CDC_HELD_CYCLES = 160
 
 
 def case_cdc_sweep():
@@ -1501,6 +1689,24 @@ def case_cdc_sweep():
         case.fabric_reset(distance - 1, follow_up=1 + number % 3)
         settle()
         case.read(REG_CTRL, expect=0, blocking=True)
+
+    # long core resets across the transfer in flight, with a write of CTRL
+    # that gets ERROR while the core is held. A transfer that the reset
+    # leaves unanswered may still run afterwards, but with its own address
+    # and data, so the refused write never takes effect.
+    case.mark()
+    for offset in CDC_HELD_OFFSETS:
+        fill(case.model.cycle + 8)
+        issue = case.model.cycle
+        in_flight(False)
+        fill(issue + offset)
+        reset = case.core_reset(issue + offset - case.model.cycle,
+                                cycles=CDC_HELD_CYCLES)
+        case.write(REG_CTRL, 1, blocking=True, error=True)
+        case.last_sample = None
+        wait = max(0, reset.settled_edge + 4 - case.model.cycle)
+        case.read(REG_CTRL, expect=0, wait=wait, blocking=True)
+        settle()
     case.finish()
     return case
 

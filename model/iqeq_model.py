@@ -1051,6 +1051,10 @@ class IqeqModel:
         if cut and not nonblocking:
             raise ModelError("a transfer that a fabric reset may cut must be"
                              " non-blocking")
+        if outcome == "error":
+            # refused at once by the fabric side, so it can end well before
+            # a transfer that reaches the core
+            done = (address[0] + ERROR_END, done[1])
         transfer = Transfer(self.epoch, s, address, land, done, write, addr,
                             either, cut)
         return s, transfer, outcome

@@ -276,6 +276,27 @@ def test_against_reference():
         assert trace["hold"] == expected[2]
 
 
+def test_newton_near_ties():
+    # The extremes case holds pairs whose Newton sum lies next to a rounding
+    # boundary of rm, one of them on an exact tie.
+    import gen_cases
+    identity = [4096, 0, 0, 0, 0, 0, 4096, 0]
+    ties = 0
+    for p, x_pos, x_neg in gen_cases.NEWTON_PAIRS.values():
+        eq = arith.filter_pair(identity, x_pos, x_neg)
+        e_pos = arith.slice_bin(12, eq[0], eq[1])[2:]
+        e_neg = arith.slice_bin(12, eq[2], eq[3])[2:]
+        trace = {}
+        got = arith.update(identity, p, x_pos, x_neg, e_pos, e_neg, 4, trace)
+        expected = reference_update(identity, p, x_pos, x_neg, e_pos, e_neg,
+                                    4)
+        assert got == expected[:2], (p, got, expected)
+        remainder = gen_cases.newton_remainder(trace)
+        assert abs(remainder) <= gen_cases.NEWTON_MARGIN, (p, remainder)
+        ties += remainder == 0
+    assert ties
+
+
 def test_slicer():
     assert arith.slice_bin(0, 1234, -77) == (0, 0, 0, 0)
     assert arith.slice_bin(2, 1234, -77) == (0, 0, 0, 0)
@@ -511,6 +532,22 @@ def test_transfer_across_core_reset():
     assert 0 in m.mem_unknown
     m.ahb_write(20, model.REG_MEM_DATA[0], 6)
     assert m.ahb_read(0, model.REG_MEM_DATA[0])[1] == 6
+
+
+def test_refused_transfer_ends_early():
+    # A write refused during a core reset may end 4 hclk edges after its
+    # address phase, so the next operation's wait must not count on more.
+    m = started_model()
+    reset = m.core_reset(0, 160)
+    start = m.cycle
+    assert m.ahb_write(0, model.REG_CTRL, 1) is True
+    assert m.cycle <= start + model.ADDRESS_MIN + model.ERROR_END
+    try:
+        m.ahb_read(reset.settled_edge - 20 - m.cycle, model.REG_CTRL)
+    except model.AmbiguityError:
+        pass
+    else:
+        raise AssertionError("read at the end of the core reset accepted")
 
 
 def test_reset_minimum_lengths():
