@@ -41,9 +41,9 @@ mkdir -p build/ci
 # Model and vectors
 step model make --no-print-directory check-model
 
-# Function: design, bench, mutants
+# Function: design, bench, mutants, coverage
 step function signoff_step build/ci/function.log run signoff/iqeq.toml \
-  --only lock,design,bench,mutants -j "$JOBS" --out build/signoff/function
+  --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/signoff/function
 
 # Flow through global placement, with its own constraint and macro checks
 step flow make --no-print-directory flow FLOW_CORES="$JOBS"
