@@ -46,7 +46,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 # ----------------------------------------------------------------------------
 # Flow
