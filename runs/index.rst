@@ -12,7 +12,8 @@ iqeq Runs
 Each run that decided something has a record of its own. Timing is setup at
 SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty on clk, from placement
 parasitics, before the clock tree. A dash means that the stage was not
-reached, so the figure does not exist.
+reached, so the figure does not exist. WNS and TNS are those of the flow's
+SDC, scan_en paths included; each record gives the register paths too.
 
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 Run   Design                         Stage        WNS (ps)   TNS (ps)     Hold   Overflow DRC   Std area
@@ -22,6 +23,7 @@ R1    two engines, first RTL         placed       -159.9     -58,531      -     
 R2    two engines                    placed       -61.9      -38,919      -      -        -     21,865
 R3    one engine                     resized      -45.3      -21,772      -      -        -     11,616
 R4    one engine, LVT only           resized      -33.8      -4,789       -      -        -     11,365
+R5    CI, lambda table               resized      -125.1     -181,727     -      -        -     11,587
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -33,3 +35,4 @@ R4    one engine, LVT only           resized      -33.8      -4,789       -     
    r2_two_engines
    r3_one_engine
    r4_lvt_only
+   r5_ci_clean

@@ -8,7 +8,7 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Placed layout, run R3](runs/r3_place.png)
+![Placed layout, run R5](runs/r5_place.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings are in `doc/design_review.rst`.
@@ -24,17 +24,18 @@ has been taken through global placement only.
 | Throughput | 250 M pairs/s | 250 pairs/us | bench run `workload` |
 | Latency | at most 13 cycles, fixed | 12 cycles for every pair | every bench run |
 | Bit-exact against the model | all outputs | 12 of 12 runs pass | `signoff --only bench` |
-| Mutants caught | 85% and 70% | 90% and 95% | `signoff --only mutants` |
-| clk setup at SS, placed | 1000 ps period, within about 50 ps at placement | -33.8 ps (flow SDC), -25.7 ps with scan_en held | run R4 |
-| hclk setup at SS, placed | 4000 ps period | +1,594 ps | run R3 |
-| Cells | about 50,000 | 91,235 after synthesis, one engine (miss) | run R4 |
-| Starting utilization | 54% | 54.0% outline, 54.9% with scan cells | run R3 |
-| Outline | 1.2:1, wider than tall | 1.196:1 (271.3 x 226.8 um die) | run R3 |
+| Mutants caught | 85% and 70% | 29 of 30 and 19 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.35% of branches | `signoff --only coverage` |
+| clk setup at SS, placed | 1000 ps period, within about 50 ps at placement | -25.3 ps on register paths; -125.1 ps on the scan_en paths that only the flow times | run R5 |
+| hclk setup at SS, placed | 4000 ps period | +1,631.6 ps | run R5 |
+| Cells | about 50,000 | 91,262 after synthesis, one engine (miss) | run R5 |
+| Starting utilization | 54% | 54.0% outline, 55.0% with scan cells | run R5 |
+| Outline | 1.2:1, wider than tall | 1.194:1 (270.9 x 226.8 um die) | run R5 |
 | Keep-out 40 x 40 um NE | no cells, no M1-M4 routing | clean | `scripts/check_floorplan.sh` |
 | Pin edges | fft_ west, eq_ east, AHB and scan south | 0 misplaced | `scripts/check_floorplan.sh` |
-| Scan | 8 chains within 5% | 8 chains, spread 3.7% | run R3 |
-| Bit slices | within 1.5 um, in order | 0.000 um, 0 out of order (placed) | `flow/bitslice_report.tcl`, R3 |
-| SLVT share | at most 35% | 0% (LVT only) | run R4 |
+| Scan | 8 chains within 5% | 8 chains of 991 to 992 flops, 1 lockup latch | run R5 |
+| Bit slices | within 1.5 um, in order | 0.000 um, 0 out of order (placed) | `flow/bitslice_report.tcl`, R5 |
+| SLVT share | at most 35% | 0% (LVT only) | run R5 |
 | Hold at FF, IR drop, DRC, LVS, routing | see specification | not run yet | - |
 
 Slacks through the SRAMs rest on their typical-only timing views with a 10%
@@ -51,7 +52,7 @@ them with the committed ones, runs `signoff` for lock, design, bench and
 mutants, runs the flow through global placement (failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply),
 runs `signoff --early` on the placed database, and the project's floorplan,
-scan and bit-slice checks. It takes about 30 minutes on 8 threads.
+scan and bit-slice checks. It took 19 minutes on 8 threads (run R5).
 
 Other targets: `make cases` regenerates the vectors, `make bench` and
 `make mutants` run those checks alone, and `make flow` runs the flow through
@@ -64,6 +65,18 @@ this block: only its verdict SIGNOFF PASS counts as signed off. It also needs
 Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts and the ASAP7
 platform in `$FLOW_HOME`, Verilator, Icarus Verilog, Python 3 and GNU make.
 iqeq is one flat level, so no separate flat-timing script is needed.
+
+## Known weaknesses
+
+- Two mutants survive. One inverts the clock of the pairing buffer's
+  write-path clock gate, which moves the write-assembly capture by half a
+  cycle while its data is stable, so no cycle-level test can see it. The other
+  drops and restages a held AHB memory write one cycle later with the same
+  data, which changes only the number of wait states, and the bench does not
+  check wait-state counts.
+- Each engine is about 73,600 cells, so the block is near twice the planned
+  50,000 cells even with one engine.
+- The register map has no way to read the pairing buffer.
 
 ## Status
 
