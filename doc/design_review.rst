@@ -95,7 +95,9 @@ script that makes them.
      - Four-phase handshake with unreset payload registers copied on the
        synchronized edge; each reset drops only its own side; ERROR for a
        transfer that saw the core in reset.
-     - ``reset_fabric``, ``reset_core``.
+     - ``cdc_sweep`` (each reset at every clk offset across a transfer, both
+       together, long core resets across a write), ``reset_fabric``,
+       ``reset_core``.
    * - DR-10
      - n changed in mid-symbol mixes two values of lambda in one update.
      - medium
@@ -149,5 +151,5 @@ script that makes them.
      - The address-phase capture takes priority over the synchronized fabric
        reset; a transfer captured in the reset's tail is held with hreadyout
        low and served.
-     - ``reset_fabric`` (accesses in each of the first three hclk cycles
-       after hresetn rises).
+     - ``reset_fabric`` and ``cdc_sweep`` (an access whose address phase is
+       sampled at each of the first three hclk edges after hresetn rises).
