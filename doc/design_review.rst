@@ -11,7 +11,8 @@ iqeq Design Review Findings
 
 The block plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan later found
-four more cases (R-13 to R-16). Each row gives the failing case, its severity,
+four more cases (R-13 to R-16), and the project's four-state reset
+simulation found one more (R-17). Each row gives the failing case, its severity,
 the fix taken, and the testbench run or flow check that covers it. Testbench
 runs are named as the bench's ``+test=`` argument, and flow checks by the
 script that makes them.
@@ -153,3 +154,14 @@ script that makes them.
        low and served.
      - ``reset_fabric`` and ``cdc_sweep`` (an access whose address phase is
        sampled at each of the first three hclk edges after hresetn rises).
+   * - R-17
+     - Both resets applied together at power-up at their minimum lengths:
+       the core leaves reset about 22 ns in, before the fabric reset has
+       cleared the handshake's request register. The core can then start a
+       transfer from an unknown request with an unknown payload.
+     - high
+     - The interface datasheet requires rst_n to be released no earlier than
+       hresetn at power-up, and the testbench starts up that way. The RTL
+       handshake is unchanged.
+     - ``signoff/scripts/reset_xcheck.sh`` (four-state simulation from an
+       all-X start, both resets together and the fabric reset first).

@@ -434,8 +434,15 @@ both sides are in their reset state once both resets have ended. A transfer
 cut by the fabric reset may still complete in the core, before the core
 reset or after it ends. If hresetn is released first, transfers get ERROR until the core
 leaves reset (section 7.6). If rst_n is released first, the slave starts
-from its reset state with the core running. At power-up both resets must be
-held for their minimum lengths with both clocks running.
+from its reset state with the core running.
+
+At power-up both resets must be held for their minimum lengths with both
+clocks running, and rst_n must be released no earlier than hresetn. The
+handshake's request register powers up unknown and is cleared only once the
+fabric reset has passed its synchronizer, up to three hclk periods after
+hresetn falls. A core that left reset before that could start a transfer from
+an unknown request and payload. A four-state simulation with both resets at
+their minimum lengths and rst_n released first showed exactly that.
 
 7.6 Transfers and the core reset
 --------------------------------

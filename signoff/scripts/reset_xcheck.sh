@@ -1,0 +1,64 @@
+#!/bin/sh
+# ============================================================================
+# reset_xcheck.sh : four-state reset check of the RTL in Icarus
+# ============================================================================
+
+set -eu
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+scripts=$repo/signoff/scripts
+cd "$repo"
+
+fail() {
+  echo "reset_xcheck: FAIL: $*" >&2
+  exit 1
+}
+
+for tool in iverilog vvp; do
+  command -v "$tool" >/dev/null || fail "$tool is not on PATH"
+done
+[ -f tb/iqeq_sram_models.sv ] || fail "no tb/iqeq_sram_models.sv"
+ls rtl/*.sv >/dev/null 2>&1 || fail "no RTL in rtl/"
+
+work=${XCHECK_WORK:-build/reset_xcheck}
+mkdir -p "$work"
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+# Icarus prints "sorry" for constructs that it only approximates. Those that
+# widen an always_comb sensitivity list are harmless; any other stops the run.
+iverilog -g2012 -o "$work/reset_xcheck.vvp" -s reset_xcheck_tb \
+  "$scripts/reset_xcheck_tb.sv" rtl/*.sv tb/iqeq_sram_models.sv "$scripts/icg_model.v" \
+  >"$work/compile.log" 2>&1 \
+  || { cat "$work/compile.log" >&2; fail "iverilog does not accept the RTL (messages above)"; }
+if grep -v "sorry: constant selects in always_\* processes are not fully supported" "$work/compile.log" \
+    | grep -qiE "sorry|error|warning"; then
+  cat "$work/compile.log" >&2
+  fail "iverilog reports constructs it does not support (messages above)"
+fi
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+status=0
+# Power-up orders that the interface datasheet allows: both together with
+# rst_n released no earlier than hresetn, or the fabric reset first.
+for run in "order=together" "order=fabric_first" "order=together hclk_phase=3.7"; do
+  plusargs=$(echo "$run" | sed 's/\([^ ]*\)/+\1/g')
+  log=$work/$(echo "$run" | tr ' =.' '___').log
+  # shellcheck disable=SC2086
+  vvp -n "$work/reset_xcheck.vvp" $plusargs >"$log" 2>&1 || true
+  if grep -q "^RESET XCHECK PASS$" "$log" && ! grep -q "FAIL" "$log"; then
+    echo "reset_xcheck: $run: $(grep '^order' "$log")"
+  else
+    cat "$log"
+    echo "reset_xcheck: $run: FAIL"
+    status=1
+  fi
+done
+
+[ "$status" -eq 0 ] || fail "an output was unknown after reset"
+echo "RESET XCHECK PASS"

@@ -1,0 +1,338 @@
+// ============================================================================
+// reset_xcheck_tb.sv : known outputs after minimum resets from all-X
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module reset_xcheck_tb;
+
+  localparam real CLK_PERIOD  = 1.0;
+  localparam real HCLK_PERIOD = 4.0;
+  localparam int  RST_CYCLES  = 8;
+  localparam int  HRST_CYCLES = 5;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+
+  logic        clk;
+  logic        hclk;
+  logic        rst_n;
+  logic        hresetn;
+  logic        fft_valid;
+  logic [11:0] fft_index;
+  logic [15:0] fft_i;
+  logic [15:0] fft_q;
+  wire         eq_valid;
+  wire  [11:0] eq_index;
+  wire  [15:0] eq_pos_i;
+  wire  [15:0] eq_pos_q;
+  wire  [15:0] eq_neg_i;
+  wire  [15:0] eq_neg_q;
+  logic        hsel;
+  logic [16:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  wire         hreadyout;
+  wire         hresp;
+  wire  [31:0] hrdata;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  iqeq dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .fft_valid (fft_valid),
+    .fft_index (fft_index),
+    .fft_i     (fft_i),
+    .fft_q     (fft_q),
+    .eq_valid  (eq_valid),
+    .eq_index  (eq_index),
+    .eq_pos_i  (eq_pos_i),
+    .eq_pos_q  (eq_pos_q),
+    .eq_neg_i  (eq_neg_i),
+    .eq_neg_q  (eq_neg_q),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (3'd0),
+    .hprot     (4'd0),
+    .hmastlock (1'b0),
+    .hwdata    (hwdata),
+    .hready    (hreadyout),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  // hclk starts at an odd phase, since the clocks are asynchronous
+  real hclk_phase = 1.3;
+
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_PERIOD / 2) clk = !clk;
+  end
+
+  initial begin
+    void'($value$plusargs("hclk_phase=%f", hclk_phase));
+    hclk = 1'b0;
+    #(hclk_phase);
+    forever #(HCLK_PERIOD / 2) hclk = !hclk;
+  end
+
+  int clk_edges  = 0;
+  int hclk_edges = 0;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // Each domain is checked from the edge after its first edge in reset
+  // (a+2 of the interface), once the reset has been asserted. An edge is
+  // counted in the block that checks it, so the count never races the check.
+  int core_check_edge   = -1;
+  int fabric_check_edge = -1;
+  int errors            = 0;
+  int pairs             = 0;
+
+  // Reduction XOR in place of $isunknown, which Icarus gets wrong on a
+  // concatenation of two single bits
+  function automatic bit unknown(input logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  task automatic report(input string what);
+    errors++;
+    if (errors <= 10) begin
+      $display("X at %0t: %0s", $realtime, what);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    clk_edges++;
+    if (core_check_edge >= 0 && clk_edges >= core_check_edge) begin
+      if (unknown(eq_valid)) begin
+        report("eq_valid");
+      end
+      if (unknown(scan_out)) begin
+        report($sformatf("scan_out = %b", scan_out));
+      end
+      if (eq_valid === 1'b1) begin
+        pairs++;
+        if (unknown({eq_index, eq_pos_i, eq_pos_q, eq_neg_i, eq_neg_q})) begin
+          report($sformatf("pair index %h, %h %h %h %h", eq_index, eq_pos_i, eq_pos_q, eq_neg_i, eq_neg_q));
+        end
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+    if (fabric_check_edge >= 0 && hclk_edges >= fabric_check_edge) begin
+      if (unknown({hreadyout, hresp})) begin
+        report($sformatf("hreadyout %b, hresp %b", hreadyout, hresp));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets at their minimum lengths
+  // ---------------------------------------------------------------------------
+
+  // Each reset is driven low just after an edge, so the first edge that
+  // samples it low (a) is the next one.
+  task automatic core_reset;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    core_check_edge = clk_edges + 4;
+    #(RST_CYCLES * CLK_PERIOD);
+    rst_n = 1'b1;
+  endtask
+
+  // At power-up rst_n is released no earlier than hresetn (interface
+  // datasheet, resets applied together), so that the fabric's request is
+  // cleared before the core leaves reset.
+  task automatic core_reset_with_fabric;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    core_check_edge = clk_edges + 4;
+    #(RST_CYCLES * CLK_PERIOD);
+    wait (hresetn === 1'b1);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset;
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1'b0;
+    fabric_check_edge = hclk_edges + 4;
+    #(HRST_CYCLES * HCLK_PERIOD);
+    hresetn = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic after reset
+  // ---------------------------------------------------------------------------
+
+  task automatic ahb(input logic write, input logic [16:0] address, input logic [31:0] data,
+                     input logic check_data);
+    int waited;
+    @(posedge hclk);
+    #0.2;
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize  = 3'd2;
+    haddr  = address;
+    @(posedge hclk);
+    #0.2;
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 'x;
+    hwrite = 1'bx;
+    hwdata = write ? data : 'x;
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 200) begin
+        report($sformatf("no response to the transfer at 0x%h", address));
+        break;
+      end
+    end while (hreadyout !== 1'b1);
+    if (hresp !== 1'b0) begin
+      $display("ERROR response at 0x%h", address);
+      errors++;
+    end
+    if (check_data && !write && unknown(hrdata)) begin
+      report($sformatf("hrdata %h of the read at 0x%h", hrdata, address));
+    end
+    #0.2;
+    hwdata = 'x;
+  endtask
+
+  task automatic sample(input int bin, input logic [15:0] in_phase, input logic [15:0] quadrature);
+    @(posedge clk);
+    #0.2;
+    fft_valid = 1'b1;
+    fft_index = 12'(bin);
+    fft_i     = in_phase;
+    fft_q     = quadrature;
+    @(posedge clk);
+    #0.2;
+    fft_valid = 1'b0;
+    fft_index = 'x;
+    fft_i     = 'x;
+    fft_q     = 'x;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  string order;
+
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+    rst_n     = 1'bx;
+    hresetn   = 1'bx;
+    fft_valid = 1'b0;
+    fft_index = 'x;
+    fft_i     = 'x;
+    fft_q     = 'x;
+    hsel      = 1'b0;
+    htrans    = 2'b00;
+    haddr     = 'x;
+    hwrite    = 1'bx;
+    hsize     = 'x;
+    hwdata    = 'x;
+    scan_en   = 1'b0;
+    scan_in   = 'x;
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "together";
+    end
+
+    repeat (3) @(posedge hclk);
+    if (order == "together") begin
+      fork
+        core_reset_with_fabric();
+        fabric_reset();
+      join
+    end else if (order == "fabric_first") begin
+      fabric_reset();
+      repeat (3) @(posedge hclk);
+      core_reset();
+    end else begin
+      $display("RESET XCHECK FAIL: unknown order %0s", order);
+      $finish;
+    end
+
+    // Past b+2 and b'+2, and the first hclk edge after rst_n rises
+    repeat (4) @(posedge hclk);
+
+    // Register reads, then coefficients of pair 1 and profile words 127 and
+    // 128 (bins -16 to 15), so that pair 1 leaves with known data.
+    ahb(1'b0, 17'h00000, 32'd0, 1'b1);
+    ahb(1'b0, 17'h0000C, 32'd0, 1'b1);
+    ahb(1'b0, 17'h00010, 32'd0, 1'b1);
+    ahb(1'b1, 17'h00020, 32'h0000_0001, 1'b0);
+    ahb(1'b1, 17'h00030, 32'h0000_1000, 1'b0);
+    ahb(1'b1, 17'h00034, 32'h0000_0000, 1'b0);
+    ahb(1'b1, 17'h00038, 32'h0000_0000, 1'b0);
+    ahb(1'b1, 17'h0003C, 32'h0000_0000, 1'b0);
+    ahb(1'b1, 17'h00024, 32'h0000_0001, 1'b0);
+    ahb(1'b1, 17'h00030, 32'h4444_4444, 1'b0);
+    ahb(1'b1, 17'h00034, 32'h4444_4444, 1'b0);
+    ahb(1'b1, 17'h00020, 32'h0002_007F, 1'b0);
+    ahb(1'b1, 17'h00024, 32'h0000_0001, 1'b0);
+    ahb(1'b1, 17'h00020, 32'h0002_0080, 1'b0);
+    ahb(1'b1, 17'h00024, 32'h0000_0001, 1'b0);
+
+    // Image group of bins -8 to -1, then bin 1
+    for (int bin = -8; bin <= -1; bin++) begin
+      sample(bin, 16'(bin * 256), 16'(-bin * 128));
+    end
+    sample(1, 16'h0400, 16'hFC00);
+    repeat (20) @(posedge clk);
+    ahb(1'b0, 17'h0000C, 32'd0, 1'b1);
+    repeat (10) @(posedge clk);
+
+    if (core_check_edge < 0 || fabric_check_edge < 0) begin
+      $display("RESET XCHECK FAIL: a reset was never applied");
+    end else if (pairs == 0) begin
+      $display("RESET XCHECK FAIL: no pair left the block, so eq_* went unchecked");
+    end else if (errors > 0) begin
+      $display("RESET XCHECK FAIL: %0d unknown or failed outputs (order %0s)", errors, order);
+    end else begin
+      $display("order %0s: %0d clk and %0d hclk edges checked, %0d pair(s) out", order,
+               clk_edges - core_check_edge + 1, hclk_edges - fabric_check_edge + 1, pairs);
+      $display("RESET XCHECK PASS");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #20000;
+    $display("RESET XCHECK FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+#!/bin/sh
+# ============================================================================
+# scan_flush.sh : shift patterns through every scan chain
+# ============================================================================
+
+set -eu
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+scripts=$repo/signoff/scripts
+cd "$repo"
+
+fail() {
+  echo "scan_flush: FAIL: $*" >&2
+  exit 1
+}
+
+for tool in yosys iverilog vvp python3; do
+  command -v "$tool" >/dev/null || fail "$tool is not on PATH"
+done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+
+# ----------------------------------------------------------------------------
+# Netlist and chain file
+# ----------------------------------------------------------------------------
+
+results=build/flow/results/asap7/iqeq/base
+netlist=${SCAN_NETLIST:-$results/6_final.v}
+work=${SCAN_WORK:-build/scan_flush}
+
+if [ -z "${SCAN_NETLIST:-}" ] && [ ! -f "$netlist" ] && [ -f "$results/6_final.odb" ]; then
+  netlist=$results/6_final.odb
+fi
+[ -f "$netlist" ] || fail "no netlist $netlist"
+mkdir -p "$work"
+
+# A database is written out as Verilog first
+case $netlist in
+  *.odb)
+    command -v openroad >/dev/null || fail "openroad is not on PATH"
+    source_dir=$(dirname "$netlist")
+    rm -f "$work/netlist.v"
+    NETLIST_DB=$netlist NETLIST_VERILOG=$work/netlist.v \
+      openroad -exit -no_init -threads 2 "$scripts/write_netlist.tcl" >"$work/write_netlist.log" 2>&1 \
+      || fail "openroad could not write $work/netlist.v (see $work/write_netlist.log)"
+    [ -s "$work/netlist.v" ] || fail "openroad wrote no $work/netlist.v (see $work/write_netlist.log)"
+    echo "scan_flush: database $netlist"
+    netlist=$work/netlist.v
+    ;;
+  *)
+    source_dir=$(dirname "$netlist")
+    ;;
+esac
+
+chains=${SCAN_CHAINS:-$source_dir/scan_chains.txt}
+[ -f "$chains" ] || fail "no chain file $chains"
+echo "scan_flush: netlist $netlist"
+echo "scan_flush: chains  $chains"
+
+# ----------------------------------------------------------------------------
+# Cell models from the slow-corner Liberty views
+# ----------------------------------------------------------------------------
+
+# Yosys models the logic cells. Flops and latches are written from their ff
+# and latch groups as one edge-triggered statement each, which simulates
+# about three times faster than Yosys's gate-level version.
+liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
+read_commands=""
+sequential=""
+for flavor in LVT RVT SLVT; do
+  for group in AO OA INVBUF SIMPLE SEQ; do
+    file=$(ls "$liberty"/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib* 2>/dev/null | head -n 1)
+    [ -n "$file" ] || fail "no $group $flavor slow-corner Liberty in $liberty"
+    if [ "$group" = SEQ ]; then
+      sequential="$sequential $file"
+    else
+      read_commands="$read_commands read_liberty $file;"
+    fi
+  done
+done
+
+yosys -q -l "$work/cells.log" -p "$read_commands write_verilog -noattr $work/cells.v" >/dev/null \
+  || fail "yosys could not build cell models (see $work/cells.log)"
+python3 "$scripts/liberty_cells.py" "$work/sequential_cells.v" $sequential \
+  || fail "no flop and latch models"
+
+# Clock gates carry no Liberty function and come from icg_model.v
+python3 "$scripts/scan_chains.py" "$chains" "$netlist" "$work" \
+  "$work/cells.v" "$work/sequential_cells.v" "$scripts/icg_model.v" tb/iqeq_sram_models.sv || exit 1
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+iverilog -g2012 -o "$work/scan_flush.vvp" -s scan_flush_tb -I "$work" \
+  "$scripts/scan_flush_tb.sv" "$work/shift_netlist.v" "$work/cells.v" \
+  "$work/sequential_cells.v" "$scripts/icg_model.v" tb/iqeq_sram_models.sv >"$work/compile.log" 2>&1 \
+  || { cat "$work/compile.log" >&2; fail "iverilog could not build the testbench"; }
+
+vvp -n "$work/scan_flush.vvp" >"$work/scan_flush.log" 2>&1 \
+  || { cat "$work/scan_flush.log"; fail "simulation stopped with an error"; }
+cat "$work/scan_flush.log"
+
+grep -q "^SCAN FLUSH PASS$" "$work/scan_flush.log" || fail "a chain did not flush (see above)"
+[ "$(grep -c '^chain .* pass$' "$work/scan_flush.log")" -eq 8 ] || fail "fewer than 8 chains reported a pass"
