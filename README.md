@@ -77,6 +77,11 @@ iqeq is one flat level, so no separate flat-timing script is needed.
 - Each engine is about 73,600 cells, so the block is near twice the planned
   50,000 cells even with one engine.
 - The register map has no way to read the pairing buffer.
+- At power-up rst_n must be released no earlier than hresetn (interface
+  datasheet, both resets). The handshake itself does not guard against a
+  core that leaves reset while the fabric's request register is still
+  unknown; the four-state simulation `signoff/scripts/reset_xcheck.sh`
+  fails for that order.
 
 ## Status
 
