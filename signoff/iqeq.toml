@@ -51,3 +51,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "each raw reset reaches only its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.u_fabric.request", "u_cdc.u_core.acknowledge", "u_cdc.u_core.reset_flag"]
+reason = "request and acknowledge levels of the four-phase handshake, and the core's reset state for the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.u_fabric.request_addr", "u_cdc.u_fabric.request_write", "u_cdc.u_fabric.request_size", "u_cdc.u_fabric.request_wdata", "u_cdc.u_core.response_rdata", "u_cdc.u_core.response_error"]
+reason = "handshake payload, held while the request or acknowledge is up and copied once its synchronized level rises"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the slave takes single transfers and decodes NONSEQ and SEQ alike from htrans[1]; burst, protection and lock carry nothing it uses"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "the DLLx1 lockup latch where a scan chain passes from hclk to clk registers"
