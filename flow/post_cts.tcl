@@ -18,14 +18,14 @@ iqeq_update
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
 # point of the free clk tree that brings the pin the wanted time ahead of the
 # SRAM's slice registers at the slow corner. Taps are tried in order of the
-# predicted arrival, tap arrival plus a buffer delay that grows with the wire
-# length, and the model is fitted again after each trial. The buffer size then
-# trims the last few picoseconds.
+# predicted arrival (tap arrival, buffer delay and wire), and the buffer delay
+# is taken again from each trial. The buffer size then trims the rest, at
+# about 10 ps a step.
 set early_min    $::env(IQEQ_SRAM_EARLY_MIN)
 set early_max    $::env(IQEQ_SRAM_EARLY_MAX)
 set early_target [expr {($early_min + $early_max) / 2.0}]
-set reach        [expr {80 * $dbu}]
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+set reach        [expr {200 * $dbu}]
+set wire_delay   0.25
 
 # Taps: outputs of clock buffers on the ungated clk tree
 set taps {}
@@ -46,6 +46,43 @@ proc iqeq_sram_buffer {size} {
     return [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
 
+# Steps the buffer size towards the window, smaller buffers being slower,
+# and keeps the best size seen. Returns the time the SRAM is early.
+proc iqeq_trim_sram {macro pins buffer} {
+    set early_min $::env(IQEQ_SRAM_EARLY_MIN)
+    set early_max $::env(IQEQ_SRAM_EARLY_MAX)
+    set target [expr {($early_min + $early_max) / 2.0}]
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+    set index [lsearch $sizes [regsub {_ASAP7_75t_L$} [[$buffer getMaster] getName] {}]]
+    set seen {}
+    for {set step 0} {$step < 4} {incr step} {
+        estimate_parasitics -placement
+        set early [iqeq_sram_early $macro $pins]
+        dict set seen $index $early
+        if {$early >= $early_min && $early <= $early_max} {
+            return $early
+        }
+        set next [expr {$early > $target ? $index - 1 : $index + 1}]
+        if {$next < 0 || $next >= [llength $sizes] || [dict exists $seen $next]} {
+            break
+        }
+        set index $next
+        $buffer swapMaster [iqeq_sram_buffer [lindex $sizes $index]]
+    }
+    set best [lindex [dict keys $seen] 0]
+    dict for {size value} $seen {
+        if {abs($value - $target) < abs([dict get $seen $best] - $target)} {
+            set best $size
+        }
+    }
+    if {$best != $index} {
+        $buffer swapMaster [iqeq_sram_buffer [lindex $sizes $best]]
+        estimate_parasitics -placement
+        set early [iqeq_sram_early $macro $pins]
+    }
+    return $early
+}
+
 proc iqeq_sram_early {macro pins} {
     iqeq_update
     set slices [iqeq_mean [lmap pin $pins {iqeq_arrival $pin slow}]]
@@ -53,9 +90,6 @@ proc iqeq_sram_early {macro pins} {
 }
 
 set slice_pins [iqeq_sram_slice_pins]
-set base_delay 25.0
-set wire_delay 0.25
-set sram_joins {}
 
 foreach macro [lsort [dict keys $slice_pins]] {
     set inst  [$block findInst $macro]
@@ -74,18 +108,21 @@ foreach macro [lsort [dict keys $slice_pins]] {
     set pins [dict get $slice_pins $macro]
     set wanted [expr {[iqeq_mean [lmap pin $pins {iqeq_arrival $pin slow}]] - $early_target}]
 
+    # A tap that arrives after the wanted time can never serve.
     set choices {}
     foreach tap $taps {
         lassign $tap net pin x y
         set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-        if {$distance * $dbu > $reach} {
+        set arrival [iqeq_arrival $pin slow]
+        if {$distance * $dbu > $reach || $arrival > $wanted - 5} {
             continue
         }
-        lappend choices [list $net [iqeq_arrival $pin slow] $distance]
+        lappend choices [list $net $arrival $distance]
     }
     if {[llength $choices] == 0} {
         error "no clk tap within reach of $macro/clk"
     }
+    set base_delay 25.0
 
     # The buffer and its net keep one name through the trials.
     set name [string map {/ _} $macro]
@@ -98,9 +135,8 @@ foreach macro [lsort [dict keys $slice_pins]] {
     $buffer setPlacementStatus PLACED
 
     set tried {}
-    set points {}
     set best {}
-    for {set trial 0} {$trial < 6} {incr trial} {
+    for {set trial 0} {$trial < 3} {incr trial} {
         set pick ""
         set pick_score 1e9
         foreach choice $choices {
@@ -109,7 +145,7 @@ foreach macro [lsort [dict keys $slice_pins]] {
                 continue
             }
             set predicted [expr {$arrival + $base_delay + $wire_delay * $distance}]
-            set score [expr {abs($predicted - $wanted) + 0.02 * $distance}]
+            set score [expr {abs($predicted - $wanted) + 0.05 * $distance}]
             if {$score < $pick_score} {
                 set pick $choice
                 set pick_score $score
@@ -134,51 +170,18 @@ foreach macro [lsort [dict keys $slice_pins]] {
             break
         }
 
-        # Refit the delay model to every trial so far.
-        lappend points [list $distance [expr {$sram_arrival - $arrival}]]
-        if {[llength $points] == 1} {
-            set base_delay [expr {$sram_arrival - $arrival - $wire_delay * $distance}]
-        } else {
-            set n [llength $points]
-            set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
-            foreach point $points {
-                lassign $point x y
-                set sx [expr {$sx + $x}]
-                set sy [expr {$sy + $y}]
-                set sxx [expr {$sxx + $x * $x}]
-                set sxy [expr {$sxy + $x * $y}]
-            }
-            set spread [expr {$n * $sxx - $sx * $sx}]
-            if {$spread > 1.0} {
-                set wire_delay [expr {min(1.0, max(0.0, ($n * $sxy - $sx * $sy) / $spread))}]
-            }
-            set base_delay [expr {($sy - $wire_delay * $sx) / $n}]
-        }
+        set base_delay [expr {$sram_arrival - $arrival - $wire_delay * $distance}]
     }
 
-    # Best tap, then the buffer size: smaller buffers are slower.
+    # Best tap, then the buffer size
     lassign $best net early
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    set size_index [lsearch $buffer_sizes BUFx4]
-    for {set step 0} {$step <= 3} {incr step} {
-        estimate_parasitics -placement
-        set early [iqeq_sram_early $macro $pins]
-        if {$step == 3 || ($early >= $early_min + 1 && $early <= $early_max - 1)} {
-            break
-        }
-        set next [expr {$early > $early_target ? $size_index - 1 : $size_index + 1}]
-        if {$next < 0 || $next >= [llength $buffer_sizes]} {
-            break
-        }
-        set size_index $next
-        $buffer swapMaster [iqeq_sram_buffer [lindex $buffer_sizes $size_index]]
-        puts [format "post_cts: %s was %.1f ps early, buffer now %s" $macro $early [lindex $buffer_sizes $size_index]]
-    }
-    dict set sram_joins $macro [list [$net getName] [lindex $buffer_sizes $size_index] $early]
+    set early [iqeq_trim_sram $macro $pins $buffer]
     puts [format "post_cts: %s joined at %s with %s, %.1f ps early" $macro [$net getName] \
-        [lindex $buffer_sizes $size_index] $early]
+        [[$buffer getMaster] getName] $early]
 }
+
 
 # -----------------------------------------------------------------------------
 # Constraints with the built tree

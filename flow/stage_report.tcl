@@ -97,10 +97,12 @@ proc iqeq_slack_lines {} {
     return $lines
 }
 
+# Repair names its cells by the hierarchy they join, so the pattern is
+# matched against the last part of the name.
 proc iqeq_count_insts {pattern} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match $pattern [lindex [split [$inst getName] /] end]]} {
             incr count
         }
     }
@@ -186,7 +188,7 @@ proc iqeq_clock_lines {} {
         }
         foreach end [find_timing_paths -to [get_ports [dict get $ports outputs]] -path_delay max \
                          -group_path_count 100000 -endpoint_path_count 1] {
-            lappend port_pins [get_full_name [get_property $end startpoint]]
+            lappend port_pins "[get_full_name [[get_property $end startpoint] instance]]/CLK"
         }
         set clock_pins {}
         dict for {root pins} $groups {
@@ -214,7 +216,8 @@ proc iqeq_clock_lines {} {
                 }
             }
             if {[llength $deltas] == 0} {
-                error "no port register found on $clock"
+                lappend lines [format "%-6s %-6s no port register found (%d path ends)" $clock $corner [llength $port_pins]]
+                continue
             }
             lappend lines [format "%-6s %-6s %9.1f %6d %9.1f %9.1f %8d" $clock $corner $mean [llength $deltas] \
                 [tcl::mathfunc::min {*}$deltas] [tcl::mathfunc::max {*}$deltas] $outside]
@@ -267,6 +270,17 @@ proc iqeq_worst_lines {count} {
         file delete $scratch
         lappend lines ""
     }
+
+    # scan_en reaches every scan flop and gate, and its paths lead the
+    # groups above, so register paths are listed apart.
+    lappend lines "Worst register to register endpoints, setup at slow"
+    set scratch [file join $::env(REPORTS_DIR) iqeq_worst.tmp]
+    report_checks -path_delay max -scenes slow -from [all_registers -clock_pins] \
+        -to [all_registers -data_pins] -group_path_count $count -endpoint_path_count 1 -format end > $scratch
+    set file [open $scratch]
+    lappend lines {*}[split [string trim [read $file]] "\n"]
+    close $file
+    file delete $scratch
     return $lines
 }
 
