@@ -11,7 +11,8 @@ iqeq Runs
 
 Each run that decided something has a record of its own. Timing is setup at
 SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty on clk, from placement
-parasitics, before the clock tree. A dash means that the stage was not
+parasitics before the clock tree and extracted parasitics after routing;
+hold is at FF. A dash means that the stage was not
 reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too.
 
@@ -24,6 +25,7 @@ R2    two engines                    placed       -61.9      -38,919      -     
 R3    one engine                     resized      -45.3      -21,772      -      -        -     11,616
 R4    one engine, LVT only           resized      -33.8      -4,789       -      -        -     11,365
 R5    CI, lambda table               resized      -125.1     -181,727     -      -        -     11,587
+R6    R3 routed, first pass          final        -113.7     -60,814      -12.9  0        0     12,484
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -36,3 +38,4 @@ R5    CI, lambda table               resized      -125.1     -181,727     -     
    r3_one_engine
    r4_lvt_only
    r5_ci_clean
+   r6_first_route

@@ -8,7 +8,7 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Placed layout, run R5](runs/r5_place.png)
+![Routed layout, run R6](runs/r6_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings are in `doc/design_review.rst`.
@@ -16,8 +16,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run or check that gave it. Nothing is signed off yet: the block
-has been taken through global placement only.
+figure and the run or check that gave it. Nothing is signed off: CI takes the
+block through global placement, and one first pass (run R6, on the placed
+database of run R3) has been taken through the clock tree, routing and GDS,
+with only signoff's timing group run on it.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -36,7 +38,11 @@ has been taken through global placement only.
 | Scan | 8 chains within 5% | 8 chains of 991 to 992 flops, 1 lockup latch | run R5 |
 | Bit slices | within 1.5 um, in order | 0.000 um, 0 out of order (placed) | `flow/bitslice_report.tcl`, R5 |
 | SLVT share | at most 35% | 0% (LVT only) | run R5 |
-| Hold at FF, IR drop, DRC, LVS, routing | see specification | not run yet | - |
+| Setup at SS, routed | 1000 ps period | -34.4 ps on 21 engine endpoints (first pass, miss) | run R6, `signoff --only timing` |
+| Hold at FF and in shift | 8 ps uncertainty | -12.9 ps (func FF), -208.2 ps (shift SS) (miss) | run R6, `signoff --only timing` |
+| Detailed routing | no markers, M2 to M7 | 0 markers, 0 antenna violations, M2 to M7 | run R6, router |
+| SRAM clocks 40 to 50 ps early | each SRAM | 3 of 7 inside at SS (miss) | run R6 |
+| IR drop, DRC, LVS, power | see specification | not run | - |
 
 Slacks through the SRAMs rest on their typical-only timing views with a 10%
 derate, so they are estimates.
@@ -85,6 +91,8 @@ iqeq is one flat level, so no separate flat-timing script is needed.
 
 ## Status
 
-Open at this commit: the clock tree, routing, GDS, the whole sign-off run in
-both modes, coverage, and RTL freeze. `signoff/pending` and
-`tb/pending` list what is not met.
+Open at this commit: a clock-tree and routing pass from the committed
+LVT-only flow, the whole sign-off run in both modes (only the timing group has
+run, on run R6), and RTL freeze. `signoff/pending` lists every open check with
+its figure. There is no `tb/pending`, because signoff accepts only one list of
+open items.
