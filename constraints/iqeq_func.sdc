@@ -72,6 +72,20 @@ set_input_delay  {*}$core_arrival -min 0            [get_ports {scan_en scan_in*
 set_output_delay {*}$core_arrival -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0            [get_ports scan_out*]
 
+# In the flow scan_en is left free, yet it never changes in this mode, and in
+# test it changes only between tester clock edges 10 ns apart (the shift
+# mode). Its paths into the scan enables are therefore given ten core periods
+# there, so that repair does not buffer a static net for 1 GHz. Sign-off holds
+# scan_en by case analysis instead, so it never reads these exceptions.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    # Ten core periods for scan_en into clk registers
+    set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    # Hold back at the launch edge
+    set_multicycle_path 9  -hold  -from [get_ports scan_en] -to [get_clocks clk]
+    # The same ten periods into hclk registers, ahead of the crossing bound
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks hclk]
+}
+
 # Core reset
 set_input_delay {*}$core_arrival -max 0 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
@@ -114,5 +128,14 @@ set_false_path -hold -from [get_ports hresetn]
 # between payload and request, and hold has no meaning across the boundary.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# The flow keeps the hold checks between the two clocks. Both clocks rise at
+# zero here, so these are the same-edge checks of the shift mode, where one
+# tester clock drives both ports, and hold repair then covers the crossing
+# paths for that mode too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # No hold check from clk into the fabric's handshake registers
+    set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+    # No hold check from hclk into the core's handshake registers
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+}

@@ -98,7 +98,9 @@ hrdata      out   32    hclk       read data
 2.4 Test
 --------
 
-The scan ports are used only in scan shift mode.
+The scan ports are used only in scan shift mode. scan_en must stay at 0 in
+functional mode, and in test it may change only while the clock ports are
+driven at the tester's rate, at least 10 ns from any clock edge.
 
 =========== ===== ===== ========== ==========================================
 Port        Dir   Width Clock      Description
