@@ -451,6 +451,18 @@ shift, both clock ports take the tester's 100 MHz clock in phase and scan_en is
 held at 1. The flow itself times the design with scan_en free, so that the
 registers behind the clock gates stay timed and shift paths get hold repair.
 
+Two constraints apply to the flow only, and sign-off never reads them.
+
+* scan_en is timed with ten core periods for setup into clk registers, and
+  with 10 ns into hclk registers. The multicycle rests on the interface
+  rule that scan_en is 0 throughout func and changes in test only at least
+  10 ns from any clock edge. Timed at one core period instead, the
+  7,932 scan enables missed by up to 154 ps (run R6) and took repair time for
+  a net that never switches at that rate.
+* The hold checks between clk and hclk stay in. Both clocks rise at time zero
+  in the flow's constraints, so these are the same-edge checks of mode shift,
+  and hold repair covers the handshake payload for that mode.
+
 9. Clock Gating and Test
 ========================
 
@@ -569,6 +581,29 @@ The grid uses M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh,
 with the block's supply pins on M9. Each SRAM's M4 supply pins are reached by
 M5 straps in a macro grid. No rows and no rails enter the keep-out. Signals use
 M2 to M7.
+
+10.6 Clock trees
+----------------
+
+The clk tree is rooted at the clk pin on the south edge and built with
+BUFx12_ASAP7_75t_L at a clock wire model of M5. Gated branches are levelled
+with the free tree by the tree builder. The SRAM clock pins are taken off clk
+while the tree is built. Each is then fed by a buffer of its own beside the
+pin, from the tap of the free tree that brings the pin 40 to 50 ps ahead of the
+mean arrival at the SRAM's slice registers at SS, and the buffer size trims
+the rest. Every SRAM input needs 50 ps of hold, and the early clock gives the
+read path that time while the write side has over 700 ps to spare (DR-12).
+
+Tree nets that drive no register are the trunk, and their M5 to M7 wires take
+twice the minimum spacing. The port registers are to stay within 30 ps of the
+mean arrival of their clock.
+
+hclk has a tree of its own. In run R6 it reached its registers at 116 ps
+against 412 ps for clk at SS, and in mode shift, where one tester clock drives
+both, that skew failed hold on the handshake payload by 208 ps. BUFx2 delay
+buffers at the hclk root therefore bring its mean arrival to within 10 ps of
+that of clk at SS. In func the clocks are asynchronous and the AHB budgets
+count from the mean arrival, so the delay has no cost there.
 
 11. Registers and Ports
 =======================

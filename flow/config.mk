@@ -124,7 +124,10 @@ export IQEQ_PORT_SKEW      = 30
 # Port budgets count from the built tree, so repair waits for POST_CTS_TCL.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 10
+# Repair that removes buffers took the port buffers off scan_in[0] and
+# scan_out[2] in run R6, and every switching port needs one.
+export SKIP_BUFFER_REMOVAL    = 1
 
 # -----------------------------------------------------------------------------
 # Routing

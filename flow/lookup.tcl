@@ -1,5 +1,5 @@
 # =============================================================================
-# lookup.tcl : SRAM macros and keep-out found by query
+# lookup.tcl : SRAM macros, keep-out and wires found by query
 # =============================================================================
 
 # Dict from wrapper name (u_buf ...) to the macro instance inside it. Fails
@@ -56,4 +56,40 @@ proc iqeq_keepout {} {
         }
     }
     error "no keep-out blockage at the northeast corner of the core"
+}
+
+# Wire segments of signal and clock nets by layer, and those on M1 to M4
+# that touch a box. Vias are left out.
+proc iqeq_wire_census {box} {
+    set census {}
+    set hits {}
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set segment [$shape cget -shape]
+                if {[$segment isVia]} {
+                    continue
+                }
+                set layer [[$segment getTechLayer] getName]
+                dict incr census $layer
+                if {$layer in {M1 M2 M3 M4}
+                    && [$segment xMax] > [$box xMin] && [$segment xMin] < [$box xMax]
+                    && [$segment yMax] > [$box yMin] && [$segment yMin] < [$box yMax]} {
+                    lappend hits "[$net getName] $layer"
+                }
+            }
+        }
+    }
+    return [list $census $hits]
 }

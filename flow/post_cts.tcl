@@ -42,7 +42,7 @@ foreach net [sta::find_all_clk_nets] {
 }
 puts "post_cts: [llength $taps] taps on the free clk tree"
 
-proc iqeq_sram_buffer {size} {
+proc iqeq_buffer_master {size} {
     return [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
 }
 
@@ -67,7 +67,7 @@ proc iqeq_trim_sram {macro pins buffer} {
             break
         }
         set index $next
-        $buffer swapMaster [iqeq_sram_buffer [lindex $sizes $index]]
+        $buffer swapMaster [iqeq_buffer_master [lindex $sizes $index]]
     }
     set best [lindex [dict keys $seen] 0]
     dict for {size value} $seen {
@@ -76,7 +76,7 @@ proc iqeq_trim_sram {macro pins buffer} {
         }
     }
     if {$best != $index} {
-        $buffer swapMaster [iqeq_sram_buffer [lindex $sizes $best]]
+        $buffer swapMaster [iqeq_buffer_master [lindex $sizes $best]]
         estimate_parasitics -placement
         set early [iqeq_sram_early $macro $pins]
     }
@@ -96,7 +96,7 @@ foreach macro [lsort [dict keys $slice_pins]] {
     set iterm [$inst findITerm clk]
     set pin_y [[$iterm getBBox] yCenter]
     set macro_box [$inst getBBox]
-    set master [iqeq_sram_buffer BUFx4]
+    set master [iqeq_buffer_master BUFx4]
     if {[$inst getOrient] eq "MY"} {
         set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
     } else {
@@ -184,12 +184,74 @@ foreach macro [lsort [dict keys $slice_pins]] {
 
 
 # -----------------------------------------------------------------------------
+# hclk insertion delay
+# -----------------------------------------------------------------------------
+
+# In shift both clock ports carry one tester clock, and the handshake payload
+# passes between hclk and clk registers. The hclk tree is far shorter than the
+# clk tree (116 against 412 ps at SS in run R6), which failed hold in shift by
+# 208 ps, so delay buffers at the hclk root bring its mean arrival level with
+# that of clk. In func the two clocks are asynchronous, and the AHB budgets
+# count from the mean arrival, so the delay costs nothing there.
+set hclk_port [$block findBTerm hclk]
+set hclk_master [iqeq_buffer_master BUFx2]
+set hclk_x [[$hclk_port getBBox] xCenter]
+set hclk_y [expr {[[$block getCoreArea] yMin] + $dbu}]
+set clk_mean [mean_clock_arrival clk slow]
+set hclk_mean [mean_clock_arrival hclk slow]
+set hclk_buffers 0
+while {$hclk_mean < $clk_mean - 10} {
+    if {$hclk_buffers >= 40} {
+        error [format "hclk mean arrival %.1f ps still short of clk's %.1f ps after 40 buffers" $hclk_mean $clk_mean]
+    }
+    set root [$hclk_port getNet]
+    set buffer [odb::dbInst_create $block $hclk_master clkbuf_hclk_delay_$hclk_buffers]
+    set branch [odb::dbNet_create $block clknet_hclk_delay_$hclk_buffers]
+    $branch setSigType CLOCK
+    foreach iterm [$root getITerms] {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$hclk_x - [$hclk_master getWidth] / 2}] $hclk_y
+    $buffer setPlacementStatus PLACED
+    incr hclk_buffers
+    estimate_parasitics -placement
+    set hclk_mean [mean_clock_arrival hclk slow]
+}
+puts [format "post_cts: %d delay buffers at the hclk root, hclk %.1f ps against clk %.1f ps at SS" \
+    $hclk_buffers $hclk_mean $clk_mean]
+
+# -----------------------------------------------------------------------------
 # Constraints with the built tree
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 source $::env(IQEQ_SDC)
 estimate_parasitics -placement
+
+# Each join loads a tap that others share, and in run R6 the offsets had
+# moved by up to 21 ps once all seven were joined. Every SRAM is therefore
+# trimmed again, for at most four rounds, until all are in the window.
+for {set round 0} {$round < 4} {incr round} {
+    set outside 0
+    foreach macro [lsort [dict keys $slice_pins]] {
+        set buffer [$block findInst clkbuf_sram_[string map {/ _} $macro]]
+        set pins [dict get $slice_pins $macro]
+        set early [iqeq_sram_early $macro $pins]
+        if {$early >= $early_min && $early <= $early_max} {
+            continue
+        }
+        incr outside
+        set early [iqeq_trim_sram $macro $pins $buffer]
+        puts [format "post_cts: round %d, %s trimmed to %s, %.1f ps early" $round $macro \
+            [[$buffer getMaster] getName] $early]
+    }
+    if {$outside == 0} {
+        break
+    }
+}
 
 iqeq_stage_report 4_cts_tree.rpt "Clock tree before timing repair" \
     {iqeq_slack_lines iqeq_cell_lines iqeq_clock_lines}
