@@ -7,6 +7,8 @@ FLOW_WORK  ?= $(IQEQ_REPO)/build/flow
 FLOW_CORES ?= 8
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/iqeq/base
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/iqeq/eco
+VIEWS_DIR    = $(IQEQ_REPO)/build/views
 FLOW_STAMPS  = $(FLOW_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -41,7 +43,7 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 
 CHECK_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
-	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_check.tcl place_timing.tcl place_image.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_check.tcl place_timing.tcl layout_image.tcl) \
 	$(FLOW_SETTINGS)
 
 CTS_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc \
@@ -58,6 +60,15 @@ ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	$(FLOW_RESULTS)/bitslice_sites.tsv \
 	$(addprefix $(IQEQ_REPO)/flow/,final.tcl final_report.tcl stage_report.tcl) \
+	$(FLOW_SETTINGS)
+
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc \
+	$(FLOW_RESULTS)/bitslice_sites.tsv $(FLOW_RESULTS)/scan_chains.txt \
+	$(addprefix $(IQEQ_REPO)/flow/,eco.tcl route_check.tcl final.tcl final_report.tcl stage_report.tcl) \
+	$(FLOW_SETTINGS)
+
+VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds \
+	$(IQEQ_REPO)/flow/views.tcl $(IQEQ_REPO)/flow/layout_image.tcl $(IQEQ_REPO)/constraints/iqeq_func.sdc $(IQEQ_REPO)/constraints/iqeq_shift.sdc \
 	$(FLOW_SETTINGS)
 
 # -----------------------------------------------------------------------------
@@ -102,6 +113,32 @@ CTS_RUN   = $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_ct
 ROUTE_RUN = $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_RUN = $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# The ECO starts from a copy of the final database in a flow variant of its
+# own, and the variant's final report and GDS follow it. Its results are the
+# signed-off database.
+ECO_RUN = \
+	mkdir -p $(ECO_RESULTS) && \
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
+	cp $(FLOW_RESULTS)/bitslice_sites.tsv $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Each timing model is written in a session of its own corner.
+VIEWS_RUN = \
+	mkdir -p $(VIEWS_DIR) && \
+	$(ORFS) FLOW_VARIANT=eco CORNERS=slow run RUN_SCRIPT=$(IQEQ_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
+		IQEQ_VIEW=slow IQEQ_VIEWS_DIR=$(VIEWS_DIR) && \
+	$(ORFS) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(IQEQ_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
+		IQEQ_VIEW=fast IQEQ_VIEWS_DIR=$(VIEWS_DIR) && \
+	$(ORFS) FLOW_VARIANT=eco CORNERS=slow run RUN_SCRIPT=$(IQEQ_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift \
+		IQEQ_VIEW=shift IQEQ_VIEWS_DIR=$(VIEWS_DIR) && \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/layout_image.tcl RUN_LOG_NAME_STEM=7_views_image \
+		IQEQ_IMAGE_DB=6_final.odb IQEQ_IMAGE=$(VIEWS_DIR)/iqeq.png OR_ARGS=-gui && \
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/iqeq.gds && \
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/iqeq.v && \
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/iqeq.spef
+
 # Fails on an unconstrained endpoint, a constraint or exception that matches
 # nothing, an illegal macro or a supply pin off the grid. Timing and the
 # picture follow only a clean check.
@@ -110,11 +147,11 @@ CHECK_RUN = \
 		IQEQ_CHECK_REPORT=$(FLOW_WORK)/place_check.rpt && \
 	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_9_place_timing \
 		IQEQ_TIMING_REPORT=$(FLOW_WORK)/place_timing.rpt && \
-	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_image.tcl RUN_LOG_NAME_STEM=3_9_place_image \
+	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/layout_image.tcl RUN_LOG_NAME_STEM=3_9_place_image \
 		IQEQ_IMAGE=$(FLOW_WORK)/iqeq_place.png OR_ARGS=-gui
 
 .PHONY: flow place flow-synth flow-floorplan flow-place flow-check flow-clean \
-	flow-cts flow-route flow-final signoff
+	flow-cts flow-route flow-final flow-eco views signoff
 
 flow: flow-check
 place: flow
@@ -140,6 +177,12 @@ flow-route: flow-cts
 flow-final: flow-route
 	$(call flow_stage,final,$(FINAL_INPUTS),$(OPENROAD_VERSION) && klayout -v,$(FLOW_RESULTS)/6_final.gds,$(FINAL_RUN))
 
+flow-eco: flow-final
+	$(call flow_stage,eco,$(ECO_INPUTS),$(OPENROAD_VERSION) && klayout -v,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
+
+views: flow-eco
+	$(call flow_stage,views,$(VIEWS_INPUTS),$(OPENROAD_VERSION),$(VIEWS_DIR)/iqeq_ff.lib,$(VIEWS_RUN))
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
@@ -149,10 +192,14 @@ flow-final: flow-route
 SIGNOFF         ?= signoff
 SIGNOFF_SCRIPTS ?= $(sort $(wildcard $(IQEQ_REPO)/signoff/scripts/*.sh))
 SIGNOFF_JOBS    ?= $(FLOW_CORES)
+# --record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS    ?=
 
-signoff: flow-final
-	cd $(IQEQ_REPO) && $(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+# The own scripts run whatever the verdict, and the target fails if signoff or
+# any script does.
+signoff: views
 	@cd $(IQEQ_REPO) && status=0; \
+	$(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$$script || status=1; \

@@ -1,8 +1,12 @@
 # =============================================================================
-# place_image.tcl : layout picture after global placement
+# layout_image.tcl : layout picture of a flow stage
 # =============================================================================
 
-read_db $::env(RESULTS_DIR)/3_4_place_resized.odb
+set image_db 3_4_place_resized.odb
+if {[info exists ::env(IQEQ_IMAGE_DB)]} {
+    set image_db $::env(IQEQ_IMAGE_DB)
+}
+read_db [file join $::env(RESULTS_DIR) $image_db]
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -12,6 +16,14 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Blockages/*" visible true
+
+# A routed layout shows its wires, and its fill cells are hidden.
+if {[[ord::get_db_block] designIsRouted 0]} {
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+}
 
 # About 1200 pixels across the die. Without -area this build writes nothing.
 set die [[ord::get_db_block] getDieArea]

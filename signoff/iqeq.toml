@@ -9,10 +9,15 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 
+# The signed-off layout is the ECO's (variant eco). The routed database
+# ahead of it is judged with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/iqeq/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/iqeq/base/6_final.odb"
-gds   = "build/flow/results/asap7/iqeq/base/6_final.gds"
+odb   = "build/flow/results/asap7/iqeq/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/iqeq/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -80,6 +85,11 @@ reason = "handshake payload, held while the request or acknowledge is up and cop
 what   = "unread_input"
 names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "the slave takes single transfers and decodes NONSEQ and SEQ alike from htrans[1]; burst, protection and lock carry nothing it uses"
+
+[[allow]]
+what   = "constant_output"
+names  = ["eq_index[11]"]
+reason = "a pair is named by its positive bin k, 0 to 2047, so the top bit of the 12-bit index is always 0"
 
 [[allow]]
 what   = "latch"

@@ -23,7 +23,7 @@ done
 # Netlist and chain file
 # ----------------------------------------------------------------------------
 
-results=build/flow/results/asap7/iqeq/base
+results=build/flow/results/asap7/iqeq/${SCAN_VARIANT:-eco}
 netlist=${SCAN_NETLIST:-$results/6_final.v}
 work=${SCAN_WORK:-build/scan_flush}
 
