@@ -51,21 +51,21 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] == 1 && [string match BUF* [lindex $masters 0]]} {
         continue
     }
+    # The port keeps its net, whose name the netlist writes as the port
+    # itself, and every cell pin moves to the new net behind the buffer.
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
     set branch [odb::dbNet_create $block port_net_$name]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $branch
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $branch
-        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $branch
     } else {
-        $bterm disconnect
-        $bterm connect $branch
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $branch
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
@@ -106,8 +106,10 @@ remove_fillers
 
 set hold_before [iqeq_count_insts hold*]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+# The new routing moved setup slack by up to 21.6 ps and hold by 4.1 ps
+# against the margins of 10 ps (run R8), so the ECO repairs to wider ones.
+repair_timing -setup -setup_margin 30 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 15 -skip_buffer_removal -verbose
 set hold_added [expr {[iqeq_count_insts hold*] - $hold_before}]
 puts "eco: $hold_added hold buffers added"
 

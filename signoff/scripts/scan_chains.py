@@ -18,6 +18,10 @@ def fail(message):
 # Chain file
 # ----------------------------------------------------------------------------
 
+def drive_family(cell):
+    return re.sub(r"x\d+(p\d+)?f?_", "_", cell)
+
+
 def stage_kind(cell):
     # SDFH has only QN, so every flop inverts. A lockup latch adds no cycle.
     if re.fullmatch(r"SDFHx\d+_ASAP7_75t_(L|R|SL)", cell):
@@ -141,8 +145,15 @@ def main():
         for instance, cell, kind in stages:
             if instance not in instances:
                 fail(f"chain {chain}: {instance} is not in {netlist_path}")
-            if instances[instance][0] != cell:
-                fail(f"chain {chain}: {instance} is {instances[instance][0]} in the netlist, {cell} in the chain file")
+            # Timing repair may size a scan flop, which keeps its function and
+            # pins. The lockup latch must stay the DLLx1 of the chain file.
+            found = instances[instance][0]
+            if kind == "flop":
+                same = stage_kind(found) == "flop" and drive_family(found) == drive_family(cell)
+            else:
+                same = found == cell
+            if not same:
+                fail(f"chain {chain}: {instance} is {found} in the netlist, {cell} in the chain file")
             chained.add(instance)
     unchained = [name for name, item in instances.items() if item[0].startswith("SDF") and name not in chained]
     if unchained:
