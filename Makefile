@@ -22,6 +22,10 @@ help:
 	@echo "make place          flow through global placement"
 	@echo "make early          signoff --early on the placed database"
 	@echo "make check-floorplan  floorplan and scan targets on the placed database"
+	@echo "make flow-final     clock tree, routing, fill, final report and GDS"
+	@echo "make flow-eco       ECO on the routed database, final report and GDS"
+	@echo "make views          hand-off views in build/views"
+	@echo "make signoff        whole sign-off run and the project's own scripts"
 	@echo "make ci             everything that CI runs"
 
 # ----------------------------------------------------------------------------

@@ -11,8 +11,9 @@ iqeq Design Review Findings
 
 The block plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan later found
-four more cases (R-13 to R-16), and the project's four-state reset
-simulation found one more (R-17). Each row gives the failing case, its severity,
+four more cases (R-13 to R-16), the project's four-state reset simulation
+found one more (R-17), and the first routed sign-off run found one in the
+clock plan (R-18). Each row gives the failing case, its severity,
 the fix taken, and the testbench run or flow check that covers it. Testbench
 runs are named as the bench's ``+test=`` argument, and flow checks by the
 script that makes them.
@@ -117,7 +118,7 @@ script that makes them.
        at FF.
      - medium
      - Each SRAM clock arrives 40 to 50 ps before its slice registers.
-     - Post-CTS and sign-off hold at FF (not run yet).
+     - Post-CTS and sign-off hold at FF (runs R7 and R9).
    * - R-13
      - The second row of W was updated with e_neg unconjugated. Since
        y2 = conj(eq_neg), an imaginary error on bin -k grows instead of
@@ -165,3 +166,13 @@ script that makes them.
        handshake is unchanged.
      - ``signoff/scripts/reset_xcheck.sh`` (four-state simulation from an
        all-X start, both resets together and the fabric reset first).
+   * - R-18
+     - In mode shift one tester clock drives clk and hclk, but the hclk tree
+       reached its registers at 116 ps against 412 ps for clk at SS (run R6),
+       so the handshake payload from hclk into clk registers missed hold by
+       208 ps.
+     - medium
+     - BUFx2 delay buffers at the hclk root bring its mean arrival within
+       10 ps of clk's, and the flow keeps the same-edge hold checks between
+       the clocks, so that repair covers the crossing paths for mode shift.
+     - Sign-off hold in mode shift at SS, TT and FF (runs R7 and R9).

@@ -54,6 +54,12 @@ register file       control, n, counters, indirect memory access (core clock)
 AHB-Lite slave      fabric-clock protocol engine with a four-phase handshake
 =================== ==========================================================
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen at commit 13ed279. A later change to it needs a reason from
+a report, a review or a failing test, given in its commit message.
+
 2. Number Formats
 =================
 
