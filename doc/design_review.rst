@@ -161,11 +161,21 @@ script that makes them.
        cleared the handshake's request register. The core can then start a
        transfer from an unknown request with an unknown payload.
      - high
-     - The interface datasheet requires rst_n to be released no earlier than
-       hresetn at power-up, and the testbench starts up that way. The RTL
-       handshake is unchanged.
+     - The core half of the handshake (``iqeq_cdc_core``) treats the
+       request as idle for 12 clk cycles after every core reset (a counter
+       reset by the core reset), by which time the fabric reset has cleared
+       the request and the core's synchronizer shows it. The resets may be
+       released in either order; their minimum lengths are unchanged
+       (interface datasheet, sections 7.2 and 7.5).
      - ``signoff/scripts/reset_xcheck.sh`` (four-state simulation from an
-       all-X start, both resets together and the fabric reset first).
+       all-X start, both resets falling together at their minimum lengths
+       and released core first, together and fabric first, at three hclk
+       phases, core first with hresetn falling 3.8 ns after rst_n, and a
+       fabric reset then a core reset; core first fails on the unchanged
+       RTL), the bench's reset runs ``+test=reset_core`` and
+       ``+test=reset_fabric``, and its power-up runs ``+test=power_core``,
+       ``+test=power_fabric`` and ``+test=power_together`` (random start,
+       minimum lengths, run by the mutants and coverage checks).
    * - R-18
      - In mode shift one tester clock drives clk and hclk, but the hclk tree
        reached its registers at 116 ps against 412 ps for clk at SS (run R6),

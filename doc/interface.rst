@@ -49,8 +49,10 @@ hclk        in    1     (clock)    fabric clock, 250 MHz, asynchronous to clk
 hresetn     in    1     async      fabric reset, active low
 =========== ===== ===== ========== ==========================================
 
-Both reset inputs may be asserted and released at any time. Each passes a
-two-stage synchronizer on its own clock (section 7).
+Both reset inputs may be asserted and released at any time, and released in
+either order. At power-up hresetn must fall no more than one hclk period
+after rst_n (section 7.5). Each passes a two-stage synchronizer on its own
+clock (section 7).
 
 2.2 Stream
 ----------
@@ -348,11 +350,12 @@ to MEM_DATA3.
 Each reset input passes a two-stage synchronizer. For rst_n, let a be the
 first clk edge that samples it low and b the first clk edge that samples it
 high again. The core is in reset at clk edges a+2 to b+1, where every
-control register is cleared, and works normally from edge b+2. For hresetn,
-let a' and b' be the corresponding hclk edges. The AHB slave is in reset at
-hclk edges a'+2 to b'+1. A level change that meets an edge within the
-synchronizer's resolution window may be taken at that edge or at the next.
-Both clocks must run during either reset.
+control register is cleared, and works normally from edge b+2, except that
+it takes a transfer from the slave only from edge b+14 (section 7.2). For
+hresetn, let a' and b' be the corresponding hclk edges. The AHB slave is in
+reset at hclk edges a'+2 to b'+1. A level change that meets an edge within
+the synchronizer's resolution window may be taken at that edge or at the
+next. Both clocks must run during either reset.
 
 7.2 Minimum lengths
 -------------------
@@ -377,10 +380,12 @@ reset, so it drops its request less than one hclk period after clk edge
 a+2, that is before clk edge a+6. The core's synchronizer shows the drop at
 edge a+9 at the latest, and the core must still be in reset until then, or
 it would run the transfer a second time. With b+2 at least a+9, rst_n must
-be sampled low at 7 edges. The same length keeps the core's reset state set
-for more than one hclk period, so the fabric side always sees a core reset
-and ends a waiting transfer with ERROR. For another clock ratio the count is
-3 + T(hclk) / T(clk) edges.
+be sampled low at 7 edges. (The hold-off below keeps the core from taking
+a request before edge b+14, which adds margin here but does not shorten the
+count.) The same length keeps the core's reset state set for more than one
+hclk period, so the fabric side always sees a core reset and ends a waiting
+transfer with ERROR. For another clock ratio the count is 3 + T(hclk) /
+T(clk) edges.
 
 The fabric reset length is set by the master. Let m be the hclk edge at
 which the master first samples hresetn low. The slave's synchronizer samples
@@ -389,6 +394,30 @@ m+2 or m+3. A master that leaves reset at edge m+L must find the slave idle
 with hreadyout high, so L is at least 4. The handshake needs less, because
 the first new request after the reset starts at edge b'+4 at the earliest,
 when any answer to the dropped request has already passed.
+
+Power-up adds a third bound, which the core meets with a hold-off instead
+of a longer reset, so neither length above grows. Both resets fall at
+power-up with both clocks running, hresetn at most one hclk period after rst_n (it
+may fall earlier), and until the fabric reset has passed its synchronizer
+the slave's request register and payload hold unknown values. Let hresetn
+fall D clk periods after rst_n. The slave samples hresetn low at edge a' no
+more than one hclk period after it falls, and clears its request at edge
+a'+2, within 3 hclk periods of the fall. The core's request synchronizer
+samples the cleared level at the next clk edge or, within the resolution
+window, the one after, and shows it two edges later. With a no earlier than
+the fall of rst_n, the core's view of the request is known from clk edge
+a + 3 T(hclk)/T(clk) + 4 + D = a+16+D on. A core reset at its minimum
+length ends at edge b+2 = a+9, before that. After every core reset the core
+therefore treats the request as idle for 12 more clk edges and takes it
+from edge b+14, at least a+21, whatever the order in which the two resets
+are released. That covers D up to 5 clk periods, one hclk period with an
+edge to spare. In general rst_n must be sampled low at
+3 T(hclk)/T(clk) + 2 + D - 12 edges for this bound, fewer than the 7 above.
+A new request never reaches the core that early after a core reset alone:
+the slave raises it only after it has seen the core out of reset, more than
+three hclk periods after edge b+2 (section 7.6), so the core first sees it
+at edge b+17. The hold-off delays only a request that the slave kept raised
+across the core reset.
 
 7.3 Core reset alone
 --------------------
@@ -434,17 +463,33 @@ ends at edge b' or later.
 With both resets asserted, each side clears as in sections 7.3 and 7.4, and
 both sides are in their reset state once both resets have ended. A transfer
 cut by the fabric reset may still complete in the core, before the core
-reset or after it ends. If hresetn is released first, transfers get ERROR until the core
-leaves reset (section 7.6). If rst_n is released first, the slave starts
-from its reset state with the core running.
+reset or after it ends.
 
-At power-up both resets must be held for their minimum lengths with both
-clocks running, and rst_n must be released no earlier than hresetn. The
-handshake's request register powers up unknown and is cleared only once the
-fabric reset has passed its synchronizer, up to three hclk periods after
-hresetn falls. A core that left reset before that could start a transfer from
-an unknown request and payload. A four-state simulation with both resets at
-their minimum lengths and rst_n released first showed exactly that.
+At power-up both resets must fall together, hresetn no more than one hclk
+period after rst_n (or earlier), and be held for their minimum lengths with
+both clocks running. They may then be released in either order. The core
+ignores the slave's request until 12 clk edges after its own reset ends
+(section 7.2), by which time the fabric reset has cleared the request and
+the core's synchronizer shows it, so the core never starts a transfer from
+the unknown request and payload of power-up.
+The table gives what happens in each order at the minimum lengths.
+
+=============== ========================================= =====================================
+Release order   While only one side is in reset           First transfer
+=============== ========================================= =====================================
+rst_n first     The core runs the stream with its reset   An address phase that ends at hclk
+(the minimum    values and takes no transfer: the request edge b' or later is held until the
+lengths give    is idle during the hold-off, and then     slave leaves reset and is served with
+this order)     held low by the slave in reset.           OKAY (section 7.4).
+together        Neither side runs.                        An address phase that ends at the
+                                                          first hclk edge after the release gets
+                                                          ERROR or OKAY, a later one OKAY
+                                                          (section 7.6).
+hresetn first   The slave runs and answers every          ERROR until the slave sees the core
+                transfer with ERROR, since it sees the    out of reset, then OKAY
+                core in reset (section 7.6). No request   (section 7.6).
+                reaches the core.
+=============== ========================================= =====================================
 
 7.6 Transfers and the core reset
 --------------------------------
@@ -469,10 +514,11 @@ one that ends at any later edge gets OKAY.
 A transfer that gets ERROR because of a core reset may still take effect in
 the core. It may have run before the reset, and then its effect on the
 registers is cleared while a memory write stays. It may also run once after
-the core reset ends, because the fabric side keeps its request until the
-core answers it, and that answer is discarded. A write that got ERROR in
-this way can therefore still take effect after the core reset. The next
-transfer waits until that answer has been given.
+the core reset ends (from clk edge b+14, section 7.2), because the fabric
+side keeps its request until the core answers it, and that answer is
+discarded. A write that got ERROR in this way can therefore still take
+effect after the core reset. The next transfer waits until that answer has
+been given.
 
 8. Concurrent Requests
 ======================

@@ -446,8 +446,14 @@ a synchronous reset or none. A core reset alone clears the stream pipeline,
 the input stage, the engines and the register file, and keeps the SRAM
 contents, so the block keeps its W and P across it. A fabric reset alone
 clears the AHB slave, and the core keeps filtering with its current settings.
-The minimum lengths and the behaviour at the ports are given in the interface
-document.
+After every core reset the core half of the handshake treats the fabric's
+request as idle for 12 more clk cycles, so that at power-up the fabric reset
+has cleared the request, and the core's synchronizer shows it, before the
+core can take it. The two resets may therefore be released in either order
+at their minimum lengths (8 clk periods for rst_n, 5 hclk periods for
+hresetn), as long as hresetn falls no more than one hclk period after rst_n
+at power-up. The minimum lengths, their derivation and the behaviour at the
+ports are given in the interface document.
 
 8.3 Modes
 ---------

@@ -44,9 +44,16 @@ fi
 # ----------------------------------------------------------------------------
 
 status=0
-# Power-up orders that the interface datasheet allows: both together with
-# rst_n released no earlier than hresetn, or the fabric reset first.
-for run in "order=together" "order=fabric_first" "order=together hclk_phase=3.7"; do
+# Power-up with both resets falling together at their minimum lengths and
+# released in each order (core first, together, fabric first), at three
+# phases of hclk; core first with hresetn falling almost one hclk period
+# after rst_n, the latest that the interface datasheet allows; and a fabric
+# reset followed by a core reset.
+for run in "order=core_first" "order=core_first hclk_phase=3.7" "order=core_first hclk_phase=1.45" \
+           "order=core_first hresetn_late=3.8" "order=core_first hclk_phase=1.45 hresetn_late=3.8" \
+           "order=together" "order=together hclk_phase=3.7" "order=together hclk_phase=1.45" \
+           "order=fabric_first" "order=fabric_first hclk_phase=3.7" "order=fabric_first hclk_phase=1.45" \
+           "order=fabric_then_core"; do
   plusargs=$(echo "$run" | sed 's/\([^ ]*\)/+\1/g')
   log=$work/$(echo "$run" | tr ' =.' '___').log
   # shellcheck disable=SC2086
@@ -60,5 +67,5 @@ for run in "order=together" "order=fabric_first" "order=together hclk_phase=3.7"
   fi
 done
 
-[ "$status" -eq 0 ] || fail "an output was unknown after reset"
+[ "$status" -eq 0 ] || fail "an output was unknown, or a transfer failed, after reset"
 echo "RESET XCHECK PASS"

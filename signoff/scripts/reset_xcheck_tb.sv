@@ -140,6 +140,19 @@ module reset_xcheck_tb;
     end
   end
 
+  // No transfer may reach the core before the bench has made one. An
+  // unknown or garbage request left from power-up would show here, in a
+  // four-state run as X and in a two-state run as a spurious core_req.
+  bit bus_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_check_edge >= 0 && clk_edges >= core_check_edge && !bus_started) begin
+      if (dut.core_req !== 1'b0) begin
+        report($sformatf("core_req %b before any bus transfer", dut.core_req));
+      end
+    end
+  end
+
   always @(posedge hclk) begin
     hclk_edges++;
     if (fabric_check_edge >= 0 && hclk_edges >= fabric_check_edge) begin
@@ -164,17 +177,43 @@ module reset_xcheck_tb;
     rst_n = 1'b1;
   endtask
 
-  // At power-up rst_n is released no earlier than hresetn (interface
-  // datasheet, resets applied together), so that the fabric's request is
-  // cleared before the core leaves reset.
-  task automatic core_reset_with_fabric;
-    @(posedge clk);
-    #0.2;
+  // Power-up: both resets fall at the same instant, just after an hclk edge,
+  // so that the fabric samples them almost a whole hclk period later, and
+  // at an odd phase of clk. Each is held for its minimum length.
+  //   core_first    rst_n released at its minimum, hresetn at its own
+  //                 (the core leaves reset while the fabric is still in it)
+  //   together      both released at the same instant, at hresetn's minimum
+  //   fabric_first  hresetn released at its minimum, rst_n three hclk
+  //                 periods and a bit later (the slave is out of reset and
+  //                 the core still in it)
+  // +hresetn_late=D lets hresetn fall D ns after rst_n (interface 7.5
+  // allows up to one hclk period).
+  task automatic both_resets(input string release_order);
+    real hresetn_late = 0.0;
+    void'($value$plusargs("hresetn_late=%f", hresetn_late));
+    @(posedge hclk);
+    #0.1;
     rst_n = 1'b0;
     core_check_edge = clk_edges + 4;
-    #(RST_CYCLES * CLK_PERIOD);
-    wait (hresetn === 1'b1);
-    rst_n = 1'b1;
+    fork
+      begin
+        #(RST_CYCLES * CLK_PERIOD);
+        if (release_order != "core_first") begin
+          wait (hresetn === 1'b1);
+        end
+        if (release_order == "fabric_first") begin
+          #(3 * HCLK_PERIOD + 0.3);
+        end
+        rst_n = 1'b1;
+      end
+      begin
+        #(hresetn_late);
+        hresetn = 1'b0;
+        fabric_check_edge = hclk_edges + 4;
+        #(HRST_CYCLES * HCLK_PERIOD);
+        hresetn = 1'b1;
+      end
+    join
   endtask
 
   task automatic fabric_reset;
@@ -191,10 +230,14 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
 
   task automatic ahb(input logic write, input logic [16:0] address, input logic [31:0] data,
-                     input logic check_data);
+                     input logic check_data, input logic may_fail = 1'b0,
+                     input logic at_once = 1'b0);
     int waited;
-    @(posedge hclk);
-    #0.2;
+    if (!at_once) begin
+      @(posedge hclk);
+      #0.2;
+    end
+    bus_started = 1'b1;
     hsel   = 1'b1;
     htrans = 2'b10;
     hwrite = write;
@@ -216,11 +259,11 @@ module reset_xcheck_tb;
         break;
       end
     end while (hreadyout !== 1'b1);
-    if (hresp !== 1'b0) begin
-      $display("ERROR response at 0x%h", address);
+    if (unknown(hresp) || (hresp !== 1'b0 && !may_fail)) begin
+      $display("%s response at 0x%h", hresp === 1'b1 ? "ERROR" : "unknown", address);
       errors++;
     end
-    if (check_data && !write && unknown(hrdata)) begin
+    if (check_data && !write && hresp === 1'b0 && unknown(hrdata)) begin
       report($sformatf("hrdata %h of the read at 0x%h", hrdata, address));
     end
     #0.2;
@@ -248,6 +291,7 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
 
   string order;
+  string first_response;
 
   initial begin
     $timeformat(-9, 1, " ns", 10);
@@ -269,19 +313,30 @@ module reset_xcheck_tb;
       order = "together";
     end
 
-    repeat (3) @(posedge hclk);
-    if (order == "together") begin
-      fork
-        core_reset_with_fabric();
-        fabric_reset();
-      join
-    end else if (order == "fabric_first") begin
+    // The power-up orders take both resets at the first hclk edge, so that
+    // the state is still the start state (unknown, or random in a two-state
+    // run) when they fall.
+    if (order == "core_first" || order == "together" || order == "fabric_first") begin
+      both_resets(order);
+    end else if (order == "fabric_then_core") begin
+      repeat (3) @(posedge hclk);
       fabric_reset();
       repeat (3) @(posedge hclk);
       core_reset();
     end else begin
       $display("RESET XCHECK FAIL: unknown order %0s", order);
       $finish;
+    end
+
+    // A read of ID driven as the later reset is released, so that its
+    // address phase ends at the first hclk edge after the release: held
+    // and served, or ERROR while the core is still in reset (interface
+    // 7.4 and 7.6), never unknown.
+    ahb(1'b0, 17'h00000, 32'd0, 1'b1, 1'b1, 1'b1);
+    first_response = hresp === 1'b0 ? "OKAY" : "ERROR";
+    if (hresp === 1'b0 && hrdata !== 32'h4951_0001) begin
+      $display("ID read %h right after reset", hrdata);
+      errors++;
     end
 
     // Past b+2 and b'+2, and the first hclk edge after rst_n rises
@@ -321,8 +376,9 @@ module reset_xcheck_tb;
     end else if (errors > 0) begin
       $display("RESET XCHECK FAIL: %0d unknown or failed outputs (order %0s)", errors, order);
     end else begin
-      $display("order %0s: %0d clk and %0d hclk edges checked, %0d pair(s) out", order,
-               clk_edges - core_check_edge + 1, hclk_edges - fabric_check_edge + 1, pairs);
+      $display("order %0s: %0d clk and %0d hclk edges checked, %0d pair(s) out, first read %0s",
+               order, clk_edges - core_check_edge + 1, hclk_edges - fabric_check_edge + 1, pairs,
+               first_response);
       $display("RESET XCHECK PASS");
     end
     $finish;
