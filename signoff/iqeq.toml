@@ -48,6 +48,22 @@ name  = "fakeram_256x64"
 model = ["tb/iqeq_sram_models.sv"]
 
 # ----------------------------------------------------------------------------
+# Power-up runs, beside the twelve of design.json
+# ----------------------------------------------------------------------------
+
+# Both resets at their minimum lengths from a random start, released core
+# first, fabric first and together. The run names the order, and the bench
+# fails when the case gives another one or the start is not random.
+[[extra_bench]]
+top      = "iqeq_tb"
+files    = ["tb/iqeq_tb.sv"]
+plusargs = [
+  "+test=power_core +power_up=core +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=power_fabric +power_up=fabric +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=power_together +power_up=together +hclk_phase_ps=500 +verilator+rand+reset+2 +verilator+seed+6",
+]
+
+# ----------------------------------------------------------------------------
 # Scan, added by the flow after synthesis
 # ----------------------------------------------------------------------------
 
