@@ -51,6 +51,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL  = $(IQEQ_FLOW)/synth_flatten.tcl
 
 # Generic adders with -noabc map faster than the platform's FA and HA cells.
 export ADDER_MAP_FILE   =

@@ -12,8 +12,10 @@ VIEWS_DIR    = $(IQEQ_REPO)/build/views
 FLOW_STAMPS  = $(FLOW_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# line. DFFHQx4 has no scan twin, so flops map to DFFHQN instead. The scan
+# lockup latches are DLLx1, and repair upsized one to DLLx3 in run R7, so the
+# larger latches are barred.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DLLx2_ASAP7* DLLx3_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(IQEQ_REPO)/flow/config.mk \
@@ -29,6 +31,7 @@ FLOW_SETTINGS = $(IQEQ_REPO)/flow/config.mk
 
 SYNTH_INPUTS = $(wildcard $(IQEQ_REPO)/rtl/*.sv) \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
+	$(IQEQ_REPO)/flow/synth_flatten.tcl \
 	$(FLOW_SETTINGS)
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \

@@ -141,6 +141,52 @@ dict for {wrapper inst} $macros {
 }
 
 # -----------------------------------------------------------------------------
+# Constant nets
+# -----------------------------------------------------------------------------
+
+# Constants must fold away in synthesis. A tie cell, or a buffer or inverter
+# behind one, that reaches many gates marks arithmetic that computes a
+# constant, and its slow net broke the slew limit in run R9.
+section "Constant nets"
+set constant_limit 4
+set tie_cells 0
+set constant_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr tie_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads > $constant_limit} {
+            fail "tie net [$net getName] reaches $loads loads"
+        }
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $inst || ![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+                continue
+            }
+            incr constant_buffers
+            foreach output [$cell getITerms] {
+                set branch [$output getNet]
+                if {![$output isOutputSignal] || $branch eq "NULL"} {
+                    continue
+                }
+                set fanout [expr {[llength [$branch getITerms]] - 1}]
+                if {$fanout > $constant_limit} {
+                    fail "[$cell getName] ([[$cell getMaster] getName]) behind a tie cell reaches $fanout loads"
+                }
+            }
+        }
+    }
+}
+puts $report "tie cells: $tie_cells, buffers and inverters behind them: $constant_buffers"
+
+# -----------------------------------------------------------------------------
 # Supplies
 # -----------------------------------------------------------------------------
 

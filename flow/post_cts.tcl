@@ -233,9 +233,11 @@ estimate_parasitics -placement
 
 # Each join loads a tap that others share, and in run R6 the offsets had
 # moved by up to 21 ps once all seven were joined. Every SRAM is therefore
-# trimmed again, for at most four rounds, until all are in the window.
+# trimmed again, for at most four rounds, until all are in the window or a
+# round changes no buffer (run R7 repeated three rounds without a change).
 for {set round 0} {$round < 4} {incr round} {
     set outside 0
+    set changed 0
     foreach macro [lsort [dict keys $slice_pins]] {
         set buffer [$block findInst clkbuf_sram_[string map {/ _} $macro]]
         set pins [dict get $slice_pins $macro]
@@ -244,11 +246,15 @@ for {set round 0} {$round < 4} {incr round} {
             continue
         }
         incr outside
+        set size [[$buffer getMaster] getName]
         set early [iqeq_trim_sram $macro $pins $buffer]
+        if {[[$buffer getMaster] getName] ne $size} {
+            incr changed
+        }
         puts [format "post_cts: round %d, %s trimmed to %s, %.1f ps early" $round $macro \
             [[$buffer getMaster] getName] $early]
     }
-    if {$outside == 0} {
+    if {$outside == 0 || $changed == 0} {
         break
     }
 }
