@@ -26,6 +26,9 @@ help:
 	@echo "make flow-eco       ECO on the routed database, final report and GDS"
 	@echo "make views          hand-off views in build/views"
 	@echo "make signoff        whole sign-off run and the project's own scripts"
+	@echo "make unit-image     placement picture of the final layout, units shaded"
+	@echo "make worst-paths    five worst paths per mode and corner"
+	@echo "make chip           two instances placed, routed and timed from the views"
 	@echo "make ci             everything that CI runs"
 
 # ----------------------------------------------------------------------------
@@ -57,6 +60,8 @@ ci-function:
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/reports.mk
+-include flow/chip.mk
 
 # ----------------------------------------------------------------------------
 # CI
