@@ -10,7 +10,7 @@ REPORT_CORNERS = slow fast
 # so a missing database stops them with no rule to make it.
 REPORT_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
 
-.PHONY: unit-image worst-paths
+.PHONY: unit-image worst-paths hold-census clock-targets
 
 unit-image: $(REPORT_INPUTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/unit_image.tcl RUN_LOG_NAME_STEM=8_unit_image \
@@ -24,4 +24,18 @@ worst-paths: $(REPORT_INPUTS)
 				RUN_LOG_NAME_STEM=8_worst_paths_$${mode}_$$corner IQEQ_MODE=$$mode \
 				IQEQ_PATHS_REPORT=$(FLOW_WORK)/worst_paths_$${mode}_$$corner.rpt || exit 1; \
 		done; \
+	done
+
+# Hold buffers of the final layout by the paths they serve
+hold-census: $(REPORT_INPUTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/hold_census.tcl RUN_LOG_NAME_STEM=8_hold_census \
+		IQEQ_CENSUS_DB=$(ECO_RESULTS)/6_final.odb IQEQ_CENSUS_SPEF=$(ECO_RESULTS)/6_final.spef \
+		IQEQ_CENSUS_REPORT=$(FLOW_WORK)/hold_census.rpt
+
+# SRAM clock offsets and port-register skew, one corner per session
+clock-targets: $(REPORT_INPUTS)
+	@for corner in $(REPORT_CORNERS); do \
+		$(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(IQEQ_REPO)/flow/clock_targets.tcl \
+			RUN_LOG_NAME_STEM=8_clock_targets_$$corner \
+			IQEQ_TARGETS_REPORT=$(FLOW_WORK)/clock_targets_$$corner.rpt || exit 1; \
 	done
