@@ -224,6 +224,62 @@ puts [format "post_cts: %d delay buffers at the hclk root, hclk %.1f ps against 
     $hclk_buffers $hclk_mean $clk_mean]
 
 # -----------------------------------------------------------------------------
+# Clock gate branches
+# -----------------------------------------------------------------------------
+
+# The tree builder leaves the gated branches early against the free clk tree
+# (window 1 by 41 ps at SS in run R7), and register and scan hops between
+# the branches then need hold buffers. Delay buffers ahead of each gate's
+# clock input bring its registers' mean arrival within 10 ps of the free
+# tree's. A branch that is late is left as it is.
+set branch_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    dict lappend branch_pins [iqeq_clock_root [[$inst findITerm CLK] getNet]] [get_full_name $pin]
+}
+
+proc iqeq_branch_mean {pins} {
+    iqeq_update
+    return [iqeq_mean [lmap pin $pins {iqeq_arrival $pin slow}]]
+}
+
+set free_mean [iqeq_branch_mean [dict get $branch_pins clk]]
+set gate_master [iqeq_buffer_master BUFx2]
+dict for {root pins} $branch_pins {
+    set gate [$block findInst $root]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    set mean [iqeq_branch_mean $pins]
+    set delays 0
+    while {$mean < $free_mean - 10} {
+        if {$delays >= 10} {
+            error [format "%s still %.1f ps early after 10 delay buffers" $root [expr {$free_mean - $mean}]]
+        }
+        set name [string map {/ _ \\ {} [ _ ] _} $root]
+        set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_delay_${name}_$delays]
+        set branch [odb::dbNet_create $block clknet_gate_delay_${name}_$delays]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect [$gate_clock getNet]
+        [$buffer findITerm Y] connect $branch
+        $gate_clock disconnect
+        $gate_clock connect $branch
+        $buffer setLocation [expr {$gate_x - [$gate_master getWidth]}] $gate_y
+        $buffer setPlacementStatus PLACED
+        incr delays
+        estimate_parasitics -placement
+        set mean [iqeq_branch_mean $pins]
+    }
+    puts [format "post_cts: %d delay buffers ahead of %s, %.1f ps against the free tree's %.1f ps at SS" \
+        $delays $root $mean $free_mean]
+}
+
+# -----------------------------------------------------------------------------
 # Constraints with the built tree
 # -----------------------------------------------------------------------------
 
