@@ -51,7 +51,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_CANONICALIZE_TCL  = $(IQEQ_FLOW)/synth_flatten.tcl
+# Constants cross the kept module boundaries (operand_negate held at 0, the
+# multipliers' constant low bits), so that the gates they reach fold away.
+# In run R9 a tie cell and an inverter behind a port drove up to 144 gates.
+export SYNTH_OPT_HIER          = 1
 
 # Generic adders with -noabc map faster than the platform's FA and HA cells.
 export ADDER_MAP_FILE   =

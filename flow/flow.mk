@@ -31,7 +31,6 @@ FLOW_SETTINGS = $(IQEQ_REPO)/flow/config.mk
 
 SYNTH_INPUTS = $(wildcard $(IQEQ_REPO)/rtl/*.sv) \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
-	$(IQEQ_REPO)/flow/synth_flatten.tcl \
 	$(FLOW_SETTINGS)
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
