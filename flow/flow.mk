@@ -70,7 +70,8 @@ ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc \
 	$(FLOW_SETTINGS)
 
 VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds \
-	$(IQEQ_REPO)/flow/views.tcl $(IQEQ_REPO)/flow/layout_image.tcl $(IQEQ_REPO)/constraints/iqeq_func.sdc $(IQEQ_REPO)/constraints/iqeq_shift.sdc \
+	$(IQEQ_REPO)/flow/views.tcl $(IQEQ_REPO)/flow/abstract.tcl $(IQEQ_REPO)/flow/lookup.tcl $(IQEQ_REPO)/flow/layout_image.tcl \
+	$(IQEQ_REPO)/constraints/iqeq_func.sdc $(IQEQ_REPO)/constraints/iqeq_shift.sdc \
 	$(FLOW_SETTINGS)
 
 # -----------------------------------------------------------------------------
