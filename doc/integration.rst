@@ -114,10 +114,7 @@ A via over the corner is obstructed with its whole box on both metals and its
 cut. The abstract writer stops with an error when an instance, a signal wire
 on M1 to M4 or any block shape below M5 lies in the corner.
 
-The signal pins are those placed by the floorplan: the FFT input on the west
-edge and the demapper output on the east edge, both on M4, and clocks,
-resets, AHB-Lite and scan on the south edge on M5. VDD and VSS are M9 pins,
-and the chip's grid must reach them with its own M9 straps.
+The signal pins are given in section 4 and the supply pins in section 5.
 
 The ASAP7 tech LEF of the platform has its OVERLAP layer commented out. A chip
 that reads the abstract without that layer loses the outline, and its placer
@@ -146,35 +143,322 @@ MY          0.216 um plus a multiple of     a multiple of 2.16 um
             0.432 um
 =========== =============================== ===============================
 
+The two-instance check of section 12 placed run R9's views with u_rx0 at R0,
+its lower-left corner at (20.304, 30.240) um, and u_rx1 at MY, its lower-left
+corner at (321.192, 30.240) um. That leaves a channel of 30.024 um between
+them.
+
 OpenROAD's detailed placement honours the OVERLAP outline, but check_placement
 does not in its padding check. It reports every cell in the corner as a
 padding fault of the block instance, so such faults are to be checked against
 the outline by hand or by script.
 
-4. Clocks and Timing
-====================
+3.4 Monitor
+-----------
 
-clk and hclk each enter at one pin on the south edge and have their own trees
-inside the block. The port budgets of the specification count from the mean
-arrival at the block's registers, so the chip must launch and capture the
-block's port signals with its own clock trees balanced to the insertion delay
-that the timing models give. In scan shift both clock pins must be driven from
-one tester clock, because the block's trees are levelled for that mode.
+The chip's monitor is placed in the open corner of each instance, which in
+chip coordinates is the corner of section 3.1 taken to the instance's location
+and orientation. Its cells stand on the chip's rows, and its wiring inside the
+corner uses M1 to M4, which the block leaves free there. The corner opens to
+the block's north and east edges at R0 (north and west at MY), and the
+monitor's connections and supply leave the corner that way on M1 to M4. They
+may also rise to M5 to M7 between the block's straps, which the abstract
+obstructs shape by shape. The block brings no rail into the corner, and the
+monitor is supplied from the chip's grid.
 
-scan_en must be held at 0 in functional mode. In test it may change only at
-least 10 ns from any clock edge.
+In the two-instance check on run R9's views a stand-in monitor of five cells
+(BUFx2, two INVx2, NAND2x1 and BUFx2) was placed in each corner, with one
+input and one output wired to the chip's north edge. Detailed placement kept
+every cell where it was put, and the four inner nets of each monitor were
+routed on M2 and M3 inside its corner. The check builds no supply grid, and
+the monitor's supply has not been run.
 
-5. Power
-========
+4. Pins
+=======
 
-The static IR drop limit of the specification is 2% per rail, shared between
-the chip's grid and the block's. The figure that the block's sign-off gives
-is its own drop, fed at its M9 pins, and the chip adds its own drop on top.
-The SRAM power used in the analysis is 3 mW for each 2048x39, 4 mW for the
-256x256 and 1 mW for the 256x64, as the requirements give.
+The block has 242 signal pins on its west, east and south edges, and none on
+the north edge. The table gives them by group.
 
-6. Two-Instance Check
-=====================
+====================== ===== ===== ===== ==================================
+Group                  Edge  Layer Count Ports
+====================== ===== ===== ===== ==================================
+FFT input              west  M4    45    fft_valid, fft_index[11:0],
+                                         fft_i[15:0], fft_q[15:0]
+Demapper output        east  M4    77    eq_valid, eq_index[11:0],
+                                         eq_pos_i[15:0], eq_pos_q[15:0],
+                                         eq_neg_i[15:0], eq_neg_q[15:0]
+Scan                   south M5    17    scan_in[7:0], scan_en, scan_out[7:0]
+Core clock and reset   south M5    2     clk, rst_n
+Fabric clock and reset south M5    2     hclk, hresetn
+AHB-Lite inputs        south M5    65    hsel, haddr[16:0], htrans[1:0],
+                                         hwrite, hsize[2:0], hburst[2:0],
+                                         hprot[3:0], hmastlock,
+                                         hwdata[31:0], hready
+AHB-Lite outputs       south M5    34    hreadyout, hresp, hrdata[31:0]
+====================== ===== ===== ===== ==================================
+
+In run R9's abstract each pin is 0.024 um wide and 0.192 um deep, and the pins
+of a group stand 0.576 um (12 tracks) apart. At R0 the west group lies between
+y = 68.976 and 94.344 um, the east group between y = 134.640 and 178.440 um,
+and the south groups between x = 121.584 and 197.640 um. From west to east
+the south edge carries scan_out[7] to scan_out[0], scan_en, scan_in[7] to
+scan_in[0], rst_n and clk at the middle of the core, then hclk, hresetn and
+the AHB-Lite ports. At MY the FFT input lies on the east edge, the demapper
+output on the west edge, and the south order is reversed.
+
+5. Supply
+=========
+
+5.1 Pins and grid
+-----------------
+
+VDD and VSS each have 13 pin shapes on M9. They are north-south straps 1.6 um
+wide, from y = 2.151 to 224.649 um, repeated every 21.6 um. At R0 the VSS
+straps start at x = 3.760 um and the VDD straps at x = 6.360 um, each VDD
+strap 2.6 um east of its VSS strap. At MY the order is reversed, with VDD
+from x = 3.704 um and VSS from x = 6.304 um. The figures are those of run
+R9's abstract.
+
+Outside the open corner the abstract obstructs every metal up to M9, and the
+chip's grid reaches the block on M9 alone. Each chip M9 strap over an instance
+lies on one pin shape and is no wider than 1.6 um. The pin shapes end 2.151 um
+inside the north and south edges of the outline, and the M9 obstruction
+covers that band except in the open corner. A chip strap that joins a pin from
+beyond the outline therefore crosses the obstruction, and the chip's grid
+tool must accept that for VDD and VSS. Mirroring reverses the order within
+each pair, so a chip M9 pattern laid for an R0 instance does not fit an MY
+instance, and the straps over each instance are laid from its pins. The
+two-instance check builds no supply grid, and none of this has been run.
+
+The block's grid is given below for reference. Offsets run from the core
+edge, 2.16 um inside the outline, to the first strap of a pair, and the pitch
+is the repeat of a VSS and VDD pair.
+
+============ ====== ======= ====== ====== ==========================
+Layer        Width  Spacing Pitch  Offset Use
+             (um)   (um)    (um)   (um)
+============ ====== ======= ====== ====== ==========================
+M1, M2       0.018  -       0.54   0      rails on the rows
+M5           0.120  0.072   5.4    0.300  straps
+M6           0.288  0.096   5.4    0.513  straps
+M7           0.544  0.416   10.8   1.200  mesh
+M8           1.600  1.000   21.6   2.400  mesh
+M9           1.600  1.000   21.6   2.400  mesh and supply pins
+M5 (SRAMs)   0.120  0.072   2.7    0.600  over each SRAM's M4 pins
+============ ====== ======= ====== ====== ==========================
+
+Vias join M1 to M2, M2 to M5, and each layer from M5 up to M9 to the next. The
+SRAMs' M4 supply bars join their M5 straps, which join the M6 straps of the
+core grid. No rail and no row enters the keep-out, while the M5 to M9 grid
+crosses it.
+
+5.2 Power and IR drop
+---------------------
+
+In run R9 the sign-off gave 49.7 mW for one instance at SS on the workload,
+about 79 mA at 0.63 V. Of that, 39.7 mW is SRAM power, which is only what the
+SRAMs' typical-only views and their stated power give (3 mW for each 2048x39,
+4 mW for the 256x256 and 1 mW for the 256x64). The figure is therefore an
+estimate. The views carry no current map, and the chip's analysis must assume
+how each instance's current divides among its pin shapes.
+
+The specification limits the static IR drop to 2% of the supply on each rail.
+The drops of the chip's grid and the block's grid add, and the limit is
+shared between them. The chip may use only what the block leaves. The sign-off
+takes the block's drop at SS (0.63 V) with every M9 pin shape held at the
+ideal supply. The table gives the share in run R9, an estimate since it rests
+on the SRAM power above.
+
+===== ================ ================ =================
+Rail  Limit            Block, run R9    Left for the chip
+===== ================ ================ =================
+VDD   2.0% (12.6 mV)   0.71% (4.44 mV)  1.29% (8.16 mV)
+VSS   2.0% (12.6 mV)   0.70% (4.43 mV)  1.30% (8.17 mV)
+===== ================ ================ =================
+
+The chip's share covers every drop between its supply and the block's M9 pin
+shapes, including that along its straps over the instance.
+
+6. Clocks
+=========
+
+6.1 Periods and uncertainty
+---------------------------
+
+clk and hclk each enter at one pin on the south edge and drive their own trees
+inside the block. The table gives the clocks as the sign-off times them, and
+the chip applies the same uncertainties to its paths into and out of the
+block.
+
+====== ====== ======= =========== ===========
+Clock  Mode   Period  Setup       Hold
+                      uncertainty uncertainty
+====== ====== ======= =========== ===========
+clk    func   1.0 ns  30 ps       8 ps
+hclk   func   4.0 ns  120 ps      8 ps
+clk    shift  10 ns   30 ps       8 ps
+hclk   shift  10 ns   120 ps      8 ps
+====== ====== ======= =========== ===========
+
+6.2 Insertion delay
+-------------------
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, so the chip's registers that launch into or capture from the block
+are balanced against the arrival at the instance's clock pin plus the
+insertion delay of the models. The models give that delay over the registers
+and SRAM clock pins as an early minimum and a late maximum, with the sign-off
+derates applied. The range between them therefore holds the
+tree's skew and the derates together. The table gives the models written from
+run R9 and the mean arrival from run R9's sign-off (ps, rising edge).
+
+====== ====== ========= ========= ======= ============
+Clock  Corner Insertion Insertion Range   Mean arrival
+              minimum   maximum
+====== ====== ========= ========= ======= ============
+clk    SS     283.09    419.74    136.65  363.74
+clk    FF     173.12    291.33    118.21  225.69
+hclk   SS     338.67    399.24    60.57   373.21
+hclk   FF     190.19    224.63    34.44   209.57
+====== ====== ========= ========= ======= ============
+
+6.3 Modes
+---------
+
+In mode func clk and hclk are asynchronous. Every path between them inside the
+block passes the four-phase handshake or a two-stage synchronizer, and the
+sign-off bounds those paths to one core period and checks no hold on them. No
+port is timed against both clocks, so the chip needs no phase or frequency
+relation between the two pins in this mode.
+
+In mode shift one tester clock at 100 MHz drives both clock pins in phase,
+and the sign-off times clk and hclk as one synchronous pair, with hold checked
+between them. The block's trees are levelled for this, and in run R9 the mean
+arrivals of clk and hclk lay 9.47 ps apart at SS and 16.12 ps at FF. The chip
+brings the tester clock to both pins of an instance with equal delay. Any skew
+left between the two pins comes off the hold slack of the paths between the
+domains, for which the run records give no separate figure. The worst hold
+slack in shift was +0.8 ps at SS in run R9, from scan_in[0] into the fabric
+reset synchronizer. No timing model covers the shift mode, and the chip times
+its shift paths to the block against the budgets of section 9.
+
+7. Resets
+=========
+
+rst_n resets the core and hresetn the AHB-Lite slave. Each is asynchronous at
+its pin and reaches only the first stage of a two-stage synchronizer on its
+clock, and the chip times neither against a clock. Both clocks must run during
+either reset. The table gives the minimum low times at the nominal clock
+frequencies (iqeq Interface Datasheet, section 7.2).
+
+======== ===== ====================== =================
+Input    Clock Minimum low time       Edges sampled low
+======== ===== ====================== =================
+rst_n    clk   8 clk periods (8 ns)   7
+hresetn  hclk  5 hclk periods (20 ns) 4
+======== ===== ====================== =================
+
+At power-up both resets fall together, hresetn no more than one hclk period
+after rst_n (it may fall earlier), and each is held for at least its minimum
+length with both clocks running. They may then be released in either order
+(iqeq Interface Datasheet, section 7.5). The core holds off the fabric's
+request for 12 clk cycles after every core reset, which covers either order.
+
+8. Scan
+=======
+
+The block's scan flops lie on 8 chains, and chain i runs from scan_in[i] to
+scan_out[i]. Each scan flop (SDFH) passes its inverted output to the next scan
+input, so a chain of an even number of flops delivers its bits in phase and
+one of an odd number inverted. Chain 0 passes from hclk
+flops to clk flops through the block's one lockup latch (DLLx1). The table
+gives the chains of run R9 as the scan flush simulation of the final netlist
+found them.
+
+=========== ========================== ===== ==================================
+Chains      Ports                      Flops Output
+=========== ========================== ===== ==================================
+0           scan_in[0] to scan_out[0]  992   in phase, through the lockup latch
+2, 4, 6     scan_in[i] to scan_out[i]  992   in phase
+1, 3, 5, 7  scan_in[i] to scan_out[i]  991   inverted
+=========== ========================== ===== ==================================
+
+A full load therefore takes 992 shift cycles. That simulation shifted four
+patterns through all 8 chains and passed.
+
+scan_en is held at 0 in functional mode, and it is also the test enable of
+every clock gate. In test it changes only while both clock pins run at the
+tester's rate, and at least 10 ns from any clock edge. The shift clock is
+given in section 6.3. The sign-off times the modes func and shift only, and no
+capture mode is timed.
+
+9. Port Budgets
+===============
+
+The port budgets are the specification's. Each counts from the mean arrival
+of the port's clock at the block's registers (section 6.2). An input budget is
+the latest arrival at the pin after that clock edge, and an output budget is
+the time that the chip needs from the pin to its next capturing edge. The
+minimum of every budget is 0, and an input may change no earlier than that
+clock edge. The table gives the budgets.
+
+==================== ========== ====== ========== ===========
+Ports                Clock      Mode   Input (ps) Output (ps)
+==================== ========== ====== ========== ===========
+FFT input            clk        func   450        -
+Demapper output      clk        func   -          400
+AHB-Lite inputs      hclk       func   2000       -
+AHB-Lite outputs     hclk       func   -          2000
+Scan                 clk        func   400        400
+All but the resets   as in func shift  4000       4000
+==================== ========== ====== ========== ===========
+
+The scan budgets in func and every budget in shift are 40% of the period.
+rst_n and hresetn are asynchronous and have no port budget, and the block
+bounds only its path from each pin to the first synchronizer stage. With
+run R9's views the 30 chip ports wired to the two instances met their budgets
+at SS and FF in mode func (section 12). The shift budgets were not checked at
+chip level.
+
+10. Estimates from the SRAM Views
+=================================
+
+The seven SRAMs (five fakeram7_2048x39, one fakeram7_256x256 and one
+fakeram_256x64) have typical timing views only, and their power is only what
+those views and the stated figures give. The table lists what rests on them.
+Every such figure is an estimate, at whatever corner it is quoted.
+
+============================== ================================================
+Figure                         Dependence on the SRAM views
+============================== ================================================
+slack of any path through an   typical arcs under derates of 0.90 and 1.10, in
+SRAM                           every mode and corner
+timing models                  every arc whose path passes an SRAM
+power (section 5.2)            the SRAM power
+static IR drop (section 5.2)   the SRAM power
+============================== ================================================
+
+11. DRC and LVS
+===============
+
+Run R9's sign-off ran the ASAP7 DRC deck (258 rules) on 129 of the die's 644
+windows, those that the sign-off draws, and found no violation. The other
+windows were not checked. The deck's 16 rules that stock ASAP7 blocks break
+too gave 54,484 markers, which the sign-off does not judge.
+
+ASAP7 has no LVS deck. The sign-off instead traced the GDS's metal and vias
+to the cells' pins and extracted no devices. On those terms LVS was clean in
+run R9, with no short, no open net among 96,833, every one of the 244 ports
+labelled on its pin, and every wire, via, pin and cell of the database present
+in the GDS.
+
+Both checks take the SRAMs as black boxes from their LEF pins, since the GDS
+holds only references to them (section 2). No DRC deck and no LVS ran on the
+merged GDS of the two-instance check, beyond the router's check of its own
+wires.
+
+12. Two-Instance Check
+======================
 
 ``make chip`` (flow/chip.mk) places two instances from the views folder alone
 (``CHIP_VIEWS``, by default ``build/views``) and the platform's technology
@@ -202,9 +486,7 @@ GDS              both instances merged in KLayout with every cell reference
                  resolved, the SRAMs (fakeram*) listed as black boxes
 ================ ==============================================================
 
-The chip's budgets are those of the specification: 450 ps on the FFT inputs
-and 400 ps on the demapper outputs against clk at 1 GHz, and 2.0 ns on the
-AHB-Lite inputs and outputs against hclk at 250 MHz. They count from the
+The chip's budgets are those of section 9. In the check they count from the
 clock's arrival at the instance's own clock pin plus the middle of the
 model's insertion range, taken late for setup and early for hold with the
 sign-off derates of 1.05 and 0.95. The chip applies
