@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : slew, setup and hold repair on the routed database
+# eco.tcl : repair on the routed database, global route held
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,6 +8,11 @@ source [file join [file dirname [info script]] stage_report.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# The flow's stages apply the dont-use list themselves, and a session of its
+# own does not. Without it the ECO of run R9 chose the HB4xp67 delay cell for
+# all its 2,025 hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # -----------------------------------------------------------------------------
 # Parasitics from the routed wires
@@ -26,6 +31,23 @@ foreach corner {slow fast} {
 
 iqeq_stage_report 6_0_eco_before.rpt "Routed database before the ECO, extracted parasitics" \
     {iqeq_slack_lines iqeq_cell_lines {iqeq_worst_lines 10}}
+
+# -----------------------------------------------------------------------------
+# Global route held
+# -----------------------------------------------------------------------------
+
+remove_fillers
+
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+
+# The global router follows every edit from here and routes only the changed
+# nets again at the end. Every other net keeps the guides of the first global
+# route, which the detailed router follows.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # -----------------------------------------------------------------------------
 # Port buffers
@@ -102,46 +124,77 @@ puts "eco: [llength $lockups] lockup latches, $lockups_restored set back to DLLx
 # Repair
 # -----------------------------------------------------------------------------
 
-remove_fillers
+# Hold is repaired to 15 ps. With a new global route after the repair, hold
+# fell by up to 14.1 ps from the repair's view to the final report (run R8,
+# 10 ps repaired, -4.1 ps at FF).
+set setup_margin 30
+set hold_margin  15
 
 set hold_before [iqeq_count_insts hold*]
 repair_design -slew_margin 10 -cap_margin 10
-# The new routing moved setup slack by up to 21.6 ps and hold by 4.1 ps
-# against the margins of 10 ps (run R8), so the ECO repairs to wider ones.
-repair_timing -setup -setup_margin 30 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 15 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+
+# Hold repair leaves alone any path that its buffer would take below the
+# setup margin, so the engine's multiplier paths keep what setup repair won.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -skip_buffer_removal -verbose
 set hold_added [expr {[iqeq_count_insts hold*] - $hold_before}]
 puts "eco: $hold_added hold buffers added"
 
 # Slew once more, since timing repair moves loads between drivers
 repair_design -slew_margin 10 -cap_margin 10
 
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+
+# Cells that kept their master and place are locked, so that the placer moves
+# only new and resized cells and no old wire loses its pins.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
+        continue
+    }
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach {inst status} $held {
+    $inst setPlacementStatus $status
+}
 check_placement -verbose
 foreach inst $lockups {
     $inst setDoNotTouch 0
+}
+
+# Slack as the repair leaves it, before any wire is drawn
+iqeq_stage_report 6_0_eco_repair.rpt "Repaired database, parasitics of the unchanged wires" \
+    {iqeq_slack_lines iqeq_cell_lines {iqeq_worst_lines 10}}
+set endpoints [file join $::env(REPORTS_DIR) 6_0_eco_repair_endpoints.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -format end > $endpoints
+foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+        -format end >> $endpoints
 }
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-# The design is routed again from a fresh global route. Routed on top of the
-# old wires, the changed nets left the detailed router with over two million
-# markers in its first pass, where a whole routing converges.
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
+
+# Every signal wire is destroyed and drawn again along the guides. Routed over
+# kept wires, with or without the kept nets' guides, the router's first pass
+# took up the kept wires inside its windows and left 2,621,085 markers and
+# 12,869 nets with unconnected pins, then crashed.
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-source $::env(FASTROUTE_TCL)
-
-set access_args {}
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt] \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] \
     -output_maze [file join $::env(RESULTS_DIR) maze.log] -verbose 1]
@@ -173,12 +226,11 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 # The variant's final report extracts the layout again and gives the figures.
-# A second extraction in this session, read back from the SPEF just written,
-# stopped with STA-0341 in run R8.
 set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] w]
 puts $report "lockup latches restored to DLLx1: $lockups_restored"
 puts $report "port buffers added: $port_buffers"
 puts $report "hold buffers added: $hold_added"
+puts $report "antenna rounds: $antenna_rounds"
 close $report
 
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
