@@ -57,8 +57,10 @@ AHB-Lite slave      fabric-clock protocol engine with a four-phase handshake
 1.2 RTL freeze
 --------------
 
-The RTL is frozen at commit 13ed279. A later change to it needs a reason from
-a report, a review or a failing test, given in its commit message.
+The RTL was frozen at commit 13ed279. One change followed, at commit 8b10c34,
+for the power-up handshake fault of review row R-17, which the four-state
+reset simulation showed. A later change needs a reason from a report, a
+review or a failing test, given in its commit message.
 
 2. Number Formats
 =================
@@ -485,6 +487,11 @@ a gated register with a reset is cleared in the first reset cycle.
 
 Every flop is replaced by its scan equivalent after synthesis, and the flops
 are stitched by placement into 8 chains whose lengths differ by at most 5%.
+The stitch takes the hclk registers first, then the registers behind each
+clock gate as a group of their own, then the free clk registers, each group
+in a serpentine over 10 um stripes. A shift hop between a gated and a free
+branch shares little of the tree, and in run R7 such hops carried 1,668 of
+the 2,334 hold buffers on scan paths.
 A chain that passes from hclk to clk registers does so through a lockup latch
 (DLLx1), and no chain ends on the first stage of a synchronizer. The scan ports
 scan_in[7:0], scan_out[7:0] and scan_en stand in the RTL; scan_out is tied to 0
@@ -500,8 +507,13 @@ The first synthesis of the whole RTL gave 150,621 cells with two engines
 (run R1). After the engine's multipliers were split into two stages, the same
 RTL gave 164,611 cells with two engines (run R2) and 91,017 with one (run R3).
 Each engine holds about 73,600 cells, most of them in its fifteen multipliers.
-NUM_ENGINES is set to 1, the count nearest to the planned 50,000 cells, so each
-pair is updated every second symbol.
+NUM_ENGINES is set to 1, so each pair is updated every second symbol. The
+requirements estimate about 50,000 cells. The planned size is corrected at
+this first synthesis to about 91,000 cells with one engine, since a single
+engine holds about 73,600, and the design is neither padded nor cut to reach
+the estimate. Since run R12 synthesis propagates constants across the module
+boundaries, which folds the multipliers' tied operands and constant product
+bits, and the same RTL gives 88,473 cells.
 
 10.2 Outline
 ------------
@@ -513,26 +525,29 @@ is rounded to 2.16 um (8 rows) and the width to 0.432 um (8 sites), so that a
 macro flush with the north edge has its M4 pins on track. The die adds a margin
 of 2.16 um on every side.
 
-The table gives the figures of run R3.
+The table gives the figures of run R12.
 
 ======================== ======================================
 Quantity                 Value
 ======================== ======================================
-Standard-cell area       11,616.3 um2
+Standard-cell area       11,169.9 um2
 Macro area               20,430.1 um2
-Core area target         59,345.2 um2
-Core width x height      266.976 x 222.480 um
-Core area, utilization   59,396.8 um2, 0.540
-Core box                 (2.160, 2.160) to (269.136, 224.640)
-Die                      271.296 x 226.800 um
-Keep-out                 (229.122, 184.410) to (269.136, 224.640)
+Core area target         58,518.5 um2
+Core width x height      264.816 x 220.320 um
+Core area, utilization   58,344.3 um2, 0.540
+Core box                 (2.160, 2.160) to (266.976, 222.480)
+Die                      269.136 x 224.640 um (60,458.7 um2)
+Keep-out                 (226.962, 182.250) to (266.976, 222.480)
 ======================== ======================================
+
+The die stays within the outline goal that the specification fixed at RTL
+freeze (at most 61,500 um2, the die of run R9).
 
 The keep-out covers at least 40 x 40 um at the northeast corner of the core.
 It is a hard placement blockage, and M1 to M4 are obstructed from it out to the
 die edge. Rows stop 2.16 um short of it, so no rail, tap or cell touches it.
 The scan flops, swapped in after the outline is set, raise the utilization at
-the floorplan to 0.549.
+the floorplan to 0.549 (run R3).
 
 10.3 Macro row
 --------------
@@ -550,33 +565,33 @@ row halos (2.16 um each) plus its columns. S_x is at least 46 um wide, so that
 P1's pin edge stays 6 um west of the keep-out (DR-4). The core width left over
 is shared among the strips in proportion to their columns.
 
-The table gives the strips of run R3, west to east.
+The table gives the strips of run R12, west to east.
 
 ====== ======= ====================================== ============ ==========
 Strip  Columns Contents                               Minimum (um) Width (um)
 ====== ======= ====================================== ============ ==========
-S_in   4       buffer and profile slices              15.120       22.302
-S_f    6       C0 and C1 slices, filter operands,     20.520       31.320
+S_in   4       buffer and profile slices              15.120       21.816
+S_f    6       C0 and C1 slices, filter operands,     20.520       30.618
                coefficient pipelines
-S_e    5       C2 and P0 slices, write-back pipelines 17.820       26.784
-S_x    3       P1 slices, output pipeline             46.008       51.516
+S_e    5       C2 and P0 slices, write-back pipelines 17.820       26.190
+S_x    3       P1 slices, output pipeline             46.008       51.138
 ====== ======= ====================================== ============ ==========
 
-The table gives the macro positions of run R3 (lower-left corner).
+The table gives the macro positions of run R12 (lower-left corner).
 
 ======== ================ ====== ========= ========= ===============
 Macro    Master           Orient x (um)    y (um)    Pin edge x (um)
 ======== ================ ====== ========= ========= ===============
-u_buf    fakeram7_256x256 MY     2.160     140.640   35.410 (east)
-u_prof   fakeram_256x64   MY     2.160     98.640    18.880 (east)
-u_coef0  fakeram7_2048x39 MY     57.726    58.032    78.056 (east)
-u_coef1  fakeram7_2048x39 R0     109.404   58.032    109.404 (west)
-u_coef2  fakeram7_2048x39 MY     129.762   58.032    150.092 (east)
-u_corr0  fakeram7_2048x39 R0     176.904   58.032    176.904 (west)
-u_corr1  fakeram7_2048x39 MY     197.262   58.032    217.592 (east)
+u_buf    fakeram7_256x256 MY     2.160     138.480   35.410 (east)
+u_prof   fakeram_256x64   MY     2.160     96.480    18.880 (east)
+u_coef0  fakeram7_2048x39 MY     57.240    55.872    77.570 (east)
+u_coef1  fakeram7_2048x39 R0     108.216   55.872    108.216 (west)
+u_coef2  fakeram7_2048x39 MY     128.574   55.872    148.904 (east)
+u_corr0  fakeram7_2048x39 R0     175.122   55.872    175.122 (west)
+u_corr1  fakeram7_2048x39 MY     195.480   55.872    215.810 (east)
 ======== ================ ====== ========= ========= ===============
 
-P1's pin edge lies 11.530 um west of the keep-out.
+P1's pin edge lies 11.152 um west of the keep-out.
 
 10.4 Pins
 ---------
@@ -606,9 +621,23 @@ mean arrival at the SRAM's slice registers at SS, and the buffer size trims
 the rest. Every SRAM input needs 50 ps of hold, and the early clock gives the
 read path that time while the write side has over 700 ps to spare (DR-12).
 
+The tree builder leaves gated branches early against the free tree (the
+engine's window 1 by 41 ps at SS in run R7). BUFx2 delay buffers ahead of
+the gate's clock input bring each gated branch's mean arrival within 10 ps
+of the free tree's at SS, and one buffer each went ahead of windows 0 and 1
+in run R12.
+
 Tree nets that drive no register are the trunk, and their M5 to M7 wires take
 twice the minimum spacing. The port registers are to stay within 30 ps of the
 mean arrival of their clock.
+
+Neither plan figure holds in the signed-off layout of run R13, and neither is
+what holds its paths. The SRAM clocks lead their slices by 40.1 to 74.4 ps at
+SS and 23.7 to 39.4 ps at FF, and every SRAM input meets hold at FF (with
+hold buffers) and setup at SS with at least 86 ps. The clk output registers
+on the east edge lie 36.5 to 49.8 ps after the mean at SS, because the tree
+reaches that edge last, and keep at least 268 ps of output setup. The input
+registers lie within 7.7 ps. The sign-off's own bound on port skew is 50 ps.
 
 hclk has a tree of its own. In run R6 it reached its registers at 116 ps
 against 412 ps for clk at SS, and in mode shift, where one tester clock drives

@@ -118,8 +118,8 @@ drive eq outputs, where a late clock costs output setup, which keeps at least
 FF on u_input/port_index[10], whose register lies only 4.1 ps after the
 mean. The 30 ps skew limit is therefore not what holds the port budgets.
 
-3. Proposed Changes
-===================
+3. Changes Considered
+=====================
 
 The SRAM lead is best set where hold is checked. flow/post_cts.tcl would take
 the lead at the fast corner in iqeq_sram_early, and flow/config.mk would set
@@ -135,3 +135,51 @@ of a bound on arrival, since the registers outside it cost no budget.
 
 The shift mode and the TT corner were not measured. The figures are those
 of one database, and no change above was tried.
+
+5. Run R13
+==========
+
+``make clock-targets`` was run on run R13's final database, the signed-off
+one, with the same script. The table gives the SRAM figures at SS and FF
+(ps). In and out are the worst slacks into the SRAM pins and from rd_out,
+and bare is the worst input hold slack without its hold buffers.
+
+============ ======= ======= ========= ========= ======= ======= ========
+SRAM         Early   Early   In hold   In hold   Bare    In      Out
+             SS      FF      SS        FF        FF      setup   setup
+                                                         SS      SS
+============ ======= ======= ========= ========= ======= ======= ========
+u_coef0      52.5    33.8    76.9      17.2      17.2    177.2   706.5
+u_coef1      62.8    34.3    91.7      22.4      10.1    146.9   699.7
+u_coef2      51.2    23.7    90.3      15.1      2.9     188.4   695.4
+u_corr0      74.4    39.4    107.8     28.4      0.5     86.0    702.8
+u_corr1      40.1    24.1    77.5      16.3      4.2     146.3   670.4
+u_buf        52.7    31.5    82.5      20.3      20.3    240.7   686.3
+u_prof       54.3    36.2    79.3      17.6      -9.6    160.0   698.6
+============ ======= ======= ========= ========= ======= ======= ========
+
+Six of the seven SRAM clocks lie outside the 40 to 50 ps window at SS after
+routing, though four of them were inside it after the tree in run R12 (the
+tree stage's placement estimate). Every SRAM path meets setup and hold at
+both corners. Hold at FF is met through hold buffers, and only u_prof's
+worst input path would miss without them (by 9.6 ps). The setup into the
+SRAM pins keeps at least 86.0 ps at SS, and the read side at least 670 ps.
+So the window as the specification plans it is not what holds the SRAM
+paths, and the specification now states the measured leads with that reason
+(section 10.6).
+
+The port registers at SS and FF are summarized from the reports' own lines:
+
+.. code-block:: text
+
+   slow: in  45 registers, offset -5.3 to -0.0 ps, 0 outside, setup slack 296.0 ps, hold slack 49.7 ps
+   slow: out 76 registers, offset 36.5 to 49.8 ps, 76 outside, setup slack 268.4 ps, hold slack 145.8 ps
+   fast: in  45 registers, offset -7.7 to 0.6 ps, 0 outside, setup slack 397.0 ps, hold slack 18.1 ps
+   fast: out 76 registers, offset 27.8 to 41.7 ps, 75 outside, setup slack 412.2 ps, hold slack 83.1 ps
+
+The output registers are late because the tree reaches the east edge last,
+and they keep at least 268.4 ps of output setup. Sign-off's port skew check,
+whose bound is 50 ps, passed at 49.8 ps (eq_valid). The 30 ps plan is not
+what holds the port budgets, and the specification states the measured
+skew with that reason. No structural change to the tree was made for either
+target in runs R12 and R13.

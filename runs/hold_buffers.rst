@@ -240,10 +240,11 @@ uncertainty and the margin from its own port path. The FFT input registers
 also sit 12.3 to 23.2 ps after the mean at SS in R9. The ECO added only 36
 buffers here, and the need follows from the budget.
 
-5. Proposed Fixes
-=================
+5. Fixes
+========
 
-The changes below act at the cause of each large class. None was tried.
+The changes below act at the cause of each large class. Those marked taken
+went into the flow for run R12 (section 7).
 
 ======================== ===================== ==========================================
 Class                    Script                Change
@@ -280,10 +281,73 @@ The hops within one branch (about 650 buffers) and the input ports (459) are
 left. They follow from the 10 ps margin and from the port budget, and a
 change there would belong to the whole flow or to the interface.
 
+The ECO change (dont-use list, repair over a held global route) was taken in
+commit c20367e, with the hold margin kept at 15 ps (runs/eco_incremental.rst
+gives the reason). The scan order by clock branch and the delay ahead of
+early gates were taken in commit f97a567. The SRAM lead at FF was not taken,
+since it would move the specification's window, and the SRAM inputs stay a
+large class (section 7).
+
 6. Not Run
 ==========
 
 The census was not run on run R7's database after the tree (4_cts.odb), so
 the split of R7's classes between the repair after the tree and the one
-after routing is not given. No proposed change was tried, and the counts
-they would save are estimates from the tables above.
+after routing is not given.
+
+7. After the Fixes, Run R12
+===========================
+
+``make hold-census`` was run on the final database of run R12 (the committed
+flow with the fixes above, before its ECO), with the same script and
+constraints. The table compares it with run R7's final database, the same
+stage of the flow.
+
+============================== ======= =======
+Class                          R7      R12
+============================== ======= =======
+scan shift                     2,334   785
+register paths, one clock      1,135   1,196
+SRAM inputs                    248     426
+scan shift and register path   480     53
+input ports                    423     396
+output ports                   0       7
+crossings                      52      17
+total                          4,672   2,880
+============================== ======= =======
+
+The scan class fell by two thirds. Its remaining buffers sit on hops inside
+one branch (362 inside the free clk tree, 405 inside the engine's three
+windows), where a direct QN to SI hop has only 4.7 to 6.7 ps of slack at FF
+against the 10 ps margin. The SRAM-input class grew. The SRAM leads at FF in
+R12 are 23.6 to 38.9 ps against 50 ps of hold and 8 ps of uncertainty, so
+most address and write-data paths need a buffer or two. The register class
+is unchanged, as expected, because it follows from the logic's shortest
+paths and not from the tree.
+
+8. After the ECO, Run R13
+=========================
+
+``make hold-census`` on run R13's final database, the signed-off one, gives
+the counts below against run R9, the database handed off before.
+
+============================== ======= ======= =======
+Class                          R9      R12     R13
+============================== ======= ======= =======
+scan shift                     3,742   785     2,073
+register paths, one clock      1,251   1,196   1,283
+SRAM inputs                    660     426     437
+scan shift and register path   517     53      70
+input ports                    459     396     463
+output ports                   0       7       17
+crossings                      68      17      22
+total                          6,697   2,880   4,365
+============================== ======= ======= =======
+
+All 4,365 are BUFx2 now. The ECO added 1,485 of them, 1,288 on scan shift
+paths. It repairs hold to a 15 ps margin, above the flow's 10 ps, because
+hold fell by up to 14.1 ps between the repair and the final report in the
+earlier ECO runs, and a direct QN to SI hop holds only 4.7 to 6.7 ps at FF.
+In R13 hold fell by 8.3 ps at FF, so a margin near 10 ps would have served
+and saved most of those buffers. That is left for the next ECO, and the
+count against R9 still fell by a third.

@@ -17,8 +17,10 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run signoff/iqeq.toml --record`` and holds the figures of run R9,
-against which later whole runs are compared.
+``signoff run signoff/iqeq.toml --record`` and holds the figures of run
+R13, the signed-off run, against which later whole runs are compared. R11's
+figure is setup on the synthesized netlist with no wires, and R10's area is
+from global placement.
 
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 Run   Design                         Stage        WNS (ps)   TNS (ps)     Hold   Overflow DRC   Std area
@@ -32,7 +34,11 @@ R5    CI, lambda table               resized      -125.1     -181,727     -     
 R6    R3 routed, first pass          final        -113.7     -60,814      -12.9  0        0     12,484
 R7    committed flow, LVT only       final        +14.2      0            -9.0   0        0     12,504
 R8    ECO on R7, first version       final        -7.4       -17.3        -4.1   0        0     12,534
-R9    ECO on R7, handed off          final        -29.0      -157.4       +11.3  0        0     12,713
+R9    ECO on R7, handed off before   final        -29.0      -157.4       +11.3  0        0     12,713
+R10   engine stages flattened        placed       -213.2     -22,308      -      -        -     11,699
+R11   leaf arithmetic flattened      synthesized  +84.3      0            -      -        -     -
+R12   constants across hierarchy     final        -5.1       -5.1         +1.1   0        0     11,922
+R13   ECO on R12, signed off         final        +20.4      0            +6.7   0        0     12,035
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -49,3 +55,13 @@ R9    ECO on R7, handed off          final        -29.0      -157.4       +11.3 
    r7_full_pass
    r8_eco
    r9_eco
+   r12_closure
+   r13_worst_paths
+   constants
+   reset_order
+   setup
+   hold_buffers
+   clock_targets
+   mutants
+   eco_incremental
+   chip_two_instances
