@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. chip_two_instances.rst : two instances placed from run R9's views
+.. chip_two_instances.rst : two instances placed from run R9's and R13's views
 .. ==========================================================================
 
-###################################
-Two Instances from the R9 Views
-###################################
+#########################################
+Two Instances from the R9 and R13 Views
+#########################################
 
 ``make chip`` (flow/chip.mk, 3 threads) placed, routed, timed and merged two
 iqeq instances from views written again from run R9's final database and its
@@ -17,6 +17,10 @@ database.
 
 The target passed. Every step passed, and the models met the block's
 sign-off figures within 0.00 to 1.14 ps on all 24 compared figures.
+
+Sections 1 to 7 record that check on run R9's views. Section 8 gives the same
+check on the views of run R13, the ECO on run R12, whose database is the one
+signed off and handed off.
 
 1. Abstract
 ===========
@@ -191,3 +195,139 @@ corner obstructed   placement passed, the first routing pass left 96
                     was stopped during the repair passes, every later step
                     failed for want of the routed chip, exit 2
 =================== ==========================================================
+
+8. Run R13's Views
+==================
+
+8.1 Run
+-------
+
+``make chip`` (3 threads) placed, routed, timed and merged two instances from
+the views of run R13 in the views folder. ``make chip-reference`` wrote the
+block's reference tables from run R13's final database and its SPEF. The
+target passed. Every step passed, and the models met the block's sign-off
+figures within 0.00 to 1.61 ps on all 24 compared figures.
+
+8.2 Floorplan, placement and routing
+------------------------------------
+
+The chip is 608.904 x 285.120 um. u_rx0 stands at R0 with its lower-left
+corner at (20.304, 30.240) um and u_rx1 at MY with its lower-left corner at
+(319.464, 30.240) um, which leaves a channel of 30.024 um. Detailed placement
+left the ten monitor cells where they were put (0.0 um displacement), and
+check_placement again reported a padding fault on u_rx0 and on u_rx1 only.
+Global routing took 44 nets, 2,348 um, with no overflow, and pin access found
+1,044 access points on the block pins and none missing. Detailed routing
+ended with 0 violations and 2,313 um of wire: M2 4 um, M3 101 um, M4 180 um,
+M5 1,437 um and M6 589 um. The chip's own lines were these:
+
+.. code-block:: text
+
+   chip: open corner of the abstract (226.962 182.250) to (269.136 224.640)
+   chip: u_rx0 at R0, monitor region (247.266 212.490) to (289.440 254.880)
+   chip: u_rx1 at MY, monitor region (319.464 212.490) to (361.638 254.880)
+   chip: check_placement padding faults on u_rx0, u_rx1 only, taken as the monitor cells in their corners
+   chip: placement legal, monitor cells inside their regions
+   chip: detailed routing left 0 violations
+   chip: mon0_sensed        M2 M3
+   chip: mon0_delayed_a     M2
+   chip: mon0_delayed_b     M2
+   chip: mon0_compared      M2
+   chip: mon1_sensed        M2 M3
+   chip: mon1_delayed_a     M2
+   chip: mon1_delayed_b     M2
+   chip: mon1_compared      M2
+   chip: routed clean, 314 nets
+
+8.3 Chip timing
+---------------
+
+Each corner was timed in its own session with the extracted parasitics of the
+routed chip, and every one of the 30 data ports met its budget at both
+corners. The timer's own lines give the worst slack of each group (rx0 and
+rx1 are u_rx0 and u_rx1, and fft, eq and h are the FFT input, demapper output
+and AHB-Lite ports):
+
+.. code-block:: text
+
+   chip_timing: rx0 fft   4 ports, worst setup   311.43 ps, worst hold    51.50 ps
+   chip_timing: rx0 eq    4 ports, worst setup   235.35 ps, worst hold   173.96 ps
+   chip_timing: rx0 h     7 ports, worst setup  1527.83 ps, worst hold    73.20 ps
+   chip_timing: rx1 fft   4 ports, worst setup   311.12 ps, worst hold    51.19 ps
+   chip_timing: rx1 eq    4 ports, worst setup   235.36 ps, worst hold   173.65 ps
+   chip_timing: rx1 h     7 ports, worst setup  1527.68 ps, worst hold    73.05 ps
+   chip_timing: every chip path meets its budget at ss
+
+   chip_timing: rx0 fft   4 ports, worst setup   395.41 ps, worst hold    22.33 ps
+   chip_timing: rx0 eq    4 ports, worst setup   395.97 ps, worst hold   100.92 ps
+   chip_timing: rx0 h     7 ports, worst setup  1690.17 ps, worst hold    27.67 ps
+   chip_timing: rx1 fft   4 ports, worst setup   395.09 ps, worst hold    22.02 ps
+   chip_timing: rx1 eq    4 ports, worst setup   395.98 ps, worst hold   100.81 ps
+   chip_timing: rx1 h     7 ports, worst setup  1690.02 ps, worst hold    27.52 ps
+   chip_timing: every chip path meets its budget at ff
+
+The least margin is the hold of the FFT inputs at FF, +22.02 ps at u_rx1's
+fft_i[0]. The SRAMs have typical timing views only, so every figure of this
+section and the next that passes through them is an estimate.
+
+8.4 Models against sign-off
+---------------------------
+
+The table compares the models of run R13 with the block's own sign-off timing
+at the same pins (ps), as the comparison printed it. The tolerance is 5 ps.
+
+====== =========== ============= ======== ======== ========
+Corner Port        Figure        Block    Model    Diff
+====== =========== ============= ======== ======== ========
+SS     clk         insertion max 421.99   421.99   +0.00
+SS     clk         insertion min 258.52   258.52   +0.00
+SS     eq_pos_i[0] max arrival   572.98   571.37   -1.61
+SS     eq_pos_i[0] min arrival   493.38   492.15   -1.23
+SS     fft_i[0]    hold limit    271.45   271.45   +0.00
+SS     fft_i[0]    setup limit   1151.34  1151.34  +0.00
+SS     haddr[2]    hold limit    293.72   293.72   +0.00
+SS     haddr[2]    setup limit   4069.05  4069.05  +0.00
+SS     hclk        insertion max 414.93   414.93   +0.00
+SS     hclk        insertion min 353.27   353.27   +0.00
+SS     hrdata[0]   max arrival   556.75   556.35   -0.40
+SS     hrdata[0]   min arrival   480.39   480.06   -0.33
+FF     clk         insertion max 278.57   278.57   +0.00
+FF     clk         insertion min 164.39   164.39   +0.00
+FF     eq_pos_i[0] max arrival   349.77   348.60   -1.17
+FF     eq_pos_i[0] min arrival   305.79   304.65   -1.14
+FF     fft_i[0]    hold limit    186.33   186.33   +0.00
+FF     fft_i[0]    setup limit   1096.62  1096.62  +0.00
+FF     haddr[2]    hold limit    177.32   177.32   +0.00
+FF     haddr[2]    setup limit   3995.53  3995.53  +0.00
+FF     hclk        insertion max 233.10   233.10   +0.00
+FF     hclk        insertion min 197.15   197.15   +0.00
+FF     hrdata[0]   max arrival   301.95   301.58   -0.37
+FF     hrdata[0]   min arrival   264.19   263.82   -0.37
+====== =========== ============= ======== ======== ========
+
+.. code-block:: text
+
+   compare_ports: every figure within 5.0 ps
+
+As in run R9, the setup and hold limits and the insertion delays agree
+exactly, and only the output arrivals, which pass through the model's tables
+at the chip's load, differ. They come out up to 1.61 ps early.
+
+8.5 GDS
+-------
+
+KLayout merged the routed chip with run R13's iqeq.gds and the platform's
+cell GDS, and 115 cells lie under the top cell. Its own lines were these:
+
+.. code-block:: text
+
+   chip_gds: 2 iqeq instances, r0 81216,120960, m90 2354400,120960
+   chip_gds: black box fakeram7_2048x39
+   chip_gds: black box fakeram7_256x256
+   chip_gds: black box fakeram_256x64
+   chip_gds: every reference resolves except the black boxes
+
+The positions are in database units of 0.25 nm, so r0 lies at (20.304,
+30.240) um and m90 at (588.600, 30.240) um, the east edge of u_rx1. KLayout
+also warned that the DEF's units (1000 per um) differ from its reader's
+database unit, and the positions above agree with the placement.
