@@ -85,3 +85,62 @@ R7's figures are from its tree stage (placement parasitics) and R13's from
 the extracted final layout, so they differ in level. Within each column the
 windows now lie within 11 ps of the free tree where R7's window 1 was 41 ps
 early.
+
+4. Sign-off
+===========
+
+The whole sign-off of R13's GDS and database ran three times, at 8 threads
+(6 for the release run). The first, with the pending list of run R9 still
+committed, failed only on those two stale rows, since nothing failed under
+them:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 668 s
+           fail pending/*: nothing fails under the pending row iqeq:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 670 s
+           fail pending/*: nothing fails under the pending row iqeq:slack: remove the row
+   SIGNOFF FAIL iqeq (not signed off): 26 passed; failed: slack, electrical
+
+With the rows removed, the whole run and the release run both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The table gives the main figures of that run (runs/signoff.csv holds them as
+written by ``--record``).
+
+=================================== ======================================
+Figure                              R13
+=================================== ======================================
+setup, func, SS                     +20.4 ps (u_update q22[41])
+setup, shift, SS                    +25.8 ps (hresetn synchronizer)
+hold, worst of both modes           +6.7 ps at FF
+slew and capacitance                0 pins over (worst slew 299 ps at SS)
+port skew, clk, SS                  49.8 ps (bound 50 ps)
+clock-pin slew, TT                  49.0 ps (bound 60 ps)
+IR drop                             0.81% VDD, 0.70% VSS (estimate)
+power, workload, SS                 49.7 mW, 39.7 mW of it SRAM (estimate)
+DRC                                 0 violations in 125 of 621 windows
+LVS                                 0 opens of 90,881 nets, 0 shorts
+mutants                             96.7% and 95.0%
+coverage                            100% of lines and branches
+die area                            60,459 um2 (goal at most 61,500)
+=================================== ======================================
+
+The project's own scripts passed on R13: the scan flush of all 8 chains,
+the four-state reset simulation in every release order, and the layout
+targets (utilization 0.551 at the floorplan, outline 1.198:1, keep-out
+clean, 0 misplaced pins, chains within 0.10%, bit slices at 0.000 um and in
+order, macro data nets at most 8.7 um, 0% SLVT, signals on M2 to M7).
+``make chip`` on R13's views passed.
+
+5. Not Run
+==========
+
+``make signoff`` was not run from a clean checkout. The stages ran through
+the same make targets in a working checkout, and every stage's content hash
+matches the committed files of commit c20367e (views: 67849c6), so a clean
+run repeats them at the same thread count.

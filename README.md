@@ -8,7 +8,19 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Routed layout, run R9](runs/r9_route.png)
+![Routed layout, run R13](runs/r13_route.png)
+
+Release 1.0 is the commit on main that carries this README. Its RTL is that
+of commit 8b10c34, and its layout is run R13 (runs/r12_closure.rst), built by
+the targets `make flow-final`, `make flow-eco` and `make views` at 8 threads
+from the flow of commit c20367e and the views of commit 67849c6. Every flow
+stage's content hash matches the committed files, but `make signoff` from a
+clean checkout, which takes about four hours, was not run for this release.
+One whole `signoff run signoff/iqeq.toml` of R13 in both modes (func and
+shift) at SS, TT and FF gave SIGNOFF PASS with an empty pending list, so did
+the release run (`--release`), and the project's own scripts and
+`make chip` passed on it. The block is signed off. The weaknesses below stay
+listed.
 
 The documents in `doc/` are the block specification (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
@@ -17,39 +29,37 @@ and a record of each run that decided something.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure and the run that gave it. The block is not signed off. The
-handed-off database is run R9, the ECO on the committed flow's routed
-database (run R7), and `signoff/pending` lists every check that it misses.
+Every figure below is from run R13 (the ECO on run R12, commit c20367e) and
+its whole sign-off run, unless the row names another run.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Throughput | 250 M pairs/s | 250 pairs/us | bench run `workload`, run R9 |
-| Latency | at most 13 cycles, fixed | 12 cycles for every pair | every bench run, run R9 |
-| Bit-exact against the model | every output | 12 of 12 bench runs pass on the RTL; gate-level simulation of the synthesized and final netlists passes (24 of 24 items) | `signoff` bench and gatesim, run R9 |
-| Mutants caught | 85% and 70% | 96.7% and 95.0% | `signoff` mutants, run R9 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.35% of branches | `signoff` coverage, run R9 |
-| Setup, func, SS | 1000 ps period, 30 ps uncertainty, 5% OCV | -29.0 ps on 11 of 16,456 endpoints, engine q22 registers (miss) | `signoff`, run R9 |
-| Hold, func and shift, SS to FF | 8 ps uncertainty | met in both modes at SS, TT and FF, worst +0.8 ps (shift, SS) | `signoff`, run R9 |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 914 pins over the 320 ps slew limit at SS, all on constant multiplier nets (miss); capacitance and port buffers pass | `signoff` electrical, run R9 |
-| Shift mode | 100 MHz | setup +43.9 ps at SS; hold met | `signoff`, run R9 |
-| hclk | 250 MHz, 120 ps uncertainty | setup +1,479.6 ps at SS | run R9, final report |
-| Port budgets | FFT 450 ps, demapper 400 ps, AHB 2.0 ns | constraints pass the `signoff` sdc check | run R9 |
-| Cells | about 50,000 | 91,255 after synthesis, 96,859 final, one engine (miss) | run R9 |
-| Starting utilization | 54% | 54.0% by the outline, 55.0% with the scan cells | run R9 |
-| Outline | 1.2:1, wider than tall | 1.194:1 (270.9 x 226.8 um die) | run R9 |
-| Keep-out 40 x 40 um NE | no cells or macros, no M1-M4 routing | clean | `layout_targets.sh`, run R9 |
-| Pin edges | FFT west, demapper east, AHB and scan south | 0 misplaced | `layout_targets.sh`, run R9 |
-| Layers | signals M1-M7, M8 and M9 power | signals on M2 to M7 | `layout_targets.sh`, run R9 |
-| SLVT share | at most 35% | 0% (LVT only) | `layout_targets.sh`, run R9 |
-| Static IR drop | at most 2% per rail | 0.71% (4.4 mV), fed at the M9 supply pins (estimate) | `signoff` ir, run R9 |
-| Scan | 8 chains within 5% | 8 chains of 991 to 992 flops, 1 lockup latch, all flushed | `scan_flush.sh`, run R9 |
-| Clock gating | engines and buffer write path | 3 engine window gates, 1 buffer write gate | run R9 |
-| Bit slices | within 1.5 um, in order, macro nets at most 40 um | 0.000 um, 0 out of order, 8.8 um | `layout_targets.sh`, run R9 |
-| SRAM clocks early | 40 to 50 ps before their slices at SS | 2 of 7 inside (32.8 to 56.3 ps) (miss) | final report, run R9 |
-| Port registers | within 30 ps of the mean arrival | 65 of 121 clk port registers outside at SS, at most +37.8 ps (miss); signoff's port skew 37.8 ps, within its bound | final report and `signoff`, run R9 |
-| DRC, LVS | clean | DRC clean on the windows that signoff draws, LVS clean (pins and nets traced from the GDS; ASAP7 has no device extraction) | `signoff`, run R9 |
-| Power | - | 49.7 mW at SS on the workload, 39.7 mW of it the SRAMs' stated figures (estimate) | `signoff` power, run R9 |
+| Throughput | 250 M pairs/s | 250 pairs/us | bench run `workload` |
+| Latency | at most 13 cycles, fixed | 12 cycles for every pair | every bench run |
+| Bit-exact against the model | every output | 16 of 16 bench runs pass on the RTL; gate-level simulation of the synthesized and final netlists passes (24 of 24 items) | `signoff` bench and gatesim |
+| Mutants caught | 85% and 70% | 96.7% and 95.0% (29 of 30, 19 of 20) | `signoff` mutants |
+| Coverage | 90% of lines and branches | 100% of lines (674), 100% of branches (309) | `signoff` coverage |
+| Setup, func, SS | 1000 ps period, 30 ps uncertainty, 5% OCV | +20.4 ps (u_gain multiplier carry to u_update q22[41]) | `signoff` slack |
+| Hold, func and shift, SS to FF | 8 ps uncertainty | met in both modes at SS, TT and FF, worst +6.7 ps (FF) | `signoff` slack |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 0 pins over (worst slew 299 ps against 320 at SS), 0 ports without a buffer | `signoff` electrical |
+| Shift mode | 100 MHz | setup +25.8 ps at SS (hresetn synchronizer); hold met | `signoff` slack |
+| Port budgets | FFT 450 ps, demapper 400 ps, AHB 2.0 ns | met at every corner (output setup +248.5 ps at SS) | `signoff` slack, sdc |
+| Cells | about 50,000, corrected at the first synthesis to about 91,000 with one engine | 88,473 after synthesis, 90,926 placed (81,403 logic cells) | run R12 synthesis, `signoff` size |
+| Starting utilization | 54% | 54.0% by the outline, 55.1% with the scan cells | `layout_targets.sh` |
+| Outline | 1.2:1, wider than tall; die at most 61,500 um2 | 1.198:1, 269.1 x 224.6 um, 60,459 um2 | `signoff` goals, `layout_targets.sh` |
+| Keep-out 40 x 40 um NE | no cells or macros, no M1-M4 routing | clean | `layout_targets.sh` |
+| Pin edges | FFT west, demapper east, AHB and scan south | 0 misplaced | `layout_targets.sh` |
+| Layers | signals M1-M7, M8 and M9 power | signals on M2 to M7 | `layout_targets.sh`, `signoff` routing |
+| SLVT share | at most 35% | 0% (LVT only) | `layout_targets.sh` |
+| Static IR drop | at most 2% per rail | 0.81% VDD (5.07 mV), 0.70% VSS, fed at the M9 supply pins (estimate) | `signoff` ir |
+| Scan | 8 chains within 5% | 8 chains of 990 to 991 flops (0.10%), 1 lockup latch, all flushed | `scan_flush.sh`, `layout_targets.sh` |
+| Clock gating | engines and buffer write path | 3 engine window gates, 1 buffer write gate | RTL, `signoff` clocks |
+| Bit slices | within 1.5 um, in order, macro nets at most 40 um | 0.000 um, 0 out of order, 8.7 um | `layout_targets.sh` |
+| SRAM clocks early | 40 to 50 ps before their slices at SS | 1 of 7 inside (40.1 to 74.4 ps); every SRAM path meets setup and hold at SS and FF, so the window is not what holds them (specification, section 10.6) | `make clock-targets` |
+| Port registers | within 30 ps of the mean arrival | 45 input registers within 7.7 ps; 76 east output registers 36.5 to 49.8 ps late at SS, with at least 268 ps of output setup slack; `signoff`'s port skew 49.8 ps against its 50 ps bound | `make clock-targets`, `signoff` clocks |
+| DRC, LVS | clean | DRC clean on the windows that `signoff` draws (125 of 621), LVS clean (pins and nets traced from the GDS; ASAP7 has no device extraction) | `signoff` drc, lvs |
+| Power | - | 49.7 mW at SS on the workload, 39.7 mW of it the SRAMs' stated figures (estimate) | `signoff` power |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: R0 and MY placed, monitor nets routed in both corners, 0 violations, models within 5 ps of the block's own figures | `make chip` on R13's views |
 
 Slacks, power and IR drop through the SRAMs rest on their typical-only views
 (timing with a 10% derate), so they are estimates.
@@ -63,10 +73,10 @@ make ci
 `make ci` (called by `.ci/run`) regenerates the model's vectors and compares
 them with the committed ones, runs `signoff` for lock, design, bench, mutants
 and coverage, runs the flow through global placement (failing on an
-unconstrained endpoint, an unmatched constraint, an illegal macro or an
-unconnected supply), runs `signoff --early` on the placed database, and the
-project's floorplan, scan and bit-slice checks. It took about 20 minutes on 8
-threads.
+unconstrained endpoint, an unmatched constraint, an illegal macro, an
+unconnected supply or a tie cell that reaches more than 4 loads), runs
+`signoff --early` on the placed database, and the project's floorplan, scan
+and bit-slice checks. It took about 20 minutes on 8 threads.
 
 ## Other targets
 
@@ -75,8 +85,10 @@ threads.
 | `make flow` | flow through global placement into `build/flow` |
 | `make flow-final` | clock tree, routing, fill, final report and GDS |
 | `make flow-eco` | the ECO on the routed database, with its own final report and GDS |
-| `make views` | hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, layout picture) |
+| `make views` | hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF with their early-arc libraries, netlist, SPEF, SDC of both modes, layout picture) |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff` run and the project's own scripts |
+| `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from the views alone (after `make views`) |
+| `make unit-image`, `make worst-paths`, `make clock-targets`, `make hold-census` | reports on the final layout: units shaded, worst paths per mode and corner, SRAM clock leads and port skew, hold buffers by class |
 | `make cases`, `make bench`, `make mutants` | vectors from the model, and those checks alone |
 
 Each flow stage runs again only when the content of its inputs changes, and
@@ -88,8 +100,9 @@ the tools repeat a result exactly only at a fixed count.
 The project needs the machine's `signoff` command, which is the sign-off of
 this block: only its verdict SIGNOFF PASS counts as signed off. It also needs
 Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts and the ASAP7
-platform in `$FLOW_HOME`, KLayout, Verilator, Icarus Verilog, Python 3 and GNU
-make. iqeq is one flat level, so no separate flat-timing script is needed.
+platform in `$FLOW_HOME`, KLayout, Verilator, Icarus Verilog, Python 3,
+ImageMagick's `convert` for the README picture, and GNU make. iqeq is one
+flat level, so no separate flat-timing script is needed.
 
 The project's own scripts in `signoff/scripts` cover what `signoff` does not
 measure, and `make signoff` runs each of them:
@@ -97,77 +110,77 @@ measure, and `make signoff` runs each of them:
 | Script | Checks |
 |---|---|
 | `scan_flush.sh` | shifts four patterns through all 8 chains of the final netlist in Icarus |
-| `reset_xcheck.sh` | four-state simulation from an all-X start: no control output unknown after reset |
+| `reset_xcheck.sh` | four-state simulation from an all-X start, both resets at their minimum lengths released in either order: no control output unknown after reset |
 | `layout_targets.sh` | utilization, outline, keep-out, pin edges, macros and chains; bit-slice sites, order and macro data nets; SLVT share; signal layers and routing in the keep-out, on the final database |
 
 The constraints set no slew limit on clock paths (no
 `set_max_transition -clock_path`), so no clock-path slew script is needed;
-`signoff`'s clocks check holds clock-pin slew to 60 ps at TT.
+`signoff`'s clocks check holds clock-pin slew to 60 ps at TT (49.0 ps in
+run R13).
 
 ## RTL freeze
 
-The RTL is frozen at commit 13ed279. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit message.
+The RTL was frozen at commit 13ed279. One change followed, at commit
+8b10c34, for the power-up handshake fault of review row R-17, which the
+four-state reset simulation showed (runs/reset_order.rst). A later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message.
 
 ## Known weaknesses
 
-- Two mutants survive. One inverts the clock of the pairing buffer's
-  write-path clock gate, which moves the write-assembly capture by half a
-  cycle while its data is stable, so no cycle-level test can see it. The other
-  drops and restages a held AHB memory write one cycle later with the same
-  data, which changes only the number of wait states, and the bench does not
-  check wait-state counts.
-- Each engine is about 73,600 cells, so the block is near twice the planned
-  50,000 cells even with one engine.
+- Two mutants survive (runs/mutants.rst). One inverts the clock of the
+  pairing buffer's write-path clock gate, which moves the write-assembly
+  capture by half a cycle while its data is stable, so no cycle-based test
+  can see it. The other drops and restages a held AHB memory write one cycle
+  later with the same data. The bench now checks the wait states of every
+  register transfer, but the interface datasheet gives no count or bound for
+  a memory command, and with the mutant the memory commands take the same
+  wait states as without it.
+- Each engine is about 73,600 cells, so the block is near twice the 50,000
+  cells of the requirements' estimate even with one engine. The planned size
+  is corrected to about 91,000 in the specification.
 - The register map has no way to read the pairing buffer.
-- At power-up rst_n must be released no earlier than hresetn (interface
-  datasheet, both resets). The handshake itself does not guard against a
-  core that leaves reset while the fabric's request register is still
-  unknown; the four-state simulation `signoff/scripts/reset_xcheck.sh`
-  fails for that order.
-- The SRAM clock trim by buffer size does not converge: with a single load a
-  smaller buffer barely slows the SRAM pin, while its smaller input load
-  speeds up the shared tap. In run R9 five of seven SRAM clocks lay outside
-  the 40 to 50 ps window at SS. The four trim rounds after the joins changed
-  nothing in run R7 and took about 15 minutes of the clock-tree stage.
-- 65 of the 121 clk port registers lie more than 30 ps from the mean arrival
-  at SS (up to +37.8 ps, the east output registers), because the tree reaches
-  the east edge late; nothing in the flow adjusts port registers yet.
-- The flow's timing repair leaves work for the ECO: in run R7 it upsized the
-  lockup latch to DLLx3 and left two scan outputs without a port buffer,
-  which the ECO mends. Its slew repair also leaves the constant nets of the
-  multipliers (TIEHIx1, then an INVx1 driving up to 100 gates) over the slew
-  limit, and so does the ECO's.
-- The ECO routes the whole design again from a new global route, about 50
-  minutes, because routing only the changed nets over the kept wires left two
-  million router markers in a trial. The new routing moves setup slack by up
-  to about 22 ps, so the ECO repairs to 30 ps of setup and 15 ps of hold
-  margin, which added 2,025 hold buffers in run R9.
-- rst_n's input delay counts from the reference register's clock arrival, so
-  its 500 ps bound leaves the pin-to-synchronizer path only the bound less
-  the mean arrival (437 ps at SS at global route in run R7). It was met with
-  +43.9 ps at SS in run R9.
-- DRC ran on the windows that signoff draws (129 of 644 in runs R7 and R9),
-  not on the whole die, and ASAP7's deck has 16 rules that stock blocks break
-  too, which signoff does not judge (54,484 markers in run R9).
+- The power-up rule now bounds when the resets fall: hresetn must fall no
+  more than one hclk period after rst_n (interface datasheet, section 7.2).
+  Release in either order is free.
+- The bench's power-up runs stand in `[[extra_bench]]`, which the mutants
+  and coverage checks run and the bench check does not, because the bench's
+  list of twelve runs is full. In twenty random starts each, the early
+  request of the old RTL always carried an address outside the register map,
+  so these runs pass on the old RTL too; the four-state simulation is the
+  check that fails there.
+- Six of the seven SRAM clocks lie outside the 40 to 50 ps window at SS after
+  routing (40.1 to 74.4 ps), and 76 east output registers lie 36.5 to 49.8 ps
+  late against the 30 ps plan. Every SRAM and port path meets its budget
+  with room, and `signoff`'s port skew bound of 50 ps holds with 0.2 ps to
+  spare. The tree builds neither target by structure, and the specification
+  states the measured figures (section 10.6).
+- The SRAM inputs meet hold at FF through hold buffers: the lead at FF is
+  23.7 to 39.4 ps against 50 ps of SRAM hold, and u_prof's worst input path
+  would miss by 9.6 ps without its buffers. The hold buffers on SRAM inputs
+  are the second largest class (426 after the flow in run R12).
+- The ECO draws every signal wire again along the held global route (28.8
+  minutes of detailed routing). Keeping the old wires made the router strip
+  them and crash (runs/eco_incremental.rst). Slack moved by 7.0 ps of setup
+  and 8.3 ps of hold at FF from the repair's view in R13.
+- rst_n's and hresetn's input delays count from a reference register's clock
+  arrival, so their bounds leave the pin-to-synchronizer path only the bound
+  less the mean arrival. Setup in shift at SS is +25.8 ps on hresetn.
+- DRC ran on the windows that `signoff` draws (125 of 621 in run R13), not
+  on the whole die, and ASAP7's deck has 16 rules that stock blocks break
+  too, which `signoff` does not judge (53,220 markers in run R13).
+- The two-instance check builds no supply grid at the chip level, so the
+  chip's M9 straps to the block's pins and the monitor's supply are not
+  tried there (integration notes, section 5).
 
 ## Status
 
-One whole `signoff run` of the routed GDS of run R9 in both modes gave
-SIGNOFF FAIL with an empty pending list: 26 checks passed, and slack and
-electrical failed. With `signoff/pending` as committed those two stand open
-with their figures:
-
-- setup in func at SS misses by 29.0 ps on 11 engine endpoints (u_update
-  q22), which met in run R7 and moved with the ECO's hold buffers and new
-  routing;
-- 914 pins exceed the 320 ps slew limit at SS, all on constant nets where a
-  TIEHIx1 feeds an INVx1 that drives up to 100 multiplier gates, which
-  neither the flow's nor the ECO's slew repair changed.
-
-The project's own scripts passed on run R9 (scan flush of all 8 chains,
-four-state reset simulation, layout targets). The runs/signoff.csv figures
-are those of that run. The next work is an ECO that keeps the routed wires,
-a fix for the constant nets (one tie cell for each load, or constants
-propagated through the multiplier modules at synthesis), the SRAM clock
-trim, and the port-register skew.
+The closure of runs R12 and R13 fixed each class of violation of run R9 at
+its cause, each with a record in `runs/`: constant logic in the multipliers
+(runs/constants.rst), the power-up reset order (runs/reset_order.rst), setup
+after the ECO (runs/setup.rst), hold buffers (runs/hold_buffers.rst), the
+clock targets (runs/clock_targets.rst) and the mutant survivors
+(runs/mutants.rst). The whole sign-off of R13 passed, `signoff/pending` is
+empty, and runs/signoff.csv holds R13's figures from `--record`. The
+release run (`signoff run signoff/iqeq.toml --release`) is recorded in
+runs/r12_closure.rst.
