@@ -137,6 +137,12 @@ clean, 0 misplaced pins, chains within 0.10%, bit slices at 0.000 um and in
 order, macro data nets at most 8.7 um, 0% SLVT, signals on M2 to M7).
 ``make chip`` on R13's views passed.
 
+The pictures runs/r13_route.png and runs/r13_units.png are
+build/views/iqeq.png (``make views``) and the picture of ``make unit-image``,
+each scaled down by ImageMagick (``convert -resize 640x -colors 48`` and
+``-resize 800x -colors 32``). The unit picture leaves 3 top-level repair
+buffers (max_cap7833 and two more) in no class.
+
 5. Not Run
 ==========
 

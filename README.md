@@ -36,7 +36,7 @@ its whole sign-off run, unless the row names another run.
 |---|---|---|---|
 | Throughput | 250 M pairs/s | 250 pairs/us | bench run `workload` |
 | Latency | at most 13 cycles, fixed | 12 cycles for every pair | every bench run |
-| Bit-exact against the model | every output | 16 of 16 bench runs pass on the RTL; gate-level simulation of the synthesized and final netlists passes (24 of 24 items) | `signoff` bench and gatesim |
+| Bit-exact against the model | every output | 16 of 16 bench items pass on the RTL; gate-level simulation of the synthesized and final netlists passes (24 of 24 items) | `signoff` bench and gatesim |
 | Mutants caught | 85% and 70% | 96.7% and 95.0% (29 of 30, 19 of 20) | `signoff` mutants |
 | Coverage | 90% of lines and branches | 100% of lines (674), 100% of branches (309) | `signoff` coverage |
 | Setup, func, SS | 1000 ps period, 30 ps uncertainty, 5% OCV | +20.4 ps (u_gain multiplier carry to u_update q22[41]) | `signoff` slack |
