@@ -55,8 +55,8 @@ its whole sign-off run, unless the row names another run.
 | Scan | 8 chains within 5% | 8 chains of 990 to 991 flops (0.10%), 1 lockup latch, all flushed | `scan_flush.sh`, `layout_targets.sh` |
 | Clock gating | engines and buffer write path | 3 engine window gates, 1 buffer write gate | RTL, `signoff` clocks |
 | Bit slices | within 1.5 um, in order, macro nets at most 40 um | 0.000 um, 0 out of order, 8.7 um | `layout_targets.sh` |
-| SRAM clocks early | 40 to 50 ps before their slices at SS | 1 of 7 inside (40.1 to 74.4 ps); every SRAM path meets setup and hold at SS and FF, so the window is not what holds them (specification, section 10.6) | `make clock-targets` |
-| Port registers | within 30 ps of the mean arrival | 45 input registers within 7.7 ps; 76 east output registers 36.5 to 49.8 ps late at SS, with at least 268 ps of output setup slack; `signoff`'s port skew 49.8 ps against its 50 ps bound | `make clock-targets`, `signoff` clocks |
+| SRAM clocks early | 40 to 50 ps before their slices at SS | 1 of 7 inside (40.1 to 74.4 ps), plan missed; every SRAM path meets setup and hold at SS and FF, so the window is not what holds them (specification, section 10.6) | `make clock-targets` |
+| Port registers | within 30 ps of the mean arrival | 45 input registers within 7.7 ps; 76 east output registers 36.5 to 49.8 ps late at SS (plan missed), with at least 268 ps of output setup slack; `signoff`'s port skew 49.8 ps against its 50 ps bound | `make clock-targets`, `signoff` clocks |
 | DRC, LVS | clean | DRC clean on the windows that `signoff` draws (125 of 621), LVS clean (pins and nets traced from the GDS; ASAP7 has no device extraction) | `signoff` drc, lvs |
 | Power | - | 49.7 mW at SS on the workload, 39.7 mW of it the SRAMs' stated figures (estimate) | `signoff` power |
 | Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: R0 and MY placed, monitor nets routed in both corners, 0 violations, models within 5 ps of the block's own figures | `make chip` on R13's views |
