@@ -124,11 +124,11 @@ puts "eco: [llength $lockups] lockup latches, $lockups_restored set back to DLLx
 # Repair
 # -----------------------------------------------------------------------------
 
-# Hold is repaired to 15 ps. With a new global route after the repair, hold
-# fell by up to 14.1 ps from the repair's view to the final report (run R8,
-# 10 ps repaired, -4.1 ps at FF).
+# Hold is repaired to 10 ps. Along the held global route, hold at FF fell by
+# at most 8.3 ps from the repair's view to the final report (run R13), and the
+# 15 ps used before added 1,383 more buffers for no gain at sign-off (run R14).
 set setup_margin 30
-set hold_margin  15
+set hold_margin  10
 
 set hold_before [iqeq_count_insts hold*]
 repair_design -slew_margin 10 -cap_margin 10
