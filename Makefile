@@ -28,6 +28,7 @@ help:
 	@echo "make signoff        whole sign-off run and the project's own scripts"
 	@echo "make unit-image     placement picture of the final layout, units shaded"
 	@echo "make worst-paths    five worst paths per mode and corner"
+	@echo "make worst-paths-record RUN=N  those paths as runs/rN_worst_paths.rst"
 	@echo "make chip           two instances placed, routed and timed from the views"
 	@echo "make ci             everything that CI runs"
 

@@ -10,7 +10,7 @@ REPORT_CORNERS = slow fast
 # so a missing database stops them with no rule to make it.
 REPORT_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
 
-.PHONY: unit-image worst-paths hold-census clock-targets
+.PHONY: unit-image worst-paths worst-paths-record hold-census clock-targets
 
 unit-image: $(REPORT_INPUTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/unit_image.tcl RUN_LOG_NAME_STEM=8_unit_image \
@@ -25,6 +25,11 @@ worst-paths: $(REPORT_INPUTS)
 				IQEQ_PATHS_REPORT=$(FLOW_WORK)/worst_paths_$${mode}_$$corner.rpt || exit 1; \
 		done; \
 	done
+
+# Excerpts of the worst-path reports as a run record, RUN naming the run
+worst-paths-record:
+	@test -n "$(RUN)" || { echo "worst-paths-record: give RUN, for example RUN=15"; exit 1; }
+	python3 $(IQEQ_REPO)/flow/worst_paths_record.py $(FLOW_WORK) $(RUN) > $(IQEQ_REPO)/runs/r$(RUN)_worst_paths.rst
 
 # Hold buffers of the final layout by the paths they serve
 hold-census: $(REPORT_INPUTS)

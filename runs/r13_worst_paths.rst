@@ -9,9 +9,10 @@ Worst Paths of Run R13
 ``make worst-paths`` timed run R13's final database with its SPEF and each
 mode's sign-off constraints, one corner per session. The excerpts below are
 the five worst endpoints of each path group for setup and for hold, as the
-report lists them (times in ps). The full reports, with the worst path of
-each check in full, are written to build/flow/worst_paths_MODE_CORNER.rpt.
-Paths through the SRAMs rest on their typical-only views and are estimates.
+report lists them (times in ps), and ``make worst-paths-record`` copied
+them here. The full reports, with the worst path of each check in full, are
+written to build/flow/worst_paths_MODE_CORNER.rpt. Paths through the SRAMs
+rest on their typical-only views and are estimates.
 
 1. Mode func, SS
 ================
