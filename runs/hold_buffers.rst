@@ -349,5 +349,58 @@ paths. It repairs hold to a 15 ps margin, above the flow's 10 ps, because
 hold fell by up to 14.1 ps between the repair and the final report in the
 earlier ECO runs, and a direct QN to SI hop holds only 4.7 to 6.7 ps at FF.
 In R13 hold fell by 8.3 ps at FF, so a margin near 10 ps would have served
-and saved most of those buffers. That is left for the next ECO, and the
-count against R9 still fell by a third.
+and saved most of those buffers, and the count against R9 still fell by a
+third. Run R14 (section 9) set the margin to 10 ps.
+
+9. Hold Margin of 10 ps, Run R14
+================================
+
+Run R14 repeated the ECO on run R12's final database with the hold margin
+at 10 ps and nothing else changed (commit 44d4eda, 8 threads). The repair
+found 101 endpoints under the margin instead of 1,436 and added 102 buffers
+instead of 1,485. The repair stopped with 7.3 ps at FF on u_ahb's hrdata[30]
+scan input, met but under the margin (RSZ-0064); the cause was not read.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 101 endpoints with hold violations.
+       final |       0 |     102 |            0 |    +0.0% |   7.265 |   0.000 | u_ahb/hrdata[30]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 102 hold buffers.
+
+The whole sign-off of R14 passed (SIGNOFF PASS, 28 checks). The table
+gives its figures against R13's sign-off.
+
+============================== ========= =========
+Figure                         R13       R14
+============================== ========= =========
+hold buffers added by the ECO  1,485     102
+hold buffers in the design     4,365     2,982
+cells                          90,926    89,543
+cell area (um2)                12,035.3  11,934.4
+setup, func, SS (ps)           +20.4     +17.2
+setup, shift, SS (ps)          +25.8     +26.2
+hold, func, SS (ps)            +34.0     +21.9
+hold, shift, SS (ps)           +13.1     +11.2
+hold, worst, FF (ps)           +6.7      +6.9
+============================== ========= =========
+
+``make hold-census`` on R14's final database gave the table below, and on
+the final database of run R15, the release, the same counts:
+
+============================== ======= ======= =======
+Class                          R12     R13     R14
+============================== ======= ======= =======
+scan shift                     785     2,073   864
+register paths, one clock      1,196   1,283   1,205
+SRAM inputs                    426     437     426
+scan shift and register path   53      70      53
+input ports                    396     463     407
+output ports                   7       17      8
+crossings                      17      22      19
+total                          2,880   4,365   2,982
+============================== ======= ======= =======
+
+The 1,288 scan buffers that the 15 ps margin had added are gone, and the
+worst FF hold at sign-off is 0.2 ps better than R13's. Setup at SS is 3.2 ps
+lower, on the same u_gain to u_update multiplier paths. The 10 ps margin is now the ECO's setting, and the release
+run R15 was built with it.
