@@ -62,7 +62,7 @@ own, and the chip reads the pair with ``read_liberty -max`` and
 again (``set_timing_derate -early 1.0 -late 1.0 -cell_delay`` on the
 instances). A chip that reads only the late library times the outputs'
 hold paths with late arrivals, which is optimistic. Arcs whose paths the
-functional constraints leave untimed (in run R13 the hold arc of scan_in[0]
+functional constraints leave untimed (in run R15 the hold arc of scan_in[0]
 into the fabric clock) are left as the writer gives them. The SRAMs have
 typical timing views only, so arcs through them are estimates in every model.
 
@@ -78,8 +78,8 @@ no macros and no routing on M1 to M4 there, and its M1 to M4 obstruction runs
 from the keep-out out to the die edge. Only the block's M5 to M9 grid, and any
 M5 to M7 signal wires that the router put there, cross the corner. The table
 gives the corner in block coordinates for an instance at R0. The outline, the
-core and the keep-out were set by the floorplan of run R12, which run R13
-kept, and the open corner is that of run R13's abstract. The abstract's
+core and the keep-out were set by the floorplan of run R12, which run R15
+repeated, and the open corner is that of run R15's abstract. The abstract's
 OVERLAP outline carries the same open corner, so a later run's figures are
 read from it.
 
@@ -89,10 +89,10 @@ Box                       Lower left (um)      Upper right (um)     Run
 Block outline             (0.000, 0.000)       (269.136, 224.640)   R12
 Core                      (2.160, 2.160)       (266.976, 222.480)   R12
 Keep-out                  (226.962, 182.250)   (266.976, 222.480)   R12
-Open corner of the LEF    (226.962, 182.250)   (269.136, 224.640)   R13
+Open corner of the LEF    (226.962, 182.250)   (269.136, 224.640)   R15
 ========================= ==================== ==================== ====
 
-In run R13 no signal wire crosses the corner. Every shape that the abstract
+In run R15 no signal wire crosses the corner. Every shape that the abstract
 holds over it has the width and pitch of the grid: M5 to M8 straps with the
 V5 to V8 vias between them, and the M9 supply pins.
 
@@ -131,7 +131,7 @@ The macro may be placed at R0 or MY. An instance mirrored about the vertical
 axis moves the keep-out to its northwest, so two instances side by side, R0 on
 the west and MY on the east, have their corners facing each other across the
 channel between them. The open corner of the MY instance is then (0.000,
-182.250) to (42.174, 224.640) in its own outline (run R13's abstract).
+182.250) to (42.174, 224.640) in its own outline (run R15's abstract).
 
 The platform's M5 tracks lie at x = 0.012 um plus a multiple of 0.048 um, and
 its M4 tracks at the same values of y. The block's pins lie on these tracks,
@@ -149,7 +149,7 @@ MY          0.216 um plus a multiple of     a multiple of 2.16 um
 The MY row holds while the block's width is a multiple of 0.432 um, as the
 269.136 um of run R12's outline is.
 
-The two-instance check of section 12 placed run R13's views with u_rx0 at R0,
+The two-instance check of section 12 placed run R15's views with u_rx0 at R0,
 its lower-left corner at (20.304, 30.240) um, and u_rx1 at MY, its lower-left
 corner at (319.464, 30.240) um. That leaves a channel of 30.024 um between
 them.
@@ -172,7 +172,7 @@ may also rise to M5 to M7 between the block's straps, which the abstract
 obstructs shape by shape. The block brings no rail into the corner, and the
 monitor is supplied from the chip's grid.
 
-In the two-instance check on run R13's views a stand-in monitor of five cells
+In the two-instance check on run R15's views a stand-in monitor of five cells
 (BUFx2, two INVx2, NAND2x1 and BUFx2) was placed in each corner, with one
 input and one output wired to the chip's north edge. Detailed placement kept
 every cell where it was put, and the four inner nets of each monitor were
@@ -203,7 +203,7 @@ AHB-Lite inputs        south M5    65    hsel, haddr[16:0], htrans[1:0],
 AHB-Lite outputs       south M5    34    hreadyout, hresp, hrdata[31:0]
 ====================== ===== ===== ===== ==================================
 
-In run R13's abstract each pin is 0.024 um wide and 0.192 um deep, and the
+In run R15's abstract each pin is 0.024 um wide and 0.192 um deep, and the
 pins of a group stand 0.576 um (12 tracks) apart. At R0 the west group lies
 between y = 66.816 and 92.184 um, the east group between y = 132.480 and
 176.280 um, and the south groups between x = 120.720 and 196.776 um. From
@@ -223,7 +223,7 @@ wide, from y = 2.151 to 222.489 um, repeated every 21.6 um. At R0 the VSS
 straps start at x = 3.760 um and the VDD straps at x = 6.360 um, each VDD
 strap 2.6 um east of its VSS strap. At MY the order is reversed, with VDD
 from x = 1.976 um and VSS from x = 4.576 um. The figures are those of run
-R13's abstract.
+R15's abstract.
 
 Outside the open corner the abstract obstructs every metal up to M9, and the
 chip's grid reaches the block on M9 alone. Each chip M9 strap over an instance
@@ -239,7 +239,7 @@ two-instance check builds no supply grid, and none of this has been run.
 The block's grid is given below for reference. Offsets run from the core
 edge, 2.16 um inside the outline, to the first strap of a pair, and the pitch
 is the repeat of a VSS and VDD pair. The M5 to M9 figures agree with the
-straps and pin shapes of run R13's abstract.
+straps and pin shapes of run R15's abstract.
 
 ============ ====== ======= ====== ====== ==========================
 Layer        Width  Spacing Pitch  Offset Use
@@ -262,7 +262,7 @@ crosses it.
 5.2 Power and IR drop
 ---------------------
 
-In run R13 the sign-off gave 49.7 mW for one instance at SS on the workload,
+In run R15 the sign-off gave 49.7 mW for one instance at SS on the workload,
 about 79 mA at 0.63 V. Of that, 39.7 mW is SRAM power, which is only what the
 SRAMs' typical-only views and their stated power give (3 mW for each 2048x39,
 4 mW for the 256x256 and 1 mW for the 256x64). The figure is therefore an
@@ -273,11 +273,11 @@ The specification limits the static IR drop to 2% of the supply on each rail.
 The drops of the chip's grid and the block's grid add, and the limit is
 shared between them. The chip may use only what the block leaves. The sign-off
 takes the block's drop at SS (0.63 V) with every M9 pin shape held at the
-ideal supply. The table gives the share in run R13, an estimate since it
+ideal supply. The table gives the share in run R15, an estimate since it
 rests on the SRAM power above.
 
 ===== ================ ================ =================
-Rail  Limit            Block, run R13   Left for the chip
+Rail  Limit            Block, run R15   Left for the chip
 ===== ================ ================ =================
 VDD   2.0% (12.6 mV)   0.81% (5.07 mV)  1.19% (7.53 mV)
 VSS   2.0% (12.6 mV)   0.70% (4.42 mV)  1.30% (8.18 mV)
@@ -317,16 +317,16 @@ insertion delay of the models. The models give that delay over the registers
 and SRAM clock pins as an early minimum and a late maximum, with the sign-off
 derates applied. The range between them therefore holds the
 tree's skew and the derates together. The table gives the models written from
-run R13 and the mean arrival from run R13's sign-off (ps, rising edge).
+run R15 and the mean arrival from run R15's sign-off (ps, rising edge).
 
 ====== ====== ========= ========= ======= ============
 Clock  Corner Insertion Insertion Range   Mean arrival
               minimum   maximum
 ====== ====== ========= ========= ======= ============
-clk    SS     258.52    421.99    163.47  363.42
-clk    FF     164.39    278.57    114.18  226.07
-hclk   SS     353.27    414.93    61.65   388.28
-hclk   FF     197.15    233.10    35.95   216.75
+clk    SS     258.95    419.94    160.99  363.66
+clk    FF     164.47    276.94    112.47  226.24
+hclk   SS     352.73    415.04    62.31   387.99
+hclk   FF     196.99    233.33    36.34   216.60
 ====== ====== ========= ========= ======= ============
 
 6.3 Modes
@@ -340,15 +340,14 @@ relation between the two pins in this mode.
 
 In mode shift one tester clock at 100 MHz drives both clock pins in phase,
 and the sign-off times clk and hclk as one synchronous pair, with hold checked
-between them. The block's trees are levelled for this, and in run R13 the
-mean arrivals of clk and hclk lay 24.86 ps apart at SS and 9.32 ps at FF. The
+between them. The block's trees are levelled for this, and in run R15 the
+mean arrivals of clk and hclk lay 24.33 ps apart at SS and 9.64 ps at FF. The
 chip brings the tester clock to both pins of an instance with equal delay. Any
 skew left between the two pins comes off the hold slack of the paths between
 the domains. The sign-off gives the worst hold path of each corner only. In
-run R13 these were, in shift, +13.1 ps at SS from scan_in[0] into the fabric
-register u_ahb/hrdata[30], +13.1 ps at TT from the core register
-u_cdc/u_core/response_rdata[30] to the fabric register
-u_cdc/u_fabric/fab_rdata[30], and +6.7 ps at FF into the clk register
+run R15 these were, in shift, +11.2 ps at SS and +10.9 ps at TT from the core
+register u_cdc/u_core/response_rdata[27] to the fabric register
+u_cdc/u_fabric/fab_rdata[27], and +6.9 ps at FF into the clk register
 u_regfile/memory_data[84]. Every path between the domains had at least that
 slack at its corner. No timing model covers the shift mode, and the chip
 times its shift paths to the block against the budgets of section 9.
@@ -383,7 +382,7 @@ scan_out[i]. Each scan flop (SDFH) passes its inverted output to the next scan
 input, so a chain of an even number of flops delivers its bits in phase and
 one of an odd number inverted. Chain 0 passes from hclk flops to clk flops
 through the block's one lockup latch (DLLx1). The table gives the chains of
-run R13 as the scan flush simulation of the final netlist found them, 7,923
+run R15 as the scan flush simulation of the final netlist found them, 7,923
 scan flops in all.
 
 =========== ========================== ===== ==================================
@@ -427,7 +426,7 @@ All but the resets   as in func shift  4000       4000
 The scan budgets in func and every budget in shift are 40% of the period.
 rst_n and hresetn are asynchronous and have no port budget, and the block
 bounds only its path from each pin to the first synchronizer stage. With
-run R13's views the 30 chip ports wired to the two instances met their budgets
+run R15's views the 30 chip ports wired to the two instances met their budgets
 at SS and FF in mode func (section 12). The shift budgets were not checked at
 chip level.
 
@@ -452,14 +451,14 @@ static IR drop (section 5.2)   the SRAM power
 11. DRC and LVS
 ===============
 
-Run R13's sign-off ran the ASAP7 DRC deck (258 rules) on 125 of the die's 621
+Run R15's sign-off ran the ASAP7 DRC deck (258 rules) on 125 of the die's 621
 windows, those that the sign-off draws, and found no violation. The other
-windows were not checked. The deck's 16 rules that stock ASAP7 blocks break
-too gave 53,220 markers, which the sign-off does not judge.
+windows were not checked. The deck's 17 rules that stock ASAP7 blocks break
+too gave 53,086 markers, which the sign-off does not judge.
 
 ASAP7 has no LVS deck. The sign-off instead traced the GDS's metal and vias
 to the cells' pins and extracted no devices. On those terms LVS was clean in
-run R13, with no short, no open net among 90,881, every one of the 244 ports
+run R15, with no short, no open net among 89,498, every one of the 244 ports
 labelled on its pin, and every wire, via, pin and cell of the database present
 in the GDS.
 

@@ -303,8 +303,8 @@ carry-save outputs, and clock gates on each window's registers.
 
 The stream path from bin k at the input pins to its equalized pair at the
 output pins takes the same number of cycles for every pair. The latency is
-counted in rising edges of clk, from the edge that samples the bin at the fft_
-ports to the edge at which the equalized pair is first sampled at the eq_
+counted in rising edges of clk, from the edge that samples the bin at the ``fft_``
+ports to the edge at which the equalized pair is first sampled at the ``eq_``
 ports. It is at most 13.
 
 The latency is 12 cycles: edge t samples the bin and edge t+12 is the first
@@ -315,7 +315,7 @@ reserve is left unused.
 ---------------
 
 The table gives the registers loaded at each edge of the stream path, counted
-from the edge t that captures a bin at the fft_ ports.
+from the edge t that captures a bin at the ``fft_`` ports.
 
 ===== ===================================== ==================================================
 Edge  Registers                             Content
@@ -631,12 +631,12 @@ Tree nets that drive no register are the trunk, and their M5 to M7 wires take
 twice the minimum spacing. The port registers are to stay within 30 ps of the
 mean arrival of their clock.
 
-Neither plan figure holds in the signed-off layout of run R13, and neither is
-what holds its paths. The SRAM clocks lead their slices by 40.1 to 74.4 ps at
-SS and 23.7 to 39.4 ps at FF, and every SRAM input meets hold at FF (with
-hold buffers) and setup at SS with at least 86 ps. The clk output registers
-on the east edge lie 36.5 to 49.8 ps after the mean at SS, because the tree
-reaches that edge last, and keep at least 268 ps of output setup. The input
+Neither plan figure holds in the signed-off layout of run R15, and neither is
+what holds its paths. The SRAM clocks lead their slices by 39.5 to 73.8 ps at
+SS and 23.8 to 38.8 ps at FF, and every SRAM input meets hold at FF (with
+hold buffers) and setup at SS with at least 85 ps. The clk output registers
+on the east edge lie 35.0 to 47.5 ps after the mean at SS, because the tree
+reaches that edge last, and keep at least 271 ps of output setup. The input
 registers lie within 7.7 ps. The sign-off's own bound on port skew is 50 ps.
 
 hclk has a tree of its own. In run R6 it reached its registers at 116 ps

@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. chip_two_instances.rst : two instances placed from run R9's and R13's views
+.. chip_two_instances.rst : two instances placed from the views of R9, R13, R15
 .. ==========================================================================
 
-#########################################
-Two Instances from the R9 and R13 Views
-#########################################
+##############################################
+Two Instances from the R9, R13 and R15 Views
+##############################################
 
 ``make chip`` (flow/chip.mk, 3 threads) placed, routed, timed and merged two
 iqeq instances from views written again from run R9's final database and its
@@ -19,8 +19,8 @@ The target passed. Every step passed, and the models met the block's
 sign-off figures within 0.00 to 1.14 ps on all 24 compared figures.
 
 Sections 1 to 7 record that check on run R9's views. Section 8 gives the same
-check on the views of run R13, the ECO on run R12, whose database is the one
-signed off and handed off.
+check on the views of run R13, the ECO on run R12, and section 9 on those of
+run R15, the released database.
 
 1. Abstract
 ===========
@@ -331,3 +331,64 @@ The positions are in database units of 0.25 nm, so r0 lies at (20.304,
 30.240) um and m90 at (588.600, 30.240) um, the east edge of u_rx1. KLayout
 also warned that the DEF's units (1000 per um) differ from its reader's
 database unit, and the positions above agree with the placement.
+
+9. Run R15's Views
+==================
+
+``make chip-reference`` and ``make chip`` ran again on the views of run R15,
+the release, and passed. The abstract is identical to run R13's, so the
+floorplan, placement, routing and GDS lines of section 8 came out the same:
+0 routing violations, 2,313 um of chip wire, the monitor nets on M2 and M3
+inside their corners, and every GDS reference resolved except the SRAMs. The
+timing of the routed chip gave these lines:
+
+.. code-block:: text
+
+   chip_timing: rx0 fft   4 ports, worst setup   313.51 ps, worst hold    31.58 ps
+   chip_timing: rx0 eq    4 ports, worst setup   236.70 ps, worst hold   171.86 ps
+   chip_timing: rx0 h     7 ports, worst setup  1527.88 ps, worst hold    54.04 ps
+   chip_timing: rx1 fft   4 ports, worst setup   313.20 ps, worst hold    31.27 ps
+   chip_timing: rx1 eq    4 ports, worst setup   236.70 ps, worst hold   171.55 ps
+   chip_timing: rx1 h     7 ports, worst setup  1527.72 ps, worst hold    53.88 ps
+   chip_timing: every chip path meets its budget at ss
+
+   chip_timing: rx0 fft   4 ports, worst setup   401.45 ps, worst hold    18.10 ps
+   chip_timing: rx0 eq    4 ports, worst setup   396.46 ps, worst hold    99.66 ps
+   chip_timing: rx0 h     7 ports, worst setup  1689.62 ps, worst hold    17.38 ps
+   chip_timing: rx1 fft   4 ports, worst setup   401.14 ps, worst hold    17.78 ps
+   chip_timing: rx1 eq    4 ports, worst setup   396.46 ps, worst hold    99.55 ps
+   chip_timing: rx1 h     7 ports, worst setup  1689.46 ps, worst hold    17.23 ps
+   chip_timing: every chip path meets its budget at ff
+
+The least margin is the hold of u_rx1's hwrite at FF, +17.23 ps, against
++22.02 ps (fft_i[0]) on R13's views. The table compares the models of run R15
+with the block's own sign-off timing (ps). The tolerance is 5 ps.
+
+====== =========== ============= ======== ======== ========
+Corner Port        Figure        Block    Model    Diff
+====== =========== ============= ======== ======== ========
+SS     clk         insertion max 419.94   419.94   +0.00
+SS     clk         insertion min 258.95   258.95   +0.00
+SS     eq_pos_i[0] max arrival   571.70   570.09   -1.61
+SS     eq_pos_i[0] min arrival   492.17   490.94   -1.23
+SS     fft_i[0]    hold limit    268.90   268.90   +0.00
+SS     fft_i[0]    setup limit   1148.49  1148.49  +0.00
+SS     haddr[2]    hold limit    313.18   313.18   +0.00
+SS     haddr[2]    setup limit   4091.37  4091.37  +0.00
+SS     hclk        insertion max 415.04   415.04   +0.00
+SS     hclk        insertion min 352.73   352.73   +0.00
+SS     hrdata[0]   max arrival   555.81   555.42   -0.39
+SS     hrdata[0]   min arrival   479.56   479.23   -0.33
+FF     clk         insertion max 276.94   276.94   +0.00
+FF     clk         insertion min 164.47   164.47   +0.00
+FF     eq_pos_i[0] max arrival   348.94   347.78   -1.16
+FF     eq_pos_i[0] min arrival   305.00   303.86   -1.14
+FF     fft_i[0]    hold limit    184.91   184.91   +0.00
+FF     fft_i[0]    setup limit   1095.07  1095.07  +0.00
+FF     haddr[2]    hold limit    187.55   187.55   +0.00
+FF     haddr[2]    setup limit   4006.92  4006.92  +0.00
+FF     hclk        insertion max 233.33   233.33   +0.00
+FF     hclk        insertion min 196.99   196.99   +0.00
+FF     hrdata[0]   max arrival   301.42   301.06   -0.36
+FF     hrdata[0]   min arrival   263.74   263.37   -0.37
+====== =========== ============= ======== ======== ========

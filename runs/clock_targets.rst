@@ -183,3 +183,38 @@ whose bound is 50 ps, passed at 49.8 ps (eq_valid). The 30 ps plan is not
 what holds the port budgets, and the specification states the measured
 skew with that reason. No structural change to the tree was made for either
 target in runs R12 and R13.
+
+6. Run R15
+==========
+
+``make clock-targets`` on run R15's final database, the released one, gives
+the SRAM figures below (ps), in the columns of section 5.
+
+============ ======= ======= ========= ========= ======= ======= ========
+SRAM         Early   Early   In hold   In hold   Bare    In      Out
+             SS      FF      SS        FF        FF      setup   setup
+                                                         SS      SS
+============ ======= ======= ========= ========= ======= ======= ========
+u_coef0      52.8    34.0    77.0      17.2      17.2    166.5   707.0
+u_coef1      62.9    34.4    91.6      22.2      10.0    136.5   700.0
+u_coef2      51.3    23.8    89.3      14.3      2.1     177.3   696.6
+u_corr0      73.8    38.8    106.4     27.5      -0.4    85.1    702.5
+u_corr1      39.5    23.8    74.9      13.2      1.0     144.7   671.6
+u_buf        52.4    31.4    82.3      20.2      20.2    223.8   686.2
+u_prof       54.1    36.0    79.7      17.8      -9.5    146.3   697.8
+============ ======= ======= ========= ========= ======= ======= ========
+
+All seven SRAM clocks now lie outside the window at SS, since u_corr1's lead
+fell from 40.1 to 39.5 ps with the ECO's new routing. Without their hold
+buffers u_prof's and u_corr0's worst input paths would miss at FF, by 9.5
+and 0.4 ps. The port registers gave these lines:
+
+.. code-block:: text
+
+   slow: in  45 registers, offset -5.3 to 1.0 ps, 0 outside, setup slack 298.4 ps, hold slack 30.9 ps
+   slow: out 76 registers, offset 35.0 to 47.5 ps, 76 outside, setup slack 271.0 ps, hold slack 144.2 ps
+   fast: in  45 registers, offset -7.7 to 1.3 ps, 0 outside, setup slack 401.3 ps, hold slack 14.3 ps
+   fast: out 76 registers, offset 26.5 to 39.9 ps, 71 outside, setup slack 413.8 ps, hold slack 82.0 ps
+
+Sign-off's port skew at SS was 47.5 ps (eq_valid) against its 50 ps bound.
+The reasons of section 5 stand unchanged.

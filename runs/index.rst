@@ -18,7 +18,7 @@ SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
 ``signoff run signoff/iqeq.toml --record`` and holds the figures of run
-R13, the signed-off run, against which later whole runs are compared. R11's
+R15, the released run, against which later whole runs are compared. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
 from global placement.
 
@@ -39,6 +39,8 @@ R10   engine stages flattened        placed       -213.2     -22,308      -     
 R11   leaf arithmetic flattened      synthesized  +84.3      0            -      -        -     -
 R12   constants across hierarchy     final        -5.1       -5.1         +1.1   0        0     11,922
 R13   ECO on R12, signed off         final        +20.4      0            +6.7   0        0     12,035
+R14   ECO on R12, hold margin 10 ps  final        +17.2      0            +6.9   0        0     11,934
+R15   clean checkout, released       final        +17.2      0            +6.9   0        0     11,934
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -57,6 +59,8 @@ R13   ECO on R12, signed off         final        +20.4      0            +6.7  
    r9_eco
    r12_closure
    r13_worst_paths
+   r15_release
+   r15_worst_paths
    constants
    reset_order
    setup

@@ -16,7 +16,8 @@ clock branch, delay buffers ahead of early clock gates, the lockup latches
 held at DLLx1 by the dont-use list, and an SRAM clock trim that stops at a
 round with no change. Run R13 is ``make flow-eco`` on R12's final database
 with the ECO of commit c20367e, which holds the first global route. R13's
-database is the one signed off and handed off.
+database was signed off and stood as the release until run R15, the clean
+rebuild with the ECO's hold margin at 10 ps, replaced it.
 
 2. Stages
 =========

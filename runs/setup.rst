@@ -60,15 +60,18 @@ the design stays LVT only (0% SLVT against the specification's 35%).
 
 The table gives setup in mode func at SS on the worst q22 endpoint.
 
-============================ ========== ==========
-Point                        R9         R13
-============================ ========== ==========
-ECO repair view (flow)       +30.1      +27.4
-final report (flow)          -29.0      +20.4
-sign-off, setup/func/SS      -29.0      +20.4
-endpoints failing (sign-off) 11         0
-============================ ========== ==========
+============================ ========== ========== ==========
+Point                        R9         R13        R15
+============================ ========== ========== ==========
+ECO repair view (flow)       +30.1      +27.4      +27.4
+final report (flow)          -29.0      +20.4      +17.2
+sign-off, setup/func/SS      -29.0      +20.4      +17.2
+endpoints failing (sign-off) 11         0          0
+============================ ========== ========== ==========
 
 The worst path of R13 starts at u_engine0/u_gain/g_mult[3].u_mult/carry[23]
 and ends at u_engine0/u_update/q22[41], the same family as in R9
-(runs/r13_worst_paths.rst).
+(runs/r13_worst_paths.rst). Run R15, the release, repaired hold to 10 ps in
+place of 15 (runs/hold_buffers.rst, section 9). Its repair view matched
+R13's, and setup fell by 10.2 ps from there to the final report, on the same
+endpoint (runs/r15_worst_paths.rst).

@@ -8,19 +8,17 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Routed layout, run R13](runs/r13_route.png)
+![Routed layout, run R15](runs/r15_route.png)
 
 Release 1.0 is the commit on main that carries this README. Its RTL is that
-of commit 8b10c34, and its layout is run R13 (runs/r12_closure.rst), built by
-the targets `make flow-final`, `make flow-eco` and `make views` at 8 threads
-from the flow of commit c20367e and the views of commit 67849c6. Every flow
-stage's content hash matches the committed files, but `make signoff` from a
-clean checkout, which takes about four hours, was not run for this release.
-One whole `signoff run signoff/iqeq.toml` of R13 in both modes (func and
-shift) at SS, TT and FF gave SIGNOFF PASS with an empty pending list, so did
-the release run (`--release`), and the project's own scripts and
-`make chip` passed on it. The block is signed off. The weaknesses below stay
-listed.
+of commit 8b10c34, and its layout is run R15 (runs/r15_release.rst): `make
+signoff` at 8 threads from a clean checkout of commit 44d4eda, which rebuilt
+everything from synthesis through the ECO to the views and then ran the whole
+`signoff run signoff/iqeq.toml` in both modes (func and shift) at SS, TT and
+FF and the project's own scripts. The sign-off gave SIGNOFF PASS with an
+empty pending list, and every own script passed. The release run
+(`--release`) and `make chip` on R15's views passed too. The block is
+signed off. The weaknesses below stay listed.
 
 The documents in `doc/` are the block specification (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
@@ -29,8 +27,9 @@ and a record of each run that decided something.
 
 ## Targets and results
 
-Every figure below is from run R13 (the ECO on run R12, commit c20367e) and
-its whole sign-off run, unless the row names another run.
+Every figure below is from run R15 (`make signoff` from a clean checkout of
+commit 44d4eda) and its whole sign-off run, unless the row names another
+run.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -38,13 +37,13 @@ its whole sign-off run, unless the row names another run.
 | Latency | at most 13 cycles, fixed | 12 cycles for every pair | every bench run |
 | Bit-exact against the model | every output | 16 of 16 bench items pass on the RTL; gate-level simulation of the synthesized and final netlists passes (24 of 24 items) | `signoff` bench and gatesim |
 | Mutants caught | 85% and 70% | 96.7% and 95.0% (29 of 30, 19 of 20) | `signoff` mutants |
-| Coverage | 90% of lines and branches | 100% of lines (674), 100% of branches (309) | `signoff` coverage |
-| Setup, func, SS | 1000 ps period, 30 ps uncertainty, 5% OCV | +20.4 ps (u_gain multiplier carry to u_update q22[41]) | `signoff` slack |
-| Hold, func and shift, SS to FF | 8 ps uncertainty | met in both modes at SS, TT and FF, worst +6.7 ps (FF) | `signoff` slack |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 0 pins over (worst slew 299 ps against 320 at SS), 0 ports without a buffer | `signoff` electrical |
-| Shift mode | 100 MHz | setup +25.8 ps at SS (hresetn synchronizer); hold met | `signoff` slack |
-| Port budgets | FFT 450 ps, demapper 400 ps, AHB 2.0 ns | met at every corner (output setup +248.5 ps at SS) | `signoff` slack, sdc |
-| Cells | about 50,000, corrected at the first synthesis to about 91,000 with one engine | 88,473 after synthesis, 90,926 placed (81,403 logic cells) | run R12 synthesis, `signoff` size |
+| Coverage | 90% of lines and branches | 100% of lines (674), 100% of branches (309); 99.7% and 99.4% from the bench's twelve runs alone, the figure that binds at a release | `signoff` coverage |
+| Setup, func, SS | 1000 ps period, 30 ps uncertainty, 5% OCV | +17.2 ps (u_gain multiplier carry to u_update q22[41]) | `signoff` slack |
+| Hold, func and shift, SS to FF | 8 ps uncertainty | met in both modes at SS, TT and FF, worst +6.9 ps (FF) | `signoff` slack |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 0 pins over (worst slew 295 ps against 320 at SS), 0 ports without a buffer | `signoff` electrical |
+| Shift mode | 100 MHz | setup +26.2 ps at SS (hresetn synchronizer); hold met | `signoff` slack |
+| Port budgets | FFT 450 ps, demapper 400 ps, AHB 2.0 ns | met at every corner (output setup +259.6 ps at SS) | `signoff` slack, sdc |
+| Cells | about 50,000, corrected at the first synthesis to about 91,000 with one engine | 88,473 after synthesis, 89,543 placed (81,403 logic cells) | R15's synthesis, `signoff` size |
 | Starting utilization | 54% | 54.0% by the outline, 55.1% with the scan cells | `layout_targets.sh` |
 | Outline | 1.2:1, wider than tall; die at most 61,500 um2 | 1.198:1, 269.1 x 224.6 um, 60,459 um2 | `signoff` goals, `layout_targets.sh` |
 | Keep-out 40 x 40 um NE | no cells or macros, no M1-M4 routing | clean | `layout_targets.sh` |
@@ -55,11 +54,11 @@ its whole sign-off run, unless the row names another run.
 | Scan | 8 chains within 5% | 8 chains of 990 to 991 flops (0.10%), 1 lockup latch, all flushed | `scan_flush.sh`, `layout_targets.sh` |
 | Clock gating | engines and buffer write path | 3 engine window gates, 1 buffer write gate | RTL, `signoff` clocks |
 | Bit slices | within 1.5 um, in order, macro nets at most 40 um | 0.000 um, 0 out of order, 8.7 um | `layout_targets.sh` |
-| SRAM clocks early | 40 to 50 ps before their slices at SS | 1 of 7 inside (40.1 to 74.4 ps), plan missed; every SRAM path meets setup and hold at SS and FF, so the window is not what holds them (specification, section 10.6) | `make clock-targets` |
-| Port registers | within 30 ps of the mean arrival | 45 input registers within 7.7 ps; 76 east output registers 36.5 to 49.8 ps late at SS (plan missed), with at least 268 ps of output setup slack; `signoff`'s port skew 49.8 ps against its 50 ps bound | `make clock-targets`, `signoff` clocks |
+| SRAM clocks early | 40 to 50 ps before their slices at SS | 0 of 7 inside (39.5 to 73.8 ps), plan missed; every SRAM path meets setup and hold at SS and FF, so the window is not what holds them (specification, section 10.6) | `make clock-targets` |
+| Port registers | within 30 ps of the mean arrival | 45 input registers within 7.7 ps; 76 east output registers 35.0 to 47.5 ps late at SS (plan missed), with at least 271 ps of output setup slack; `signoff`'s port skew 47.5 ps against its 50 ps bound | `make clock-targets`, `signoff` clocks |
 | DRC, LVS | clean | DRC clean on the windows that `signoff` draws (125 of 621), LVS clean (pins and nets traced from the GDS; ASAP7 has no device extraction) | `signoff` drc, lvs |
 | Power | - | 49.7 mW at SS on the workload, 39.7 mW of it the SRAMs' stated figures (estimate) | `signoff` power |
-| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: R0 and MY placed, monitor nets routed in both corners, 0 violations, models within 5 ps of the block's own figures | `make chip` on R13's views |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: R0 and MY placed, monitor nets routed in both corners, 0 violations, models within 1.61 ps of the block's own figures (tolerance 5 ps) | `make chip` on R15's views |
 
 Slacks, power and IR drop through the SRAMs rest on their typical-only views
 (timing with a 10% derate), so they are estimates.
@@ -89,6 +88,7 @@ and bit-slice checks. It took about 20 minutes on 8 threads.
 | `make signoff` | everything above from a clean checkout, then the whole `signoff` run and the project's own scripts |
 | `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from the views alone (after `make views`) |
 | `make unit-image`, `make worst-paths`, `make clock-targets`, `make hold-census` | reports on the final layout: units shaded, worst paths per mode and corner, SRAM clock leads and port skew, hold buffers by class |
+| `make worst-paths-record RUN=N` | the worst-path excerpts as the run record runs/rN_worst_paths.rst |
 | `make cases`, `make bench`, `make mutants` | vectors from the model, and those checks alone |
 
 Each flow stage runs again only when the content of its inputs changes, and
@@ -115,8 +115,8 @@ measure, and `make signoff` runs each of them:
 
 The constraints set no slew limit on clock paths (no
 `set_max_transition -clock_path`), so no clock-path slew script is needed;
-`signoff`'s clocks check holds clock-pin slew to 60 ps at TT (49.0 ps in
-run R13).
+`signoff`'s clocks check holds clock-pin slew to 60 ps at TT (50.1 ps in
+run R15).
 
 ## RTL freeze
 
@@ -149,38 +149,41 @@ its commit message.
   request of the old RTL always carried an address outside the register map,
   so these runs pass on the old RTL too; the four-state simulation is the
   check that fails there.
-- Six of the seven SRAM clocks lie outside the 40 to 50 ps window at SS after
-  routing (40.1 to 74.4 ps), and 76 east output registers lie 36.5 to 49.8 ps
+- All seven SRAM clocks lie outside the 40 to 50 ps window at SS after
+  routing (39.5 to 73.8 ps), and 76 east output registers lie 35.0 to 47.5 ps
   late against the 30 ps plan. Every SRAM and port path meets its budget
-  with room, and `signoff`'s port skew bound of 50 ps holds with 0.2 ps to
+  with room, and `signoff`'s port skew bound of 50 ps holds with 2.5 ps to
   spare. The tree builds neither target by structure, and the specification
   states the measured figures (section 10.6).
 - The SRAM inputs meet hold at FF through hold buffers: the lead at FF is
-  23.7 to 39.4 ps against 50 ps of SRAM hold, and u_prof's worst input path
-  would miss by 9.6 ps without its buffers. The hold buffers on SRAM inputs
-  are the second largest class (426 after the flow in run R12).
-- The ECO draws every signal wire again along the held global route (28.8
-  minutes of detailed routing). Keeping the old wires made the router strip
-  them and crash (runs/eco_incremental.rst). Slack moved by 7.0 ps of setup
-  and 8.3 ps of hold at FF from the repair's view in R13.
+  23.8 to 38.8 ps against 50 ps of SRAM hold, and without their buffers
+  the worst input paths of u_prof and u_corr0 would miss by 9.5 and 0.4 ps.
+  The hold buffers on SRAM inputs are the second largest class (426 in run
+  R15).
+- The ECO draws every signal wire again along the held global route
+  (27.8 minutes of detailed routing in R15). Keeping the old wires made
+  the router strip them and crash (runs/eco_incremental.rst). From the
+  repair's view to the final report setup fell by 10.2 ps and
+  hold at FF by 3.1 ps in R15.
 - rst_n's and hresetn's input delays count from a reference register's clock
   arrival, so their bounds leave the pin-to-synchronizer path only the bound
-  less the mean arrival. Setup in shift at SS is +25.8 ps on hresetn.
-- DRC ran on the windows that `signoff` draws (125 of 621 in run R13), not
-  on the whole die, and ASAP7's deck has 16 rules that stock blocks break
-  too, which `signoff` does not judge (53,220 markers in run R13).
+  less the mean arrival. Setup in shift at SS is +26.2 ps on hresetn.
+- DRC ran on the windows that `signoff` draws (125 of 621 in run R15), not
+  on the whole die, and ASAP7's deck has 17 rules that stock blocks break
+  too, which `signoff` does not judge (53,086 markers in run R15).
 - The two-instance check builds no supply grid at the chip level, so the
   chip's M9 straps to the block's pins and the monitor's supply are not
   tried there (integration notes, section 5).
 
 ## Status
 
-The closure of runs R12 and R13 fixed each class of violation of run R9 at
+The closure of runs R12 to R14 fixed each class of violation of run R9 at
 its cause, each with a record in `runs/`: constant logic in the multipliers
 (runs/constants.rst), the power-up reset order (runs/reset_order.rst), setup
-after the ECO (runs/setup.rst), hold buffers (runs/hold_buffers.rst), the
+after the ECO (runs/setup.rst), hold buffers (runs/hold_buffers.rst, where
+run R14 set the ECO's hold margin to 10 ps and removed 1,383 buffers), the
 clock targets (runs/clock_targets.rst) and the mutant survivors
-(runs/mutants.rst). The whole sign-off of R13 passed, `signoff/pending` is
-empty, and runs/signoff.csv holds R13's figures from `--record`. The
-release run (`signoff run signoff/iqeq.toml --release`) is recorded in
-runs/r12_closure.rst.
+(runs/mutants.rst). Run R15 rebuilt the block from a clean checkout with
+`make signoff` and passed. `signoff/pending` is empty, runs/signoff.csv
+holds R15's figures from `--record`, and the release run (`signoff run
+signoff/iqeq.toml --release`) is recorded in runs/r15_release.rst.
