@@ -156,6 +156,14 @@ t+12    pair sampled by the receiver, eq_valid falls
 eq_index, eq_pos_* and eq_neg_* are valid only while eq_valid is 1. Pairs
 leave in the order in which their bins were accepted.
 
+A pair in which the output rounding saturated at least one of its four
+components (the I and Q parts of eq_pos and eq_neg) is counted in SAT_COUNT.
+A component saturates when its sum, rounded half to even to 15 fraction bits,
+lies outside -1 to 1 - 2^-15, so that it leaves as 0x8000 or 0x7FFF. A pair
+that leaves as exactly 0x7FFF or 0x8000 without rounding past that value is
+not counted. The count takes effect in the cycle in which eq_valid is high
+for the pair, the cycle that ends at edge t+12.
+
 3.3 Image sample
 ----------------
 
@@ -228,7 +236,7 @@ The table lists every register with its reset value.
 ====== ============= ========== =========== =====================================
 Offset Name          Access     Reset       Fields
 ====== ============= ========== =========== =====================================
-0x00   ID            RO         0x49510001  block identifier
+0x00   ID            RO         0x49510002  block identifier, revision 1.1
 0x04   CTRL          RW         0x00000000  bit 0 UPDATE_EN, pairs may be
                                             dispatched
 0x08   LAMBDA        RW         0x00000006  bits 3:0 n, 4 to 8, forgetting
@@ -244,6 +252,8 @@ Offset Name          Access     Reset       Fields
 0x20   MEM_ADDR      RW         0x00000000  bits 10:0 word address, bits 17:16
                                             memory
 0x24   MEM_CMD       WO         (reads 0)   bit 0 operation, 1 write, 0 read
+0x28   SAT_COUNT     RO, WC     0x00000000  bits 15:0 pairs with a saturated
+                                            output component
 0x30   MEM_DATA0     RW         0x00000000  memory word bits 31:0
 0x34   MEM_DATA1     RW         0x00000000  memory word bits 63:32
 0x38   MEM_DATA2     RW         0x00000000  memory word bits 95:64
@@ -294,8 +304,8 @@ Transfer                                        Response
 =============================================== ==============================
 hsize other than 2                              ERROR
 haddr[1:0] other than 0                         ERROR
-address not in the register map (0x28, 0x2C,    ERROR
-0x40 and above)
+address not in the register map (0x2C, 0x40     ERROR
+and above)
 write to LAMBDA with bits 3:0 outside 4 to 8    ERROR, LAMBDA unchanged
 write to MEM_CMD while MEM_ADDR selects memory  ERROR, no memory access
 3, or memory 2 with a word address above 255
@@ -558,3 +568,19 @@ Counter clear and a counted     The event is counted after the clear.
 event in the same cycle
 Transfers during either reset   As in sections 7.4 to 7.6.
 =============================== ================================================
+
+9. Revisions
+============
+
+The ID register gives the revision of the block. Each revision after the
+first is made as an engineering change order (ECO) on the routed layout of
+the one before, so that every cell and wire that the change does not need is
+kept.
+
+======== =========== =========================================================
+Revision ID          Change
+======== =========== =========================================================
+1.0      0x49510001  first release
+1.1      0x49510002  ECO 1: SAT_COUNT at offset 0x28, which no longer gets
+                     ERROR
+======== =========== =========================================================

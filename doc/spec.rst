@@ -62,6 +62,10 @@ for the power-up handshake fault of review row R-17, which the four-state
 reset simulation showed. A later change needs a reason from a report, a
 review or a failing test, given in its commit message.
 
+Release 1.0 is built from this RTL. Release 1.1 adds the saturation counter
+SAT_COUNT and the new ID by ECO 1 (section 12). Rows of this document marked
+(1.1) belong to that release only.
+
 2. Number Formats
 =================
 
@@ -339,11 +343,16 @@ t+4   dispatch registers                    engine start, SKIP and UPDATE events
 t+5   filter carry-save pair                two rows per output
 t+6   filter sums                           full-precision sums, Q5.27
 t+7   filter rounding                       rounded and saturated to Q1.15
+t+7   saturation flags (1.1)                one for each output, set when its rounding
+                                            saturated
 t+8   filter output register                eq_pos, eq_neg
-t+9   output pipeline 1                     eq_pos, eq_neg
-t+10  output pipeline 2                     eq_pos, eq_neg
+t+8   pair saturation flag (1.1)            OR of the four flags
+t+9   output pipeline 1                     eq_pos, eq_neg, pair saturation flag (1.1)
+t+10  output pipeline 2                     eq_pos, eq_neg, pair saturation flag (1.1)
 t+11  output registers                      eq_valid, eq_index, eq_pos_i, eq_pos_q, eq_neg_i,
                                             eq_neg_q
+t+11  saturation event (1.1)                set for a valid pair whose flag is set
+t+12  SAT_COUNT (1.1)                       one more for the event, as the clearing rule allows
 t+12  slicer decision registers             d_pos, d_neg
 t+13  slicer error registers                e_pos, e_neg, error_valid
 ===== ===================================== ==================================================
@@ -651,3 +660,32 @@ count from the mean arrival, so the delay has no cost there.
 
 The ports, the register map and the outcome of colliding requests are given in
 the iqeq Interface Datasheet.
+
+12. Engineering Change Orders
+=============================
+
+A change to the released block is made as an ECO on its routed, signed-off
+database, so that every cell and wire that the change does not need is kept.
+The frozen RTL, testbench, model and flow scripts stay as they are and still
+build the earlier release. The change itself stands as patches in eco/, which
+the build applies to a copy of the sources, and the ECO has a sign-off
+configuration of its own, with the same limits and a table of what it must
+keep.
+
+12.1 ECO 1, release 1.1
+-----------------------
+
+ECO 1 adds SAT_COUNT at offset 0x28 and sets ID to 0x49510002 (iqeq Interface
+Datasheet, sections 3.2 and 4). The rounding of each filter output gives a
+flag when it saturates, the flags of a pair are ORed and follow the pair down
+the output pipeline, and a saturation event register beside eq_valid counts
+the pair in the register file. Offset 0x28 is decoded, and the read data and
+error of a register transfer change with it. Nothing else in the block
+changes function, and the latency stays at 12 cycles.
+
+The patched RTL is synthesized with the release's script and settings. The
+ECO stage takes the fan-in cone of every new or changed register from that
+netlist into release 1.0's final database, removes the cells that then drive
+nothing, places the new cells with every other cell held, stitches the new
+flops into the scan chains, repairs the new paths and routes only the nets
+whose connections changed.
