@@ -198,14 +198,23 @@ SIGNOFF_JOBS    ?= $(FLOW_CORES)
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS    ?=
 
-# The own scripts run whatever the verdict, and the target fails if signoff or
-# any script does.
+# Release 1.0 and ECO 1 (release 1.1) are signed off in turn, each with the
+# own scripts on its own database and RTL. The scripts run whatever the
+# verdict, and the target fails if signoff or any script does.
+ECO1_SCRIPT_ENV = SCAN_VARIANT=eco1 SCAN_WORK=build/scan_flush_eco1 \
+	XCHECK_RTL=build/eco1/src/rtl XCHECK_WORK=build/reset_xcheck_eco1 LAYOUT_VARIANT=eco1
+
 signoff: views
 	@cd $(IQEQ_REPO) && status=0; \
 	$(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$$script || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/iqeq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco1 || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		echo "signoff: $$script, ECO 1"; \
+		$(ECO1_SCRIPT_ENV) $$script || status=1; \
 	done; \
 	exit $$status
 

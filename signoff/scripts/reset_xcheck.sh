@@ -17,8 +17,11 @@ fail() {
 for tool in iverilog vvp; do
   command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
+# Release 1.0's RTL, or a patched copy of it
+rtl=${XCHECK_RTL:-rtl}
 [ -f tb/iqeq_sram_models.sv ] || fail "no tb/iqeq_sram_models.sv"
-ls rtl/*.sv >/dev/null 2>&1 || fail "no RTL in rtl/"
+ls "$rtl"/*.sv >/dev/null 2>&1 || fail "no RTL in $rtl/"
+echo "reset_xcheck: RTL in $rtl"
 
 work=${XCHECK_WORK:-build/reset_xcheck}
 mkdir -p "$work"
@@ -30,7 +33,7 @@ mkdir -p "$work"
 # Icarus prints "sorry" for constructs that it only approximates. Those that
 # widen an always_comb sensitivity list are harmless; any other stops the run.
 iverilog -g2012 -o "$work/reset_xcheck.vvp" -s reset_xcheck_tb \
-  "$scripts/reset_xcheck_tb.sv" rtl/*.sv tb/iqeq_sram_models.sv "$scripts/icg_model.v" \
+  "$scripts/reset_xcheck_tb.sv" "$rtl"/*.sv tb/iqeq_sram_models.sv "$scripts/icg_model.v" \
   >"$work/compile.log" 2>&1 \
   || { cat "$work/compile.log" >&2; fail "iverilog does not accept the RTL (messages above)"; }
 if grep -v "sorry: constant selects in always_\* processes are not fully supported" "$work/compile.log" \
