@@ -21,9 +21,8 @@ ECO1_SYNTH_INPUTS = $(wildcard $(IQEQ_REPO)/rtl/*.sv) $(IQEQ_REPO)/eco/rtl.patch
 ECO1_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef \
 	$(ECO_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v \
 	$(IQEQ_REPO)/eco/changed_registers.txt \
-	$(addprefix $(IQEQ_REPO)/flow/,eco1_netlist.tcl eco1_cones.py eco1_place.tcl eco1_nets.py \
-		eco_route.tcl eco1_finish.tcl route_check.tcl final.tcl final_report.tcl stage_report.tcl) \
-	$(wildcard $(IQEQ_REPO)/flow/eco_route_*.py) \
+	$(addprefix $(IQEQ_REPO)/flow/,eco1_netlist.tcl eco1_cones.py eco1_names.tcl eco1_place.tcl eco1_nets.py eco1_wires.py \
+		eco1_route.tcl eco1_finish.tcl route_check.tcl final.tcl final_report.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
 ECO1_VIEWS_INPUTS = $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_final.gds \
@@ -52,6 +51,12 @@ ECO1_SYNTH_RUN = \
 
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
 
+# Kept nets whose wires on M1 to M3 cross a new cell are routed again with
+# the changed nets. The new cells stand where fillers stood, under kept wires
+# that blocked their pins: without this the router still had 290 to 390
+# markers after 28 passes (run R16). A margin of 0.3 um took in 1,790 nets.
+ECO1_RIPUP_MARGIN = 0
+
 ECO1_RUN = \
 	mkdir -p $(ECO1_RESULTS) && \
 	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_eco1_start.odb && \
@@ -72,12 +77,25 @@ ECO1_RUN = \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_place.tcl RUN_LOG_NAME_STEM=6_0_eco1_place && \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_nets.py RUN_LOG_NAME_STEM=6_0_eco1_nets \
 		IQEQ_START_DB=$(ECO1_RESULTS)/6_0_eco1_start.odb IQEQ_PLACED_DB=$(ECO1_RESULTS)/6_0_eco1_placed.odb \
-		IQEQ_CHANGED_NETS=$(ECO1_RESULTS)/eco1_changed_nets.txt IQEQ_UNROUTED_DB=$(ECO1_RESULTS)/6_0_eco1_unrouted.odb && \
-	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco1_route \
-		ECO_ROUTE_INPUT=$(ECO1_RESULTS)/6_0_eco1_unrouted.odb ECO_ROUTE_NETS=$(ECO1_RESULTS)/eco1_changed_nets.txt \
-		ECO_ROUTE_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_routed.odb ECO_ROUTE_THREADS=$(FLOW_CORES) && \
+		IQEQ_CHANGED_NETS=$(ECO1_RESULTS)/eco1_changed_nets.txt IQEQ_UNROUTED_DB=$(ECO1_RESULTS)/6_0_eco1_unrouted.odb \
+		IQEQ_ADDED_CELLS=$(ECO1_RESULTS)/eco1_added_cells.txt && \
+	rm -f $(ECO1_RESULTS)/eco1_route_extra.txt && \
+	for round in 1 2 3; do \
+		rm -f $(ECO1_RESULTS)/6_0_eco1_routed_retry.txt; \
+		$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco1_route_$$round \
+			ECO_ROUTE_DB=$(ECO1_RESULTS)/6_0_eco1_unrouted.odb ECO_ROUTE_NETS=$(ECO1_RESULTS)/eco1_changed_nets.txt \
+			ECO_ROUTE_NEW_CELLS=$(ECO1_RESULTS)/eco1_added_cells.txt ECO_ROUTE_RIPUP_MARGIN=$(ECO1_RIPUP_MARGIN) \
+			ECO_ROUTE_EXTRA=$(ECO1_RESULTS)/eco1_route_extra.txt \
+			ECO_ROUTE_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_routed.odb ECO_ROUTE_THREADS=$(FLOW_CORES) && break; \
+		test -s $(ECO1_RESULTS)/6_0_eco1_routed_retry.txt && [ $$round -lt 3 ] || exit 1; \
+		cat $(ECO1_RESULTS)/6_0_eco1_routed_retry.txt >> $(ECO1_RESULTS)/eco1_route_extra.txt; \
+	done && \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_finish.tcl RUN_LOG_NAME_STEM=6_0_eco1_finish && \
-	$(ECO1_ORFS) do-6_final.sdc do-6_report do-gds
+	$(ECO1_ORFS) do-6_final.sdc do-6_report do-gds && \
+	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_wires.py RUN_LOG_NAME_STEM=6_0_eco1_wires \
+		IQEQ_START_DB=$(ECO1_RESULTS)/6_0_eco1_start.odb IQEQ_FINAL_DB=$(ECO1_RESULTS)/6_final.odb \
+		IQEQ_REROUTED="$(addprefix $(ECO1_RESULTS)/,eco1_changed_nets.txt 6_0_eco1_routed_ripped.txt eco1_route_extra.txt)" \
+		IQEQ_WIRES_REPORT=$(FLOW_WORK)/reports/asap7/iqeq/eco1/6_0_eco1_wires.rpt
 
 ECO1_VIEWS_RUN = \
 	mkdir -p $(ECO1_VIEWS) && \
@@ -93,7 +111,7 @@ ECO1_VIEWS_RUN = \
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_VIEWS)/iqeq.v && \
 	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_VIEWS)/iqeq.spef
 
-.PHONY: eco1-source eco1-synth eco1 eco1-views
+.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-image
 
 eco1-source:
 	$(call flow_stage,eco1_source,$(ECO1_SOURCE_INPUTS),patch --version; $(PYTHON) --version,$(ECO1_SOURCE)/tests/cases/workload.exp,$(ECO1_SOURCE_RUN))
@@ -109,3 +127,8 @@ eco1-views: eco1
 
 # make views writes both releases' views
 views: eco1-views
+
+# Picture of the ECO database with its new cells marked
+eco1-image:
+	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_image.tcl RUN_LOG_NAME_STEM=8_eco1_image \
+		IQEQ_IMAGE=$(FLOW_WORK)/iqeq_eco1.png OR_ARGS=-gui

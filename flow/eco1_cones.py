@@ -108,6 +108,26 @@ if removed:
 print(f"eco1_cones: {len(added)} new registers, {len(changed)} changed, {len(removed)} removed")
 
 # -----------------------------------------------------------------------------
+# Cones of the changed registers in the start database
+# -----------------------------------------------------------------------------
+
+# Every cell of these cones may go once the registers read the new ones, so
+# their count bounds the cells that the ECO removes.
+old_cone = set()
+stack = [iterm.getNet() for name in changed for iterm in data_pins(start_insts[name]) if iterm.getNet()]
+seen_nets = set()
+while stack:
+    net = stack.pop()
+    if net.getId() in seen_nets:
+        continue
+    seen_nets.add(net.getId())
+    source = driver_of(net)
+    if source is None or isinstance(source, odb.dbBTerm) or is_boundary(source.getInst()):
+        continue
+    old_cone.add(source.getInst().getName())
+    stack += [iterm.getNet() for iterm in source.getInst().getITerms() if iterm.isInputSignal() and iterm.getNet()]
+
+# -----------------------------------------------------------------------------
 # Cone copy
 # -----------------------------------------------------------------------------
 
@@ -431,6 +451,7 @@ with open(report_path, "w") as stream:
     stream.write(f"changed_registers\t{len(changed)}\n")
     stream.write(f"cells_added\t{len(new_cells)}\n")
     stream.write(f"cells_removed\t{len(removed_cells)}\n")
+    stream.write(f"start_cone_cells\t{len(old_cone)}\n")
     stream.write(f"nets_created\t{len(new_nets)}\n")
     stream.write(f"nets_touched\t{len(touched_nets)}\n")
     for name in added:

@@ -8,7 +8,9 @@ load_design 6_0_eco1_routed.odb 6_0_eco1_start.sdc
 set block [ord::get_db_block]
 
 # Layers, keep-out and router markers, as after the first routing. The
-# router's marker report is the one that eco_route.tcl wrote for this variant.
+# markers are those of the ECO's own routing, which eco1_route.tcl wrote.
+file copy -force [file join $::env(RESULTS_DIR) 6_0_eco1_routed_drc.rpt] \
+    [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
 source [file join [file dirname [info script]] route_check.tcl]
 
 if {[check_antennas -report_file [file join $::env(REPORTS_DIR) 6_0_eco1_antennas.log]]} {

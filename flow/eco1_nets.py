@@ -39,7 +39,14 @@ for net in changed:
         odb.dbWire.destroy(net.getWire())
 
 removed = sorted(set(start_pins) - {net.getName() for net in block.getNets()})
+
+# Cells that the start lacks, fillers aside, since the flow places them last
+start_cells = {inst.getName() for inst in start_block.getInsts()}
+added_cells = sorted(inst.getName() for inst in block.getInsts()
+                     if inst.getName() not in start_cells and not inst.getMaster().isFiller())
+with open(os.environ["IQEQ_ADDED_CELLS"], "w") as stream:
+    stream.writelines(f"{name}\n" for name in added_cells)
 with open(os.environ["IQEQ_CHANGED_NETS"], "w") as stream:
     stream.writelines(f"{net.getName()}\n" for net in sorted(changed, key=lambda net: net.getName()))
-print(f"eco1_nets: {len(changed)} nets changed, {len(removed)} removed")
+print(f"eco1_nets: {len(changed)} nets changed, {len(removed)} removed, {len(added_cells)} cells added")
 odb.write_db(db, os.environ["IQEQ_UNROUTED_DB"])

@@ -10,17 +10,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc read_names {path} {
-    set stream [open $path]
-    set names {}
-    foreach line [split [read $stream] \n] {
-        if {$line ne ""} {
-            dict set names $line 1
-        }
-    }
-    close $stream
-    return $names
-}
+source [file join [file dirname [info script]] eco1_names.tcl]
 
 # -----------------------------------------------------------------------------
 # Parasitics of the kept wires

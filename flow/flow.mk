@@ -154,7 +154,7 @@ CHECK_RUN = \
 		IQEQ_IMAGE=$(FLOW_WORK)/iqeq_place.png OR_ARGS=-gui
 
 .PHONY: flow place flow-synth flow-floorplan flow-place flow-check flow-clean \
-	flow-cts flow-route flow-final flow-eco views signoff
+	flow-cts flow-route flow-final flow-eco views views-release signoff
 
 flow: flow-check
 place: flow
@@ -183,7 +183,9 @@ flow-final: flow-route
 flow-eco: flow-final
 	$(call flow_stage,eco,$(ECO_INPUTS),$(OPENROAD_VERSION) && klayout -v,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
 
-views: flow-eco
+views: views-release
+
+views-release: flow-eco
 	$(call flow_stage,views,$(VIEWS_INPUTS),$(OPENROAD_VERSION),$(VIEWS_DIR)/iqeq_ff.lib,$(VIEWS_RUN))
 
 # -----------------------------------------------------------------------------
@@ -198,19 +200,28 @@ SIGNOFF_JOBS    ?= $(FLOW_CORES)
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS    ?=
 
-# Release 1.0 and ECO 1 (release 1.1) are signed off in turn, each with the
-# own scripts on its own database and RTL. The scripts run whatever the
-# verdict, and the target fails if signoff or any script does.
+# Release 1.0 and ECO 1 (release 1.1) are signed off each with the own
+# scripts on its own database and RTL, and make -j2 runs the two side by side.
+# The scripts run whatever the verdict, and a target fails if signoff or any
+# script does.
 ECO1_SCRIPT_ENV = SCAN_VARIANT=eco1 SCAN_WORK=build/scan_flush_eco1 \
 	XCHECK_RTL=build/eco1/src/rtl XCHECK_WORK=build/reset_xcheck_eco1 LAYOUT_VARIANT=eco1
 
-signoff: views
+.PHONY: signoff-release signoff-eco1
+
+signoff: signoff-release signoff-eco1
+
+signoff-release: views-release
 	@cd $(IQEQ_REPO) && status=0; \
 	$(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$$script || status=1; \
 	done; \
+	exit $$status
+
+signoff-eco1: eco1-views
+	@cd $(IQEQ_REPO) && status=0; \
 	$(SIGNOFF) run signoff/iqeq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco1 || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script, ECO 1"; \
