@@ -212,6 +212,62 @@ for name in added:
             copied[(name, iterm.getMTerm().getName())] = net
 
 
+same_memo = {}
+
+
+def same_logic(new_net, old_net):
+    """True when both nets are driven by the same gates from the same registers and ports."""
+    key = (new_net.getId(), old_net.getId())
+    if key in same_memo:
+        return same_memo[key]
+    same_memo[key] = False
+    new_source = driver_of(new_net)
+    old_source = driver_of(old_net)
+    result = False
+    if new_source is None or old_source is None:
+        result = False
+    elif isinstance(new_source, odb.dbBTerm) or isinstance(old_source, odb.dbBTerm):
+        result = (isinstance(new_source, odb.dbBTerm) and isinstance(old_source, odb.dbBTerm)
+                  and new_source.getName() == old_source.getName())
+    else:
+        new_inst = new_source.getInst()
+        old_inst = old_source.getInst()
+        if new_source.getMTerm().getName() != old_source.getMTerm().getName():
+            result = False
+        elif is_boundary(new_inst) or is_boundary(old_inst):
+            result = new_inst.getName() == old_inst.getName()
+        elif new_inst.getMaster().getName() == old_inst.getMaster().getName():
+            result = True
+            for iterm in new_inst.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                other = old_inst.findITerm(iterm.getMTerm().getName())
+                if iterm.getNet() is None or other is None or other.getNet() is None \
+                        or not same_logic(iterm.getNet(), other.getNet()):
+                    result = False
+                    break
+    same_memo[key] = result
+    return result
+
+
+def kept_net(source_net):
+    """The start's net of a signal that release 1.0's netlist already formed, or None."""
+    old_net = old_block.findNet(source_net.getName())
+    if old_net is None or not same_logic(source_net, old_net):
+        return None
+    old_source = driver_of(old_net)
+    if isinstance(old_source, odb.dbBTerm) or old_source.getInst().getMaster().getName().startswith("TIE"):
+        return None
+    start_inst = start_insts.get(old_source.getInst().getName())
+    if start_inst is None:
+        return None
+    iterm = start_inst.findITerm(old_source.getMTerm().getName())
+    return iterm.getNet() if iterm is not None else None
+
+
+reused = set()
+
+
 def copy_net(source_net):
     source = driver_of(source_net)
     if source is None:
@@ -224,6 +280,14 @@ def copy_net(source_net):
         return copied[(inst.getName(), pin)]
     if is_boundary(inst):
         return boundary_net(inst.getName(), pin)
+
+    # A gate that release 1.0 already has, fed the same way, is taken from the
+    # start rather than copied, so that its inputs' nets gain no load.
+    kept = kept_net(source_net)
+    if kept is not None:
+        copied[(inst.getName(), pin)] = kept
+        reused.add(kept.getName())
+        return kept
 
     master = db.findMaster(inst.getMaster().getName())
     cell = odb.dbInst.create(block, master, next_name("cell"))
@@ -289,7 +353,7 @@ while queue:
         touched_nets.add(net_in.getName())
         queue.append(net_in.getName())
 
-print(f"eco1_cones: {len(new_cells)} cells added, {len(removed_cells)} removed")
+print(f"eco1_cones: {len(new_cells)} cells added, {len(removed_cells)} removed, {len(reused)} start nets reused")
 
 # -----------------------------------------------------------------------------
 # First placement of the new cells
@@ -452,6 +516,7 @@ with open(report_path, "w") as stream:
     stream.write(f"cells_added\t{len(new_cells)}\n")
     stream.write(f"cells_removed\t{len(removed_cells)}\n")
     stream.write(f"start_cone_cells\t{len(old_cone)}\n")
+    stream.write(f"start_nets_reused\t{len(reused)}\n")
     stream.write(f"nets_created\t{len(new_nets)}\n")
     stream.write(f"nets_touched\t{len(touched_nets)}\n")
     for name in added:

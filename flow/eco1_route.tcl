@@ -54,7 +54,7 @@ if {[info exists ::env(ECO_ROUTE_EXTRA)] && [file exists $::env(ECO_ROUTE_EXTRA)
     while {[gets $file line] >= 0} {
         set name [string trim $line]
         set net [$block findNet $name]
-        if {$name ne "" && $net ne "NULL" && ![dict exists $changed $name]} {
+        if {$name ne "" && $net ne "NULL" && [$net getSigType] ne "CLOCK" && ![dict exists $changed $name]} {
             dict set changed $name $net
             incr extra
         }
@@ -93,7 +93,9 @@ if {[info exists ::env(ECO_ROUTE_NEW_CELLS)]} {
     set shape [odb::dbWirePathShape]
     set ripped {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
+        # Clock nets keep their wires, because the tree's delays would change.
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $changed [$net getName]]
+            || [$net getWire] eq "NULL"} {
             continue
         }
         set hit 0
