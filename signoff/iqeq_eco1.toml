@@ -23,6 +23,32 @@ gds   = "build/flow/results/asap7/iqeq/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/iqeq/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_regfile/_*_", "u_regfile/place*", "FILLER*",
+  "u_regfile/sat_count*", "u_filter/lane_saturated*", "u_filter/saturated*", "pipe_saturated*", "sat_event*",
+]
+reason = "the old read-data and error cones of the register file go when core_rdata[15:0] and core_error read the copied ones, and fillers give way to the new cells; the 24 new flops join the clk tree's leaves. No kept cell may move (goal cells_moved)."
+
+# Bounds from the cones (runs/r17_eco1.rst, section 3)
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 510
+
+[[goal]]
+figure = "cells_removed"
+max    = 364
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1950
 
 # ----------------------------------------------------------------------------
 # Modes
