@@ -89,9 +89,6 @@ set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -skip_buffer_removal -verbose
 
-reset_path -hold -to $kept_endpoints
-reset_path -hold -to [all_outputs]
-
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
@@ -120,7 +117,9 @@ foreach {inst status} $held {
 }
 check_placement -verbose
 
-iqeq_stage_report 6_0_eco1_repair.rpt "ECO 1 cells placed and repaired, new nets without wires" \
+# The session keeps the false paths above, so this report's hold covers the
+# repaired endpoints only. The final report times every endpoint.
+iqeq_stage_report 6_0_eco1_repair.rpt "ECO 1 cells placed and repaired, new nets without wires, hold at the repaired endpoints only" \
     {iqeq_slack_lines iqeq_cell_lines {iqeq_worst_lines 10}}
 
 orfs_write_db [file join $::env(RESULTS_DIR) 6_0_eco1_placed.odb]
