@@ -19,7 +19,8 @@ ECO1_SYNTH_INPUTS = $(wildcard $(IQEQ_REPO)/rtl/*.sv) $(IQEQ_REPO)/eco/rtl.patch
 	$(FLOW_SETTINGS)
 
 ECO1_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef \
-	$(ECO_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v \
+	$(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/bitslice_sites.tsv \
+	$(FLOW_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v \
 	$(IQEQ_REPO)/eco/changed_registers.txt \
 	$(addprefix $(IQEQ_REPO)/flow/,eco1_netlist.tcl eco1_cones.py eco1_names.tcl eco1_place.tcl eco1_nets.py eco1_wires.py \
 		eco1_route.tcl eco1_finish.tcl route_check.tcl final.tcl final_report.tcl stage_report.tcl) \
@@ -63,6 +64,7 @@ ECO1_RUN = \
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_eco1_start.sdc && \
 	cp $(ECO_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_0_eco1_start.spef && \
 	cp $(ECO_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/6_0_eco1_start_chains.txt && \
+	cp $(ECO_RESULTS)/bitslice_sites.tsv $(ECO1_RESULTS)/ && \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_netlist.tcl RUN_LOG_NAME_STEM=6_0_eco1_old_netlist \
 		IQEQ_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v IQEQ_NETLIST_DB=$(ECO1_RESULTS)/eco1_old_netlist.odb && \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_netlist.tcl RUN_LOG_NAME_STEM=6_0_eco1_new_netlist \
