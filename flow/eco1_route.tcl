@@ -216,6 +216,25 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
 
+    # A clock trunk's rule keeps other wires at twice the spacing, and the
+    # held block alone keeps them at the minimum. Routed that close on M3 to
+    # M7, the new wires added up to 11 fF to the trunks and moved the tree by
+    # 13 ps (run R17's first ECO database). The trunk's boxes there are widened
+    # by one spacing on each side for the router.
+    set blocked $boxes
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        set blocked {}
+        foreach {layer x0 y0 x1 y1} $boxes {
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} {
+                set space [$layer getSpacing]
+                lappend blocked $layer [expr {$x0 - $space}] [expr {$y0 - $space}] \
+                    [expr {$x1 + $space}] [expr {$y1 + $space}]
+            } else {
+                lappend blocked $layer $x0 $y0 $x1 $y1
+            }
+        }
+    }
+
     set swire [odb::dbSWire_create $net ROUTED]
     set left   [lindex $boxes 1]
     set bottom [lindex $boxes 2]
@@ -231,9 +250,15 @@ foreach net [$block getNets] {
     set master [odb::dbMaster_create $held_lib held[llength $held_blocks]]
     dict set held_names [$master getName] [$net getName]
     $master setType BLOCK
+    foreach {layer x0 y0 x1 y1} $blocked {
+        set left   [expr {min($left, $x0)}]
+        set bottom [expr {min($bottom, $y0)}]
+        set right  [expr {max($right, $x1)}]
+        set top    [expr {max($top, $y1)}]
+    }
     $master setWidth [expr {$right - $left}]
     $master setHeight [expr {$top - $bottom}]
-    foreach {layer x0 y0 x1 y1} $boxes {
+    foreach {layer x0 y0 x1 y1} $blocked {
         odb::dbBox_create $master $layer [expr {$x0 - $left}] [expr {$y0 - $bottom}] \
             [expr {$x1 - $left}] [expr {$y1 - $bottom}]
     }
