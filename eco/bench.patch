@@ -1,3 +1,7 @@
+# ============================================================================
+# bench.patch : ECO 1 in the bench and power-up cases
+# ============================================================================
+
 --- a/tb/iqeq_tb.sv
 +++ b/tb/iqeq_tb.sv
 @@ -36,7 +36,8 @@

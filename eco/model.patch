@@ -1,3 +1,7 @@
+# ============================================================================
+# model.patch : ECO 1 in the model and case generator
+# ============================================================================
+
 --- a/model/iqeq_model.py
 +++ b/model/iqeq_model.py
 @@ -62,9 +62,10 @@
