@@ -53,27 +53,31 @@
    );
  
    // ---------------------------------------------------------------------------
-@@ -457,8 +461,10 @@
+@@ -457,6 +461,7 @@
    localparam int FILTER_EDGE = OPERAND_EDGE + FILTER_LATENCY;
  
    logic [OUTPUT_DELAY:0][63:0] pipe;
-+  logic [OUTPUT_DELAY:0]       pipe_saturated;
++  logic [OUTPUT_DELAY:1]       pipe_saturated;
  
--  assign pipe[0] = filtered;
-+  assign pipe[0]           = filtered;
-+  assign pipe_saturated[0] = filtered_saturated;
+   assign pipe[0] = filtered;
  
-   for (genvar stage = 1; stage <= OUTPUT_DELAY; stage++) begin : g_pipe
-     iqeq_slice #(.WIDTH(64)) u_pipe_slice (
-@@ -467,13 +473,22 @@
+@@ -467,13 +472,30 @@
        .d    (pipe[stage-1]),
        .q    (pipe[stage])
      );
 +
 +    // Plain flop beside the slice, whose instances are placed as bit columns
++    logic saturated_in;
++
++    if (stage == 1) begin : g_first
++      assign saturated_in = filtered_saturated;
++    end else begin : g_next
++      assign saturated_in = pipe_saturated[stage-1];
++    end
++
 +    always_ff @(posedge clk) begin
 +      if (line_valid[FILTER_EDGE + stage - 1 - DISPATCH_EDGE]) begin
-+        pipe_saturated[stage] <= pipe_saturated[stage-1];
++        pipe_saturated[stage] <= saturated_in;
 +      end
 +    end
    end

@@ -145,7 +145,11 @@ def next_name(kind):
 
 
 def make_net(preferred=None):
-    name = preferred if preferred and block.findNet(preferred) is None else next_name("net")
+    # A name of the new netlist may belong to a start cell, and a net that
+    # shares a cell's name breaks the SPEF and the Verilog readers.
+    free = preferred and block.findNet(preferred) is None and block.findInst(preferred) is None \
+        and not re.search(r"(^|/)_[0-9]+_$", preferred)
+    name = preferred if free else next_name("net")
     net = odb.dbNet.create(block, name)
     if net is None:
         fail(f"cannot create net {name}")
@@ -505,9 +509,15 @@ odb.write_db(db, os.environ["IQEQ_PATCHED_DB"])
 
 with open(os.environ["IQEQ_CHAINS_OUT"], "w") as stream:
     stream.writelines(header)
+    # Flops are numbered along the chain, and a lockup latch keeps '-'.
     for number in sorted(chains):
-        for position, fields in enumerate(chains[number]):
+        position = 0
+        for fields in chains[number]:
+            if fields[1].startswith("DLL"):
+                stream.write("\t".join([str(number), "-"] + fields) + "\n")
+                continue
             stream.write("\t".join([str(number), str(position)] + fields) + "\n")
+            position += 1
 
 with open(report_path, "w") as stream:
     stream.write("# Cone copy of ECO 1, written by flow/eco1_cones.py\n")

@@ -205,7 +205,7 @@ SIGNOFF_ARGS    ?=
 # The scripts run whatever the verdict, and a target fails if signoff or any
 # script does.
 ECO1_SCRIPT_ENV = SCAN_VARIANT=eco1 SCAN_WORK=build/scan_flush_eco1 \
-	XCHECK_RTL=build/eco1/src/rtl XCHECK_WORK=build/reset_xcheck_eco1 LAYOUT_VARIANT=eco1
+	XCHECK_RTL=build/eco1/src/rtl XCHECK_WORK=build/reset_xcheck_eco1 XCHECK_ID=49510002 LAYOUT_VARIANT=eco1
 
 .PHONY: signoff-release signoff-eco1
 

@@ -41,6 +41,9 @@ R12   constants across hierarchy     final        -5.1       -5.1         +1.1  
 R13   ECO on R12, signed off         final        +20.4      0            +6.7   0        0     12,035
 R14   ECO on R12, hold margin 10 ps  final        +17.2      0            +6.9   0        0     11,934
 R15   clean checkout, released       final        +17.2      0            +6.9   0        0     11,934
+R16   ECO 1 on R15, development      final        -8.3       -35.7        -7.4   0        -     11,974
+R17a  ECO 1, trunks at min spacing   final        -3.0       not kept     -7.5   0        -     11,968
+R17   ECO 1, release 1.1 candidate   final        -4.7       -9.4         +6.1   0        4     11,968
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -61,6 +64,7 @@ R15   clean checkout, released       final        +17.2      0            +6.9  
    r13_worst_paths
    r15_release
    r15_worst_paths
+   r17_eco1
    constants
    reset_order
    setup

@@ -291,6 +291,8 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
 
   string order;
+
+  logic [31:0] expected_id;
   string first_response;
 
   initial begin
@@ -332,9 +334,13 @@ module reset_xcheck_tb;
     // address phase ends at the first hclk edge after the release: held
     // and served, or ERROR while the core is still in reset (interface
     // 7.4 and 7.6), never unknown.
+    // The ID of the release under test, 0x49510001 unless +id= gives another
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      expected_id = 32'h4951_0001;
+    end
     ahb(1'b0, 17'h00000, 32'd0, 1'b1, 1'b1, 1'b1);
     first_response = hresp === 1'b0 ? "OKAY" : "ERROR";
-    if (hresp === 1'b0 && hrdata !== 32'h4951_0001) begin
+    if (hresp === 1'b0 && hrdata !== expected_id) begin
       $display("ID read %h right after reset", hrdata);
       errors++;
     end

@@ -8,24 +8,65 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Routed layout, run R15](runs/r15_route.png)
+![Routed layout of release 1.1, run R17](runs/r17_route.png)
 
-Release 1.0 is the commit on main that carries this README. Its RTL is that
-of commit 8b10c34, and its layout is run R15 (runs/r15_release.rst): `make
-signoff` at 8 threads from a clean checkout of commit 44d4eda, which rebuilt
-everything from synthesis through the ECO to the views and then ran the whole
-`signoff run signoff/iqeq.toml` in both modes (func and shift) at SS, TT and
-FF and the project's own scripts. The sign-off gave SIGNOFF PASS with an
-empty pending list, and every own script passed. The release run
-(`--release`) and `make chip` on R15's views passed too. The block is
-signed off. The weaknesses below stay listed.
+Release 1.1 is release 1.0 with ECO 1, which adds the saturation counter
+SAT_COUNT at offset 0x28 and sets ID to 0x49510002 (interface datasheet,
+section 9). The ECO is made on release 1.0's signed-off final database by
+the scripted stage `make eco1`. Its RTL, model and bench changes are patches
+in `eco/`, applied to a copy, and its layout keeps every start cell but 205
+cells of the old read-data logic in place. It keeps the wires of every net
+whose connections did not change (88,343 nets, checked byte for byte), except
+542 kept nets whose wires crossed the new cells, which were routed again
+(runs/r17_eco1.rst). Its database is run R17.
+
+**Release 1.1 is not signed off.** The ECO's sign-off (`signoff run
+signoff/iqeq_eco1.toml`, run R17) fails on setup (-4.7 ps on a reset path),
+14 slew pins, one clock pin's slew at TT, 5 new nets without parasitics, 4
+DRC markers and one short in LVS, each listed with its cause in
+`signoff/pending` and below. The chip should take release 1.0's views until
+release 1.1 passes.
+
+Release 1.0's RTL is that of commit 8b10c34 and its layout is run R15
+(runs/r15_release.rst), signed off with SIGNOFF PASS from a clean checkout.
+`make signoff` still rebuilds release 1.0 and signs it off beside ECO 1.
 
 The documents in `doc/` are the block specification (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
 Review Findings and the iqeq Integration Notes. `runs/` holds the run table
 and a record of each run that decided something.
 
-## Targets and results
+## Release 1.1: ECO 1, run R17
+
+The table gives the ECO database's figures from run R17's sign-off of
+`signoff/iqeq_eco1.toml` and the project's scripts (runs/r17_eco1.rst,
+section 6), against the ECO's own targets. Rows that R17 does not change are
+those of release 1.0 in the next table.
+
+| Target | Specification or goal | Measured, run R17 | From |
+|---|---|---|---|
+| SAT_COUNT and ID | interface datasheet, sections 3.2, 4 and 9 | 16 of 16 bench items and the 4 extra runs (power-up, `sat_stop` to 0xFFFF) pass on the patched RTL; 96.7% and 95.0% of mutants caught (the same two survivors as release 1.0); 100% of lines (691) and branches (316) | `signoff` bench, mutants, coverage |
+| Throughput, latency | 250 M pairs/s, at most 13 cycles | 250 pairs/us, 12 cycles for every pair | bench run `workload` |
+| Kept wires | every net whose connections did not change | 88,343 nets byte for byte as in release 1.0; 891 changed nets and 542 kept nets over new cells routed again, 0 router markers | `eco1_wires.py`, the stage's route report |
+| Kept cells | no start cell moved or resized | 0 moved (all LOCKED), 0 resized; 485 cells added (462 from the cones, 23 hold buffers), 205 removed (the old read-data cones) | the stage's reports; `signoff` frozen did not run (below) |
+| Scan | 8 chains within 5% | 990 to 1,004 flops, spread 1.39%, 24 new flops stitched; the flush did not run (below) | `check_floorplan.sh` |
+| Layout targets | as release 1.0 | floorplan, pins, keep-out, bit slices (0.000 um, 8.7 um), SLVT 0%, signal layers M2 to M7: PASS | `layout_targets.sh` |
+| Setup, func, SS | 0 ps | **-4.7 ps** on u_rst_sync/q to u_coef_store/u_queue_slice/q[97], 5 endpoints (miss) | `signoff` slack |
+| Hold | 0 ps | met in both modes at SS, TT and FF | `signoff` slack |
+| Slew | 320 ps | **14 pins over**, worst 385.5 ps on a new cell (miss); clock pins **61.0 ps** at TT against 60 (miss) | `signoff` electrical, clocks |
+| DRC, routing rules | clean | **4 DRC markers** (M4.S.2, M5.S.2) in `signoff`'s windows and **115 markers** of the technology rules, corner and end-of-line spacing and one short on M4 among them, between new and held wires (miss) | `signoff` drc, routing |
+| LVS | clean | **1 short**, clknet_5_19__leaf_clk_regs to u_regfile/net10371 (miss) | `signoff` lvs |
+| Netlist checks | equivalence with the new netlist, gate simulation, frozen layout, power, IR drop | **could not run**: 5 new nets carried names of start cells, which the Verilog reader refuses | `signoff` equiv, gatesim, frozen, power, ir |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS on release 1.1's views, models within 1.61 ps, least margin +17.24 ps | `make chip` |
+
+After run R17 the stage's cone copy names no new net after a start cell and
+writes the lockup latch's place in the chain file as `-`, the RTL patch
+drives the flag pipeline in a form that Icarus accepts, and the four-state
+reset check takes the expected ID (`XCHECK_ID`); that check passed on the
+patched RTL in every release order and failed with release 1.0's ID. The
+stage and the sign-off were not run again after these fixes.
+
+## Release 1.0: targets and results, run R15
 
 Every figure below is from run R15 (`make signoff` from a clean checkout of
 commit 44d4eda) and its whole sign-off run, unless the row names another
@@ -71,7 +112,9 @@ make ci
 
 `make ci` (called by `.ci/run`) regenerates the model's vectors and compares
 them with the committed ones, runs `signoff` for lock, design, bench, mutants
-and coverage, runs the flow through global placement (failing on an
+and coverage, applies ECO 1's patches to a copy and runs `signoff` for its
+lock, design and bench (`signoff/iqeq_eco1.toml`; the ECO's mutants and
+coverage run in `make signoff`), runs the flow through global placement (failing on an
 unconstrained endpoint, an unmatched constraint, an illegal macro, an
 unconnected supply or a tie cell that reaches more than 4 loads), runs
 `signoff --early` on the placed database, and the project's floorplan, scan
@@ -84,9 +127,12 @@ and bit-slice checks. It took about 20 minutes on 8 threads.
 | `make flow` | flow through global placement into `build/flow` |
 | `make flow-final` | clock tree, routing, fill, final report and GDS |
 | `make flow-eco` | the ECO on the routed database, with its own final report and GDS |
-| `make views` | hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF with their early-arc libraries, netlist, SPEF, SDC of both modes, layout picture) |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff` run and the project's own scripts |
-| `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from the views alone (after `make views`) |
+| `make eco1-source`, `make eco1-synth` | ECO 1's patches applied to a copy of the sources in `build/eco1/src`, and its RTL synthesized with the release's settings |
+| `make eco1` | the ECO 1 stage on release 1.0's final database, with its own final report, GDS and wire check (flow variant `eco1`) |
+| `make eco1-image` | picture of the ECO database with its new cells marked |
+| `make views` | hand-off views of release 1.0 in `build/views` and of release 1.1 in `build/views_eco1` (GDS, LEF, Liberty at SS and FF with their early-arc libraries, netlist, SPEF, SDC of both modes, layout picture) |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff` run of each release and the project's own scripts on each (`make -j2` runs the two side by side; `make signoff-release` and `make signoff-eco1` run one) |
+| `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from release 1.1's views alone (after `make views`; release 1.0's with `CHIP_VIEWS`, `CHIP_DIR` and `CHIP_BLOCK_DB`) |
 | `make unit-image`, `make worst-paths`, `make clock-targets`, `make hold-census` | reports on the final layout: units shaded, worst paths per mode and corner, SRAM clock leads and port skew, hold buffers by class |
 | `make worst-paths-record RUN=N` | the worst-path excerpts as the run record runs/rN_worst_paths.rst |
 | `make cases`, `make bench`, `make mutants` | vectors from the model, and those checks alone |
@@ -160,7 +206,14 @@ its commit message.
   the worst input paths of u_prof and u_corr0 would miss by 9.5 and 0.4 ps.
   The hold buffers on SRAM inputs are the second largest class (426 in run
   R15).
-- The ECO draws every signal wire again along the held global route
+- ECO 1 (release 1.1) is not signed off; its misses stand in
+  `signoff/pending` and in the release 1.1 table above. Holding the kept
+  wires as obstructions, the router applies no corner or end-of-line spacing
+  against them (115 markers in run R17), new wires couple to kept nets
+  (2,021 nets' capacitance changed in run R17a), and 542 kept nets over new
+  cells had to be routed again. The ECO's wire check shows the remaining
+  88,343 nets unchanged.
+- Release 1.0's repair ECO draws every signal wire again along the held global route
   (27.8 minutes of detailed routing in R15). Keeping the old wires made
   the router strip them and crash (runs/eco_incremental.rst). From the
   repair's view to the final report setup fell by 10.2 ps and
@@ -184,6 +237,8 @@ after the ECO (runs/setup.rst), hold buffers (runs/hold_buffers.rst, where
 run R14 set the ECO's hold margin to 10 ps and removed 1,383 buffers), the
 clock targets (runs/clock_targets.rst) and the mutant survivors
 (runs/mutants.rst). Run R15 rebuilt the block from a clean checkout with
-`make signoff` and passed. `signoff/pending` is empty, runs/signoff.csv
+`make signoff` and passed. Runs R16 and R17 made ECO 1 on R15's database
+(runs/r17_eco1.rst); R17's sign-off of release 1.0 passed again, and that of
+the ECO failed. `signoff/pending` is empty, runs/signoff.csv
 holds R15's figures from `--record`, and the release run (`signoff run
 signoff/iqeq.toml --release`) is recorded in runs/r15_release.rst.
