@@ -688,4 +688,6 @@ ECO stage takes the fan-in cone of every new or changed register from that
 netlist into release 1.0's final database, removes the cells that then drive
 nothing, places the new cells with every other cell held, stitches the new
 flops into the scan chains, repairs the new paths and routes only the nets
-whose connections changed.
+whose connections changed, with every other net's wires held. Kept nets whose
+low wires cross a new cell are routed again with them, because the new cells
+stand where fillers stood.

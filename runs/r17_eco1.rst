@@ -279,8 +279,8 @@ simulation                   pipeline had one bit assigned and the others
                              0x49510001
 ============================ ================================================
 
-Passed: lock (N/A outside the project folder), design, bench (16 items and
-the four extra runs, sat_stop included), coverage (100% of 691 lines and 316
+Passed: lock (N/A outside the project folder), design, bench (16 items, the
+three power-up runs and sat_stop among them), coverage (100% of 691 lines and 316
 branches), mutants (29 of 30, 19 of 20, the same two survivors as release
 1.0), size (81,736 cells), placement, macros, grid, corners, constrained,
 exceptions and sdc. Hold was met in both modes at every corner, worst +6.1

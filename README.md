@@ -45,7 +45,7 @@ those of release 1.0 in the next table.
 
 | Target | Specification or goal | Measured, run R17 | From |
 |---|---|---|---|
-| SAT_COUNT and ID | interface datasheet, sections 3.2, 4 and 9 | 16 of 16 bench items and the 4 extra runs (power-up, `sat_stop` to 0xFFFF) pass on the patched RTL; 96.7% and 95.0% of mutants caught (the same two survivors as release 1.0); 100% of lines (691) and branches (316) | `signoff` bench, mutants, coverage |
+| SAT_COUNT and ID | interface datasheet, sections 3.2, 4 and 9 | 16 of 16 bench items pass on the patched RTL, the three power-up runs and `sat_stop` (to 0xFFFF and held there) among them; 96.7% and 95.0% of mutants caught (the same two survivors as release 1.0); 100% of lines (691) and branches (316) | `signoff` bench, mutants, coverage |
 | Throughput, latency | 250 M pairs/s, at most 13 cycles | 250 pairs/us, 12 cycles for every pair | bench run `workload` |
 | Kept wires | every net whose connections did not change | 88,343 nets byte for byte as in release 1.0; 891 changed nets and 542 kept nets over new cells routed again, 0 router markers | `eco1_wires.py`, the stage's route report |
 | Kept cells | no start cell moved or resized | 0 moved (all LOCKED), 0 resized; 485 cells added (462 from the cones, 23 hold buffers), 205 removed (the old read-data cones) | the stage's reports; `signoff` frozen did not run (below) |
