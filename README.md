@@ -22,10 +22,11 @@ whose connections did not change (88,343 nets, checked byte for byte), except
 
 **Release 1.1 is not signed off.** The ECO's sign-off (`signoff run
 signoff/iqeq_eco1.toml`, run R17) fails on setup (-4.7 ps on a reset path),
-14 slew pins, one clock pin's slew at TT, 5 new nets without parasitics, 4
-DRC markers and one short in LVS, each listed with its cause in
-`signoff/pending` and below. The chip should take release 1.0's views until
-release 1.1 passes.
+14 slew pins, one clock pin's slew at TT, 115 routing-rule markers, 4 DRC
+markers and one short, and its netlist checks (equivalence, gate simulation,
+frozen layout, power) could not run, because 5 new nets were named like start
+cells. Each miss stands with its cause in `signoff/pending` and below. The
+chip should take release 1.0's views until release 1.1 passes.
 
 Release 1.0's RTL is that of commit 8b10c34 and its layout is run R15
 (runs/r15_release.rst), signed off with SIGNOFF PASS from a clean checkout.
