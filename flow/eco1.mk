@@ -22,7 +22,7 @@ ECO1_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULT
 	$(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/bitslice_sites.tsv \
 	$(FLOW_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v \
 	$(IQEQ_REPO)/eco/changed_registers.txt \
-	$(addprefix $(IQEQ_REPO)/flow/,eco1_netlist.tcl eco1_cones.py eco1_names.tcl eco1_place.tcl eco1_nets.py eco1_wires.py \
+	$(addprefix $(IQEQ_REPO)/flow/,eco1_netlist.tcl eco1_cones.py eco1_names.tcl eco1_place.tcl eco1_slew.tcl eco1_nets.py eco1_wires.py \
 		eco1_route.tcl eco1_finish.tcl route_check.tcl final.tcl final_report.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
@@ -75,10 +75,12 @@ ECO1_RUN = \
 		IQEQ_PATCHED_DB=$(ECO1_RESULTS)/6_0_eco1_cones.odb IQEQ_CHAINS_OUT=$(ECO1_RESULTS)/scan_chains.txt \
 		IQEQ_CONE_REPORT=$(FLOW_WORK)/reports/asap7/iqeq/eco1/6_0_eco1_cones.rpt \
 		IQEQ_NEW_CELLS=$(ECO1_RESULTS)/eco1_new_cells.txt IQEQ_TOUCHED_NETS=$(ECO1_RESULTS)/eco1_touched_nets.txt \
+		IQEQ_NEW_NETS=$(ECO1_RESULTS)/eco1_new_nets.txt IQEQ_SPLIT_CANDIDATES=$(ECO1_RESULTS)/eco1_split_candidates.txt \
 		IQEQ_RECONNECTED_CELLS=$(ECO1_RESULTS)/eco1_reconnected_cells.txt IQEQ_CHANGED_REGISTERS=$(IQEQ_REPO)/eco/changed_registers.txt && \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_place.tcl RUN_LOG_NAME_STEM=6_0_eco1_place && \
+	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_slew.tcl RUN_LOG_NAME_STEM=6_0_eco1_slew && \
 	$(ECO1_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco1_nets.py RUN_LOG_NAME_STEM=6_0_eco1_nets \
-		IQEQ_START_DB=$(ECO1_RESULTS)/6_0_eco1_start.odb IQEQ_PLACED_DB=$(ECO1_RESULTS)/6_0_eco1_placed.odb \
+		IQEQ_START_DB=$(ECO1_RESULTS)/6_0_eco1_start.odb IQEQ_PLACED_DB=$(ECO1_RESULTS)/6_0_eco1_sized.odb \
 		IQEQ_CHANGED_NETS=$(ECO1_RESULTS)/eco1_changed_nets.txt IQEQ_UNROUTED_DB=$(ECO1_RESULTS)/6_0_eco1_unrouted.odb \
 		IQEQ_ADDED_CELLS=$(ECO1_RESULTS)/eco1_added_cells.txt && \
 	rm -f $(ECO1_RESULTS)/eco1_route_extra.txt && \

@@ -496,6 +496,32 @@ for name in added:
     stitched.append((name, number, index + 1, chains[number][index][0], chains[number][index + 2][0]))
     reconnected.add(after.getName())
 
+# -----------------------------------------------------------------------------
+# Start nets that gain loads
+# -----------------------------------------------------------------------------
+
+# A start net that keeps its start loads and gains new ones is routed again
+# with a new branch, which loads its start paths. The placement step puts
+# the new loads of such a net behind a buffer where its timing asks for one;
+# this list is every candidate, and its length bounds those buffers.
+split_candidates = []
+for name in sorted(touched_nets):
+    net = block.findNet(name)
+    if net is None or net.getSigType() != "SIGNAL":
+        continue
+    source = driver_of(net)
+    if source is None:
+        continue
+    if isinstance(source, odb.dbITerm) and source.getInst().getName() in new_cell_names:
+        continue
+    new_loads = [iterm for iterm in net.getITerms()
+                 if iterm.isInputSignal() and iterm.getInst().getName() in new_cell_names]
+    start_loads = [iterm for iterm in net.getITerms()
+                   if iterm.isInputSignal() and iterm.getInst().getName() not in new_cell_names]
+    start_loads += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    if new_loads and start_loads:
+        split_candidates.append(name)
+
 for cell in new_cells:
     x, y = positions[cell.getName()]
     cell.setLocation(int(x), int(y))
@@ -529,6 +555,7 @@ with open(report_path, "w") as stream:
     stream.write(f"start_nets_reused\t{len(reused)}\n")
     stream.write(f"nets_created\t{len(new_nets)}\n")
     stream.write(f"nets_touched\t{len(touched_nets)}\n")
+    stream.write(f"split_candidates\t{len(split_candidates)}\n")
     for name in added:
         stream.write(f"register\tnew\t{name}\t{cone_sizes[name]}\n")
     for name in changed:
@@ -544,3 +571,7 @@ with open(os.environ["IQEQ_RECONNECTED_CELLS"], "w") as stream:
     stream.writelines(f"{name}\n" for name in sorted(reconnected))
 with open(os.environ["IQEQ_TOUCHED_NETS"], "w") as stream:
     stream.writelines(f"{name}\n" for name in sorted(touched_nets | new_net_names))
+with open(os.environ["IQEQ_NEW_NETS"], "w") as stream:
+    stream.writelines(f"{name}\n" for name in sorted(new_net_names))
+with open(os.environ["IQEQ_SPLIT_CANDIDATES"], "w") as stream:
+    stream.writelines(f"{name}\n" for name in split_candidates)

@@ -154,12 +154,45 @@ if {[info exists ::env(ECO_ROUTE_NEW_CELLS)]} {
 # each net turns special, with its shapes as special wires. For the detailed
 # router the nets are removed, and each net's shapes become the obstructions
 # of a frozen block of its own, placed where the net lies. As special wires,
-# the detailed router kept clear of them but checked no corner or
-# end-of-line spacing against them, and 48 of 200 changed nets broke those
-# rules. As obstructions of one block over the die, the global router
-# overflowed (GRT-0116) and each routing window of the detailed router took
-# minutes. The old guides go too, because the router stops on the guide of
-# a special net (DRT-0218).
+# the detailed router kept clear of them, but 48 of 200 changed nets broke
+# corner or end-of-line rules against them (a trial that also left out the
+# patches below). As obstructions of one block over the die, the global
+# router overflowed (GRT-0116) and each routing window of the detailed
+# router took minutes. The old guides go too, because the router stops on
+# the guide of a special net (DRT-0218).
+#
+# The path iterator gives a wire's segments and vias but not its patches,
+# the small rectangles that the release's router added for minimum area and
+# end-of-line rules. Left out, each of the 115 rule markers of run R17's
+# sign-off, its short on M4 among them, lay within 0.1 um of a patch of the
+# held net that it named. The decoder gives each patch as an offset from the
+# last point, on the current layer.
+proc eco_route_patches {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set x 0
+    set y 0
+    set patches {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+            || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE
+            || $op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set layer [$decoder getLayer]
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            set index [$decoder getJunctionId]
+            lappend patches $layer \
+                [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]
+        }
+    }
+    return $patches
+}
+
 set db   [ord::get_db]
 set tech [$db getTech]
 set die  [$block getDieArea]
@@ -171,6 +204,7 @@ set held {}
 set held_blocks {}
 set held_names {}
 set held_shapes 0
+set held_patches 0
 foreach net [$block getNets] {
     $net clearGuides
     if {[$net isSpecial]} {
@@ -214,15 +248,21 @@ foreach net [$block getNets] {
             incr held_shapes
         }
     }
+    set patches [eco_route_patches $wire]
+    lappend boxes {*}$patches
+    incr held_patches [expr {[llength $patches] / 5}]
     odb::dbWire_destroy $wire
 
     # A clock trunk's rule keeps other wires at twice the spacing, and the
     # held block alone keeps them at the minimum. Routed that close on M3 to
     # M7, the new wires added up to 11 fF to the trunks and moved the tree by
-    # 13 ps (run R17's first ECO database). The trunk's boxes there are widened
-    # by one spacing on each side for the router.
+    # 13 ps (run R17's first ECO database). In run R17 a leaf without that
+    # rule gained 3.8 fF the same way, and its clock pins' slew at TT rose
+    # from 50.1 to 61.0 ps. Every clock net's boxes on M3 and above are
+    # therefore widened by one spacing on each side for the router; M2 is
+    # left as it is, so that new pins next to a clock pin stay reachable.
     set blocked $boxes
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getSigType] eq "CLOCK"} {
         set blocked {}
         foreach {layer x0 y0 x1 y1} $boxes {
             if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} {
@@ -265,7 +305,7 @@ foreach net [$block getNets] {
     $master setFrozen
     lappend held_blocks $master $left $bottom
 }
-eco_route_note "[llength $held] nets held, $held_shapes shapes"
+eco_route_note "[llength $held] nets held, $held_shapes shapes and $held_patches patches"
 
 # -----------------------------------------------------------------------------
 # Global route
