@@ -691,3 +691,18 @@ flops into the scan chains, repairs the new paths and routes only the nets
 whose connections changed, with every other net's wires held. Kept nets whose
 low wires cross a new cell are routed again with them, because the new cells
 stand where fillers stood.
+
+A kept net that gains new loads is routed again with a new branch, which
+loads its kept paths. Where its kept loads have less than 50 ps of setup
+slack at SS, the new loads move to the net below it in its buffer tree with
+the most slack, if one has 50 ps, and the kept net keeps its wires. Where
+the net that takes them still has less than 50 ps, where its driver's slew
+at SS is over 150 ps, or where a new load lies more than 25 um from every
+kept pin of the net, the new loads hang on a buffer of their own at the
+driver. Until they are routed, new nets are timed with the capacitance of a
+wire as long as their pins' bounding box, and a last repair of slew and
+capacitance estimates every wire from the placement, resistance included,
+with only the ECO's own cells and nets open. The held wires include the
+patches that the release's router added at line ends and vias, and every
+clock net's wires on M3 and above are held one spacing wider, so that new
+wires keep the clock tree's spacing.

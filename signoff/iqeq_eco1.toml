@@ -24,12 +24,13 @@ gds   = "build/flow/results/asap7/iqeq/eco1/6_final.gds"
 start  = "build/flow/results/asap7/iqeq/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_regfile/_*_", "u_regfile/place*", "FILLER*",
-  "u_regfile/sat_count*", "u_filter/lane_saturated*", "u_filter/saturated*", "pipe_saturated*", "sat_event*",
+  "u_regfile/_*_", "u_regfile/place*",
+  "u_regfile/sat_count*", "u_filter/lane_saturated*", "u_filter/saturated*", "pipe_saturated*", "g_pipe*saturated_in*", "sat_event*",
 ]
-reason = "the old read-data and error cones of the register file go when core_rdata[15:0] and core_error read the copied ones, and fillers give way to the new cells; the 24 new flops join the clk tree's leaves. No kept cell may move (goal cells_moved)."
+reason = "the old read-data and error cones of the register file go when core_rdata[15:0] and core_error read the copied ones; the 24 new flops join the clk tree's leaves (synthesis names the first flag stage g_pipe[2].saturated_in). No kept cell may move (goal cells_moved)."
 
-# Bounds from the cones (runs/r17_eco1.rst, section 3)
+# Bounds from the cones, as derived in the record of runs R18 and R19 (section
+# 3, Cones and Bounds)
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -40,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 510
+max    = 810
 
 [[goal]]
 figure = "cells_removed"
@@ -48,7 +49,7 @@ max    = 364
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1950
+max    = 2850
 
 # ----------------------------------------------------------------------------
 # Modes
