@@ -20,7 +20,7 @@ set changed [read_names [file join $::env(RESULTS_DIR) eco1_reconnected_cells.tx
 set classes {
     registers 4 #ec2020 "new registers"
     logic     1 #ebeb21 "new logic of the copied cones"
-    buffers   6 #862886 "hold buffers of the repair"
+    buffers   6 #862886 "buffers of new loads and of the repair"
     changed   2 #21ebeb "start registers with new connections"
 }
 foreach {class group colour title} $classes {
@@ -34,10 +34,10 @@ foreach name [dict keys $added] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
         dict lappend members registers $inst
-    } elseif {[regexp {(^|/)hold[0-9]+$} $name]} {
-        dict lappend members buffers $inst
-    } else {
+    } elseif {[string match eco1_cell* $name]} {
         dict lappend members logic $inst
+    } else {
+        dict lappend members buffers $inst
     }
 }
 foreach name [dict keys $changed] {
