@@ -15,3 +15,19 @@ iqeq,setup_slack_ns,0.017164
 iqeq,synth_cells,88466
 iqeq,timed_endpoints,33102
 iqeq,wire_length_um,558584
+iqeq_eco1,bench_cycles,364596
+iqeq_eco1,bench_latency_cycles,12
+iqeq_eco1,bench_pairs_per_us,250
+iqeq_eco1,cell_area_um2,11969.5
+iqeq_eco1,core_area_um2,58344.3
+iqeq_eco1,die_area_um2,60458.7
+iqeq_eco1,excepted_endpoints,190
+iqeq_eco1,exceptions,14
+iqeq_eco1,hold_slack_ns,0.006394
+iqeq_eco1,max_delays_ns,8.5
+iqeq_eco1,period_ns,1
+iqeq_eco1,power_mw,49.7205
+iqeq_eco1,setup_slack_ns,0.016617
+iqeq_eco1,synth_cells,88770
+iqeq_eco1,timed_endpoints,33198
+iqeq_eco1,wire_length_um,563928
