@@ -528,10 +528,11 @@ error can't use up the hold margin on its own.
 
 Release 1.1 is release 1.0 with ECO 1, which adds SAT_COUNT at offset 0x28
 and sets ID to 0x49510002 (iqeq Interface Datasheet, section 9). It was made
-on release 1.0's routed layout (run R17), so the outline, pins, macros,
-supply grid and clock tree stand as in release 1.0, and every start cell but
-the register file's old read-data logic is where it was. The chip needs no
-change of floorplan, supply or clock for it.
+on release 1.0's routed layout (runs R18 and R19), so the outline, pins,
+macros, supply grid and clock tree stand as in release 1.0, every start cell
+but 205 of the register file's old read-data cells is where it was, and
+every net whose connections did not change keeps its wires. The chip needs
+no change of floorplan, supply or clock for it.
 
 The table gives what changes for the chip.
 
@@ -548,19 +549,18 @@ scan chains         the 24 new flops join chains 4 to 7 (13, 5, 1 and 5),
                     which then hold 1,004, 995, 992 and 995 flops, so a full
                     load takes 1,004 shift cycles, and chains 4 and 6 deliver
                     in phase while chains 5 and 7 deliver inverted
-port timing         within 1.61 ps of release 1.0's in the two-instance
-                    check of section 12 (run R17's views), least chip margin
-                    +17.24 ps (hold of u_rx1's AHB inputs at FF)
-power               not measured: the power and drop checks could not run in
-                    run R17
+port timing         within 1.61 ps of the ECO database's own port figures
+                    in the two-instance check of section 12 (run R19's
+                    views, 24 of 24), least chip margin +17.23 ps (hold of
+                    u_rx1's AHB inputs at FF)
+power               49.72 mW at SS on the workload against 49.69 mW
+                    (estimate, SRAMs at their stated figures); drop 0.81%,
+                    as release 1.0
 =================== =========================================================
 
-Chains 0 to 3 are as in release 1.0 (section 8). The scan flush simulation
-could not run on run R17's netlist, because the ECO's chain file gave the
-lockup latch a position of its own; the stage now writes it as release 1.0
-does, and the flush was not run again.
+Chains 0 to 3 are as in release 1.0 (section 8).
 
-Release 1.1 is not signed off: run R17's sign-off of the ECO failed on setup,
-slew, routing rules, DRC and one short, and could not read the final netlist
-(each miss stands in the sign-off's pending list). Until it passes, the chip
-takes release 1.0's views from ``build/views``.
+Release 1.1 is signed off: in run R19 the ECO's sign-off passed every check
+from an empty build folder, and the release run of its configuration passed
+too (30 checks, the lock and the record among them). The chip takes release 1.1's views from
+``build/views_eco1``, and release 1.0's stay in ``build/views``.

@@ -17,8 +17,9 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run signoff/iqeq.toml --record`` and holds the figures of run
-R15, the released run, against which later whole runs are compared. R11's
+``signoff run --record`` and holds the figures of run R15 for release 1.0
+and of run R19 for release 1.1, against which later whole runs are
+compared. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
 from global placement.
 
@@ -44,6 +45,8 @@ R15   clean checkout, released       final        +17.2      0            +6.9  
 R16   ECO 1 on R15, development      final        -8.3       -35.7        -7.4   0        -     11,974
 R17a  ECO 1, trunks at min spacing   final        -3.0       not kept     -7.5   0        -     11,968
 R17   ECO 1, release 1.1 candidate   final        -4.7       -9.4         +6.1   0        4     11,968
+R18   ECO 1, new loads, patches      final        +16.6      0            +6.4   0        0     11,970
+R19   clean build, release 1.1       final        +16.6      0            +6.4   0        0     11,970
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -65,6 +68,7 @@ R17   ECO 1, release 1.1 candidate   final        -4.7       -9.4         +6.1  
    r15_release
    r15_worst_paths
    r17_eco1
+   r18_eco1
    constants
    reset_order
    setup

@@ -8,7 +8,7 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Routed layout of release 1.1, run R17](runs/r17_route.png)
+![Layout of release 1.1, run R19, ECO 1's cells marked](runs/r19_eco1.png)
 
 Release 1.1 is release 1.0 with ECO 1, which adds the saturation counter
 SAT_COUNT at offset 0x28 and sets ID to 0x49510002 (interface datasheet,
@@ -16,56 +16,55 @@ section 9). The ECO is made on release 1.0's signed-off final database by
 the scripted stage `make eco1`. Its RTL, model and bench changes are patches
 in `eco/`, applied to a copy, and its layout keeps every start cell but 205
 cells of the old read-data logic in place. It keeps the wires of every net
-whose connections did not change (88,343 nets, checked byte for byte), except
-542 kept nets whose wires crossed the new cells, which were routed again
-(runs/r17_eco1.rst). Its database is run R17.
+whose connections did not change (88,305 nets, checked byte for byte),
+except 580 kept nets whose low wires crossed the new cells, which were
+routed again (the record of runs R18 and R19). Its database is run R19.
 
-**Release 1.1 is not signed off.** The ECO's sign-off (`signoff run
-signoff/iqeq_eco1.toml`, run R17) fails on setup (-4.7 ps on a reset path),
-14 slew pins, one clock pin's slew at TT, 115 routing-rule markers, 4 DRC
-markers and one short, and its netlist checks (equivalence, gate simulation,
-frozen layout, power) could not run, because 5 new nets were named like start
-cells. Each miss stands with its cause in `signoff/pending` and below. The
-chip should take release 1.0's views until release 1.1 passes.
+**Release 1.1 is signed off.** In run R19, `make -j2 signoff` from an empty
+build folder built release 1.0 and ECO 1 and gave SIGNOFF PASS for both
+configurations (`signoff/iqeq.toml`: 27 checks; `signoff/iqeq_eco1.toml`:
+28 checks), and every project script passed on each. The release run of
+the ECO's configuration (`signoff run signoff/iqeq_eco1.toml --release`,
+on R19's build from this repository's folder) gave SIGNOFF PASS iqeq_eco1
+with 30 checks, the lock and the record among them.
 
-Release 1.0's RTL is that of commit 8b10c34 and its layout is run R15
-(runs/r15_release.rst), signed off with SIGNOFF PASS from a clean checkout.
-`make signoff` still rebuilds release 1.0 and signs it off beside ECO 1.
+Release 1.0's RTL is that of commit 8b10c34 and its layout is run R15 (the
+record of run R15), signed off with SIGNOFF PASS from a clean checkout, and
+again in run R19. `make signoff` still rebuilds release 1.0 and signs it off
+beside ECO 1.
 
 The documents in `doc/` are the block specification (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
 Review Findings and the iqeq Integration Notes. `runs/` holds the run table
 and a record of each run that decided something.
 
-## Release 1.1: ECO 1, run R17
+## Release 1.1: ECO 1, run R19
 
-The table gives the ECO database's figures from run R17's sign-off of
-`signoff/iqeq_eco1.toml` and the project's scripts (runs/r17_eco1.rst,
-section 6), against the ECO's own targets. Rows that R17 does not change are
-those of release 1.0 in the next table.
+The table gives the ECO database's figures from run R19's sign-off of
+`signoff/iqeq_eco1.toml` and the project's scripts (the record of runs R18
+and R19, section 6), against the ECO's own targets. Rows that the ECO does
+not change are those of release 1.0 in the next table.
 
-| Target | Specification or goal | Measured, run R17 | From |
+| Target | Specification or goal | Measured, run R19 | From |
 |---|---|---|---|
-| SAT_COUNT and ID | interface datasheet, sections 3.2, 4 and 9 | 16 of 16 bench items pass on the patched RTL, the three power-up runs and `sat_stop` (to 0xFFFF and held there) among them; 96.7% and 95.0% of mutants caught (the same two survivors as release 1.0); 100% of lines (691) and branches (316) | `signoff` bench, mutants, coverage |
+| SAT_COUNT and ID | interface datasheet, sections 3.2, 4 and 9 | 16 of 16 bench items pass on the patched RTL, the three power-up runs and `sat_stop` (to 0xFFFF and held there) among them; gate-level simulation of the synthesized and final netlists passes (24 of 24 items); the final netlist proved equal to the new synthesized netlist (7,947 of 7,947 registers, 111 of 111 outputs), and that netlist to the patched RTL | `signoff` bench, gatesim, equiv, rtl |
+| Mutants, coverage | 85% and 70%; 90% of lines and branches | 96.7% and 95.0% (29 of 30, 19 of 20; the same two survivors as release 1.0); 100% of lines (691) and branches (316), 99.7% and 99.4% from the bench's twelve runs alone | `signoff` mutants, coverage |
 | Throughput, latency | 250 M pairs/s, at most 13 cycles | 250 pairs/us, 12 cycles for every pair | bench run `workload` |
-| Kept wires | every net whose connections did not change | 88,343 nets byte for byte as in release 1.0; 891 changed nets and 542 kept nets over new cells routed again, 0 router markers | `eco1_wires.py`, the stage's route report |
-| Kept cells | no start cell moved or resized | 0 moved (all LOCKED), 0 resized; 485 cells added (462 from the cones, 23 hold buffers), 205 removed (the old read-data cones) | the stage's reports; `signoff` frozen did not run (below) |
-| Scan | 8 chains within 5% | 990 to 1,004 flops, spread 1.39%, 24 new flops stitched; the flush did not run (below) | `check_floorplan.sh` |
+| Kept wires | every net whose connections did not change | 88,305 nets byte for byte as in release 1.0; 909 changed nets and 580 kept nets over new cells routed again, 0 router markers | `eco1_wires.py`, the stage's route report |
+| Frozen layout, goals | ports, pins, pin order, outline, placement and clock tree kept; bounds from the cones | all kept but the 205 removed cells and the 24 new flops; 0 cells moved, 0 resized, 503 added (at most 810), 205 removed (at most 364), 1,674 nets rerouted (at most 2,850) | `signoff` frozen, goals |
+| Scan | 8 chains within 5%, all flushed | 990 to 1,004 flops, spread 1.39%, 24 new flops stitched into chains 4 to 7; all 8 chains flushed | `check_floorplan.sh`, `scan_flush.sh` |
+| Four-state reset | no control output unknown after reset, every release order | PASS on the patched RTL with ID 0x49510002 | `reset_xcheck.sh` |
+| Setup, func, SS | 0 ps | +16.6 ps (release 1.0: +17.2 ps), the same engine path | `signoff` slack |
+| Hold | 0 ps | met in both modes at SS, TT and FF, worst +6.4 ps at FF (release 1.0: +6.9 ps) | `signoff` slack |
+| Shift mode | 100 MHz | setup +26.3 ps at SS; hold met | `signoff` slack |
+| Slew, clocks | 320 ps; clock pins 60 ps at TT, port skew 50 ps | 0 pins over (worst 301.9 ps at SS); clock pins 49.6 ps; port skew 47.7 ps | `signoff` electrical, clocks |
+| DRC, routing, LVS | clean | 0 DRC markers in `signoff`'s windows (125 of 621), 0 routing-rule markers, 0 shorts or opens | `signoff` drc, routing, lvs |
 | Layout targets | as release 1.0 | floorplan, pins, keep-out, bit slices (0.000 um, 8.7 um), SLVT 0%, signal layers M2 to M7: PASS | `layout_targets.sh` |
-| Setup, func, SS | 0 ps | **-4.7 ps** on u_rst_sync/q to u_coef_store/u_queue_slice/q[97], 5 endpoints (miss) | `signoff` slack |
-| Hold | 0 ps | met in both modes at SS, TT and FF | `signoff` slack |
-| Slew | 320 ps | **14 pins over**, worst 385.5 ps on a new cell (miss); clock pins **61.0 ps** at TT against 60 (miss) | `signoff` electrical, clocks |
-| DRC, routing rules | clean | **4 DRC markers** (M4.S.2, M5.S.2) in `signoff`'s windows and **115 markers** of the technology rules, corner and end-of-line spacing and one short on M4 among them, between new and held wires (miss) | `signoff` drc, routing |
-| LVS | clean | **1 short**, clknet_5_19__leaf_clk_regs to u_regfile/net10371 (miss) | `signoff` lvs |
-| Netlist checks | equivalence with the new netlist, gate simulation, frozen layout, power, IR drop | **could not run**: 5 new nets carried names of start cells, which the Verilog reader refuses | `signoff` equiv, gatesim, frozen, power, ir |
-| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS on release 1.1's views, models within 1.61 ps, least margin +17.24 ps | `make chip` |
+| Power, IR drop | at most 2% per rail | 49.72 mW at SS on the workload (estimate); 0.81% VDD, 0.70% VSS (estimate) | `signoff` power, ir |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS on release 1.1's views (run R19): R0 and MY placed, routed with 0 violations, every chip path within budget at SS and FF (least margin +17.23 ps, hold of u_rx1's AHB inputs at FF), models within 1.61 ps of the ECO database's own port figures (24 of 24, tolerance 5 ps) | `make chip` |
 
-After run R17 the stage's cone copy names no new net after a start cell and
-writes the lockup latch's place in the chain file as `-`, the RTL patch
-drives the flag pipeline in a form that Icarus accepts, and the four-state
-reset check takes the expected ID (`XCHECK_ID`); that check passed on the
-patched RTL in every release order and failed with release 1.0's ID. The
-stage and the sign-off were not run again after these fixes.
+Slacks, power and IR drop through the SRAMs rest on their typical-only views,
+so they are estimates, as in release 1.0.
 
 ## Release 1.0: targets and results, run R15
 
@@ -169,13 +168,13 @@ run R15).
 
 The RTL was frozen at commit 13ed279. One change followed, at commit
 8b10c34, for the power-up handshake fault of review row R-17, which the
-four-state reset simulation showed (runs/reset_order.rst). A later RTL
+four-state reset simulation showed (run record Power-Up Reset Order). A later RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit message.
 
 ## Known weaknesses
 
-- Two mutants survive (runs/mutants.rst). One inverts the clock of the
+- Two mutants survive (run record Surviving Mutants). One inverts the clock of the
   pairing buffer's write-path clock gate, which moves the write-assembly
   capture by half a cycle while its data is stable, so no cycle-based test
   can see it. The other drops and restages a held AHB memory write one cycle
@@ -207,16 +206,18 @@ its commit message.
   the worst input paths of u_prof and u_corr0 would miss by 9.5 and 0.4 ps.
   The hold buffers on SRAM inputs are the second largest class (426 in run
   R15).
-- ECO 1 (release 1.1) is not signed off; its misses stand in
-  `signoff/pending` and in the release 1.1 table above. Holding the kept
-  wires as obstructions, the router applies no corner or end-of-line spacing
-  against them (115 markers in run R17), new wires couple to kept nets
-  (2,021 nets' capacitance changed in run R17a), and 542 kept nets over new
-  cells had to be routed again. The ECO's wire check shows the remaining
-  88,343 nets unchanged.
+- ECO 1 keeps the wires of every net whose connections did not change, but
+  not their neighbours: new wires routed beside kept ones change their
+  coupling (hold at FF moved by 0.5 ps on a kept path in run R19), and 580
+  kept nets whose low wires crossed new cells were routed again. The rules
+  that move or buffer a kept net's new loads (50 ps of slack, 150 ps of
+  driver slew, 25 um) were set from runs R17 and R18, not derived, and the
+  new nets' wire estimate in the placement step has no resistance; a slew
+  step with estimated wires follows it (the record of runs R18 and R19,
+  section 7).
 - Release 1.0's repair ECO draws every signal wire again along the held global route
   (27.8 minutes of detailed routing in R15). Keeping the old wires made
-  the router strip them and crash (runs/eco_incremental.rst). From the
+  the router strip them and crash (run record Incremental ECO on Run R7). From the
   repair's view to the final report setup fell by 10.2 ps and
   hold at FF by 3.1 ps in R15.
 - rst_n's and hresetn's input delays count from a reference register's clock
@@ -233,13 +234,17 @@ its commit message.
 
 The closure of runs R12 to R14 fixed each class of violation of run R9 at
 its cause, each with a record in `runs/`: constant logic in the multipliers
-(runs/constants.rst), the power-up reset order (runs/reset_order.rst), setup
-after the ECO (runs/setup.rst), hold buffers (runs/hold_buffers.rst, where
-run R14 set the ECO's hold margin to 10 ps and removed 1,383 buffers), the
-clock targets (runs/clock_targets.rst) and the mutant survivors
-(runs/mutants.rst). Run R15 rebuilt the block from a clean checkout with
-`make signoff` and passed. Runs R16 and R17 made ECO 1 on R15's database
-(runs/r17_eco1.rst); R17's sign-off of release 1.0 passed again, and that of
-the ECO failed. `signoff/pending` is empty, runs/signoff.csv
-holds R15's figures from `--record`, and the release run (`signoff run
-signoff/iqeq.toml --release`) is recorded in runs/r15_release.rst.
+(run record Constant Logic in the Multipliers), the power-up reset order
+(Power-Up Reset Order), setup after the ECO (Setup at SS after Routing), hold
+buffers (Hold Buffers by Class, where run R14 set the ECO's hold margin to
+10 ps and removed 1,383 buffers), the clock targets (Clock Targets of Run
+R9) and the mutant survivors (Surviving Mutants). Run R15 rebuilt the block
+from a clean checkout with `make signoff` and passed. Runs R16 and R17 made
+ECO 1 on R15's database and its sign-off failed; run R18 found the causes in
+R17's database and changed the stage, and run R19 built both releases from
+an empty build folder (the record of runs R18 and R19) and passed both
+sign-offs. `signoff/pending` is empty, runs/signoff.csv holds R15's figures
+for release 1.0 and R19's for release 1.1 from `--record`, and the release
+runs (`signoff run ... --release`) are recorded in the record of run R15 for
+release 1.0 and in the record of runs R18 and R19, section 6, for release
+1.1.
