@@ -21,7 +21,7 @@ ECO stage that they led to, and two runs of the changed stage:
 * **R19**, clean: a fresh clone with an empty build folder. ``make
   views-release`` at commit 4070d21 built release 1.0 from nothing (2 h 31
   min, 8 threads); the clone was then brought to commit 4087a99, whose
-  changes touch only ECO 1's scripts and sign-off files, and ``make -j2
+  changes touch no input of a release 1.0 stage, and ``make -j2
   signoff SIGNOFF_ARGS=--record`` found every release 1.0 stage up to date
   by its content hash, signed release 1.0 off again and built and signed
   off ECO 1 (section 6).
@@ -262,9 +262,19 @@ from the project's scripts in ``make signoff`` above. Release 1.0's release
 run stands in the record of run R15; its sign-off in R19 repeated R15's
 recorded figures.
 
+The picture runs/r19_eco1.png is ``make eco1-image`` on R18's final
+database, which is byte-identical to R19's, scaled to 800 pixels and 64
+colours with ImageMagick's ``convert``.
+
 7. Weak and Open
 ================
 
+* R19 built release 1.0 with ``make views-release`` and then ran ``make -j2
+  signoff`` in the same build folder, at a later commit that changed only
+  ECO 1's scripts, its sign-off configuration, the pending list and the
+  specification, none of them an input of a release 1.0 stage; one ``make
+  signoff`` from an empty folder, release 1.0's 2.5 hours included, was not
+  run for this release.
 * The rules of section 3 (50 ps, 150 ps, 25 um) were set from R17's and
   R18's misses, not derived; the bounds of section 4 hold whatever they
   pick.

@@ -20,10 +20,11 @@ whose connections did not change (88,305 nets, checked byte for byte),
 except 580 kept nets whose low wires crossed the new cells, which were
 routed again (the record of runs R18 and R19). Its database is run R19.
 
-**Release 1.1 is signed off.** In run R19, `make -j2 signoff` from an empty
-build folder built release 1.0 and ECO 1 and gave SIGNOFF PASS for both
-configurations (`signoff/iqeq.toml`: 27 checks; `signoff/iqeq_eco1.toml`:
-28 checks), and every project script passed on each. The release run of
+**Release 1.1 is signed off.** In run R19, a fresh clone with an empty build
+folder built release 1.0 with `make views-release`, and then `make -j2
+signoff` built ECO 1 and gave SIGNOFF PASS for both configurations
+(`signoff/iqeq.toml`: 27 checks; `signoff/iqeq_eco1.toml`: 28 checks), and
+every project script passed on each. The release run of
 the ECO's configuration (`signoff run signoff/iqeq_eco1.toml --release`,
 on R19's build from this repository's folder) gave SIGNOFF PASS iqeq_eco1
 with 30 checks, the lock and the record among them.
@@ -241,8 +242,8 @@ buffers (Hold Buffers by Class, where run R14 set the ECO's hold margin to
 R9) and the mutant survivors (Surviving Mutants). Run R15 rebuilt the block
 from a clean checkout with `make signoff` and passed. Runs R16 and R17 made
 ECO 1 on R15's database and its sign-off failed; run R18 found the causes in
-R17's database and changed the stage, and run R19 built both releases from
-an empty build folder (the record of runs R18 and R19) and passed both
+R17's database and changed the stage, and run R19 built both releases in an
+empty build folder (the record of runs R18 and R19) and passed both
 sign-offs. `signoff/pending` is empty, runs/signoff.csv holds R15's figures
 for release 1.0 and R19's for release 1.1 from `--record`, and the release
 runs (`signoff run ... --release`) are recorded in the record of run R15 for
