@@ -560,7 +560,8 @@ power               49.72 mW at SS on the workload against 49.69 mW
 
 Chains 0 to 3 are as in release 1.0 (section 8).
 
-Release 1.1 is signed off: in run R19 the ECO's sign-off passed every check
-in a build folder that began empty, and the release run of its configuration passed
-too (30 checks, the lock and the record among them). The chip takes release 1.1's views from
-``build/views_eco1``, and release 1.0's stay in ``build/views``.
+Release 1.1 is signed off: in run R19 the ECO's sign-off passed every check in
+a build folder that began empty, and the release run of its configuration
+passed too (30 checks, the lock and the record among them). The chip takes
+release 1.1's views from ``build/views_eco1``, and release 1.0's stay in
+``build/views``.
