@@ -61,7 +61,6 @@ ci-function:
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
--include flow/eco1.mk
 -include flow/reports.mk
 -include flow/chip.mk
 

@@ -4,16 +4,14 @@
 
 CHIP_REPO     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHIP_FLOW     := $(CHIP_REPO)/flow/chip
-# Release 1.1 (ECO 1) is the hand-off. Release 1.0's check takes
-# CHIP_VIEWS=build/views CHIP_DIR=build/chip CHIP_BLOCK_DB=.../eco/6_final.odb.
-CHIP_VIEWS    ?= $(CHIP_REPO)/build/views_eco1
-CHIP_DIR      ?= $(CHIP_REPO)/build/chip_eco1
+CHIP_VIEWS    ?= $(CHIP_REPO)/build/views
+CHIP_DIR      ?= $(CHIP_REPO)/build/chip
 CHIP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHIP_THREADS  ?= 3
 CHIP_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 # Signed-off database whose port timing the models are held against
-CHIP_BLOCK_DB   ?= $(CHIP_REPO)/build/flow/results/asap7/iqeq/eco1/6_final.odb
+CHIP_BLOCK_DB   ?= $(CHIP_REPO)/build/flow/results/asap7/iqeq/eco/6_final.odb
 CHIP_BLOCK_SPEF ?= $(basename $(CHIP_BLOCK_DB)).spef
 
 CHIP_ENV = CHIP_VIEWS_DIR=$(CHIP_VIEWS) CHIP_OUT=$(CHIP_DIR) PLATFORM_DIR=$(CHIP_PLATFORM)

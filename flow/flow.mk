@@ -200,32 +200,14 @@ SIGNOFF_JOBS    ?= $(FLOW_CORES)
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS    ?=
 
-# Release 1.0 and ECO 1 (release 1.1) are signed off each with the own
-# scripts on its own database and RTL, and make -j2 runs the two side by side.
-# The scripts run whatever the verdict, and a target fails if signoff or any
-# script does.
-ECO1_SCRIPT_ENV = SCAN_VARIANT=eco1 SCAN_WORK=build/scan_flush_eco1 \
-	XCHECK_RTL=build/eco1/src/rtl XCHECK_WORK=build/reset_xcheck_eco1 XCHECK_ID=49510002 LAYOUT_VARIANT=eco1
-
-.PHONY: signoff-release signoff-eco1
-
-signoff: signoff-release signoff-eco1
-
-signoff-release: views-release
+# The scripts run whatever the verdict, and the target fails if signoff or
+# any script does.
+signoff: views-release
 	@cd $(IQEQ_REPO) && status=0; \
 	$(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$$script || status=1; \
-	done; \
-	exit $$status
-
-signoff-eco1: eco1-views
-	@cd $(IQEQ_REPO) && status=0; \
-	$(SIGNOFF) run signoff/iqeq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco1 || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-		echo "signoff: $$script, ECO 1"; \
-		$(ECO1_SCRIPT_ENV) $$script || status=1; \
 	done; \
 	exit $$status
 

@@ -15,9 +15,10 @@ sys.path.insert(0, HERE)
 import iqeq_arith as arith
 import iqeq_model as model
 from iqeq_model import (CORE_RESET_MIN_CYCLES, FABRIC_RESET_MIN_HCLK,
-                        MEM_COEF, MEM_CORR, MEM_PROFILE, MEM_WIDTH, REG_CTRL,
-                        REG_DROP_COUNT, REG_ID, REG_LAMBDA, REG_MEM_ADDR,
-                        REG_MEM_CMD, REG_MEM_DATA, REG_SEQ_COUNT,
+                        FOLLOW_ID, FOLLOW_SAT_COUNT, MEM_COEF, MEM_CORR,
+                        MEM_PROFILE, MEM_WIDTH, REG_CTRL, REG_DROP_COUNT,
+                        REG_ID, REG_LAMBDA, REG_MEM_ADDR, REG_MEM_CMD,
+                        REG_MEM_DATA, REG_SAT_COUNT, REG_SEQ_COUNT,
                         REG_SKIP_COUNT, REG_STATUS, REG_UPDATE_COUNT)
 
 CASES_DIR = os.path.normpath(os.path.join(HERE, os.pardir, "tests", "cases"))
@@ -151,14 +152,21 @@ class Case:
 
     def read(self, addr, wait=0, blocking=False, expect=None, error=False,
              compare=True, either=False, hsize=2):
+        """A read, whose expected value may be a (low, high) range."""
         got, data = self.model.ahb_read(wait, addr, hsize, not blocking,
                                         compare, either)
         if got != "either" and got != error:
             self.fail("read of 0x%02X gave %s"
                       % (addr, "ERROR" if got else "OKAY"))
-        if expect is not None and data != expect:
-            self.fail("read of 0x%02X gives 0x%X, not 0x%X"
-                      % (addr, data, expect))
+        span = self.model.read_span
+        if expect is not None:
+            low, high = expect if isinstance(expect, tuple) else (expect,
+                                                                  expect)
+            if (data, data + span) != (low, high):
+                self.fail("read of 0x%02X gives 0x%X to 0x%X, not 0x%X to"
+                          " 0x%X" % (addr, data, data + span, low, high))
+        elif span:
+            return data, data + span
         return data
 
     def select(self, memory, address, blocking, wait=0):
@@ -226,15 +234,16 @@ class Case:
     # Resets and markers
     # ------------------------------------------------------------------------
 
-    def core_reset(self, wait=0, cycles=CORE_RESET_MIN_CYCLES, follow_up=0):
-        reset = self.model.core_reset(wait, cycles, follow_up)
+    def core_reset(self, wait=0, cycles=CORE_RESET_MIN_CYCLES, follow_up=0,
+                   target=FOLLOW_ID):
+        reset = self.model.core_reset(wait, cycles, follow_up, target)
         if follow_up:
             self.last_sample = None
         return reset
 
     def fabric_reset(self, wait=0, hclk_cycles=FABRIC_RESET_MIN_HCLK,
-                     follow_up=0):
-        reset = self.model.fabric_reset(wait, hclk_cycles, follow_up)
+                     follow_up=0, target=FOLLOW_ID):
+        reset = self.model.fabric_reset(wait, hclk_cycles, follow_up, target)
         if follow_up:
             self.last_sample = None
         return reset
@@ -269,9 +278,10 @@ class Case:
         return data
 
     def counters(self, wait=120, **expect):
-        """Read the four counters and compare with any given values."""
+        """Read the five counters and compare with any given values."""
         names = (("drop", REG_DROP_COUNT), ("seq", REG_SEQ_COUNT),
-                 ("skip", REG_SKIP_COUNT), ("update", REG_UPDATE_COUNT))
+                 ("skip", REG_SKIP_COUNT), ("update", REG_UPDATE_COUNT),
+                 ("sat", REG_SAT_COUNT))
         values = {}
         for name, register in names:
             values[name] = self.blocking_read(register, expect.get(name),
@@ -712,7 +722,8 @@ def case_reset_core():
         wait = first_edge - 3 - case.model.cycle
         if wait < 0:
             case.fail("reset edge %d already passed" % first_edge)
-        return case.core_reset(wait, follow_up=follow_up)
+        return case.core_reset(wait, follow_up=follow_up,
+                               target=FOLLOW_SAT_COUNT)
 
     def outcome(record):
         write = record["writeback"][0]
@@ -844,7 +855,7 @@ def case_reset_fabric():
         case.read(register, expect=value)
         items = stream_for(items, 4)
     items = stream_for(items, 4 * 40)
-    case.fabric_reset(follow_up=1)
+    case.fabric_reset(follow_up=1, target=FOLLOW_SAT_COUNT)
     case.read(REG_LAMBDA, expect=n)
     items = stream_for(items, 60)
     case.write(REG_MEM_DATA[0], 0x5A5A0001, either=True, cut=True)
@@ -871,7 +882,7 @@ def case_reset_fabric():
     case.write(REG_MEM_DATA[1], 0x00C0FFEE, either=True, cut=True)
     case.sample(*positives[10])
     case.core_reset(1)
-    case.fabric_reset(2, follow_up=2)
+    case.fabric_reset(2, follow_up=2, target=FOLLOW_SAT_COUNT)
     case.read(REG_LAMBDA, expect=model.LAMBDA_RESET, blocking=True)
     case.read(REG_CTRL, expect=0, blocking=True)
     case.read(REG_UPDATE_COUNT, expect=0, blocking=True)
@@ -961,8 +972,12 @@ def case_ahb_stream():
         lambda: case.read(REG_MEM_DATA[0]),
         lambda: case.read(REG_MEM_DATA[1]),
         lambda: case.read(REG_MEM_DATA[2], expect=0),
-        lambda: case.read(0x28, error=True),
+        lambda: case.read(REG_SAT_COUNT, expect=0),
+        lambda: case.write(REG_SAT_COUNT, 0xFFFFFFFF),
+        lambda: case.read(REG_SAT_COUNT, expect=0),
         lambda: case.read(0x2C, error=True),
+        lambda: case.write(0x2C, 5, error=True),
+        lambda: case.read(REG_SAT_COUNT + 2, error=True),
         lambda: case.read(REG_ID + 2, error=True),
         lambda: case.write(0x40, 5, error=True),
         lambda: case.write(0x1FFFC, 5, error=True),
@@ -1184,9 +1199,9 @@ def host_writes_against_writebacks(case):
     # counters cleared by writes, then a short symbol whose outputs carry
     # every updated W
     for register in (REG_DROP_COUNT, REG_SEQ_COUNT, REG_SKIP_COUNT,
-                     REG_UPDATE_COUNT):
+                     REG_UPDATE_COUNT, REG_SAT_COUNT):
         case.write(register, 0xFFFFFFFF, blocking=True)
-    case.counters(wait=0, drop=0, seq=0, skip=0, update=0)
+    case.counters(wait=0, drop=0, seq=0, skip=0, update=0, sat=0)
     case.mark()
     groups = sorted({((2048 - k) % 2048) >> 3 for k in bins})
     case.stream(short_symbol(values, [0] + groups, bins))
@@ -1319,6 +1334,178 @@ def newton_remainder(trace):
     return total % (1 << drop) - (1 << (drop - 1))
 
 
+# ----------------------------------------------------------------------------
+# Saturation edges, SAT_COUNT clears and the clear sweep
+# ----------------------------------------------------------------------------
+
+# Filter sums carry 27 fraction bits, so one output LSB is 4096 of them.
+SUM_LSB = 1 << arith.W_FRAC
+SUM_HALF = SUM_LSB // 2
+
+# With x(k) = (a, b) and x(-k) = (c, d), row 1 gives Re y1 = 4096 a + c and
+# Im y1 = 4096 b - d, and row 2 gives the same sums for y2.
+SAT_ROW1 = [4096, 0, 1, 0, 0, 0, 0, 0]
+SAT_ROW2 = [0, 0, 0, 0, 4096, 0, 1, 0]
+
+# (sign of 4096 u, sign of v, I or Q) of each output component, in the
+# order eq_pos_i, eq_pos_q, eq_neg_i, eq_neg_q
+SAT_FORMS = ((1, 1, 0), (1, -1, 1), (1, 1, 0), (-1, 1, 1))
+
+#   sum of one component                  saturates
+SAT_EDGES = [
+    (32767 * SUM_LSB + SUM_HALF - 1,       False),
+    (32767 * SUM_LSB + SUM_HALF,           True),    # tie, rounds to 32768
+    (32766 * SUM_LSB + SUM_HALF,           False),   # tie, rounds to 32766
+    (32768 * SUM_LSB,                      True),
+    (-32768 * SUM_LSB,                     False),
+    (-32768 * SUM_LSB - SUM_HALF,          False),   # tie, rounds to -32768
+    (-32768 * SUM_LSB - SUM_HALF - 1,      True),
+    (-32769 * SUM_LSB - SUM_HALF,          True),    # tie, rounds to -32770
+]
+SAT_FIRST_BIN = 100
+SAT_SPACING = (4, 5, 4, 7, 4, 4, 6, 9)
+SAT_CLEAR_DATA = (0x00000000, 0xFFFFFFFF, 0x0000FFFF, 0x00010000,
+                  0xA5A5C3C3, 0x00000001)
+
+# Each sweep step streams a saturating pair every 4 cycles across a clearing
+# write. The steps move stream and write together by one cycle against hclk,
+# so in one step of every four a pair falls in the cycle in which the write
+# lands.
+SWEEP_STEPS = 8
+SWEEP_LEAD = 48
+SWEEP_TAIL = 48
+
+
+def edge_inputs(component, total):
+    """x(k) and x(-k) that give one output component the sum total."""
+    sign_u, sign_v, part = SAT_FORMS[component]
+    middle = clip16(int(round(total / float(sign_u * SUM_LSB))))
+    for u in sorted(range(middle - 4, middle + 5),
+                    key=lambda value: abs(value - middle)):
+        v = (total - sign_u * SUM_LSB * u) * sign_v
+        if -32768 <= u <= 32767 and -32768 <= v <= 32767:
+            if part == 0:
+                return (u, 0), (v, 0)
+            return (0, u), (0, v)
+    raise AssertionError("no inputs for sum %d of component %d"
+                         % (total, component))
+
+
+def edge_pairs():
+    """(k, W, x(k), x(-k), saturates) for every component and edge."""
+    pairs = []
+    for component in range(4):
+        w = SAT_ROW1 if component < 2 else SAT_ROW2
+        for position, (total, saturates) in enumerate(SAT_EDGES):
+            k = SAT_FIRST_BIN + 8 * component + position
+            x_pos, x_neg = edge_inputs(component, total)
+            sums = list(arith.filter_sums(w, x_pos, x_neg))
+            sums[3] = -sums[3]
+            wanted = [0, 0, 0, 0]
+            wanted[component] = total
+            if sums != wanted or model.output_saturates(
+                    w, x_pos, x_neg) != saturates:
+                raise AssertionError("edge pair %d gives sums %s" % (k, sums))
+            pairs.append((k, w, x_pos, x_neg, saturates))
+    return pairs
+
+
+def edge_images(case, edges):
+    """Bin -2048 and the whole buffer groups that hold the images."""
+    values = {}
+    for k, _, _, x_neg, _ in edges:
+        values[-k] = x_neg
+    groups = sorted({((2048 - k) % 2048) >> 3 for k, _, _, _, _ in edges})
+    items = [(-2048, (0, 0))]
+    for group in groups:
+        for position in range(8 * group, 8 * group + 8):
+            index = position - 2048
+            if index != -2048:
+                items.append((index, values.get(index, (0, 0))))
+    case.stream(items)
+
+
+def resend(case, edges, spacing=4):
+    """Bin -2048, then the given edge pairs in ascending order."""
+    case.sample(-2048, (0, 0))
+    return case.stream([(k, x_pos) for k, _, x_pos, _, _ in edges], spacing)
+
+
+def saturation_edges(case, edges):
+    case.write_pairs({k: w for k, w, _, _, _ in edges}, {})
+    case.configure(ctrl=0)
+    case.mark()
+    edge_images(case, edges)
+
+    # one pair at a time
+    count = case.model.saturation_value("saturation edges")
+    for k, _, x_pos, _, saturates in edges:
+        if case.sample(k, x_pos)["saturated"] != saturates:
+            case.fail("edge pair %d saturates the other way" % k)
+        count += saturates
+        case.blocking_read(REG_SAT_COUNT, expect=count, wait=20)
+
+    # all of them again at uneven spacing
+    records = resend(case, edges,
+                     lambda position: SAT_SPACING[position % len(SAT_SPACING)])
+    count += sum(1 for record in records if record["saturated"])
+    case.blocking_read(REG_SAT_COUNT, expect=count, wait=20)
+
+
+def saturation_clears(case, edges):
+    saturating = [e for e in edges if e[4]]
+    count = case.model.saturation_value("SAT_COUNT clears")
+
+    # refused writes leave the count
+    case.mark()
+    case.write(REG_SAT_COUNT, 0, hsize=1, blocking=True, error=True)
+    case.write(REG_SAT_COUNT + 2, 0, blocking=True, error=True)
+    case.write(0x2C, 0, blocking=True, error=True)
+    case.read(0x2C, blocking=True, error=True)
+    case.blocking_read(REG_SAT_COUNT, expect=count)
+
+    # any write data clears, and counting goes on from 0
+    for position, data in enumerate(SAT_CLEAR_DATA):
+        chosen = saturating[position:2 * position + 1]
+        resend(case, chosen)
+        case.blocking_read(REG_SAT_COUNT, expect=count + len(chosen),
+                           wait=20)
+        case.write(REG_SAT_COUNT, data, blocking=True)
+        case.blocking_read(REG_SAT_COUNT, expect=0)
+        count = 0
+
+
+def clear_sweep(case, edges):
+    saturating = [e for e in edges if e[4]]
+    case.mark()
+    case.idle()
+    start = case.model.cycle + 8
+    for step in range(SWEEP_STEPS):
+        k, _, x_pos, _, _ = saturating[step % len(saturating)]
+        first = start + step % 4
+        case.sample(-2048, (0, 0), wait=first - case.model.cycle)
+        issue = first + SWEEP_LEAD + 2
+        cycles = range(first + 4, issue + SWEEP_TAIL, 4)
+        earlier = None
+        for cycle in cycles:
+            if earlier is None and cycle > issue:
+                earlier = case.model.saturated[0]
+                case.write(REG_SAT_COUNT, SAT_CLEAR_DATA[step % 6],
+                           wait=issue - case.model.cycle)
+            case.sample(k, x_pos, wait=cycle - case.model.cycle)
+        read = cycles[-1] + 8
+        low, high = case.read(REG_SAT_COUNT, wait=read - case.model.cycle)
+        # A pair that ignored the clear it meets would leave at least
+        # earlier + 1 + low, so that value must lie above the range.
+        if not low < high < earlier + 1 + low:
+            case.fail("sweep step %d: range %d to %d after %d"
+                      % (step, low, high, earlier))
+        start = read + 24
+    case.idle()
+    case.write(REG_SAT_COUNT, 0, blocking=True)
+    case.blocking_read(REG_SAT_COUNT, expect=0)
+
+
 def case_extremes():
     case = Case("extremes", 808)
     rng = case.random
@@ -1392,6 +1579,7 @@ def case_extremes():
         case.mark()
         values = make(round_index)
         case.stream(negative_half(values) + positive_bins(values, pairs))
+        case.counters()
 
     traces = [r["update"]["trace"] for r in case.model.samples
               if r.get("update")]
@@ -1419,6 +1607,12 @@ def case_extremes():
     for pair in pairs:
         case.check_word(MEM_COEF, pair, wait=100 if pair == pairs[0] else 0)
         case.check_word(MEM_CORR, pair)
+
+    edges = edge_pairs()
+    saturation_edges(case, edges)
+    saturation_clears(case, edges)
+    clear_sweep(case, edges)
+    case.counters()
     case.finish()
     return case
 
@@ -1592,13 +1786,20 @@ CDC_BOTH = ((6, 1), (14, 4), (22, 8), (30, 13), (38, 20))
 CDC_HELD_OFFSETS = range(6, 46, 4)
 CDC_HELD_CYCLES = 160
 
+# W11 and W12 of 2 on one pair saturate its eq_pos often, so that the
+# follow-up reads of SAT_COUNT after a fabric reset find a count.
+CDC_GAIN_PAIR = 5
+CDC_GAIN = [8191, 0, 8191, 0, 0, 0, 4096, 0]
+
 
 def case_cdc_sweep():
     case = Case("cdc_sweep", 1111)
     rng = case.random
     pairs = list(range(0, 8))
     case.power_on(n=6, ctrl=0)
-    case.write_pairs({k: IDENTITY for k in pairs}, {})
+    coefficients = {k: IDENTITY for k in pairs}
+    coefficients[CDC_GAIN_PAIR] = CDC_GAIN
+    case.write_pairs(coefficients, {})
     case.idle()
 
     def make():
@@ -1645,10 +1846,11 @@ def case_cdc_sweep():
                   blocking=True)
         case.last_sample = None
 
-    # core resets, with a follow-up read where the transfer in flight has
-    # certainly ended by its edge
+    # core resets, with a follow-up read of ID or SAT_COUNT where the
+    # transfer in flight has certainly ended by its edge
     case.mark()
-    follow_ups = {1: 0, 2: 0, 3: 0}
+    targets = (FOLLOW_ID, FOLLOW_SAT_COUNT)
+    follow_ups = {(k, target): 0 for k in (1, 2, 3) for target in targets}
     for offset in CDC_CORE_OFFSETS:
         fill(case.model.cycle + 8)
         issue = case.model.cycle
@@ -1658,24 +1860,32 @@ def case_cdc_sweep():
         choices = [1 + (offset + step) % 3 for step in range(3)]
         follow_up = next((k for k in choices if case.model.follow_up_clear(
             wait, CORE_RESET_MIN_CYCLES, k)), 0)
+        target = targets[(offset // 3) % 2] if follow_up else FOLLOW_ID
         if follow_up:
-            follow_ups[follow_up] += 1
-        case.core_reset(wait, follow_up=follow_up)
+            follow_ups[follow_up, target] += 1
+        case.core_reset(wait, follow_up=follow_up, target=target)
         settle(0 if follow_up else CORE_RESET_MIN_CYCLES + 4)
     if not all(follow_ups.values()):
-        case.fail("core reset follow-up reads by K: %s" % follow_ups)
+        case.fail("core reset follow-up reads by K and target: %s"
+                  % follow_ups)
     case.notes = {"core_follow_ups": follow_ups}
 
-    # fabric resets
+    # fabric resets, which keep SAT_COUNT
     case.mark()
+    counts = set()
     for offset in CDC_FABRIC_OFFSETS:
         fill(case.model.cycle + 8)
         issue = case.model.cycle
         in_flight(True)
         fill(issue + offset)
         wait = issue + offset - case.model.cycle
-        case.fabric_reset(wait, follow_up=1 + offset % 3)
+        target = targets[(offset // 3) % 2]
+        if target == FOLLOW_SAT_COUNT:
+            counts.add(case.model.saturation_value("fabric reset"))
+        case.fabric_reset(wait, follow_up=1 + offset % 3, target=target)
         settle()
+    if len(counts - {0}) < 4:
+        case.fail("SAT_COUNT at the fabric resets: %s" % sorted(counts))
 
     # both, the core reset first
     case.mark()
@@ -1686,7 +1896,8 @@ def case_cdc_sweep():
         fill(issue + offset)
         wait = issue + offset - case.model.cycle
         case.core_reset(wait)
-        case.fabric_reset(distance - 1, follow_up=1 + number % 3)
+        case.fabric_reset(distance - 1, follow_up=1 + number % 3,
+                          target=targets[number % 2])
         settle()
         case.read(REG_CTRL, expect=0, blocking=True)
 
@@ -1712,6 +1923,50 @@ def case_cdc_sweep():
 
 
 # ----------------------------------------------------------------------------
+# sat_stop: SAT_COUNT runs into 0xFFFF and stays there
+# ----------------------------------------------------------------------------
+
+# Each round is bin -2048 and eight saturating pairs, two on each output
+# component, so every round adds 8.
+SAT_STOP_ROUNDS = 8191
+SAT_STOP_AFTER = 32
+
+
+def case_sat_stop():
+    case = Case("sat_stop", 1212)
+    edges = [e for e in edge_pairs() if e[4]][::2]
+    case.power_on(ctrl=0)
+    case.write_pairs({k: w for k, w, _, _, _ in edges}, {})
+    case.idle()
+    case.mark()
+    edge_images(case, edges)
+
+    def rounds(count):
+        for _ in range(count):
+            resend(case, edges)
+
+    # 0xFFF8, then one short of the stop, at the stop, and past it
+    rounds(SAT_STOP_ROUNDS)
+    case.counters(wait=20, sat=8 * SAT_STOP_ROUNDS)
+    resend(case, edges[:7])
+    case.blocking_read(REG_SAT_COUNT, expect=model.COUNT_MAX, wait=20)
+    rounds(1)
+    case.blocking_read(REG_SAT_COUNT, expect=model.COUNT_MAX, wait=20)
+    case.mark()
+    rounds(SAT_STOP_AFTER)
+    case.counters(wait=20, drop=0, skip=0, update=0,
+                  sat=model.COUNT_MAX)
+
+    # a write of 0xFFFF still clears
+    case.write(REG_SAT_COUNT, 0x0000FFFF, blocking=True)
+    case.blocking_read(REG_SAT_COUNT, expect=0)
+    rounds(1)
+    case.blocking_read(REG_SAT_COUNT, expect=len(edges), wait=20)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1728,6 +1983,7 @@ CASES = [
     ("convergence", case_convergence, check_convergence, 0),
     ("dropout", case_dropout, check_dropout, 0),
     ("cdc_sweep", case_cdc_sweep, None, 0),
+    ("sat_stop", case_sat_stop, None, 0),
 ]
 
 

@@ -62,9 +62,10 @@ REG_SKIP_COUNT = 0x18
 REG_UPDATE_COUNT = 0x1C
 REG_MEM_ADDR = 0x20
 REG_MEM_CMD = 0x24
+REG_SAT_COUNT = 0x28
 REG_MEM_DATA = (0x30, 0x34, 0x38, 0x3C)
 
-ID_VALUE = 0x49510001
+ID_VALUE = 0x49510002
 LAMBDA_RESET = 6
 COUNT_MAX = 0xFFFF
 
@@ -77,7 +78,7 @@ COUNTERS = {
 COUNTER_REGISTER = {name: register for register, name in COUNTERS.items()}
 
 REGISTERS = {REG_ID, REG_CTRL, REG_LAMBDA, REG_STATUS, REG_MEM_ADDR,
-             REG_MEM_CMD} | set(COUNTERS) | set(REG_MEM_DATA)
+             REG_MEM_CMD, REG_SAT_COUNT} | set(COUNTERS) | set(REG_MEM_DATA)
 
 MEM_COEF = 0
 MEM_CORR = 1
@@ -102,7 +103,15 @@ OP_END = 0x0F
 
 END_CYCLES = 200
 WAIT_MAX = (1 << 24) - 1
+SPAN_MAX = 0xFFFF
 INFINITE = float("inf")
+
+# Follow-up read after a reset
+FOLLOW_ID = 0
+FOLLOW_SAT_COUNT = 1
+
+# Saturation events kept for a later clear of SAT_COUNT
+SAT_EVENTS_KEPT = 16
 
 
 class ModelError(Exception):
@@ -128,7 +137,9 @@ def encode_output(record):
 
 
 def ahb_payload(addr, data, error, compare, nonblocking, hsize, either=False,
-                cut=False):
+                cut=False, span=0):
+    if not 0 <= span <= SPAN_MAX:
+        raise ModelError("read span %d out of range" % span)
     payload = addr & 0x1FFFF
     payload |= (data & 0xFFFFFFFF) << 32
     payload |= int(error) << 64
@@ -137,11 +148,22 @@ def ahb_payload(addr, data, error, compare, nonblocking, hsize, either=False,
     payload |= (hsize & 7) << 67
     payload |= int(either) << 70
     payload |= int(cut) << 71
+    payload |= span << 72
     return payload
 
 
-def reset_payload(cycles, follow_up):
-    return (cycles & 0xFFFF) | ((follow_up & 0xF) << 16)
+def reset_payload(cycles, follow_up, target=FOLLOW_ID, data=0):
+    payload = (cycles & 0xFFFF) | ((follow_up & 0xF) << 16)
+    payload |= (target & 1) << 20
+    payload |= (data & 0xFFFF) << 32
+    return payload
+
+
+def output_saturates(w, x_pos, x_neg):
+    """Whether the output rounding saturates any of the four components."""
+    re_y1, im_y1, re_y2, im_y2 = arith.filter_sums(w, x_pos, x_neg)
+    return any(arith.overflows(value, arith.W_FRAC, arith.X_WIDTH)
+               for value in (re_y1, im_y1, re_y2, -im_y2))
 
 
 # ----------------------------------------------------------------------------
@@ -237,6 +259,7 @@ class IqeqModel:
 
         # stimulus
         self.ops = []
+        self.read_span = 0
         self.outputs = []
         self.samples = []
         self.cycle = 0
@@ -292,6 +315,9 @@ class IqeqModel:
         self.ctrl = 0
         self.n = LAMBDA_RESET
         self.counts = {name: 0 for name in COUNTERS.values()}
+        self.saturated = [0, 0]
+        self.sat_events = []
+        self.sat_clear = None
         self.mem_addr = 0
         self.mem_data = 0
         self.mem_unknown = set()
@@ -617,9 +643,11 @@ class IqeqModel:
 
         values = None
         errors = None
+        saturated = None
         if coef_word is not None and x_neg is not None:
             w = arith.unpack_coef(coef_word)
             values = arith.filter_pair(w, (i, q), x_neg)
+            saturated = output_saturates(w, (i, q), x_neg)
             if code_pos is not None and code_neg is not None:
                 slice_pos = arith.slice_bin(code_pos, values[0], values[1])
                 slice_neg = arith.slice_bin(code_neg, values[2], values[3])
@@ -655,6 +683,7 @@ class IqeqModel:
         record["image"] = x_neg
         record["codes"] = (code_pos, code_neg)
         record["outputs"] = values
+        record["saturated"] = saturated
         record["errors"] = errors
         record["dispatched"] = dispatch
         record["skipped"] = skip
@@ -665,6 +694,10 @@ class IqeqModel:
         if dispatch is not False:
             self.dispatch(record, k, i, q, x_neg, coef_word, errors,
                           capture, accept, dispatch)
+
+        if saturated is not False:
+            self.count_saturation(None if saturated is None else 1,
+                                  capture + LATENCY_CYCLES)
 
         output = Output(line, k, self.now(capture + OUTPUT_EDGE_OFFSET),
                         values, record)
@@ -746,16 +779,76 @@ class IqeqModel:
                    "%s count" % name)
 
     # ------------------------------------------------------------------------
+    # Saturation counter
+    # ------------------------------------------------------------------------
+
+    # SAT_COUNT is kept as a range of values. The edge of each event is
+    # exact, but a clearing write lands anywhere in its window, so events
+    # inside that window may fall on either side of the clear.
+
+    def clear_side(self, edge):
+        """'before', 'after' or 'either' against the last clear.
+
+        An event in the cycle in which the clear takes effect counts after it.
+        """
+        if self.sat_clear is None:
+            return "after"
+        epoch, low, high, closes = self.sat_clear
+        if closes:
+            if edge[0] > epoch:
+                return "after"
+        elif self.certain((epoch, high), edge, 0):
+            return "after"
+        if self.certain(edge, (epoch, low), 1):
+            return "before"
+        return "either"
+
+    def add_saturation(self, count, amount, side):
+        if count is None or amount is None:
+            return None
+        low, high = count
+        if side == "after":
+            low += amount
+        if side != "before":
+            high += amount
+        return [min(COUNT_MAX, low), min(COUNT_MAX, high)]
+
+    def count_saturation(self, amount, edge):
+        self.touch(("reg", REG_SAT_COUNT), edge, edge, "saturation count")
+        event = (self.epoch, edge)
+        self.sat_events.append((event, amount))
+        del self.sat_events[:-SAT_EVENTS_KEPT]
+        self.saturated = self.add_saturation(self.saturated, amount,
+                                             self.clear_side(event))
+
+    def clear_saturation(self, transfer, blocking):
+        low, high = transfer.land
+        if blocking:
+            high = low
+        self.sat_clear = (self.epoch, low, high, blocking)
+        count = [0, 0]
+        for event, amount in self.sat_events:
+            count = self.add_saturation(count, amount,
+                                        self.clear_side(event))
+        self.saturated = count
+
+    def saturation_value(self, what):
+        if self.saturated is None or \
+                self.saturated[0] != self.saturated[1]:
+            raise ModelError("%s: SAT_COUNT not known exactly" % what)
+        return self.saturated[0]
+
+    # ------------------------------------------------------------------------
     # Resets
     # ------------------------------------------------------------------------
 
-    def core_reset(self, wait, cycles, follow_up=0):
+    def core_reset(self, wait, cycles, follow_up=0, target=FOLLOW_ID):
         if not CORE_RESET_MIN_CYCLES <= cycles <= 0xFFFF:
             raise ModelError("core reset length %d out of range" % cycles)
-        if not 0 <= follow_up <= 3:
-            raise ModelError("follow-up read K = %d out of range" % follow_up)
+        self.check_follow_up(follow_up, target)
         s = self.start(wait)
-        self.add_op(OP_CORE_RESET, wait, reset_payload(cycles, follow_up))
+        self.add_op(OP_CORE_RESET, wait,
+                    reset_payload(cycles, follow_up, target))
         self.cycle = s + 1
         reset = CoreReset(self.epoch, s + 1, s + cycles + 1)
         first_edge = self.now(reset.first_edge)
@@ -816,18 +909,21 @@ class IqeqModel:
         self.estimate += 2
         if follow_up:
             self.follow_up_read(OP_CORE_RESET, follow_up,
-                                reset.first_high - 1)
+                                reset.first_high - 1, target=target)
         return reset
 
-    def fabric_reset(self, wait, hclk_cycles, follow_up=0):
+    def fabric_reset(self, wait, hclk_cycles, follow_up=0,
+                     target=FOLLOW_ID):
         if not FABRIC_RESET_MIN_HCLK <= hclk_cycles <= 0xFFFF:
             raise ModelError("fabric reset length %d out of range"
                              % hclk_cycles)
-        if not 0 <= follow_up <= 3:
-            raise ModelError("follow-up read K = %d out of range" % follow_up)
+        self.check_follow_up(follow_up, target)
+        data = 0
+        if target == FOLLOW_SAT_COUNT:
+            data = self.saturation_value("follow-up read of SAT_COUNT")
         s = self.start(wait)
         self.add_op(OP_FABRIC_RESET, wait,
-                    reset_payload(hclk_cycles, follow_up))
+                    reset_payload(hclk_cycles, follow_up, target, data))
         self.cycle = s + 1
         # hresetn falls right after the first hclk edge after the op cycle
         fall = (s + 1, s + HCLK_CYCLES)
@@ -863,8 +959,17 @@ class IqeqModel:
         self.estimate += 2
         if follow_up:
             self.follow_up_read(OP_FABRIC_RESET, follow_up, release[0],
-                                release[1])
+                                release[1], target)
         return reset
+
+    @staticmethod
+    def check_follow_up(follow_up, target):
+        if not 0 <= follow_up <= 3:
+            raise ModelError("follow-up read K = %d out of range" % follow_up)
+        if target not in (FOLLOW_ID, FOLLOW_SAT_COUNT):
+            raise ModelError("follow-up target %r unknown" % target)
+        if target != FOLLOW_ID and not follow_up:
+            raise ModelError("follow-up target given without a follow-up")
 
     def unknown_effect(self, transfer):
         """MEM_DATA lanes that a cut or either-way write may have set."""
@@ -929,8 +1034,9 @@ class IqeqModel:
         return True
 
     def follow_up_read(self, kind, follow_up, release_low,
-                       release_high=None):
-        """Read of ID at the K-th hclk edge after the reset input rises.
+                       release_high=None, target=FOLLOW_ID):
+        """Read of ID or SAT_COUNT at the K-th hclk edge after the reset
+        input rises.
 
         The testbench holds the read for that edge and fails when the bus is
         still busy there, so every earlier transfer must have ended.
@@ -938,6 +1044,10 @@ class IqeqModel:
         if release_high is None:
             release_high = release_low
         address = self.follow_up_address(follow_up, release_low, release_high)
+        if target == FOLLOW_SAT_COUNT:
+            self.add_window(("reg", REG_SAT_COUNT), address[0] + LAND_MIN,
+                            address[0] + LAND_MIN, True,
+                            "follow-up read of SAT_COUNT")
         if kind == OP_CORE_RESET:
             if not self.bus_free_by(address[0]):
                 raise AmbiguityError("bus may be busy at the follow-up read"
@@ -1109,9 +1219,12 @@ class IqeqModel:
         s, transfer, outcome = self.bus_op(wait, addr, False, nonblocking,
                                            either, cut)
         data = 0
+        span = 0
         error = outcome == "error" or not self.valid_access(addr, hsize)
         if not error:
             data = self.apply_read(transfer, not nonblocking, addr)
+            if isinstance(data, tuple):
+                data, span = data[0], data[1] - data[0]
             if outcome == "either" and addr != REG_ID:
                 data = None
             if data is None:
@@ -1119,9 +1232,11 @@ class IqeqModel:
                     raise ModelError("read of 0x%02X returns an unknown value"
                                      % addr)
                 data = 0
+        compare = compare and not error
+        self.read_span = span if compare else 0
         self.add_op(OP_AHB_READ, wait,
-                    ahb_payload(addr, data, error, compare and not error,
-                                nonblocking, hsize, either, cut))
+                    ahb_payload(addr, data, error, compare, nonblocking,
+                                hsize, either, cut, self.read_span))
         self.bus_finish(s, transfer, nonblocking, False)
         return ("either" if either and outcome != "clear" else error), data
 
@@ -1141,6 +1256,8 @@ class IqeqModel:
         elif addr in COUNTERS:
             self.register_window(("reg", addr), transfer, blocking, what)
             self.counts[COUNTERS[addr]] = 0
+        elif addr == REG_SAT_COUNT:
+            self.clear_saturation(transfer, blocking)
         elif addr == REG_MEM_ADDR:
             self.mem_addr = data & MEM_ADDR_MASK
         elif addr == REG_MEM_CMD:
@@ -1205,6 +1322,9 @@ class IqeqModel:
         if addr in COUNTERS:
             self.register_window(("reg", addr), transfer, blocking, what)
             return self.counts[COUNTERS[addr]]
+        if addr == REG_SAT_COUNT:
+            self.register_window(("reg", addr), transfer, blocking, what)
+            return None if self.saturated is None else tuple(self.saturated)
         if addr == REG_MEM_ADDR:
             return self.mem_addr
         if addr == REG_MEM_CMD:
@@ -1223,6 +1343,8 @@ class IqeqModel:
         for windows in self.windows.values():
             for window in windows:
                 window.closes_epoch = True
+        if self.sat_clear is not None:
+            self.sat_clear = self.sat_clear[:3] + (True,)
         self.transfers = []
 
     def idle_wait(self, wait):
@@ -1318,10 +1440,14 @@ def replay(words, **options):
             if model.ops[-1] != word:
                 raise ModelError("line %d: recorded response differs from"
                                  " the model" % position)
-        elif opcode == OP_CORE_RESET:
-            model.core_reset(wait, payload & 0xFFFF, (payload >> 16) & 0xF)
-        elif opcode == OP_FABRIC_RESET:
-            model.fabric_reset(wait, payload & 0xFFFF, (payload >> 16) & 0xF)
+        elif opcode in (OP_CORE_RESET, OP_FABRIC_RESET):
+            reset = model.core_reset if opcode == OP_CORE_RESET \
+                else model.fabric_reset
+            reset(wait, payload & 0xFFFF, (payload >> 16) & 0xF,
+                  (payload >> 20) & 1)
+            if model.ops[-1] != word:
+                raise ModelError("line %d: recorded follow-up read differs"
+                                 " from the model" % position)
         elif opcode == OP_AHB_IDLE_WAIT:
             model.idle_wait(wait)
         elif opcode == OP_MARK:

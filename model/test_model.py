@@ -54,6 +54,17 @@ def reference_filter(w, x_pos, x_neg):
     return tuple(quantize(v, 15, 16) for v in (y1[0], y1[1], neg[0], neg[1]))
 
 
+def reference_saturates(w, x_pos, x_neg):
+    """Whether any output, rounded to 15 fraction bits, leaves Q1.15."""
+    w = scaled(w, 12)
+    u1 = tuple(scaled(x_pos, 15))
+    u2 = conj(tuple(scaled(x_neg, 15)))
+    y1 = cadd(cmul((w[0], w[1]), u1), cmul((w[2], w[3]), u2))
+    y2 = cadd(cmul((w[4], w[5]), u1), cmul((w[6], w[7]), u2))
+    return any(not -32768 <= quantize(v, 15, 40) <= 32767
+               for v in (y1[0], y1[1], y2[0], -y2[1]))
+
+
 def reference_update(w, p, x_pos, x_neg, e_pos, e_neg, n):
     p11, p22, p12r, p12i = scaled(p, 15)
     p12 = (p12r, p12i)
@@ -559,6 +570,127 @@ def test_reset_minimum_lengths():
         except model.ModelError:
             continue
         raise AssertionError("reset shorter than its minimum accepted")
+
+
+# ----------------------------------------------------------------------------
+# Saturation counter
+# ----------------------------------------------------------------------------
+
+SAT_W = [8191, 0, 8191, 0, 0, 0, 4096, 0]
+
+
+def saturating_model():
+    """Pairs 1 to 15 with W11 = W12 = 2, CTRL = 0 and one stored half."""
+    m = loaded_model([])
+    gain = arith.pack_coef(SAT_W)
+    for k in range(1, 16):
+        write_word(m, model.MEM_COEF, k, gain)
+    m.ahb_write(0, model.REG_CTRL, 0)
+    m.idle_wait(0)
+    negative_half(m)
+    return m
+
+
+def test_saturation_flag():
+    import gen_cases
+    for k, w, x_pos, x_neg, saturates in gen_cases.edge_pairs():
+        assert model.output_saturates(w, x_pos, x_neg) == saturates, k
+        assert reference_saturates(w, x_pos, x_neg) == saturates, k
+    generator = random.Random(77)
+    extremes = (-32768, -32767, -16384, 0, 16383, 32767)
+    seen = set()
+    for _ in range(2000):
+        w = [generator.choice((-8192, -4096, 0, 4096, 8191,
+                               generator.randint(-8192, 8191)))
+             for _ in range(8)]
+        x_pos = (generator.choice(extremes), generator.choice(extremes))
+        x_neg = (generator.choice(extremes), generator.choice(extremes))
+        got = model.output_saturates(w, x_pos, x_neg)
+        assert got == reference_saturates(w, x_pos, x_neg), (w, x_pos, x_neg)
+        seen.add(got)
+    assert seen == {False, True}
+
+
+def test_exact_limit_not_counted():
+    # W = I passes -1 - j through exactly, and Im y2 = -1 saturates eq_neg_q
+    identity = [4096, 0, 0, 0, 0, 0, 4096, 0]
+    assert not model.output_saturates(identity, (-32768, -32768), (0, 0))
+    assert not model.output_saturates(identity, (32767, 32767), (0, 0))
+    assert model.output_saturates([0, 0, 0, 0, 4096, 0, 0, 0],
+                                  (0, -32768), (0, 0))
+    assert not model.output_saturates([0, 0, 0, 0, 4096, 0, 0, 0],
+                                      (0, 32767), (0, 0))
+
+
+def test_sat_count_edge_and_stop():
+    m = saturating_model()
+    m.sample(3, 1, 20000, 0)
+    record = m.sample(3, 2, 100, 0)
+    assert m.samples[-2]["saturated"] and not record["saturated"]
+    assert m.saturated == [1, 1]
+    # a read whose window holds edge t + 12 of a counted pair is refused
+    m.sample(3, 3, -20000, 0)
+    try:
+        m.ahb_read(0, model.REG_SAT_COUNT)
+    except model.AmbiguityError:
+        pass
+    else:
+        raise AssertionError("read racing a saturation event accepted")
+    m = saturating_model()
+    m.saturated = [model.COUNT_MAX - 1] * 2
+    for k in (1, 2, 3):
+        m.sample(3, k, 20000, 0)
+    assert m.saturated == [model.COUNT_MAX] * 2
+    m.idle_wait(20)
+    assert m.ahb_read(0, model.REG_SAT_COUNT)[1] == model.COUNT_MAX
+
+
+def test_sat_clear_range():
+    m = saturating_model()
+    m.sample(3, 1, 20000, 0)
+    m.idle_wait(20)
+    # any data clears, a refused write does not
+    assert m.ahb_write(0, model.REG_SAT_COUNT, 0x1234, hsize=1) is True
+    assert m.saturated == [1, 1]
+    assert m.ahb_write(0, model.REG_SAT_COUNT, 0xFFFFFFFF) is False
+    assert m.saturated == [0, 0]
+    # pairs streamed across a non-blocking clear give a range of values
+    m.sample(20, 2, 20000, 0)
+    for k in range(3, 12):
+        m.sample(3, k, 20000, 0)
+        if k == 5:
+            m.ahb_write(0, model.REG_SAT_COUNT, 0, nonblocking=True)
+    low, high = m.saturated
+    assert 0 < low < high < 9, m.saturated
+    m.idle_wait(20)
+    error, data = m.ahb_read(0, model.REG_SAT_COUNT, nonblocking=True)
+    assert (error, data, m.read_span) == (False, low, high - low)
+    assert (m.ops[-1] >> 72) & 0xFFFF == high - low
+
+
+def test_sat_register_map():
+    m = started_model()
+    assert m.ahb_read(0, model.REG_ID)[1] == 0x49510002
+    assert m.ahb_read(0, model.REG_SAT_COUNT) == (False, 0)
+    assert m.ahb_read(0, 0x2C)[0] is True
+    assert m.ahb_write(0, 0x2C, 1) is True
+    assert m.ahb_read(0, model.REG_SAT_COUNT + 2)[0] is True
+
+
+def test_sat_follow_up():
+    m = saturating_model()
+    for k in (1, 2, 3):
+        m.sample(3, k, 20000, 0)
+    m.fabric_reset(20, model.FABRIC_RESET_MIN_HCLK, 2, model.FOLLOW_SAT_COUNT)
+    payload = m.ops[-1] & ((1 << 96) - 1)
+    assert (payload >> 20) & 1 and (payload >> 32) & 0xFFFF == 3
+    m.core_reset(0, model.CORE_RESET_MIN_CYCLES, 1, model.FOLLOW_SAT_COUNT)
+    payload = m.ops[-1] & ((1 << 96) - 1)
+    assert (payload >> 20) & 1 and (payload >> 32) & 0xFFFF == 0
+    assert m.saturated == [0, 0]
+    replayed = model.replay([op for op in m.ops]
+                            + [model.encode_op(model.OP_END, 0, 0)])
+    assert replayed.ops[:len(m.ops)] == m.ops
 
 
 if __name__ == "__main__":

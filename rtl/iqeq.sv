@@ -118,6 +118,7 @@ module iqeq #(
   logic         seq_event;
   logic         skip_event;
   logic         update_event;
+  logic         sat_event;
   logic         status_flag;
   logic         status_parity;
   logic         status_clean;
@@ -198,6 +199,7 @@ module iqeq #(
     .seq_event     (seq_event),
     .skip_event    (skip_event),
     .update_event  (update_event),
+    .sat_event     (sat_event),
     .status_flag   (status_flag),
     .status_parity (status_parity),
     .status_clean  (status_clean),
@@ -408,20 +410,22 @@ module iqeq #(
   );
 
   logic [63:0] filtered;
+  logic        filtered_saturated;
 
   iqeq_filter #(
     .FILTER_LATENCY (FILTER_LATENCY)
   ) u_filter (
-    .clk      (clk),
-    .x_pos_i  (x_pos_i),
-    .x_pos_q  (x_pos_q),
-    .x_neg_i  (x_neg_i),
-    .x_neg_q  (x_neg_q),
-    .coef     (coef_word[111:0]),
-    .eq_pos_i (filtered[15:0]),
-    .eq_pos_q (filtered[31:16]),
-    .eq_neg_i (filtered[47:32]),
-    .eq_neg_q (filtered[63:48])
+    .clk       (clk),
+    .x_pos_i   (x_pos_i),
+    .x_pos_q   (x_pos_q),
+    .x_neg_i   (x_neg_i),
+    .x_neg_q   (x_neg_q),
+    .coef      (coef_word[111:0]),
+    .eq_pos_i  (filtered[15:0]),
+    .eq_pos_q  (filtered[31:16]),
+    .eq_neg_i  (filtered[47:32]),
+    .eq_neg_q  (filtered[63:48]),
+    .saturated (filtered_saturated)
   );
 
   // ---------------------------------------------------------------------------
@@ -457,6 +461,7 @@ module iqeq #(
   localparam int FILTER_EDGE = OPERAND_EDGE + FILTER_LATENCY;
 
   logic [OUTPUT_DELAY:0][63:0] pipe;
+  logic [OUTPUT_DELAY:1]       pipe_saturated;
 
   assign pipe[0] = filtered;
 
@@ -467,13 +472,30 @@ module iqeq #(
       .d    (pipe[stage-1]),
       .q    (pipe[stage])
     );
+
+    // Plain flop beside the slice, whose instances are placed as bit columns
+    logic saturated_in;
+
+    if (stage == 1) begin : g_first
+      assign saturated_in = filtered_saturated;
+    end else begin : g_next
+      assign saturated_in = pipe_saturated[stage-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (line_valid[FILTER_EDGE + stage - 1 - DISPATCH_EDGE]) begin
+        pipe_saturated[stage] <= saturated_in;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      eq_valid <= 1'b0;
+      eq_valid  <= 1'b0;
+      sat_event <= 1'b0;
     end else begin
-      eq_valid <= line_valid[LINE-1];
+      eq_valid  <= line_valid[LINE-1];
+      sat_event <= line_valid[LINE-1] & pipe_saturated[OUTPUT_DELAY];
     end
   end
 

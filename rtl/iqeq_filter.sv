@@ -14,7 +14,8 @@ module iqeq_filter #(
   output logic [15:0]  eq_pos_i,
   output logic [15:0]  eq_pos_q,
   output logic [15:0]  eq_neg_i,
-  output logic [15:0]  eq_neg_q
+  output logic [15:0]  eq_neg_q,
+  output logic         saturated
 );
 
   // FILTER_LATENCY only reports the depth, which the stages below fix. An
@@ -121,24 +122,33 @@ module iqeq_filter #(
   // ---------------------------------------------------------------------------
 
   logic [3:0][15:0] equalized;
+  logic [3:0]       lane_saturated;
 
   for (genvar k = 0; k < 4; k++) begin : g_output
     logic [15:0] rounded_next;
     logic [15:0] rounded;
+    logic        saturated_next;
 
     iqeq_round #(
       .IN_WIDTH  (32),
       .DROP      (12),
       .OUT_WIDTH (16)
     ) u_round (
-      .value  (sums[k]),
-      .result (rounded_next)
+      .value     (sums[k]),
+      .result    (rounded_next),
+      .saturated (saturated_next)
     );
 
     always_ff @(posedge clk) begin
-      rounded      <= rounded_next;
-      equalized[k] <= rounded;
+      rounded           <= rounded_next;
+      lane_saturated[k] <= saturated_next;
+      equalized[k]      <= rounded;
     end
+  end
+
+  // Pair saturation flag
+  always_ff @(posedge clk) begin
+    saturated <= |lane_saturated;
   end
 
   assign eq_pos_i = equalized[0];

@@ -19,6 +19,7 @@ module iqeq_regfile (
   input  logic         seq_event,
   input  logic         skip_event,
   input  logic         update_event,
+  input  logic         sat_event,
   input  logic         status_flag,
   input  logic         status_parity,
   input  logic         status_clean,
@@ -42,12 +43,13 @@ module iqeq_regfile (
   localparam logic [3:0] INDEX_UPDATE   = 4'd7;
   localparam logic [3:0] INDEX_MEM_ADDR = 4'd8;
   localparam logic [3:0] INDEX_MEM_CMD  = 4'd9;
+  localparam logic [3:0] INDEX_SAT      = 4'd10;
   localparam logic [3:0] INDEX_DATA0    = 4'd12;
   localparam logic [3:0] INDEX_DATA1    = 4'd13;
   localparam logic [3:0] INDEX_DATA2    = 4'd14;
   localparam logic [3:0] INDEX_DATA3    = 4'd15;
 
-  localparam logic [31:0] BLOCK_ID      = 32'h4951_0001;
+  localparam logic [31:0] BLOCK_ID      = 32'h4951_0002;
   localparam logic [3:0]  LAMBDA_RESET  = 4'd6;
 
   localparam int COUNTERS = 4;
@@ -66,11 +68,12 @@ module iqeq_regfile (
   logic [116:0]       read_mask;
   logic [COUNTERS-1:0] count_event;
   logic [15:0]        count [COUNTERS];
+  logic [15:0]        sat_count;
 
   // Address decode
   assign index       = core_addr[5:2];
   assign word_access = (core_size == 3'd2) & (core_addr[1:0] == 2'd0) & (core_addr[16:6] == '0);
-  assign mapped      = word_access & (index != 4'd10) & (index != 4'd11);
+  assign mapped      = word_access & (index != 4'd11);
 
   assign register_write = core_req & core_write & mapped;
 
@@ -126,6 +129,17 @@ module iqeq_regfile (
     end
   end
 
+  // Saturation counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sat_count <= 16'd0;
+    end else if (register_write & (index == INDEX_SAT)) begin
+      sat_count <= {15'd0, sat_event};
+    end else if (sat_event & (sat_count != 16'hffff)) begin
+      sat_count <= sat_count + 16'd1;
+    end
+  end
+
   // Memory access
   always_comb begin
     case (mem_sel)
@@ -178,6 +192,7 @@ module iqeq_regfile (
       INDEX_SKIP:     read_value = {16'd0, count[2]};
       INDEX_UPDATE:   read_value = {16'd0, count[3]};
       INDEX_MEM_ADDR: read_value = {14'd0, mem_sel, 5'd0, mem_addr};
+      INDEX_SAT:      read_value = {16'd0, sat_count};
       INDEX_DATA0:    read_value = memory_data[31:0];
       INDEX_DATA1:    read_value = memory_data[63:32];
       INDEX_DATA2:    read_value = memory_data[95:64];

@@ -8,7 +8,8 @@ module iqeq_round #(
   parameter int OUT_WIDTH = 16
 ) (
   input  logic signed [IN_WIDTH-1:0]  value,
-  output logic signed [OUT_WIDTH-1:0] result
+  output logic signed [OUT_WIDTH-1:0] result,
+  output logic                        saturated
 );
 
   localparam int KEEP = IN_WIDTH - DROP;
@@ -54,5 +55,7 @@ module iqeq_round #(
       assign result    = OUT_WIDTH'(rounded);
     end
   endgenerate
+
+  assign saturated = overflow | underflow;
 
 endmodule

@@ -45,12 +45,6 @@ step model make --no-print-directory check-model
 step function signoff_step build/ci/function.log run signoff/iqeq.toml \
   --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/signoff/function
 
-# ECO 1: patched copy of the sources, then its design and bench. Its mutants
-# and coverage run in make signoff.
-step eco1-source make --no-print-directory eco1-source
-step eco1-function signoff_step build/ci/eco1_function.log run signoff/iqeq_eco1.toml \
-  --only lock,design,bench -j "$JOBS" --out build/signoff/eco1_bench
-
 # Flow through global placement, with its own constraint and macro checks
 step flow make --no-print-directory flow FLOW_CORES="$JOBS"
 

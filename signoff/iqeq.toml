@@ -63,6 +63,12 @@ plusargs = [
   "+test=power_together +power_up=together +hclk_phase_ps=500 +verilator+rand+reset+2 +verilator+seed+6",
 ]
 
+# SAT_COUNT driven past 0xFFFF by 65,807 saturated pairs, which stops there
+[[extra_bench]]
+top      = "iqeq_tb"
+files    = ["tb/iqeq_tb.sv"]
+plusargs = ["+test=sat_stop"]
+
 # ----------------------------------------------------------------------------
 # Scan, added by the flow after synthesis
 # ----------------------------------------------------------------------------

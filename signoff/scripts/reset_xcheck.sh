@@ -17,7 +17,7 @@ fail() {
 for tool in iverilog vvp; do
   command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
-# Release 1.0's RTL, or a patched copy of it
+# The RTL, or another copy of it
 rtl=${XCHECK_RTL:-rtl}
 [ -f tb/iqeq_sram_models.sv ] || fail "no tb/iqeq_sram_models.sv"
 ls "$rtl"/*.sv >/dev/null 2>&1 || fail "no RTL in $rtl/"
@@ -60,7 +60,7 @@ for run in "order=core_first" "order=core_first hclk_phase=3.7" "order=core_firs
   plusargs=$(echo "$run" | sed 's/\([^ ]*\)/+\1/g')
   log=$work/$(echo "$run" | tr ' =.' '___').log
   # shellcheck disable=SC2086
-  vvp -n "$work/reset_xcheck.vvp" $plusargs +id=${XCHECK_ID:-49510001} >"$log" 2>&1 || true
+  vvp -n "$work/reset_xcheck.vvp" $plusargs +id=${XCHECK_ID:-49510002} >"$log" 2>&1 || true
   if grep -q "^RESET XCHECK PASS$" "$log" && ! grep -q "FAIL" "$log"; then
     echo "reset_xcheck: $run: $(grep '^order' "$log")"
   else

@@ -1,151 +1,0 @@
-# ============================================================================
-# iqeq_eco1.toml : sign-off configuration of ECO 1, release 1.1
-# ============================================================================
-
-include = "signoff/iqeq.limits.toml"
-design  = "eco/design.json"
-
-# ----------------------------------------------------------------------------
-# Built files
-# ----------------------------------------------------------------------------
-
-# The patched RTL's netlist and the ECO's own database, made by make eco1 on
-# release 1.0's final database.
-[files]
-synth = "build/flow/results/asap7/iqeq/eco1/1_2_yosys.v"
-odb   = "build/flow/results/asap7/iqeq/eco1/6_final.odb"
-gds   = "build/flow/results/asap7/iqeq/eco1/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Kept from release 1.0
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/flow/results/asap7/iqeq/eco/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_regfile/_*_", "u_regfile/place*",
-  "u_regfile/sat_count*", "u_filter/lane_saturated*", "u_filter/saturated*", "pipe_saturated*", "g_pipe*saturated_in*", "sat_event*",
-]
-reason = "the old read-data and error cones of the register file go when core_rdata[15:0] and core_error read the copied ones; the 24 new flops join the clk tree's leaves (synthesis names the first flag stage g_pipe[2].saturated_in). No kept cell may move (goal cells_moved)."
-
-# Bounds from the cones, as derived in the record of runs R18 and R19 (section
-# 3, Cones and Bounds)
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 810
-
-[[goal]]
-figure = "cells_removed"
-max    = 364
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 2850
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/iqeq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/iqeq_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros, with the project's behavioural models
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram7_2048x39"
-model = ["tb/iqeq_sram_models.sv"]
-
-[[macro]]
-name  = "fakeram7_256x256"
-model = ["tb/iqeq_sram_models.sv"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/iqeq_sram_models.sv"]
-
-# ----------------------------------------------------------------------------
-# Power-up runs, beside the twelve of design.json
-# ----------------------------------------------------------------------------
-
-# Both resets at their minimum lengths from a random start, released core
-# first, fabric first and together. The run names the order, and the bench
-# fails when the case gives another one or the start is not random.
-[[extra_bench]]
-top      = "iqeq_tb"
-files    = ["build/eco1/src/tb/iqeq_tb.sv"]
-plusargs = [
-  "+test=power_core +cases=build/eco1/src/tests/cases +power_up=core +verilator+rand+reset+2 +verilator+seed+4",
-  "+test=power_fabric +cases=build/eco1/src/tests/cases +power_up=fabric +verilator+rand+reset+2 +verilator+seed+5",
-  "+test=power_together +cases=build/eco1/src/tests/cases +power_up=together +hclk_phase_ps=500 +verilator+rand+reset+2 +verilator+seed+6",
-]
-
-# SAT_COUNT driven past 0xFFFF by 65,807 saturated pairs, which stops there
-[[extra_bench]]
-top      = "iqeq_tb"
-files    = ["build/eco1/src/tb/iqeq_tb.sv"]
-plusargs = ["+test=sat_stop +cases=build/eco1/src/tests/cases"]
-
-# ----------------------------------------------------------------------------
-# Scan, added by the flow after synthesis
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "hresetn"]
-modes  = ["func"]
-reason = "each raw reset reaches only its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cdc.u_fabric.request", "u_cdc.u_core.acknowledge", "u_cdc.u_core.reset_flag"]
-reason = "request and acknowledge levels of the four-phase handshake, and the core's reset state for the fabric"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cdc.u_fabric.request_addr", "u_cdc.u_fabric.request_write", "u_cdc.u_fabric.request_size", "u_cdc.u_fabric.request_wdata", "u_cdc.u_core.response_rdata", "u_cdc.u_core.response_error"]
-reason = "handshake payload, held while the request or acknowledge is up and copied once its synchronized level rises"
-
-# ----------------------------------------------------------------------------
-# Netlist structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
-reason = "the slave takes single transfers and decodes NONSEQ and SEQ alike from htrans[1]; burst, protection and lock carry nothing it uses"
-
-[[allow]]
-what   = "constant_output"
-names  = ["eq_index[11]"]
-reason = "a pair is named by its positive bin k, 0 to 2047, so the top bit of the 12-bit index is always 0"
-
-[[allow]]
-what   = "latch"
-names  = ["*lockup*"]
-reason = "the DLLx1 lockup latch where a scan chain passes from hclk to clk registers"
