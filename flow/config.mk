@@ -89,7 +89,7 @@ export PDN_TCL = $(IQEQ_FLOW)/pdn.tcl
 # Placement
 # -----------------------------------------------------------------------------
 
-export PRE_GLOBAL_PLACE_TCL  = $(wildcard $(IQEQ_FLOW)/bitslice.tcl)
+export PRE_GLOBAL_PLACE_TCL  = $(IQEQ_FLOW)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(IQEQ_FLOW)/place_post.tcl
 export POST_RESIZE_TCL       = $(IQEQ_FLOW)/resize_post.tcl
 

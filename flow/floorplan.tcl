@@ -2,7 +2,13 @@
 # floorplan.tcl : core outline from the synthesized design
 # =============================================================================
 
-# Cell and macro area of the netlist
+source [file join [file dirname [info script]] spare_lookup.tcl]
+
+# Spares and revision cells are held before tie fanout repair, which would
+# otherwise give each of their tie loads a tie cell of its own.
+puts "floorplan: [iqeq_hold_spares] spare and revision cells held"
+
+# Cell and macro area of the netlist, spares included
 set block [ord::get_db_block]
 set cell_area  0.0
 set macro_area 0.0

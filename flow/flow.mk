@@ -34,12 +34,12 @@ SYNTH_INPUTS = $(wildcard $(IQEQ_REPO)/rtl/*.sv) \
 	$(FLOW_SETTINGS)
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
-	$(addprefix $(IQEQ_REPO)/flow/,floorplan.tcl keepout.tcl lookup.tcl macros.tcl pins.tcl pdn.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,floorplan.tcl keepout.tcl lookup.tcl spare_lookup.tcl macros.tcl pins.tcl pdn.tcl) \
 	$(wildcard $(IQEQ_REPO)/flow/scan_*.tcl) \
 	$(FLOW_SETTINGS)
 
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	$(IQEQ_REPO)/flow/place_post.tcl $(IQEQ_REPO)/flow/resize_post.tcl \
+	$(addprefix $(IQEQ_REPO)/flow/,place_pre.tcl spares.tcl revision.tcl spare_lookup.tcl place_post.tcl resize_post.tcl) \
 	$(wildcard $(IQEQ_REPO)/flow/bitslice*.tcl $(IQEQ_REPO)/flow/scan_*.tcl) \
 	$(FLOW_SETTINGS)
 
@@ -70,7 +70,7 @@ ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc \
 	$(FLOW_SETTINGS)
 
 VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds \
-	$(IQEQ_REPO)/flow/views.tcl $(IQEQ_REPO)/flow/abstract.tcl $(IQEQ_REPO)/flow/lookup.tcl $(IQEQ_REPO)/flow/layout_image.tcl \
+	$(addprefix $(IQEQ_REPO)/flow/,views.tcl abstract.tcl lookup.tcl layout_image.tcl spare_map.tcl spare_lookup.tcl) \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc $(IQEQ_REPO)/constraints/iqeq_shift.sdc \
 	$(FLOW_SETTINGS)
 
@@ -138,6 +138,8 @@ VIEWS_RUN = \
 		IQEQ_VIEW=shift IQEQ_VIEWS_DIR=$(VIEWS_DIR) && \
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/layout_image.tcl RUN_LOG_NAME_STEM=7_views_image \
 		IQEQ_IMAGE_DB=6_final.odb IQEQ_IMAGE=$(VIEWS_DIR)/iqeq.png OR_ARGS=-gui && \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/spare_map.tcl RUN_LOG_NAME_STEM=7_views_spares \
+		IQEQ_SPARE_MAP=$(VIEWS_DIR)/iqeq_spares.tsv && \
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/iqeq.gds && \
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/iqeq.v && \
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/iqeq.spef

@@ -6,9 +6,14 @@
 # Supplies
 # -----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] spare_lookup.tcl]
+
+# Held cells are skipped by global_connect, so the spares are let go for it.
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+iqeq_hold_spares 0
 global_connect
+iqeq_hold_spares
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -7,6 +7,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_4_place_resized.odb
 source [file join [file dirname [info script]] lookup.tcl]
+source [file join [file dirname [info script]] spare_lookup.tcl]
 
 set block    [ord::get_db_block]
 set failures 0
@@ -46,12 +47,35 @@ section "check_setup"
 utl::redirectStringBegin
 check_setup -verbose
 set messages [string trim [utl::redirectStringEnd]]
-if {$messages ne ""} {
-    foreach line [split $messages \n] {
-        fail "check_setup: $line"
+
+# The spare flops' clock pins are tied until a change uses them, so they are
+# the only unclocked register pins allowed.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {[iqeq_is_spare $inst] && [[$inst getMaster] isSequential]} {
+        lappend spare_clocks "[string map {\\ {}} [$inst getName]]/CLK"
     }
-} else {
-    puts $report "clean: no unconstrained endpoint, unclocked register, missing port delay or loop"
+}
+set lines [split $messages \n]
+set unclocked {}
+if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} [lindex $lines 0] -> count]} {
+    set unclocked [lmap line [lrange $lines 1 $count] {string trim $line}]
+    set lines [lrange $lines [expr {$count + 1}] end]
+}
+if {[lsort $unclocked] ne [lsort $spare_clocks]} {
+    fail "check_setup: [llength $unclocked] unclocked register pins, [llength $spare_clocks] of them allowed on spare flops"
+    foreach pin $unclocked {
+        if {$pin ni $spare_clocks} {
+            fail "check_setup: unclocked $pin"
+        }
+    }
+}
+set lines [lsearch -all -inline -not -exact $lines {}]
+foreach line $lines {
+    fail "check_setup: $line"
+}
+if {[llength $lines] == 0} {
+    puts $report "clean: no unconstrained endpoint, missing port delay or loop; [llength $unclocked] unclocked pins, each a spare flop's tied clock"
 }
 
 # Every exception must cover at least one path. Each one is read back from
@@ -213,7 +237,8 @@ if {$unconnected > 20} {
 
 # The grid is traced with the macros, taps and endcaps alone, because cells
 # from global placement are not yet on their rows. Timing is done, so they
-# can be dropped from this session.
+# can be dropped from this session, held spares too.
+iqeq_hold_spares 0
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type ne "BLOCK" && ![string match "CORE_WELLTAP" $type] && ![string match "ENDCAP*" $type]} {

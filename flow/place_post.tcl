@@ -1,6 +1,8 @@
 # =============================================================================
-# place_post.tcl : scan stitching and supplies after global placement
+# place_post.tcl : revision pairs, scan stitching and supplies
 # =============================================================================
+
+source [file join [file dirname [info script]] revision.tcl]
 
 set stitch [file join [file dirname [info script]] scan_stitch.tcl]
 if {[file exists $stitch]} {

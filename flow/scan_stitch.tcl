@@ -2,6 +2,8 @@
 # scan_stitch.tcl : stitch scan flops into chains by placement
 # ============================================================================
 
+source [file join [file dirname [info script]] spare_lookup.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -105,8 +107,9 @@ proc stitch_clock_gate {iterm} {
 # the 2,334 hold buffers on scan paths.
 set flops    [dict create]
 set branches [dict create]
+# Spare flops stay out of the chains with their clock tied.
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [iqeq_is_spare $inst]} {
     continue
   }
   set root [stitch_clock_root [$inst findITerm CLK]]

@@ -2,6 +2,8 @@
 # scan_swap.tcl : replace every flop with its scan twin
 # ============================================================================
 
+source [file join [file dirname [info script]] spare_lookup.tcl]
+
 # Clock root of a clock pin
 # Follows the clock back through buffers, inverters and clock gates to the
 # port that drives it, and returns the port name, or an empty string.
@@ -114,7 +116,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set master_name [$master getName]
-  if {[string match ICG* $master_name]} {
+  if {[string match ICG* $master_name] || [iqeq_is_spare $inst]} {
     continue
   }
   if {![string match SDFH* $master_name]} {

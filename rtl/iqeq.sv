@@ -599,4 +599,16 @@ module iqeq #(
     assign engine_wb_corr[1]  = '0;
   end
 
+  // ---------------------------------------------------------------------------
+  // Spare cells
+  // ---------------------------------------------------------------------------
+
+  // One group for each site of the placement grid that lies in the
+  // standard-cell area. The flow stops if the counts differ.
+  localparam int SPARE_GROUPS = 50;
+
+  for (genvar group = 0; group < SPARE_GROUPS; group++) begin : g_spare
+    iqeq_spare_group u_group ();
+  end
+
 endmodule

@@ -180,10 +180,21 @@ module iqeq_regfile (
 
   assign mem_wdata = memory_data[116:0];
 
+  // Revision field, settable in metal
+  logic [7:0] revision;
+
+  for (genvar index_bit = 0; index_bit < 8; index_bit++) begin : g_revision
+    iqeq_revision_bit #(
+      .VALUE (BLOCK_ID[index_bit])
+    ) u_bit (
+      .value (revision[index_bit])
+    );
+  end
+
   // Read data
   always_comb begin
     case (index)
-      INDEX_ID:       read_value = BLOCK_ID;
+      INDEX_ID:       read_value = {BLOCK_ID[31:8], revision};
       INDEX_CTRL:     read_value = {31'd0, update_en};
       INDEX_LAMBDA:   read_value = {28'd0, lambda_n};
       INDEX_STATUS:   read_value = {29'd0, status_clean, status_parity, status_flag};

@@ -2,6 +2,8 @@
 # check_floorplan.tcl : floorplan, pin, scan and layer targets
 # ============================================================================
 
+source [file join [file dirname [info script]] .. flow spare_lookup.tcl]
+
 # Targets
 set target_utilization  0.54
 set utilization_margin  0.02
@@ -446,13 +448,16 @@ proc check_main {} {
 
   set scan_flops [dict create]
   set plain {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} {
       continue
     }
     set master_name [$master getName]
-    if {[string match SDFH* $master_name]} {
+    if {[iqeq_is_spare $inst]} {
+      incr spare_flops
+    } elseif {[string match SDFH* $master_name]} {
       dict set scan_flops $inst [check_clock_root [$inst findITerm CLK]]
     } elseif {[string match ICG* $master_name] ||
               ([string match DLL* $master_name] && [string match scan_lockup* [$inst getName]])} {
@@ -529,8 +534,8 @@ proc check_main {} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set spread   [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
   check_result "scan chains" [expr {[llength $problems] == 0 && $unchained == 0 && $spread <= $chain_spread_limit}] \
-    [format "%d chains of %s flops, spread %.2f%% (at most %.0f%%), %d lockups, %d flops off the chains %s" \
-      $chain_count [join $lengths /] $spread $chain_spread_limit $lockups $unchained [lrange $problems 0 1]]
+    [format "%d chains of %s flops, spread %.2f%% (at most %.0f%%), %d lockups, %d flops off the chains %s, %d spare flops apart" \
+      $chain_count [join $lengths /] $spread $chain_spread_limit $lockups $unchained [lrange $problems 0 1] $spare_flops]
 
   # --------------------------------------------------------------------------
   # Routing layers

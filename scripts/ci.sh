@@ -58,6 +58,9 @@ step floorplan scripts/check_floorplan.sh
 # Bit-slice registers at their scripted sites, in order
 step bitslice env BITSLICE_DB="$placed" openroad -exit -no_init flow/bitslice_report.tcl
 
+# Spare groups and revision pairs at their fixed sites, held from repair
+step spares env SPARE_DB="$placed" sh signoff/scripts/spare_check.sh
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -14,9 +14,10 @@ fail() {
   exit 1
 }
 
-for tool in iverilog vvp; do
+for tool in yosys iverilog vvp python3; do
   command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 # The RTL, or another copy of it
 rtl=${XCHECK_RTL:-rtl}
 [ -f tb/iqeq_sram_models.sv ] || fail "no tb/iqeq_sram_models.sv"
@@ -30,10 +31,14 @@ mkdir -p "$work"
 # Build
 # ----------------------------------------------------------------------------
 
+# The spare and revision cells are instances of the kit's cells.
+. "$scripts/cell_models.include"
+cell_models "$work"
+
 # Icarus prints "sorry" for constructs that it only approximates. Those that
 # widen an always_comb sensitivity list are harmless; any other stops the run.
 iverilog -g2012 -o "$work/reset_xcheck.vvp" -s reset_xcheck_tb \
-  "$scripts/reset_xcheck_tb.sv" "$rtl"/*.sv tb/iqeq_sram_models.sv "$scripts/icg_model.v" \
+  "$scripts/reset_xcheck_tb.sv" "$rtl"/*.sv tb/iqeq_sram_models.sv "$scripts/icg_model.v" "$work/cells.v" "$work/sequential_cells.v" \
   >"$work/compile.log" 2>&1 \
   || { cat "$work/compile.log" >&2; fail "iverilog does not accept the RTL (messages above)"; }
 if grep -v "sorry: constant selects in always_\* processes are not fully supported" "$work/compile.log" \

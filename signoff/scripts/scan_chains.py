@@ -7,6 +7,7 @@ import re
 import sys
 
 CHAIN_COUNT = 8
+SPARE_FLOP  = re.compile(r"g_spare\[\d+\]\.u_group/u_flop")
 
 
 def fail(message):
@@ -155,7 +156,10 @@ def main():
             if not same:
                 fail(f"chain {chain}: {instance} is {found} in the netlist, {cell} in the chain file")
             chained.add(instance)
-    unchained = [name for name, item in instances.items() if item[0].startswith("SDF") and name not in chained]
+    # Spare flops stay out of the chains with their clock tied
+    spares = [name for name in instances if SPARE_FLOP.fullmatch(name)]
+    unchained = [name for name, item in instances.items()
+                 if item[0].startswith("SDF") and name not in chained and name not in spares]
     if unchained:
         fail(f"{len(unchained)} scan flops are in no chain, first {unchained[0]}")
 
@@ -275,7 +279,7 @@ def main():
             stream.write(f"    {chain}: return {count};\n")
         stream.write("    default: return 0;\n  endcase\nendfunction\n")
 
-    print(f"scan_flush: {sum(lengths)} scan flops and {sum(latches)} lockup latches in {CHAIN_COUNT} chains")
+    print(f"scan_flush: {sum(lengths)} scan flops and {sum(latches)} lockup latches in {CHAIN_COUNT} chains, {len(spares)} spare flops apart")
     print(f"scan_flush: {len(kept)} of {len(instances)} cells in the shift-mode cone")
 
 

@@ -60,28 +60,8 @@ echo "scan_flush: chains  $chains"
 # Cell models from the slow-corner Liberty views
 # ----------------------------------------------------------------------------
 
-# Yosys models the logic cells. Flops and latches are written from their ff
-# and latch groups as one edge-triggered statement each, which simulates
-# about three times faster than Yosys's gate-level version.
-liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
-read_commands=""
-sequential=""
-for flavor in LVT RVT SLVT; do
-  for group in AO OA INVBUF SIMPLE SEQ; do
-    file=$(ls "$liberty"/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib* 2>/dev/null | head -n 1)
-    [ -n "$file" ] || fail "no $group $flavor slow-corner Liberty in $liberty"
-    if [ "$group" = SEQ ]; then
-      sequential="$sequential $file"
-    else
-      read_commands="$read_commands read_liberty $file;"
-    fi
-  done
-done
-
-yosys -q -l "$work/cells.log" -p "$read_commands write_verilog -noattr $work/cells.v" >/dev/null \
-  || fail "yosys could not build cell models (see $work/cells.log)"
-python3 "$scripts/liberty_cells.py" "$work/sequential_cells.v" $sequential \
-  || fail "no flop and latch models"
+. "$scripts/cell_models.include"
+cell_models "$work"
 
 # Clock gates carry no Liberty function and come from icg_model.v
 python3 "$scripts/scan_chains.py" "$chains" "$netlist" "$work" \
