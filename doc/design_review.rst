@@ -13,10 +13,11 @@ The block plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan later found
 four more cases (R-13 to R-16), the project's four-state reset simulation
 found one more (R-17), and the first routed sign-off run found one in the
-clock plan (R-18). Each row gives the failing case, its severity,
-the fix taken, and the testbench run or flow check that covers it. Testbench
-runs are named as the bench's ``+test=`` argument, and flow checks by the
-script that makes them.
+clock plan (R-18). Rows R-19 to R-21 cover the changes of release 2.0: the
+roll-in of release 1.1's change, the spare cells and the revision field. Each
+row gives the failing case, its severity, the fix taken, and the testbench run
+or flow check that covers it. Testbench runs are named as the bench's
+``+test=`` argument, and flow checks by the script that makes them.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +167,7 @@ script that makes them.
        reset by the core reset), by which time the fabric reset has cleared
        the request and the core's synchronizer shows it. The resets may be
        released in either order; their minimum lengths are unchanged
-       (interface datasheet, sections 7.2 and 7.5).
+       (iqeq Interface Datasheet, sections 7.2 and 7.5).
      - ``signoff/scripts/reset_xcheck.sh`` (four-state simulation from an
        all-X start, both resets falling together at their minimum lengths
        and released core first, together and fabric first, at three hclk
@@ -186,3 +187,45 @@ script that makes them.
        10 ps of clk's, and the flow keeps the same-edge hold checks between
        the clocks, so that repair covers the crossing paths for mode shift.
      - Sign-off hold in mode shift at SS, TT and FF (runs R7 and R9).
+   * - R-19
+     - Release 1.1's change stood as patches to release 1.0's RTL, model and
+       bench, applied to a copy at build time, so the main line did not
+       describe the released function and every later change had to be kept
+       against two source trees.
+     - medium
+     - The patches are applied to the RTL, model, bench and tests of the main
+       line, and the 30 case files (``sat_stop`` among them) generated again,
+       equal to release 1.1's frozen bench and cases. The patches, ECO 1's
+       sign-off configuration, its stage scripts and make targets are
+       removed. Releases 1.0 and 1.1 build from commit a7462f5 (iqeq
+       Widely-Linear IQ-Image Equalizer Datasheet, section 12.2).
+     - ``signoff run signoff/iqeq.toml --only lock,design,bench`` with the
+       rolled-in sources on the locked cases (16 of 16 bench runs passed);
+       ``signoff lock`` (34 of 34 files passed).
+   * - R-20
+     - The change after release 2.0 is to be made in metal alone, but a
+       layout without spare cells has no gate to make it with, and spares
+       left to the flow would be moved, resized, buffered, given new tie
+       cells or stitched into the scan chains, so a change would reach the
+       base layers.
+     - medium
+     - 50 spare groups of 12 cells, each with a TIELOx1 of its own, fixed
+       before global placement on a 9 x 7 grid and held from repair and
+       sizing; the spare flop stays off the chains with its clock and inputs
+       tied low (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
+       section 13).
+     - ``signoff/scripts/spare_check.sh`` on the final database, and in CI on
+       the placed one (every group at its site and fixed, inputs on tie
+       nets, outputs open, no spare resized or buffered); run R20, in
+       progress.
+   * - R-21
+     - ID is a constant of the RTL, whose bits synthesis folds into the
+       read-data logic, so the revision could not be set in metal alone.
+     - medium
+     - ID bits 7:0 each come from a TIEHIx1 and TIELOx1 pair placed side by
+       side beside the bit's loads, fixed and held, with the bit's net on
+       one of the two. A bit changes in V1 and M2 alone; ID bits 31:8 stay
+       constants of the RTL (iqeq Widely-Linear IQ-Image Equalizer
+       Datasheet, section 13.4).
+     - ``signoff/scripts/spare_check.sh`` (each revision pair side by side);
+       the bench's ID reads, which expect 0x49510002; run R20, in progress.

@@ -13,12 +13,21 @@ iqeq is delivered as one flat hard macro on ASAP7. The chip holds two
 instances, one for each OFDM receive path, and both are placed from the same
 views. The block has no analog content and one supply pair, VDD and VSS.
 
+The block handed off is release 2.0. It has release 1.1's function and ID in a
+new implementation from synthesis to GDS, with spare cells and a revision
+field settable in metal, so that the change after it can be made in metal
+alone (sections 13 and 14). Its sign-off run has not been made yet, so each
+layout and sign-off figure in this document names the run that made it, most
+of them release 1.0's run R15 and release 1.1's run R19. Release 2.0 keeps the
+rules behind those figures, and its own figures will be those of its sign-off
+run.
+
 2. Hand-off Views
 =================
 
-``make views`` builds every view from a clean checkout into ``build/views``
-for release 1.0 and into ``build/views_eco1`` for release 1.1, which replaces
-it (section 13). The table lists the files, which both folders hold.
+``make views`` builds every view of release 2.0 from a clean checkout into
+``build/views``. The views of releases 1.0 and 1.1 are built from commit
+a7462f5 (section 15). The table lists the files.
 
 ==================== ======================================================
 File                 Content
@@ -33,6 +42,8 @@ iqeq.v               final netlist, physical-only cells removed
 iqeq.spef            parasitics extracted from the final layout
 iqeq_func.sdc        functional constraints as signed off, tree built
 iqeq_shift.sdc       scan shift constraints as signed off, tree built
+iqeq_spares.tsv      spare map: instance, cell, location and free neighbours
+                     of every spare cell (release 2.0 on)
 ==================== ======================================================
 
 Each timing model is written in a session with only its own corner loaded,
@@ -78,11 +89,11 @@ core for the chip's process and temperature monitor. The block has no cells,
 no macros and no routing on M1 to M4 there, and its M1 to M4 obstruction runs
 from the keep-out out to the die edge. Only the block's M5 to M9 grid, and any
 M5 to M7 signal wires that the router put there, cross the corner. The table
-gives the corner in block coordinates for an instance at R0. The outline, the
-core and the keep-out were set by the floorplan of run R12, which run R15
-repeated, and the open corner is that of run R15's abstract. The abstract's
-OVERLAP outline carries the same open corner, so a later run's figures are
-read from it.
+gives the corner in block coordinates for an instance at R0, as releases 1.0
+and 1.1 have it. The outline, the core and the keep-out were set by the
+floorplan of run R12, which run R15 repeated, and the open corner is that of
+run R15's abstract. The abstract's OVERLAP outline carries the same open
+corner, so a later run's figures are read from it.
 
 ========================= ==================== ==================== ====
 Box                       Lower left (um)      Upper right (um)     Run
@@ -96,6 +107,13 @@ Open corner of the LEF    (226.962, 182.250)   (269.136, 224.640)   R15
 In run R15 no signal wire crosses the corner. Every shape that the abstract
 holds over it has the width and pitch of the grid: M5 to M8 straps with the
 V5 to V8 vias between them, and the M9 supply pins.
+
+Release 2.0's outline is computed by the same rule from its own netlist, with
+the spare cells in it (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
+section 10.2). Its development build, run R20, gave a die of 270.000 x
+224.640 um with the core at (2.160, 2.160) to (267.840, 222.480), 0.864 um
+wider than release 1.1's and of the same height. Release 2.0's outline,
+keep-out and open corner will be read from the abstract of its sign-off run.
 
 3.2 Abstract
 ------------
@@ -148,7 +166,7 @@ MY          0.216 um plus a multiple of     a multiple of 2.16 um
 =========== =============================== ===============================
 
 The MY row holds while the block's width is a multiple of 0.432 um, as the
-269.136 um of run R12's outline is.
+269.136 um of run R12's outline and the 270.000 um of run R20's are.
 
 The two-instance check of section 12 placed run R15's views with u_rx0 at R0,
 its lower-left corner at (20.304, 30.240) um, and u_rx1 at MY, its lower-left
@@ -204,14 +222,17 @@ AHB-Lite inputs        south M5    65    hsel, haddr[16:0], htrans[1:0],
 AHB-Lite outputs       south M5    34    hreadyout, hresp, hrdata[31:0]
 ====================== ===== ===== ===== ==================================
 
-In run R15's abstract each pin is 0.024 um wide and 0.192 um deep, and the
-pins of a group stand 0.576 um (12 tracks) apart. At R0 the west group lies
+In run R15's abstract (release 1.0, kept by release 1.1) each pin is
+0.024 um wide and 0.192 um deep, and the pins of a group stand 0.576 um
+(12 tracks) apart. At R0 the west group lies
 between y = 66.816 and 92.184 um, the east group between y = 132.480 and
 176.280 um, and the south groups between x = 120.720 and 196.776 um. From
 west to east the south edge carries scan_out[7] to scan_out[0], scan_en,
 scan_in[7] to scan_in[0], rst_n and clk at the middle of the core, then hclk,
 hresetn and the AHB-Lite ports. At MY the FFT input lies on the east edge,
 the demapper output on the west edge, and the south order is reversed.
+Release 2.0 keeps the edges, layers, order and spacing of the pins, and its
+pin positions will be those of its own abstract.
 
 5. Supply
 =========
@@ -224,7 +245,9 @@ wide, from y = 2.151 to 222.489 um, repeated every 21.6 um. At R0 the VSS
 straps start at x = 3.760 um and the VDD straps at x = 6.360 um, each VDD
 strap 2.6 um east of its VSS strap. At MY the order is reversed, with VDD
 from x = 1.976 um and VSS from x = 4.576 um. The figures are those of run
-R15's abstract.
+R15's abstract (release 1.0, kept by release 1.1). Release 2.0's grid follows
+the same table below from its own core edge, and its MY positions move with
+its width.
 
 Outside the open corner the abstract obstructs every metal up to M9, and the
 chip's grid reaches the block on M9 alone. Each chip M9 strap over an instance
@@ -263,12 +286,12 @@ crosses it.
 5.2 Power and IR drop
 ---------------------
 
-In run R15 the sign-off gave 49.7 mW for one instance at SS on the workload,
-about 79 mA at 0.63 V. Of that, 39.7 mW is SRAM power, which is only what the
-SRAMs' typical-only views and their stated power give (3 mW for each 2048x39,
-4 mW for the 256x256 and 1 mW for the 256x64). The figure is therefore an
-estimate. The views carry no current map, and the chip's analysis must assume
-how each instance's current divides among its pin shapes.
+In run R15 (release 1.0) the sign-off gave 49.7 mW for one instance at SS on
+the workload, about 79 mA at 0.63 V. Of that, 39.7 mW is SRAM power, which is
+only what the SRAMs' typical-only views and their stated power give (3 mW for
+each 2048x39, 4 mW for the 256x256 and 1 mW for the 256x64). The figure is
+therefore an estimate. The views carry no current map, and the chip's analysis
+must assume how each instance's current divides among its pin shapes.
 
 The specification limits the static IR drop to 2% of the supply on each rail.
 The drops of the chip's grid and the block's grid add, and the limit is
@@ -285,7 +308,9 @@ VSS   2.0% (12.6 mV)   0.70% (4.42 mV)  1.30% (8.18 mV)
 ===== ================ ================ =================
 
 The chip's share covers every drop between its supply and the block's M9 pin
-shapes, including that along its straps over the instance.
+shapes, including that along its straps over the instance. Release 1.1's power
+and drop are given in section 15. Release 2.0's will come from its sign-off
+run, and until then the chip's share rests on release 1.0's.
 
 6. Clocks
 =========
@@ -318,7 +343,9 @@ insertion delay of the models. The models give that delay over the registers
 and SRAM clock pins as an early minimum and a late maximum, with the sign-off
 derates applied. The range between them therefore holds the
 tree's skew and the derates together. The table gives the models written from
-run R15 and the mean arrival from run R15's sign-off (ps, rising edge).
+run R15 (release 1.0) and the mean arrival from run R15's sign-off (ps, rising
+edge). Release 2.0 has a clock tree of its own, and its models give its own
+figures.
 
 ====== ====== ========= ========= ======= ============
 Clock  Corner Insertion Insertion Range   Mean arrival
@@ -339,19 +366,19 @@ sign-off bounds those paths to one core period and checks no hold on them. No
 port is timed against both clocks, so the chip needs no phase or frequency
 relation between the two pins in this mode.
 
-In mode shift one tester clock at 100 MHz drives both clock pins in phase,
-and the sign-off times clk and hclk as one synchronous pair, with hold checked
-between them. The block's trees are levelled for this, and in run R15 the
-mean arrivals of clk and hclk lay 24.33 ps apart at SS and 9.64 ps at FF. The
-chip brings the tester clock to both pins of an instance with equal delay. Any
-skew left between the two pins comes off the hold slack of the paths between
-the domains. The sign-off gives the worst hold path of each corner only. In
-run R15 these were, in shift, +11.2 ps at SS and +10.9 ps at TT from the core
-register u_cdc/u_core/response_rdata[27] to the fabric register
-u_cdc/u_fabric/fab_rdata[27], and +6.9 ps at FF into the clk register
+In mode shift one tester clock at 100 MHz drives both clock pins in phase, and
+the sign-off times clk and hclk as one synchronous pair, with hold checked
+between them. The block's trees are levelled for this, and in run R15 (release
+1.0) the mean arrivals of clk and hclk lay 24.33 ps apart at SS and 9.64 ps at
+FF. The chip brings the tester clock to both pins of an instance with equal
+delay. Any skew left between the two pins comes off the hold slack of the
+paths between the domains. The sign-off gives the worst hold path of each
+corner only. In run R15 these were, in shift, +11.2 ps at SS and +10.9 ps at
+TT from the core register u_cdc/u_core/response_rdata[27] to the fabric
+register u_cdc/u_fabric/fab_rdata[27], and +6.9 ps at FF into the clk register
 u_regfile/memory_data[84]. Every path between the domains had at least that
-slack at its corner. No timing model covers the shift mode, and the chip
-times its shift paths to the block against the budgets of section 9.
+slack at its corner. No timing model covers the shift mode, and the chip times
+its shift paths to the block against the budgets of section 9.
 
 7. Resets
 =========
@@ -383,8 +410,8 @@ scan_out[i]. Each scan flop (SDFH) passes its inverted output to the next scan
 input, so a chain of an even number of flops delivers its bits in phase and
 one of an odd number inverted. Chain 0 passes from hclk flops to clk flops
 through the block's one lockup latch (DLLx1). The table gives the chains of
-run R15 as the scan flush simulation of the final netlist found them, 7,923
-scan flops in all.
+run R15 (release 1.0) as the scan flush simulation of the final netlist found
+them, 7,923 scan flops in all.
 
 =========== ========================== ===== ==================================
 Chains      Ports                      Flops Output
@@ -395,7 +422,14 @@ Chains      Ports                      Flops Output
 =========== ========================== ===== ==================================
 
 A full load therefore takes 991 shift cycles. That simulation shifted four
-patterns through all 8 chains and passed.
+patterns through all 8 chains and passed. Release 1.1's chains are given in
+section 15.
+
+Release 2.0's chains are stitched anew from its own placement by the same
+rules, and their lengths will be those of its sign-off run. Its netlist also
+holds 50 spare flops (SDFHx1, instances g_spare[N].u_group/u_flop) that stand
+on no chain, with CLK, D, SE and SI tied low. The chip's test tools must take
+them as unscanned cells with constant inputs.
 
 scan_en is held at 0 in functional mode, and it is also the test enable of
 every clock gate. In test it changes only while both clock pins run at the
@@ -452,10 +486,10 @@ static IR drop (section 5.2)   the SRAM power
 11. DRC and LVS
 ===============
 
-Run R15's sign-off ran the ASAP7 DRC deck (258 rules) on 125 of the die's 621
-windows, those that the sign-off draws, and found no violation. The other
-windows were not checked. The deck's 17 rules that stock ASAP7 blocks break
-too gave 53,086 markers, which the sign-off does not judge.
+Release 1.0's sign-off in run R15 ran the ASAP7 DRC deck (258 rules) on 125
+of the die's 621 windows, those that the sign-off draws, and found no
+violation. The other windows were not checked. The deck's 17 rules that stock
+ASAP7 blocks break too gave 53,086 markers, which the sign-off does not judge.
 
 ASAP7 has no LVS deck. The sign-off instead traced the GDS's metal and vias
 to the cells' pins and extracted no devices. On those terms LVS was clean in
@@ -472,11 +506,10 @@ wires.
 ======================
 
 ``make chip`` (flow/chip.mk) places two instances from the views folder alone
-(``CHIP_VIEWS``, by default release 1.1's ``build/views_eco1``) and the
-platform's technology files, and writes its results to ``CHIP_DIR`` (by
-default ``build/chip_eco1``). It
-runs after ``make views`` and outside CI. The table lists its steps, and the
-target fails when any of them fails or can't run.
+(``CHIP_VIEWS``, by default release 2.0's ``build/views``) and the platform's
+technology files, and writes its results to ``CHIP_DIR`` (by default
+``build/chip``). It runs after ``make views`` and outside CI. The table lists
+its steps, and the target fails when any of them fails or can't run.
 
 ================ ==============================================================
 Step             Pass condition
@@ -523,7 +556,89 @@ tables and its own treatment of the clock pin's slew and the output pin's
 load. It stays below the sign-off's hold uncertainty of 8 ps, so a model
 error can't use up the hold margin on its own.
 
-13. Release 1.1
+13. Release 2.0
+===============
+
+Release 2.0 has release 1.1's function and ID 0x49510002 (iqeq Interface
+Datasheet, section 9) in a new implementation from synthesis to GDS. It adds
+50 spare groups and a revision field settable in metal (iqeq Widely-Linear
+IQ-Image Equalizer Datasheet, section 13), so that the change after it can be
+made in metal alone (section 14). Its sign-off run has not been made, so this
+section names no figure of it beyond those of its development build, run R20.
+
+The table gives what changes for the chip against release 1.1.
+
+=================== =========================================================
+Item                Release 2.0 against release 1.1
+=================== =========================================================
+views               every file written again from release 2.0's own layout,
+                    and the spare map ``iqeq_spares.tsv`` added (section 2)
+outline             computed by the same rule with the spares among the
+                    cells, a die of 270.000 x 224.640 um in run R20, 0.864 um
+                    wider than release 1.1's (section 3.1)
+pins                same edges, layers, order and spacing, positions from
+                    release 2.0's abstract
+supply grid         same layers, widths and pitches from the core edge, strap
+                    positions from release 2.0's abstract
+registers           unchanged, ID 0x49510002
+scan chains         8 chains stitched anew, 50 spare flops on no chain
+                    (section 8)
+timing and power    from release 2.0's sign-off run
+=================== =========================================================
+
+The chip's floorplan, supply straps and instance origins are therefore laid
+again from release 2.0's abstract, by the rules of sections 3 and 5, which
+still hold.
+
+14. Changes in Metal Alone
+==========================
+
+The change after release 2.0 is to be made in metal alone on release 2.0's
+signed-off database (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
+section 12.1), so that the block's base layers stay as they are. The table
+gives the layers.
+
+===================================== =======================================
+Layers                                In a metal-only change
+===================================== =======================================
+wells, diffusion, poly, contacts, M1  kept, and with them every cell's
+                                      placement and its M1 pins
+V1, M2 and every layer above          may change
+===================================== =======================================
+
+The change is built from the 50 spare groups (iqeq Widely-Linear IQ-Image
+Equalizer Datasheet, section 13), which stand about 30 um apart over the
+standard-cell area. Each spare cell has a TIELOx1 of its own on all its inputs,
+and its output is open. The spare map (section 2) gives each spare cell's
+instance, cell, location and free neighbours.
+
+The steps are these:
+
+1. Choose unused spare cells from the spare map near the logic to change. A
+   fix that stays within one or two groups keeps its wires short enough for
+   1 GHz.
+2. Remove the tie connection of every input used, that is the V1 via and the
+   M2 wire on the tie net. The tie cell stays in place. An input left on its
+   tie stays low, which forces the output of a NAND2 high, so a NAND2 in use
+   takes both of its inputs.
+3. Connect the inputs and outputs in M2 and above.
+4. For a spare flop, connect CLK to a nearby clk leaf net, and D and QN in
+   metal. SE and SI can join a scan chain or stay tied. The flop has only the
+   inverted output QN.
+5. Set the revision field to the new value. For each bit that changes, the M2
+   wire and V1 via of the bit's net move from the output pin of one tie of the
+   pair u_regfile/g_revision[K].u_bit to that of the other. ID bits 31:8 stay
+   as they are.
+6. Rerun extraction, timing, DRC and LVS on the block, then write the views
+   from the changed database.
+
+A change can neither resize a cell nor add a buffer outside the spares, so a
+path that misses timing is repaired with the spares and wiring alone. The
+spare check of the sign-off (``signoff/scripts/spare_check.sh``) takes every
+spare as unused, and must be told which spares the change uses before it can
+judge the changed database.
+
+15. Release 1.1
 ===============
 
 Release 1.1 is release 1.0 with ECO 1, which adds SAT_COUNT at offset 0x28
@@ -562,6 +677,9 @@ Chains 0 to 3 are as in release 1.0 (section 8).
 
 Release 1.1 is signed off: in run R19 the ECO's sign-off passed every check in
 a build folder that began empty, and the release run of its configuration
-passed too (30 checks, the lock and the record among them). The chip takes
-release 1.1's views from ``build/views_eco1``, and release 1.0's stay in
-``build/views``.
+passed too (30 checks, the lock and the record among them).
+
+Releases 1.0 and 1.1 are built from commit a7462f5, for example in a worktree
+of it (``git worktree add ../iqeq-1.1 a7462f5``). There ``make views-release``
+writes release 1.0's views into ``build/views``, and ``make signoff`` writes
+release 1.1's into ``build/views_eco1`` and signs off both.

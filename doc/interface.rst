@@ -236,7 +236,8 @@ The table lists every register with its reset value.
 ====== ============= ========== =========== =====================================
 Offset Name          Access     Reset       Fields
 ====== ============= ========== =========== =====================================
-0x00   ID            RO         0x49510002  block identifier, revision 1.1
+0x00   ID            RO         0x49510002  bits 31:8 block identifier, bits
+                                            7:0 revision field
 0x04   CTRL          RW         0x00000000  bit 0 UPDATE_EN, pairs may be
                                             dispatched
 0x08   LAMBDA        RW         0x00000006  bits 3:0 n, 4 to 8, forgetting
@@ -264,6 +265,9 @@ In the table, WC marks a counter that any write clears, whatever the write
 data. The other rules are these:
 
 * A write to ID or STATUS gets OKAY and changes nothing.
+* ID bits 31:8 (0x495100) are fixed. Bits 7:0 are the revision field, which
+  a change made in metal alone can set (section 9). ID reads 0x49510002 in
+  revisions 1.1 and 2.0.
 * A write to LAMBDA whose bits 3:0 lie outside 4 to 8 gets ERROR and leaves
   LAMBDA unchanged. LAMBDA reads the new value at once, and the engines take
   it at the next accepted bin -2048.
@@ -572,15 +576,20 @@ Transfers during either reset   As in sections 7.4 to 7.6.
 9. Revisions
 ============
 
-The ID register gives the revision of the block. Each revision after the
-first is made as an engineering change order (ECO) on the routed layout of
-the one before, so that every cell and wire that the change does not need is
-kept.
+The ID register names the block and, in bits 7:0, the revision of its
+function. The table lists the revisions.
 
 ======== =========== =========================================================
 Revision ID          Change
 ======== =========== =========================================================
 1.0      0x49510001  first release
-1.1      0x49510002  ECO 1: SAT_COUNT at offset 0x28, which no longer gets
-                     ERROR
+1.1      0x49510002  SAT_COUNT at offset 0x28, which no longer gets ERROR,
+                     by ECO 1 on the layout of revision 1.0
+2.0      0x49510002  function and ID of revision 1.1 in a new implementation,
+                     with spare cells and a revision field settable in metal
 ======== =========== =========================================================
+
+Revisions 1.1 and 2.0 have the same function at every port and in every cycle,
+and the same ID, so no register tells them apart. The revision after 2.0 is to
+be made in metal alone on the layout of revision 2.0, which sets ID bits 7:0
+to its own value.

@@ -50,7 +50,8 @@ slicer              per-bin decision and error from the profile code
 update engines      NUM_ENGINES (1 or 2, default 1) RLS datapaths, one pair
                     every 8 cycles each
 reciprocal          table seed and one Newton step, inside each engine
-register file       control, n, counters, indirect memory access (core clock)
+register file       control, n, counters, ID and its revision field, indirect
+                    memory access (core clock)
 AHB-Lite slave      fabric-clock protocol engine with a four-phase handshake
 =================== ==========================================================
 
@@ -62,9 +63,35 @@ for the power-up handshake fault of review row R-17, which the four-state
 reset simulation showed. A later change needs a reason from a report, a
 review or a failing test, given in its commit message.
 
-Release 1.0 is built from this RTL. Release 1.1 adds the saturation counter
-SAT_COUNT and the new ID by ECO 1 (section 12). Rows of this document marked
-(1.1) belong to that release only.
+Release 1.1's change, the saturation counter SAT_COUNT and the ID 0x49510002,
+is now part of the RTL (section 12.2), as are the spare groups and the
+revision field of section 13. This document describes that RTL, which is
+release 2.0's. Its function is release 1.1's at every port and in every
+cycle.
+
+1.3 Releases
+------------
+
+The table lists the releases of the block.
+
+======= =========== =============== =========================================
+Release ID          Built from      Content
+======= =========== =============== =========================================
+1.0     0x49510001  commit a7462f5  frozen RTL, no SAT_COUNT, signed off by
+                                    run R15
+1.1     0x49510002  commit a7462f5  release 1.0 with ECO 1 on its routed
+                                    database (section 12.2), signed off by
+                                    runs R15 and R19
+2.0     0x49510002  the main line   release 1.1's function in a new
+                                    implementation from synthesis to GDS,
+                                    with spare cells and a revision field
+                                    set in metal (section 13), not yet
+                                    signed off
+======= =========== =============== =========================================
+
+Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
+section 6.1, and offset 0x28 gets ERROR there. The change after release 2.0 is
+to be made in metal alone on release 2.0's database (section 12.1).
 
 2. Number Formats
 =================
@@ -343,16 +370,16 @@ t+4   dispatch registers                    engine start, SKIP and UPDATE events
 t+5   filter carry-save pair                two rows per output
 t+6   filter sums                           full-precision sums, Q5.27
 t+7   filter rounding                       rounded and saturated to Q1.15
-t+7   saturation flags (1.1)                one for each output, set when its rounding
+t+7   saturation flags                      one for each output, set when its rounding
                                             saturated
 t+8   filter output register                eq_pos, eq_neg
-t+8   pair saturation flag (1.1)            OR of the four flags
-t+9   output pipeline 1                     eq_pos, eq_neg, pair saturation flag (1.1)
-t+10  output pipeline 2                     eq_pos, eq_neg, pair saturation flag (1.1)
+t+8   pair saturation flag                  OR of the four flags
+t+9   output pipeline 1                     eq_pos, eq_neg, pair saturation flag
+t+10  output pipeline 2                     eq_pos, eq_neg, pair saturation flag
 t+11  output registers                      eq_valid, eq_index, eq_pos_i, eq_pos_q, eq_neg_i,
                                             eq_neg_q
-t+11  saturation event (1.1)                set for a valid pair whose flag is set
-t+12  SAT_COUNT (1.1)                       one more for the event, as the clearing rule allows
+t+11  saturation event                      set for a valid pair whose flag is set
+t+12  SAT_COUNT                             one more for the event, as the clearing rule allows
 t+12  slicer decision registers             d_pos, d_neg
 t+13  slicer error registers                e_pos, e_neg, error_valid
 ===== ===================================== ==================================================
@@ -464,7 +491,7 @@ core can take it. The two resets may therefore be released in either order
 at their minimum lengths (8 clk periods for rst_n, 5 hclk periods for
 hresetn), as long as hresetn falls no more than one hclk period after rst_n
 at power-up. The minimum lengths, their derivation and the behaviour at the
-ports are given in the interface document.
+ports are given in the iqeq Interface Datasheet, section 7.
 
 8.3 Modes
 ---------
@@ -506,6 +533,10 @@ A chain that passes from hclk to clk registers does so through a lockup latch
 scan_in[7:0], scan_out[7:0] and scan_en stand in the RTL; scan_out is tied to 0
 there and connected by the flow.
 
+The spare flops are scan flops in the RTL already. The swap and the stitch pass
+them over, so they stand on no chain and leave the chains and their balance
+as they would be without spares (section 13.3).
+
 10. Size and Floorplan
 ======================
 
@@ -524,6 +555,12 @@ the estimate. Since run R12 synthesis propagates constants across the module
 boundaries, which folds the multipliers' tied operands and constant product
 bits, and the same RTL gives 88,473 cells.
 
+Release 2.0 adds the spare groups, 1,200 cells (50 groups of 24), and the
+revision field, 16 tie cells (section 13). An area recovery of the engine was
+considered for release 2.0 and not taken up. The SRAMs hold 63% of the placed
+content (20,430.1 um2 against 11,934.4 um2 of standard cells in run R15), so
+the gain was estimated at about 2% of the die.
+
 10.2 Outline
 ------------
 
@@ -534,7 +571,8 @@ is rounded to 2.16 um (8 rows) and the width to 0.432 um (8 sites), so that a
 macro flush with the north edge has its M4 pins on track. The die adds a margin
 of 2.16 um on every side.
 
-The table gives the figures of run R12.
+The table gives the figures of run R12, whose outline releases 1.0 and 1.1
+share.
 
 ======================== ======================================
 Quantity                 Value
@@ -551,6 +589,28 @@ Keep-out                 (226.962, 182.250) to (266.976, 222.480)
 
 The die stays within the outline goal that the specification fixed at RTL
 freeze (at most 61,500 um2, the die of run R9).
+
+Release 2.0's outline is computed by the same rule from its own netlist, in
+which the spare groups and the revision field count as standard cells. The
+table gives the floorplan figures of run R20, a development build of
+release 2.0. Release 2.0's own figures will be those of its sign-off run.
+
+======================== ======================================
+Quantity                 Run R20
+======================== ======================================
+Standard-cell area       11,293.8 um2
+Macro area               20,430.1 um2
+Core area target         58,747.9 um2
+Core width x height      265.680 x 220.320 um
+Core area                58,534.6 um2
+Core box                 (2.160, 2.160) to (267.840, 222.480)
+Die                      270.000 x 224.640 um (60,652.8 um2)
+======================== ======================================
+
+Of the 123.9 um2 by which the standard-cell area of run R20 exceeds that of
+run R12, the spare groups and the revision field take 98.4 um2. The core grows
+by two steps of 0.432 um in width and keeps its height, and the die stays
+847 um2 below the outline goal.
 
 The keep-out covers at least 40 x 40 um at the northeast corner of the core.
 It is a hard placement blockage, and M1 to M4 are obstructed from it out to the
@@ -600,7 +660,8 @@ u_corr0  fakeram7_2048x39 R0     175.122   55.872    175.122 (west)
 u_corr1  fakeram7_2048x39 MY     195.480   55.872    215.810 (east)
 ======== ================ ====== ========= ========= ===============
 
-P1's pin edge lies 11.152 um west of the keep-out.
+P1's pin edge lies 11.152 um west of the keep-out. Release 2.0 sets its
+strips and macros by the same rule on its own outline.
 
 10.4 Pins
 ---------
@@ -640,13 +701,14 @@ Tree nets that drive no register are the trunk, and their M5 to M7 wires take
 twice the minimum spacing. The port registers are to stay within 30 ps of the
 mean arrival of their clock.
 
-Neither plan figure holds in the signed-off layout of run R15, and neither is
-what holds its paths. The SRAM clocks lead their slices by 39.5 to 73.8 ps at
-SS and 23.8 to 38.8 ps at FF, and every SRAM input meets hold at FF (with
-hold buffers) and setup at SS with at least 85 ps. The clk output registers
-on the east edge lie 35.0 to 47.5 ps after the mean at SS, because the tree
-reaches that edge last, and keep at least 271 ps of output setup. The input
-registers lie within 7.7 ps. The sign-off's own bound on port skew is 50 ps.
+Neither plan figure holds in the signed-off layout of run R15 (release 1.0),
+and neither is what holds its paths. The SRAM clocks lead their slices by
+39.5 to 73.8 ps at SS and 23.8 to 38.8 ps at FF, and every SRAM input meets
+hold at FF (with hold buffers) and setup at SS with at least 85 ps. The clk
+output registers on the east edge lie 35.0 to 47.5 ps after the mean at SS,
+because the tree reaches that edge last, and keep at least 271 ps of output
+setup. The input registers lie within 7.7 ps. The sign-off's own bound on
+port skew is 50 ps.
 
 hclk has a tree of its own. In run R6 it reached its registers at 116 ps
 against 412 ps for clk at SS, and in mode shift, where one tester clock drives
@@ -664,45 +726,183 @@ the iqeq Interface Datasheet.
 12. Engineering Change Orders
 =============================
 
-A change to the released block is made as an ECO on its routed, signed-off
-database, so that every cell and wire that the change does not need is kept.
-The frozen RTL, testbench, model and flow scripts stay as they are and still
-build the earlier release. The change itself stands as patches in eco/, which
-the build applies to a copy of the sources, and the ECO has a sign-off
-configuration of its own, with the same limits and a table of what it must
-keep.
+A change to a released block is made on its routed, signed-off database, so
+that every cell and wire that the change does not need is kept. The same change
+is made in the RTL, model and testbench of the main line, which build the next
+implementation from synthesis.
 
-12.1 ECO 1, release 1.1
------------------------
+12.1 Changes in metal alone
+---------------------------
 
-ECO 1 adds SAT_COUNT at offset 0x28 and sets ID to 0x49510002 (iqeq Interface
-Datasheet, sections 3.2 and 4). The rounding of each filter output gives a
-flag when it saturates, the flags of a pair are ORed and follow the pair down
-the output pipeline, and a saturation event register beside eq_valid counts
-the pair in the register file. Offset 0x28 is decoded, and the read data and
-error of a register transfer change with it. Nothing else in the block
-changes function, and the latency stays at 12 cycles.
+The change after release 2.0 is to be made in metal alone on release 2.0's
+database. It may alter V1 and every layer above it (V1, M2 and up). Every layer
+up to and including M1 is kept: wells, diffusion, poly, contacts and M1, and
+with them the placement of every cell and its M1 pins. New logic is built from
+the spare cells and the revision field is set in V1 and M2, both as given in
+section 13. The steps for the chip are given in the iqeq Integration Notes,
+section 14.
 
-The patched RTL is synthesized with the release's script and settings. The
-ECO stage takes the fan-in cone of every new or changed register from that
-netlist into release 1.0's final database, removes the cells that then drive
-nothing, places the new cells with every other cell held, stitches the new
-flops into the scan chains, repairs the new paths and routes only the nets
-whose connections changed, with every other net's wires held. Kept nets whose
-low wires cross a new cell are routed again with them, because the new cells
-stand where fillers stood.
+A metal-only change can neither resize a cell nor add a buffer, so its new
+paths must meet the specification's timing with the spares where they stand.
+Section 13.2 spaces the groups for that.
 
-A kept net that gains new loads is routed again with a new branch, which
-loads its kept paths. Where its kept loads have less than 50 ps of setup
-slack at SS, the new loads move to the net below it in its buffer tree with
-the most slack, if one has 50 ps, and the kept net keeps its wires. Where
-the net that takes them still has less than 50 ps, where its driver's slew
-at SS is over 150 ps, or where a new load lies more than 25 um from every
-kept pin of the net, the new loads hang on a buffer of their own at the
-driver. Until they are routed, new nets are timed with the capacitance of a
-wire as long as their pins' bounding box, and a last repair of slew and
-capacitance estimates every wire from the placement, resistance included,
-with only the ECO's own cells and nets open. The held wires include the
-patches that the release's router added at line ends and vias, and every
-clock net's wires on M3 and above are held one spacing wider, so that new
-wires keep the clock tree's spacing.
+12.2 Release 1.1
+----------------
+
+ECO 1 added SAT_COUNT at offset 0x28 and set ID to 0x49510002 (iqeq Interface
+Datasheet, sections 3.2 and 4). The change was kept as patches to release
+1.0's RTL, model and testbench, which the build applied to a copy of the
+sources. An ECO stage took the new cells into release 1.0's routed database
+with every other cell held, stitched the 24 new flops into the scan chains and
+routed only the nets whose connections changed. The ECO had a sign-off
+configuration of its own with the same limits, and release 1.1 was signed off
+by runs R15 and R19.
+
+The patches are now applied to the RTL, model, testbench and tests of the main
+line. The 30 case files, sat_stop included, were generated again and are equal
+to release 1.1's frozen cases. The patches, ECO 1's sign-off configuration,
+its stage scripts and its make targets are removed from the main line.
+Releases 1.0 and 1.1 are built from commit a7462f5, for example in a worktree
+of it (``git worktree add ../iqeq-1.1 a7462f5``), where ``make views-release``
+builds release 1.0's views and ``make signoff`` builds release 1.1's and signs
+off both.
+
+13. Spare Cells and Revision Field
+==================================
+
+Release 2.0 contains 50 spare groups spread over the standard-cell area and a
+revision field of eight bits settable in metal, for the change of
+section 12.1. Both are instances of the kit's cells in the RTL
+(iqeq_spare_group and iqeq_revision_bit), so the synthesized netlist,
+equivalence, gate-level simulation, the rtl check and the structure check see
+the same cells as the layout.
+
+13.1 Group content
+------------------
+
+A group holds the cells that typical metal fixes take. The table gives each
+kind of fix and what it needs.
+
+================================= ======================================
+Fix                               Cells
+================================= ======================================
+inverting a polarity              an inverter
+gating or qualifying a condition  NAND2 or NOR2, with an inverter
+2:1 select or and-or term         AOI22 or OAI22, with an inverter
+compare or parity bit             XOR2
+long or slow net                  BUFx4
+missing pipeline or state bit     one flop
+================================= ======================================
+
+Gating is the commonest fix, so a group holds two gates of each polarity for
+it and one of every other cell. Three inverters then let one fix of each kind,
+or two gating fixes with a select, be made within one group. One of the
+inverters is an INVx2, for a load heavier than an x1 cell drives well. The
+table gives the group, all LVT cells (_ASAP7_75t_L).
+
+========= ===== ========== ==========
+Cell      Count Width (um) Total (um)
+========= ===== ========== ==========
+NAND2x1   2     0.324      0.648
+NOR2x1    2     0.324      0.648
+INVx1     2     0.162      0.324
+INVx2     1     0.216      0.216
+AOI22x1   1     0.540      0.540
+OAI22x1   1     0.540      0.540
+XOR2x1    1     0.648      0.648
+BUFx4     1     0.378      0.378
+SDFHx1    1     1.350      1.350
+TIELOx1   12    0.162      1.944
+========= ===== ========== ==========
+
+The 24 cells are 7.236 um wide in all at the row height of 0.27 um, which is
+1.954 um2 a group. A group stands on two rows, 3.672 um wide, with each tie
+beside its cell.
+
+Each of the 12 spare cells has a TIELOx1 of its own, which holds all of its
+inputs, and its output is left open. A change that frees one cell's inputs
+therefore leaves every other spare on its tie. An input left on its tie stays
+low. That leaves a NOR2 or an XOR2 working on its other input and removes one
+term of an AOI22, but it forces the output of a NAND2 high, and that of an
+OAI22 whose two inputs of one pair stay tied. A NAND2 in use must therefore
+have both inputs connected.
+
+13.2 Placement and spacing
+--------------------------
+
+The groups stand on a grid of 9 x 7 points over the core, one point at the
+middle of each grid cell, at a pitch of about 30 um (29.4 x 31.5 um on release
+1.1's core of 264.8 x 220.3 um, 29.5 x 31.5 um on run R20's). A point that
+falls on a macro or the keep-out moves to the nearest room for a group within
+15 um, half the pitch, or is dropped. A point that then lies within 12 um of a
+group already kept is dropped as well. Each point left in the standard-cell
+area takes one group, and run R20's outline leaves 50, g_spare[0].u_group to
+g_spare[49].u_group, numbered from south to north and from west to east within
+a grid row. The count is a constant of the RTL, and the flow stops when the
+grid gives another number of points, so a change of outline can call for a
+change of the count.
+
+The groups are placed after the bit-slice columns and before global placement,
+and are fixed. From the floorplan on, the spare cells and their nets are held
+(dont_touch), so tie fanout repair, repair, sizing and hold buffering leave
+them as they are.
+
+A site lies at most half a diagonal of its grid cell, 21.6 um, from the cell's
+point, and a point that moved went toward the standard cells it serves. Every
+standard-cell site is therefore within about 25 um of a group, and a fix stays
+within one or two groups. In the platform's RC table, 25 um of M2 adds 4.6 fF
+(0.185 fF and 46 ohm a micron), which an INVx1 of a group drives with its load
+pin in about 35 ps at SS (the SS library at 20 ps input slew). A fix of two or
+three such stages takes about a tenth of the 1.0 ns period, and a longer net
+takes the group's BUFx4.
+
+The 50 groups take 97.7 um2, which is 0.87% of the synthesized standard-cell
+area of run R12 (11,169.9 um2) and 0.86% of that of run R20 (11,293.8 um2,
+spares included). The budget is about 1% of the cell area. That is 112 um2 of
+cells, or about 207 um2 of core at the utilization of 0.54, a fifth of the
+1,041 um2 by which run R12's die lay below the outline goal (section 10.2).
+Half the pitch would need about four times the groups, 3.5% of the cell area
+and more than half of that margin, for a reach that the timing above does not
+need.
+
+13.3 Spare flop
+---------------
+
+The spare flop (SDFHx1) stands on no scan chain, and its CLK, D, SE and SI are
+on its tie. It then holds no state and draws no clock power until it is used,
+and the 8 chains and their balance within 5% are those of the design without
+spares. A change that uses it connects CLK to the nearest clk leaf net and its
+D and QN in metal. Its SE and SI can then join a chain or stay tied, and with
+SE low the flop takes D. The flop has only the inverted output QN, so a bit
+that needs its true value takes an inverter of the group.
+
+13.4 Revision field
+-------------------
+
+ID bits 7:0 are the revision field. Each bit K comes from the pair
+u_regfile/g_revision[K].u_bit, a TIEHIx1 (u_high) and a TIELOx1 (u_low). The
+bit's net is on the output of one of the two, by the value in the RTL, and the
+other's output is open. After global placement each pair is placed at the free
+site nearest the mean position of its bit's loads, within 20 um, with the high
+cell to the west and the low cell abutting it, and is fixed and held like the
+spares. ID bits 31:8 (0x495100) are constants of the RTL. Release 2.0's field
+is 0x02, so ID reads 0x49510002 as in release 1.1.
+
+A bit is changed in V1 and M2 alone. The M2 wire of the bit's net and its V1
+via move from the output pin of one tie to that of the other in the abutting
+cell, and the M1 pins of both cells stay as they are.
+
+13.5 Checks and spare map
+-------------------------
+
+The flow writes the fixed site of every spare and revision cell to a site list.
+The spare check (``signoff/scripts/spare_check.sh``) reads it with the final
+database, and in CI with the placed one, and fails unless:
+
+* every group stands at its site and is fixed,
+* every spare input is on a tie net and every spare output is open,
+* no spare is resized or buffered,
+* each revision pair stands side by side.
+
+The hand-off views carry a spare map, which gives each spare cell's instance,
+cell, location and free neighbours (iqeq Integration Notes, section 2).
