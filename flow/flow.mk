@@ -51,22 +51,22 @@ CHECK_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb \
 CTS_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	$(FLOW_RESULTS)/bitslice_sites.tsv \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
-	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl cts.tcl post_cts.tcl stage_report.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl spare_lookup.tcl cts.tcl post_cts.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 	$(FLOW_RESULTS)/bitslice_sites.tsv \
-	$(addprefix $(IQEQ_REPO)/flow/,route.tcl route_check.tcl stage_report.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,route.tcl route_check.tcl spare_lookup.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	$(FLOW_RESULTS)/bitslice_sites.tsv \
-	$(addprefix $(IQEQ_REPO)/flow/,final.tcl final_report.tcl stage_report.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,final.tcl final_report.tcl spare_lookup.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc \
 	$(FLOW_RESULTS)/bitslice_sites.tsv $(FLOW_RESULTS)/scan_chains.txt \
-	$(addprefix $(IQEQ_REPO)/flow/,eco.tcl route_check.tcl final.tcl final_report.tcl stage_report.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,eco.tcl route_check.tcl final.tcl final_report.tcl spare_lookup.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
 VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds \

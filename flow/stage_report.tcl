@@ -3,6 +3,7 @@
 # =============================================================================
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] spare_lookup.tcl]
 
 # Arrivals are read from the timing graph, which is brought up to date first.
 proc iqeq_update {} {
@@ -150,9 +151,10 @@ proc iqeq_clock_lines {} {
     lappend lines ""
     lappend lines [format "%-44s %-6s %6s %9s %9s %9s" group corner count mean min max]
     set groups {}
+    # The spare flops' clocks are tied, and no clock arrives there.
     foreach pin [sta::all_registers -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL" || [iqeq_is_spare $inst]} {
             continue
         }
         set root [iqeq_clock_root [[$inst findITerm CLK] getNet]]
