@@ -15,7 +15,8 @@ set image $::env(IQEQ_IMAGE)
 # -----------------------------------------------------------------------------
 
 # The GUI has eight highlight groups of fixed colour, and the swatches repeat
-# them as drawn. Top-level cells stay unshaded.
+# them as drawn. Top-level and scan cells stay unshaded, so that the spares
+# can take the red group.
 set classes {
     input   0 #20ec20 "input stage and crossbar"
     filter  1 #ebeb21 "filter"
@@ -23,7 +24,8 @@ set classes {
     engine  7 #2020ec "update engine"
     stores  2 #21ebeb "port schedulers and SRAM stores"
     control 5 #288628 "register file, AHB, CDC and reset synchronizers"
-    scan    4 #ec2020 "scan lockup latches and scan port buffers"
+    spare   4 #ec2020 "spare groups and revision pairs"
+    scan    - #9f9fa3 "scan lockup latches and scan port buffers (unshaded)"
     hold    6 #862886 "hold buffers"
     top     - #9f9fa3 "top level, output pipeline and clock tree (unshaded)"
 }
@@ -35,9 +37,10 @@ set name_rules {
     slicer  {^u_slicer/}
     engine  {^u_engine[0-9]+/}
     stores  {^u_coef_store/ ^u_corr_store/ ^u_profile/ {^u_pairbuf/(u_sched/|u_wr_slice|u_rd_slice|u_buf/)}}
-    control {^u_regfile/ ^u_ahb/ ^u_cdc/ ^u_rst_sync/ ^u_hrst_sync/}
+    control {{^u_regfile/(?!g_revision)} ^u_ahb/ ^u_cdc/ ^u_rst_sync/ ^u_hrst_sync/}
+    spare   {^g_spare {^u_regfile/g_revision}}
     scan    {^scan_lockup_}
-    top     {^g_pipe ^eq_ ^line_ ^_[0-9]+_ ^port_buffer_ ^clkbuf_ ^clkload ^delaybuf_
+    top     {^g_pipe ^pipe_saturated ^sat_event ^eq_ ^line_ ^_[0-9]+_ ^port_buffer_ ^clkbuf_ ^clkload ^delaybuf_
              {^(place|wire|rebuffer|split|load_slew|input|output)[0-9]+$}}
 }
 

@@ -47,6 +47,7 @@ R17a  ECO 1, trunks at min spacing   final        -3.0       not kept     -7.5  
 R17   ECO 1, release 1.1 candidate   final        -4.7       -9.4         +6.1   0        4     11,968
 R18   ECO 1, new loads, patches      final        +16.6      0            +6.4   0        0     11,970
 R19   clean build, release 1.1       final        +16.6      0            +6.4   0        0     11,970
+R20   spares, development            placed       -22.5      -60.8        -      -        -     11,536
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -69,6 +70,7 @@ R19   clean build, release 1.1       final        +16.6      0            +6.4  
    r15_worst_paths
    r17_eco1
    r18_eco1
+   r20_spares
    constants
    reset_order
    setup
