@@ -304,6 +304,65 @@ if {$count != $total || [llength $queue] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# The first and last register of a chain are port registers, held to 50 ps of
+# their clock's mean arrival. The gated engine branches arrive up to 70 ps
+# after that mean (run R21), so a clk chain that would begin or end on one
+# takes instead the free-tree register nearest its port.
+proc stitch_nearest {pool port} {
+  set box [$port getBBox]
+  set best ""
+  set best_distance 0
+  foreach inst $pool {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set ends {}
+foreach chain $chains {
+  dict set ends [lindex $chain 0] 1
+  dict set ends [lindex $chain end] 1
+}
+set pool {}
+dict for {inst root} $flops {
+  if {[dict get $branches $inst] eq "clk" && ![dict exists $taken $inst] && ![dict exists $no_end $inst]
+      && ![dict exists $ends $inst]} {
+    lappend pool $inst
+  }
+}
+set moved_ends 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  foreach side {head tail} {
+    set chain [lindex $chains $index]
+    set end [expr {$side eq "head" ? [lindex $chain 0] : [lindex $chain end]}]
+    if {[dict get $branches $end] in {clk hclk}} {
+      continue
+    }
+    set port [$block findBTerm [expr {$side eq "head" ? "scan_in\[$index\]" : "scan_out\[$index\]"}]]
+    set inst [stitch_nearest $pool $port]
+    if {$inst eq ""} {
+      utl::error FLW 931 "scan_stitch: no free clk register left for the $side of chain $index"
+    }
+    set pool [lsearch -all -inline -not -exact $pool $inst]
+    for {set other 0} {$other < $chain_count} {incr other} {
+      lset chains $other [lsearch -all -inline -not -exact [lindex $chains $other] $inst]
+    }
+    set chain [lindex $chains $index]
+    lset chains $index [expr {$side eq "head" ? [linsert $chain 0 $inst] : [concat $chain [list $inst]]}]
+    incr moved_ends
+  }
+}
+puts "scan_stitch: $moved_ends chain ends moved to free clk registers"
+
+# ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 
