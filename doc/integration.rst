@@ -563,8 +563,12 @@ Release 2.0 has release 1.1's function and ID 0x49510002 (iqeq Interface
 Datasheet, section 9) in a new implementation from synthesis to GDS. It adds
 50 spare groups and a revision field settable in metal (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet, section 13), so that the change after it can be
-made in metal alone (section 14). Its sign-off run has not been made, so this
-section names no figure of it beyond those of its development build, run R20.
+made in metal alone (section 14). Its views are those of run R21, whose
+sign-off passed every check but the port skew of the clk port registers
+(64.3 ps against 50 ps at SS), so release 2.0 is not yet signed off.
+``make chip`` passed on R21's views: least chip margin +16.45 ps (hold of
+u_rx1's AHB inputs at FF), models within 2.87 ps of the block's own figures
+(24 of 24).
 
 The table gives what changes for the chip against release 1.1.
 
@@ -574,7 +578,8 @@ Item                Release 2.0 against release 1.1
 views               every file written again from release 2.0's own layout,
                     and the spare map ``iqeq_spares.tsv`` added (section 2)
 outline             computed by the same rule with the spares among the
-                    cells, a die of 270.000 x 224.640 um in run R20, 0.864 um
+                    cells, a die of 270.000 x 224.640 um in runs R20 and
+                    R21, 0.864 um
                     wider than release 1.1's (section 3.1)
 pins                same edges, layers, order and spacing, positions from
                     release 2.0's abstract
@@ -583,7 +588,7 @@ supply grid         same layers, widths and pitches from the core edge, strap
 registers           unchanged, ID 0x49510002
 scan chains         8 chains stitched anew, 50 spare flops on no chain
                     (section 8)
-timing and power    from release 2.0's sign-off run
+timing and power    from release 2.0's sign-off run (R21)
 =================== =========================================================
 
 The chip's floorplan, supply straps and instance origins are therefore laid

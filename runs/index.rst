@@ -17,9 +17,9 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run --record`` and holds the figures of run R15 for release 1.0
-and of run R19 for release 1.1, against which later whole runs are
-compared. R11's
+``signoff run --record`` and holds the figures of run R21 for release 2.0
+and of run R19 for ECO 1's configuration of release 1.1, against which
+later whole runs are compared. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
 from global placement.
 
@@ -48,6 +48,7 @@ R17   ECO 1, release 1.1 candidate   final        -4.7       -9.4         +6.1  
 R18   ECO 1, new loads, patches      final        +16.6      0            +6.4   0        0     11,970
 R19   clean build, release 1.1       final        +16.6      0            +6.4   0        0     11,970
 R20   spares, development            placed       -22.5      -60.8        -      -        -     11,536
+R21   clean clone, release 2.0       final        +29.1      0            +8.9   0        0     12,100
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -71,6 +72,7 @@ R20   spares, development            placed       -22.5      -60.8        -     
    r17_eco1
    r18_eco1
    r20_spares
+   r21_release
    constants
    reset_order
    setup
