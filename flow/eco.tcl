@@ -50,6 +50,57 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
+# Registers on clock trunk nets
+# -----------------------------------------------------------------------------
+
+# The tree builder can leave a register on a net that also feeds leaf buffers.
+# In run R22 u_engine0/u_update/base_re[13] hung on such a net beside seven
+# BUFx12 inputs, 44 um from its driver, and its clock pin slew was 102.7 ps at
+# TT against 60 ps. Each such register moves to the output of the nearest leaf
+# buffer on the same net, which clocks the registers around it.
+set trunk_moves 0
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] < 3} {
+        continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set cell [[$inst getMaster] getName]
+        if {$pin eq "A" && [string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        } elseif {$pin eq "CLK" && [regexp {^(SDFH|DFF)} $cell] && ![iqeq_is_spare $inst]} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $leaves] == 0} {
+        continue
+    }
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set nearest ""
+        set best 0
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+        set leaf_net [[$nearest findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr trunk_moves
+        puts "eco: [$inst getName] moved from [$net getName] to [$leaf_net getName] of [$nearest getName]"
+    }
+}
+puts "eco: $trunk_moves registers moved off clock trunk nets"
+
+# -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
 
@@ -130,8 +181,13 @@ puts "eco: [llength $lockups] lockup latches, $lockups_restored set back to DLLx
 set setup_margin 30
 set hold_margin  10
 
+# Slew is repaired to 25% below the limit. Every wire is drawn again after the
+# repair, and in run R22 a 48-load net of u_engine0/u_gain read 287.1 ps at
+# FF before it and 352.8 ps after it, against 320 ps.
+set slew_margin 25
+
 set hold_before [iqeq_count_insts hold*]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 # Hold repair leaves alone any path that its buffer would take below the
@@ -142,7 +198,7 @@ set hold_added [expr {[iqeq_count_insts hold*] - $hold_before}]
 puts "eco: $hold_added hold buffers added"
 
 # Slew once more, since timing repair moves loads between drivers
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 
 # -----------------------------------------------------------------------------
 # Legalization
