@@ -17,7 +17,7 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run --record`` and holds the figures of run R21 for release 2.0
+``signoff run --record`` and holds the figures of run R22 for release 2.0
 and of run R19 for ECO 1's configuration of release 1.1, against which
 later whole runs are compared. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
@@ -49,6 +49,7 @@ R18   ECO 1, new loads, patches      final        +16.6      0            +6.4  
 R19   clean build, release 1.1       final        +16.6      0            +6.4   0        0     11,970
 R20   spares, development            placed       -22.5      -60.8        -      -        -     11,536
 R21   clean clone, release 2.0       final        +29.1      0            +8.9   0        0     12,100
+R22   one invocation, slew misses    final        +28.4      0            +7.9   0        0     12,065
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -73,6 +74,7 @@ R21   clean clone, release 2.0       final        +29.1      0            +8.9  
    r18_eco1
    r20_spares
    r21_release
+   r22_release
    constants
    reset_order
    setup

@@ -8,7 +8,7 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Layout of release 2.0, run R21, spare groups and revision pairs in red](runs/r21_units.png)
+![Layout of release 2.0, run R22, spare groups and revision pairs in red](runs/r22_units.png)
 
 Release 2.0 is the block of this main line. Its function is release 1.1's
 exactly, at every port and in every cycle (ID 0x49510002, SAT_COUNT at
@@ -19,17 +19,17 @@ and an 8-bit revision field settable in V1 and M2 (specification, section
 13), so that the next change can be made in metal alone (integration notes,
 section 14).
 
-**Release 2.0 is not signed off yet.** Run R21 built it from a fresh clone
-with an empty build folder, at commits 401000c and 32df2ac (the first
-invocation of `make signoff` stopped at the clock tree stage's own report,
-and the second went on from there), and its whole `signoff` run gave
-SIGNOFF FAIL with 26 checks passed and one failed: the port skew of the clk
-port registers is 64.3 ps at SS against 50 ps, because two scan chains begin
-or end on registers of gated engine branches (the record of run R21). That
-item stands in `signoff/pending`. All four of the project's scripts passed
-on R21, and `make chip` passed on its views. The scan stitch now ends each
-clk chain on a free-tree register, which no run has yet routed, and one
-`make signoff` from an empty folder is still to be run on it.
+**Release 2.0 is not signed off yet.** Run R22 built it from a fresh clone
+of commit 4bd9985 with an empty build folder, in one invocation of `make
+signoff`, and its whole `signoff` run gave SIGNOFF FAIL with 25 checks
+passed and two failed, both on slew: 18 pins of one 48-load net in the
+engine's gain multipliers at 341.3 ps at SS against 320 ps, and one
+register clock pin at 102.7 ps at TT against 60 ps (the record of run R22).
+Both stand in `signoff/pending`. The port skew that run R21 missed passed
+(25.3 ps at SS against 50 ps). All four of the project's scripts passed on
+R22, and `make chip` passed on its views. The repair ECO now moves a
+register off a clock trunk net and repairs slew with a wider margin, which
+no whole run has yet carried.
 
 Releases 1.0 and 1.1 build from commit a7462f5, whose README gives their
 tables:
@@ -51,39 +51,39 @@ IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
 Review Findings and the iqeq Integration Notes. `runs/` holds the run table
 and a record of each run that decided something.
 
-## Release 2.0: targets and results, run R21
+## Release 2.0: targets and results, run R22
 
-Every figure is from run R21 and its whole sign-off run, unless the row
+Every figure is from run R22 and its whole sign-off run, unless the row
 names another run. Slacks, power and IR drop through the SRAMs rest on their
 typical-only views, so they are estimates.
 
-| Target | Specification or goal | Measured, run R21 | From |
+| Target | Specification or goal | Measured, run R22 | From |
 |---|---|---|---|
 | Function | release 1.1's, at every port and cycle | 16 of 16 bench runs of release 1.1's frozen testbench on the locked cases, the three power-up runs and `sat_stop` among them; gate-level simulation of the synthesized and final netlists (24 of 24); final netlist proved equal to the synthesized one and to the RTL | `signoff` bench, gatesim, equiv, rtl |
 | Throughput, latency | 250 M pairs/s, at most 13 cycles | 250 pairs/us, 12 cycles for every pair | bench run `workload` |
 | Mutants, coverage | 85% and 70%; 90% of lines and branches | 96.7% and 95.0% (the two survivors of release 1.1); 100% of lines and branches, 99.7% and 99.4% from the bench's twelve runs alone | `signoff` mutants, coverage |
-| Setup, func | 1000 ps, 30 ps uncertainty, 5% OCV | +29.1 ps at SS, +157.8 at TT, +220.3 at FF | `signoff` slack |
-| Hold, func and shift | 8 ps uncertainty | met at SS, TT and FF in both modes, worst +8.9 ps (FF) | `signoff` slack |
-| Shift mode | 100 MHz | setup +29.4 ps at SS | `signoff` slack |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 0 pins over, 0 ports without a buffer | `signoff` electrical |
-| Clock pins, port skew | 60 ps slew at TT; port registers within 50 ps of their mean | slew 58.2 ps; **port skew 64.3 ps at SS, missed** (two chain-end registers on gated engine branches; pending) | `signoff` clocks |
+| Setup, func | 1000 ps, 30 ps uncertainty, 5% OCV | +28.4 ps at SS, +160.5 at TT, +222.2 at FF | `signoff` slack |
+| Hold, func and shift | 8 ps uncertainty | met at SS, TT and FF in both modes, worst +7.9 ps (FF) | `signoff` slack |
+| Shift mode | 100 MHz | setup +28.4 ps at SS | `signoff` slack |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | **slew missed: 18 pins over at SS, 15 at TT, 20 at FF, all loads of one net in u_engine0/u_gain/g_mult[2], worst 341.3 ps at SS against 320** (pending); capacitance 0 pins over; 0 ports without a buffer | `signoff` electrical |
+| Clock pins, port skew | 60 ps slew at TT; port registers within 50 ps of their mean | **slew missed: 102.7 ps at one pin of 7,948** (u_engine0/u_update/base_re[13], pending); port skew 25.3 ps at SS | `signoff` clocks |
 | Port budgets | FFT 450 ps, demapper 400 ps, AHB 2.0 ns | met at every corner | `signoff` slack, sdc |
-| Cells | about 91,000 with one engine | 89,936 after synthesis, 91,560 placed (82,236 logic cells) | `signoff` size |
+| Cells | about 91,000 with one engine | 89,936 after synthesis, 91,071 placed (82,236 logic cells) | `signoff` size |
 | Outline | 54% starting utilization with the spares, 1.2:1; die at most 61,500 um2 | core 265.680 x 220.320 um, die 270.000 x 224.640 um, 60,652.8 um2; utilization 0.551 with scan cells, 1.202:1 | `signoff` goals, `layout_targets.sh` |
 | Keep-out, pins, layers, SLVT | 40 x 40 um NE clean; FFT west, demapper east, AHB and scan south; signals M1-M7; SLVT at most 35% | clean; 0 pins misplaced; signals on M2 to M7; 0% SLVT | `layout_targets.sh` |
-| Scan | 8 chains within 5%, all flushed | 993 to 994 flops (0.10%), 1 lockup latch, 50 spare flops apart; all 8 chains flushed | `layout_targets.sh`, `scan_flush.sh` |
+| Scan | 8 chains within 5%, all flushed | 985 to 996 flops (1.10%), 1 lockup latch, 50 spare flops apart; all 8 chains flushed | `layout_targets.sh`, `scan_flush.sh` |
 | Four-state reset | no control output unknown after reset, every release order | 12 of 12 orders pass, ID 0x49510002 | `reset_xcheck.sh` |
 | Bit slices | within 1.5 um, in order, macro nets at most 40 um | PASS | `layout_targets.sh` |
-| Spare groups | groups on a grid of about 30 um, every logic region within about 25 um, about 1% of the cell area, fixed and held | 50 groups (1,200 cells) on a 9 x 7 grid of 29.5 x 31.5 um, every row site within 21.8 um of a group, 97.7 um2 (0.85% of the standard-cell area); all at their sites, fixed, inputs on their own ties, outputs open, none resized or buffered | `spare_check.sh` |
+| Spare groups | groups on a grid of about 30 um, every logic region within about 25 um, about 1% of the cell area, fixed and held | 50 groups (1,200 cells) on a 9 x 7 grid of 29.5 x 31.5 um, every row site within 21.8 um of a group, 97.7 um2 (0.81% of the standard-cell area); all at their sites, fixed, inputs on their own ties, outputs open, none resized or buffered | `spare_check.sh` |
 | Revision field | ID bits 7:0 from TIEHI and TIELO pairs, settable in V1 and M2 | 8 pairs side by side and fixed, 0x02 read from the layout, ID 0x49510002 | `spare_check.sh`, bench |
-| SRAM clocks early | 40 to 50 ps at SS | 3 of 7 inside (38.3 to 53.6 ps), plan missed; every SRAM path meets setup and hold | `make clock-targets` |
-| Port registers | within 30 ps of the mean arrival | 45 input registers within 17.3 ps; 76 east output registers 19.1 to 36.6 ps late, 47 beyond 30 ps (plan missed) | `make clock-targets` |
+| SRAM clocks early | 40 to 50 ps at SS | 3 of 7 inside (28.3 to 55.1 ps), plan missed; every SRAM path meets setup and hold | `make clock-targets` |
+| Port registers | within 30 ps of the mean arrival | 45 input registers within 23.5 ps; 76 east output registers 10.5 to 25.1 ps late, all within 30 ps | `make clock-targets` |
 | DRC, LVS | clean | DRC clean on `signoff`'s 125 of 621 windows, LVS clean | `signoff` drc, lvs |
-| Power, IR drop | at most 2% per rail | 49.78 mW at SS on the workload; 0.93% (estimates) | `signoff` power, ir |
-| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: 0 violations, least chip margin +16.45 ps, models within 2.87 ps of the block's own figures (24 of 24) | `make chip` |
+| Power, IR drop | at most 2% per rail | 49.78 mW at SS on the workload; 0.80% (estimates) | `signoff` power, ir |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: 0 violations, least chip margin +15.49 ps, models within 2.92 ps of the block's own figures (24 of 24) | `make chip` |
 
-The record of run R21 compares release 2.0 with release 1.1 figure by
-figure.
+The record of run R22 compares release 2.0 with release 1.1 (run R19) and
+with run R21 figure by figure.
 
 ## Test command
 
@@ -141,7 +141,7 @@ measure, and `make signoff` runs each of them:
 The constraints set no slew limit on clock paths (no
 `set_max_transition -clock_path`), so no clock-path slew script is needed;
 `signoff`'s clocks check holds clock-pin slew to 60 ps at TT (50.1 ps in
-run R15, 58.2 ps in run R21).
+run R15, 58.2 ps in run R21, 102.7 ps at one pin in run R22).
 
 ## RTL freeze
 
@@ -178,14 +178,19 @@ message.
   so these runs pass on the old RTL too; the four-state simulation is the
   check that fails there.
 - Four of the seven SRAM clocks lie outside the 40 to 50 ps window at SS
-  after routing (38.3 to 53.6 ps in run R21; none inside in release 1.x),
-  and 47 of the 76 east output registers lie more than 30 ps late (19.1 to
-  36.6 ps). Every SRAM and port path meets its budget with room. The tree
-  builds neither target by structure, and the specification states the
-  measured figures (section 10.6).
-- The port skew bound of 50 ps is missed in run R21 (64.3 ps at SS) by two
-  chain-end registers on gated engine branches; the changed stitch has not
-  yet been routed (the record of run R21).
+  after routing (28.3 to 55.1 ps in run R22; none inside in release 1.x).
+  The east output registers lie within 30 ps in run R22 (10.5 to 25.1 ps)
+  and did not in run R21 (47 of 76 beyond). Every SRAM and port path meets
+  its budget with room. The tree builds neither target by structure, so
+  the figures move from one tree to the next, and the specification
+  states the measured figures (section 10.6).
+- Two slew misses stand in run R22, the last whole run. The clock tree
+  left one register on a net beside seven leaf buffers (102.7 ps at its
+  clock pin against 60 ps), and the ECO's drawing of every wire again took
+  one 48-load net from 287.1 ps to 352.8 ps at FF against 320 ps. The ECO
+  now moves such registers to the nearest leaf buffer and repairs slew to
+  25% below the limit. No whole run has carried that change yet, and the
+  clock tree stage itself was not changed (the record of run R22).
 - The SRAM inputs meet hold at FF through hold buffers: the lead at FF is
   23.8 to 38.8 ps against 50 ps of SRAM hold, and without their buffers
   the worst input paths of u_prof and u_corr0 would miss by 9.5 and 0.4 ps.
@@ -238,9 +243,12 @@ For release 2.0, ECO 1 was rolled into the sources, and the frozen
 testbench passes on them. Run R20 took the spare groups and revision field
 to placement in a development folder and found eight faults of the new
 cells in the flow and checks, each fixed (the record of run R20). Run R21
-implemented release 2.0 from a fresh clone and failed only the port skew
-(the record of run R21), which stands in `signoff/pending`. runs/signoff.csv
-holds R21's figures for `signoff/iqeq.toml` from `--record`, beside R19's
-for ECO 1's configuration of release 1.1. Open: the port skew, one `make
-signoff` from an empty folder in a single invocation, and `signoff run
-signoff/iqeq.toml --release`.
+implemented release 2.0 from a fresh clone in two invocations and failed
+only the port skew (the record of run R21). The stitch was changed for it,
+and run R22, one invocation of `make signoff` from an empty folder, passed
+the port skew and failed two slew items (the record of run R22), which
+stand in `signoff/pending`. runs/signoff.csv holds R22's figures for
+`signoff/iqeq.toml` from `--record`, beside R19's for ECO 1's configuration
+of release 1.1. Open: the two slew items, one `make signoff` from an empty
+folder with the changed ECO, and `signoff run signoff/iqeq.toml
+--release`.
