@@ -50,6 +50,7 @@ R19   clean build, release 1.1       final        +16.6      0            +6.4  
 R20   spares, development            placed       -22.5      -60.8        -      -        -     11,536
 R21   clean clone, release 2.0       final        +29.1      0            +8.9   0        0     12,100
 R22   one invocation, slew misses    final        +28.4      0            +7.9   0        0     12,065
+R23   ECO again on R22, slew fix     final        +28.5      0            -1.0   0        0     12,075
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records

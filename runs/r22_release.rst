@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r22_release.rst : run R22, release 2.0 in one invocation
+.. r22_release.rst : runs R22 and R23, release 2.0 and its ECO fix
 .. ==========================================================================
 
 ##############################################
-R22: Release 2.0 in One Invocation
+R22: Release 2.0 in One Invocation, and R23
 ##############################################
 
 1. Run
@@ -90,9 +90,41 @@ the wire resistance rose where it was drawn again.
 
 The ECO stage now moves each register that it finds on a net beside leaf
 buffers to the output of the nearest of those leaf buffers, and repairs
-slew to 25% below the limit in place of 10%. Both changes are in the ECO
-stage alone, so the stages up to routing and their results stay as R22 made
-them. The fix has not been signed off by a whole run (section 7).
+slew to 25% below the limit in place of 10% (commit 3b97418). Both changes
+are in the ECO stage alone, so the stages up to routing and their results
+stay as R22 made them.
+
+Run R23 tried the fix in a development folder that held a copy of R22's
+build: ``make flow-eco`` ran the ECO stage again on R22's routed database
+(57 minutes with its final report), and ``signoff run signoff/iqeq.toml
+--only clocks,electrical,slack`` judged the result. The ECO moved two
+registers (u_engine0/u_update/base_re[13] and u_engine0/u_pi/pi[8]) to
+leaf buffers, its first slew repair found 84 violations and buffered 67
+nets, hold repair added 453 buffers, and the router ended with 0 markers.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 657 s
+   FAIL  slack        34 of 36 items passed, 658 s
+           fail hold/func/FF: -0.000965 ns (at least 0), u_xbar/u_pair_slice/q[63]$_DFFE_PP_/QN to u_engine0/u_pi/neg_im[15]$_DFFE_PP_/D; 1 of 16474 endpoints miss, by 0.000965 ns in all
+           fail hold/shift/FF: -0.000965 ns (at least 0), ... 1 of 16479 endpoints miss
+   FAIL  clocks       16 of 17 items passed, 967 s
+           fail pending/port_skew*: nothing fails under the pending row iqeq:clocks:port_skew*: remove the row
+
+The folder's checkout predated the removal of the port skew row, which is
+the clocks item that failed. Both slew items passed: the worst clock pin
+read 23.6 ps at TT (limit 60) and the worst signal pin 282.0 ps at SS
+(limit 320). Setup stayed at +28.5 ps at SS and the port skew at 25.2 ps.
+
+One hold path at FF now misses by 0.97 ps. In R22 the launch register
+u_xbar/u_pair_slice/q[63] drove its hold buffer with a 115 ps slew, and the
+path held +31.8 ps. In R23 the slew repair had split that load, the
+slew fell to 23.7 ps and the data arrived 33.5 ps sooner. The capture
+register sits on the gated window 0 branch, 56 ps after the launch
+register's clock. The ECO's own report after repair gave +10.0 ps of hold
+at FF everywhere, with estimated parasitics on the changed nets, and the
+extracted layout gave -1.0 ps. Which of the changed nets took the 11 ps was
+not found, so no fix of it is in the ECO yet.
 
 6. Before and After
 ===================
@@ -141,11 +173,12 @@ models within 2.92 ps of the block's own port figures.
 7. Not Done or Not Checked
 ==========================
 
-* Release 2.0 is not signed off. The two slew misses stand in
-  signoff/pending with the figures above.
-* The ECO fix of section 5 was not carried by a whole ``make signoff``
-  from an empty folder, and ``signoff run signoff/iqeq.toml --release`` was
-  not run.
+* Release 2.0 is not signed off. The two slew misses of R22 and the hold
+  miss of R23 stand in signoff/pending with the figures above.
+* The ECO fix of section 5 was judged only by the clocks, electrical and
+  slack checks of R23. It was not carried by a whole ``make signoff`` from
+  an empty folder, and ``signoff run signoff/iqeq.toml --release`` was not
+  run.
 * The cause of the register on a trunk net lies in the clock tree stage,
   which was not changed, so a later tree can leave such registers again for
   the ECO to move.

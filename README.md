@@ -28,8 +28,11 @@ register clock pin at 102.7 ps at TT against 60 ps (the record of run R22).
 Both stand in `signoff/pending`. The port skew that run R21 missed passed
 (25.3 ps at SS against 50 ps). All four of the project's scripts passed on
 R22, and `make chip` passed on its views. The repair ECO now moves a
-register off a clock trunk net and repairs slew with a wider margin, which
-no whole run has yet carried.
+register off a clock trunk net and repairs slew with a wider margin. Run
+R23 ran that ECO again on R22's routed database and judged only clocks,
+electrical and slack: both slew items passed, and one hold path at FF
+missed by 0.97 ps, which also stands in `signoff/pending`. No whole run has
+yet carried the changed ECO.
 
 Releases 1.0 and 1.1 build from commit a7462f5, whose README gives their
 tables:
@@ -99,7 +102,8 @@ unconnected supply, a tie cell that reaches more than 4 loads or an
 unclocked register other than a spare flop), runs `signoff --early` on the
 placed database, the project's floorplan, scan and bit-slice checks, and the
 spare check on the placed database. It took 18.2 minutes on 8 threads on a
-clean clone of commit e723cfd with an empty HOME (7 of 7 steps).
+clean clone of commit e723cfd with an empty HOME (7 of 7 steps), and 26.2
+minutes on commit 601595c with an 8-thread flow run beside it.
 
 ## Other targets
 
@@ -189,8 +193,12 @@ message.
   clock pin against 60 ps), and the ECO's drawing of every wire again took
   one 48-load net from 287.1 ps to 352.8 ps at FF against 320 ps. The ECO
   now moves such registers to the nearest leaf buffer and repairs slew to
-  25% below the limit. No whole run has carried that change yet, and the
-  clock tree stage itself was not changed (the record of run R22).
+  25% below the limit, and the clock tree stage itself was not changed.
+  On R22's routed database (run R23) both slew items then passed, but one
+  hold path from u_xbar to u_engine0/u_pi missed by 0.97 ps at FF: the
+  ECO's repair view gave it +10.0 ps and the extracted layout 11 ps less,
+  and the net that took the difference was not found (the record of runs
+  R22 and R23).
 - The SRAM inputs meet hold at FF through hold buffers: the lead at FF is
   23.8 to 38.8 ps against 50 ps of SRAM hold, and without their buffers
   the worst input paths of u_prof and u_corr0 would miss by 9.5 and 0.4 ps.
@@ -249,6 +257,7 @@ and run R22, one invocation of `make signoff` from an empty folder, passed
 the port skew and failed two slew items (the record of run R22), which
 stand in `signoff/pending`. runs/signoff.csv holds R22's figures for
 `signoff/iqeq.toml` from `--record`, beside R19's for ECO 1's configuration
-of release 1.1. Open: the two slew items, one `make signoff` from an empty
-folder with the changed ECO, and `signoff run signoff/iqeq.toml
---release`.
+of release 1.1. Run R23 tried the changed ECO on R22's routed database:
+the slew items passed and one hold path missed by 0.97 ps at FF. Open: that
+hold path, one `make signoff` from an empty folder with the changed ECO,
+and `signoff run signoff/iqeq.toml --release`.
