@@ -102,8 +102,11 @@ unconnected supply, a tie cell that reaches more than 4 loads or an
 unclocked register other than a spare flop), runs `signoff --early` on the
 placed database, the project's floorplan, scan and bit-slice checks, and the
 spare check on the placed database. It took 18.2 minutes on 8 threads on a
-clean clone of commit e723cfd with an empty HOME (7 of 7 steps), and 26.2
-minutes on commit 601595c with an 8-thread flow run beside it.
+clean clone of commit e723cfd with an empty HOME (7 of 7 steps). On the
+machine of runs R22 and R23 it took 29.7 minutes alone on commit 21ba7d8,
+22.7 of them in the flow to placement, so the 20-minute aim is missed
+there; the same machine's clock tree and routing stages also ran about
+1.5 times longer than R21's.
 
 ## Other targets
 
