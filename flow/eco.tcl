@@ -29,6 +29,15 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+# Each net that the repair edits is estimated again from its placement, and
+# every other net keeps its extracted parasitics. With no source of estimates
+# the repair warned EST-0027 and an edited net kept part of its extracted
+# wire: in a probe on the flow's gcd example, a net split from 14 pins to 3
+# kept 1.39 to 1.65 fF of its 2.90 fF, and with this source it read 0.03 fF.
+# In run R23 the repair's view gave +10.0 ps of hold at FF and the extracted
+# layout -1.0 ps, on a path launched from a net that slew repair had split.
+est::set_parasitics_src placement
+
 iqeq_stage_report 6_0_eco_before.rpt "Routed database before the ECO, extracted parasitics" \
     {iqeq_slack_lines iqeq_cell_lines {iqeq_worst_lines 10}}
 
