@@ -563,14 +563,11 @@ Release 2.0 has release 1.1's function and ID 0x49510002 (iqeq Interface
 Datasheet, section 9) in a new implementation from synthesis to GDS. It adds
 50 spare groups and a revision field settable in metal (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet, section 13), so that the change after it can be
-made in metal alone (section 14). Its views are those of run R22, the
-build from an empty folder in one invocation. Its sign-off passed every
-check but two slew items (one register clock pin at 102.7 ps at TT against
-60 ps, and 18 loads of one engine net at 341.3 ps at SS against 320 ps), so
-release 2.0 is not yet signed off. ``make chip`` passed on R22's views:
-least chip margin +15.49 ps (hold of u_rx1's AHB inputs at FF), models
-within 2.92 ps of the block's own figures (24 of 24). Run R21's views gave
-+16.45 ps and 2.87 ps.
+made in metal alone (section 14). Its views are those of run R24, the
+build from an empty folder in one invocation that passed every item of
+its sign-off. ``make chip`` passed on R24's views: least chip margin
++15.22 ps (hold of u_rx1's AHB inputs at FF), models within 2.92 ps of the
+block's own figures (24 of 24). Run R22's views gave +15.49 ps and 2.92 ps.
 
 The table gives what changes for the chip against release 1.1.
 
@@ -581,7 +578,7 @@ views               every file written again from release 2.0's own layout,
                     and the spare map ``iqeq_spares.tsv`` added (section 2)
 outline             computed by the same rule with the spares among the
                     cells, a die of 270.000 x 224.640 um in runs R20 to
-                    R22, 0.864 um
+                    R24, 0.864 um
                     wider than release 1.1's (section 3.1)
 pins                same edges, layers, order and spacing, positions from
                     release 2.0's abstract
@@ -590,7 +587,7 @@ supply grid         same layers, widths and pitches from the core edge, strap
 registers           unchanged, ID 0x49510002
 scan chains         8 chains stitched anew, 50 spare flops on no chain
                     (section 8)
-timing and power    from release 2.0's sign-off run (R22)
+timing and power    from release 2.0's sign-off run (R24)
 =================== =========================================================
 
 The chip's floorplan, supply straps and instance origins are therefore laid

@@ -8,7 +8,7 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Layout of release 2.0, run R22, spare groups and revision pairs in red](runs/r22_units.png)
+![Layout of release 2.0, run R24, spare groups and revision pairs in red](runs/r24_units.png)
 
 Release 2.0 is the block of this main line. Its function is release 1.1's
 exactly, at every port and in every cycle (ID 0x49510002, SAT_COUNT at
@@ -19,20 +19,18 @@ and an 8-bit revision field settable in V1 and M2 (specification, section
 13), so that the next change can be made in metal alone (integration notes,
 section 14).
 
-**Release 2.0 is not signed off yet.** Run R22 built it from a fresh clone
-of commit 4bd9985 with an empty build folder, in one invocation of `make
-signoff`, and its whole `signoff` run gave SIGNOFF FAIL with 25 checks
-passed and two failed, both on slew: 18 pins of one 48-load net in the
-engine's gain multipliers at 341.3 ps at SS against 320 ps, and one
-register clock pin at 102.7 ps at TT against 60 ps (the record of run R22).
-Both stand in `signoff/pending`. The port skew that run R21 missed passed
-(25.3 ps at SS against 50 ps). All four of the project's scripts passed on
-R22, and `make chip` passed on its views. The repair ECO now moves a
-register off a clock trunk net and repairs slew with a wider margin. Run
-R23 ran that ECO again on R22's routed database and judged only clocks,
-electrical and slack: both slew items passed, and one hold path at FF
-missed by 0.97 ps, which also stands in `signoff/pending`. No whole run has
-yet carried the changed ECO.
+**Release 2.0 is signed off by run R24.** Run R24 built it from a fresh
+clone of commit bdf86f6 with an empty build folder, in one invocation of
+`make signoff`: every measured item of the whole `signoff` run passed, and
+its verdict was SIGNOFF FAIL only because the three pending rows that runs
+R22 and R23 had left (two slew items and one hold path) had nothing under
+them. The rows were removed, and `signoff run signoff/iqeq.toml --release`
+on R24's build gave SIGNOFF PASS with 29 checks passed, lock and record
+among them (the record of run R24). All four of the project's scripts passed, and
+`make chip` passed on R24's views. The repair ECO that R24 carries moves
+registers off clock trunk nets, repairs slew to 25% below the limit, and
+estimates each net that it edits from its placement, which run R23 lacked
+when it missed hold by 0.97 ps.
 
 Releases 1.0 and 1.1 build from commit a7462f5, whose README gives their
 tables:
@@ -54,24 +52,24 @@ IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
 Review Findings and the iqeq Integration Notes. `runs/` holds the run table
 and a record of each run that decided something.
 
-## Release 2.0: targets and results, run R22
+## Release 2.0: targets and results, run R24
 
-Every figure is from run R22 and its whole sign-off run, unless the row
+Every figure is from run R24 and its whole sign-off run, unless the row
 names another run. Slacks, power and IR drop through the SRAMs rest on their
 typical-only views, so they are estimates.
 
-| Target | Specification or goal | Measured, run R22 | From |
+| Target | Specification or goal | Measured, run R24 | From |
 |---|---|---|---|
 | Function | release 1.1's, at every port and cycle | 16 of 16 bench runs of release 1.1's frozen testbench on the locked cases, the three power-up runs and `sat_stop` among them; gate-level simulation of the synthesized and final netlists (24 of 24); final netlist proved equal to the synthesized one and to the RTL | `signoff` bench, gatesim, equiv, rtl |
 | Throughput, latency | 250 M pairs/s, at most 13 cycles | 250 pairs/us, 12 cycles for every pair | bench run `workload` |
 | Mutants, coverage | 85% and 70%; 90% of lines and branches | 96.7% and 95.0% (the two survivors of release 1.1); 100% of lines and branches, 99.7% and 99.4% from the bench's twelve runs alone | `signoff` mutants, coverage |
-| Setup, func | 1000 ps, 30 ps uncertainty, 5% OCV | +28.4 ps at SS, +160.5 at TT, +222.2 at FF | `signoff` slack |
-| Hold, func and shift | 8 ps uncertainty | met at SS, TT and FF in both modes, worst +7.9 ps (FF) | `signoff` slack |
+| Setup, func | 1000 ps, 30 ps uncertainty, 5% OCV | +28.4 ps at SS, +160.6 at TT, +222.5 at FF | `signoff` slack |
+| Hold, func and shift | 8 ps uncertainty | met at SS, TT and FF in both modes, worst +2.9 ps (FF), +8.5 at SS, +11.6 at TT | `signoff` slack |
 | Shift mode | 100 MHz | setup +28.4 ps at SS | `signoff` slack |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | **slew missed: 18 pins over at SS, 15 at TT, 20 at FF, all loads of one net in u_engine0/u_gain/g_mult[2], worst 341.3 ps at SS against 320** (pending); capacitance 0 pins over; 0 ports without a buffer | `signoff` electrical |
-| Clock pins, port skew | 60 ps slew at TT; port registers within 50 ps of their mean | **slew missed: 102.7 ps at one pin of 7,948** (u_engine0/u_update/base_re[13], pending); port skew 25.3 ps at SS | `signoff` clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 0 pins over at SS, TT and FF, worst 274.4 ps at SS against 320 (run R22: 18 pins of one net over, worst 341.3 ps); capacitance 0 pins over; 0 ports without a buffer | `signoff` electrical |
+| Clock pins, port skew | 60 ps slew at TT; port registers within 50 ps of their mean | clock pin slew 22.8 ps at TT, 0 of 7,948 pins over (run R22: 102.7 ps at one pin); port skew 24.9 ps at SS | `signoff` clocks |
 | Port budgets | FFT 450 ps, demapper 400 ps, AHB 2.0 ns | met at every corner | `signoff` slack, sdc |
-| Cells | about 91,000 with one engine | 89,936 after synthesis, 91,071 placed (82,236 logic cells) | `signoff` size |
+| Cells | about 91,000 with one engine | 89,936 after synthesis, 91,084 placed (82,236 logic cells) | `signoff` size |
 | Outline | 54% starting utilization with the spares, 1.2:1; die at most 61,500 um2 | core 265.680 x 220.320 um, die 270.000 x 224.640 um, 60,652.8 um2; utilization 0.551 with scan cells, 1.202:1 | `signoff` goals, `layout_targets.sh` |
 | Keep-out, pins, layers, SLVT | 40 x 40 um NE clean; FFT west, demapper east, AHB and scan south; signals M1-M7; SLVT at most 35% | clean; 0 pins misplaced; signals on M2 to M7; 0% SLVT | `layout_targets.sh` |
 | Scan | 8 chains within 5%, all flushed | 985 to 996 flops (1.10%), 1 lockup latch, 50 spare flops apart; all 8 chains flushed | `layout_targets.sh`, `scan_flush.sh` |
@@ -79,14 +77,14 @@ typical-only views, so they are estimates.
 | Bit slices | within 1.5 um, in order, macro nets at most 40 um | PASS | `layout_targets.sh` |
 | Spare groups | groups on a grid of about 30 um, every logic region within about 25 um, about 1% of the cell area, fixed and held | 50 groups (1,200 cells) on a 9 x 7 grid of 29.5 x 31.5 um, every row site within 21.8 um of a group, 97.7 um2 (0.81% of the standard-cell area); all at their sites, fixed, inputs on their own ties, outputs open, none resized or buffered | `spare_check.sh` |
 | Revision field | ID bits 7:0 from TIEHI and TIELO pairs, settable in V1 and M2 | 8 pairs side by side and fixed, 0x02 read from the layout, ID 0x49510002 | `spare_check.sh`, bench |
-| SRAM clocks early | 40 to 50 ps at SS | 3 of 7 inside (28.3 to 55.1 ps), plan missed; every SRAM path meets setup and hold | `make clock-targets` |
-| Port registers | within 30 ps of the mean arrival | 45 input registers within 23.5 ps; 76 east output registers 10.5 to 25.1 ps late, all within 30 ps | `make clock-targets` |
+| SRAM clocks early | 40 to 50 ps at SS | 2 of 7 inside (28.1 to 55.2 ps), plan missed; every SRAM path meets setup and hold | `make clock-targets` |
+| Port registers | within 30 ps of the mean arrival | 45 input registers within 23.8 ps; 76 east output registers 10.6 to 24.9 ps late, all within 30 ps | `make clock-targets` |
 | DRC, LVS | clean | DRC clean on `signoff`'s 125 of 621 windows, LVS clean | `signoff` drc, lvs |
 | Power, IR drop | at most 2% per rail | 49.78 mW at SS on the workload; 0.80% (estimates) | `signoff` power, ir |
-| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: 0 violations, least chip margin +15.49 ps, models within 2.92 ps of the block's own figures (24 of 24) | `make chip` |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: 0 violations, least chip margin +15.22 ps, models within 2.92 ps of the block's own figures (24 of 24) | `make chip` |
 
-The record of run R22 compares release 2.0 with release 1.1 (run R19) and
-with run R21 figure by figure.
+The record of run R24 compares release 2.0 with release 1.1 (run R19) and
+with run R22 figure by figure.
 
 ## Test command
 
@@ -106,7 +104,10 @@ clean clone of commit e723cfd with an empty HOME (7 of 7 steps). On the
 machine of runs R22 and R23 it took 29.7 minutes alone on commit 21ba7d8,
 22.7 of them in the flow to placement, so the 20-minute aim is missed
 there; the same machine's clock tree and routing stages also ran about
-1.5 times longer than R21's.
+1.5 times longer than R21's. On the machine of run R24 it took 28.9
+minutes at 4 jobs on commit bdf86f6 while R24's flow ran beside it, and
+26.7 minutes at 4 jobs on commit 17af55f beside the release run (7 of 7
+steps each); it was not timed there alone at 8 jobs.
 
 ## Other targets
 
@@ -148,7 +149,8 @@ measure, and `make signoff` runs each of them:
 The constraints set no slew limit on clock paths (no
 `set_max_transition -clock_path`), so no clock-path slew script is needed;
 `signoff`'s clocks check holds clock-pin slew to 60 ps at TT (50.1 ps in
-run R15, 58.2 ps in run R21, 102.7 ps at one pin in run R22).
+run R15, 58.2 ps in run R21, 102.7 ps at one pin in run R22, 22.8 ps in
+run R24).
 
 ## RTL freeze
 
@@ -184,24 +186,27 @@ message.
   request of the old RTL always carried an address outside the register map,
   so these runs pass on the old RTL too; the four-state simulation is the
   check that fails there.
-- Four of the seven SRAM clocks lie outside the 40 to 50 ps window at SS
-  after routing (28.3 to 55.1 ps in run R22; none inside in release 1.x).
-  The east output registers lie within 30 ps in run R22 (10.5 to 25.1 ps)
-  and did not in run R21 (47 of 76 beyond). Every SRAM and port path meets
+- Five of the seven SRAM clocks lie outside the 40 to 50 ps window at SS
+  after routing (28.1 to 55.2 ps in run R24, 3 of 7 inside in run R22;
+  none inside in release 1.x). The east output registers lie within 30 ps
+  in runs R22 and R24 (10.6 to 24.9 ps in R24) and did not in run R21 (47
+  of 76 beyond). Every SRAM and port path meets
   its budget with room. The tree builds neither target by structure, so
   the figures move from one tree to the next, and the specification
   states the measured figures (section 10.6).
-- Two slew misses stand in run R22, the last whole run. The clock tree
-  left one register on a net beside seven leaf buffers (102.7 ps at its
-  clock pin against 60 ps), and the ECO's drawing of every wire again took
-  one 48-load net from 287.1 ps to 352.8 ps at FF against 320 ps. The ECO
-  now moves such registers to the nearest leaf buffer and repairs slew to
-  25% below the limit, and the clock tree stage itself was not changed.
-  On R22's routed database (run R23) both slew items then passed, but one
-  hold path from u_xbar to u_engine0/u_pi missed by 0.97 ps at FF: the
-  ECO's repair view gave it +10.0 ps and the extracted layout 11 ps less,
-  and the net that took the difference was not found (the record of runs
-  R22 and R23).
+- Hold at FF holds by 2.9 ps in run R24, the least of any signed-off
+  release (6.4 ps in release 1.1), on a scan input in u_engine0/u_update.
+  The repair ECO repairs hold to 10 ps, and from its view to the final
+  report hold at FF fell by 7.1 ps in R24 and by 11 ps in run R23. R24 is
+  the only run of the ECO that estimates its edited nets from their
+  placement, so that fall is measured once. The cause of R23's miss, an
+  edited net that kept part of its extracted wire, was shown on the flow's
+  gcd example and inferred for R23's path; R23's database was not read
+  for it (the record of run R24).
+- The clock tree can leave a register on a net beside leaf buffers, as it
+  did in runs R22 and R24 (102.7 ps at one clock pin in R22). The ECO moves
+  each such register to the nearest leaf buffer (two in R24); the clock
+  tree stage itself was not changed.
 - The SRAM inputs meet hold at FF through hold buffers: the lead at FF is
   23.8 to 38.8 ps against 50 ps of SRAM hold, and without their buffers
   the worst input paths of u_prof and u_corr0 would miss by 9.5 and 0.4 ps.
@@ -257,10 +262,14 @@ cells in the flow and checks, each fixed (the record of run R20). Run R21
 implemented release 2.0 from a fresh clone in two invocations and failed
 only the port skew (the record of run R21). The stitch was changed for it,
 and run R22, one invocation of `make signoff` from an empty folder, passed
-the port skew and failed two slew items (the record of run R22), which
-stand in `signoff/pending`. runs/signoff.csv holds R22's figures for
-`signoff/iqeq.toml` from `--record`, beside R19's for ECO 1's configuration
-of release 1.1. Run R23 tried the changed ECO on R22's routed database:
-the slew items passed and one hold path missed by 0.97 ps at FF. Open: that
-hold path, one `make signoff` from an empty folder with the changed ECO,
-and `signoff run signoff/iqeq.toml --release`.
+the port skew and failed two slew items (the record of run R22). Run R23
+tried a changed ECO on R22's routed database: the slew items passed and
+one hold path missed by 0.97 ps at FF. The ECO then estimated its edited
+nets from their placement, and run R24, one invocation of `make signoff`
+from an empty folder at commit bdf86f6, passed every item, so the pending
+rows were removed and `signoff/pending` is empty (the record of run R24).
+runs/signoff.csv holds R24's figures for `signoff/iqeq.toml` from
+`--record`, beside R19's for ECO 1's configuration of release 1.1.
+`signoff run signoff/iqeq.toml --release` on R24's build gave SIGNOFF
+PASS. Open: no single `make signoff` has yet printed SIGNOFF PASS (R24's
+own run still carried the rows), and CI is over its 20-minute aim.
