@@ -61,7 +61,7 @@ run R20, section 3). The repair after the clock tree buffered it.
 ===========
 
 The whole run of ``signoff/iqeq.toml`` (commit 32df2ac, in the clone's
-folder, so the lock had no ../shared to compare and was not applicable
+folder, so the lock had no locked files to compare and was not applicable
 there; ``signoff lock`` passes 34 of 34 files in the project's own folder)
 gave:
 

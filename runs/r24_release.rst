@@ -104,7 +104,6 @@ The whole run of ``signoff/iqeq.toml`` gave:
            fail pending/hold*: nothing fails under the pending row iqeq:slack:hold*: remove the row
    FAIL  clocks       16 of 17 items passed, 1348 s
            fail pending/slew*: nothing fails under the pending row iqeq:clocks:slew*: remove the row
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       16 figures were written to runs/signoff.csv, not compared
 
 Every measured item passed. Signal slew: 0 pins over, worst 274.4 ps at SS
@@ -118,8 +117,9 @@ against 50 ps. The other checks passed as in R22: design, bench (16 of
 1.1), gatesim (24 of 24), size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
 sdc, constrained, exceptions and goals (die 60,652.8 um2). The clone lay
-outside the project's usual folder, so ``lock`` had nothing to compare
-there; the release run of section 6 ran it. All four of the project's
+outside the project's usual folder, so ``lock`` found no locked files to
+compare there and was not applicable; the release run of section 6 ran
+it. All four of the project's
 scripts passed: layout_targets, reset_xcheck (12 of 12 orders), scan_flush
 (all 8 chains) and spare_check.
 
