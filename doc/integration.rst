@@ -556,6 +556,30 @@ tables and its own treatment of the clock pin's slew and the output pin's
 load. It stays below the sign-off's hold uncertainty of 8 ps, so a model
 error can't use up the hold margin on its own.
 
+12.1 Flat Timing of the Block's Own Paths
+-----------------------------------------
+
+A model holds only the port arcs, so ``make chip`` can't show whether the
+block's own paths change inside the chip. ``make chip-flat`` (after
+``make chip``) reads the block's netlist and SPEF in OpenSTA twice a corner,
+at SS and at FF, one session each: alone with its func SDC, and as both
+instances of the routed chip with the chip's SPEF and the block's SPEF under
+each instance path. In the chip it applies the block's clocks,
+uncertainties, derates and cross-clock exceptions at the chip's clock ports,
+and holds the loads of each instance's open ``scan_en`` at 0. It then takes
+the 2,000 worst setup and hold endpoints of each, drops the paths that start
+or end at a port, and compares the endpoints that both list. It fails on a
+missing or unparsed table and on a negative slack inside either instance.
+
+On run R24's views and chip, no hold endpoint fell inside either instance
+(changes from -0.00 to +0.80 ps), the worst hold stayed at +2.93 ps at FF
+and +28.66 ps at SS, and setup changed by -1.04 to +4.06 ps (worst +34.00 ps
+at SS). The chip's clock ports are ideal sources on short wires; a chip
+whose clock tree gives the block's clock pins a slower slew was not
+analysed, and shift mode was not run. OpenSTA here has no crosstalk, so
+these figures sit beside the sign-off's own (+2.9 ps hold at FF), not in
+place of them.
+
 13. Release 2.0
 ===============
 

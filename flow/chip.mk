@@ -17,7 +17,7 @@ CHIP_BLOCK_SPEF ?= $(basename $(CHIP_BLOCK_DB)).spef
 CHIP_ENV = CHIP_VIEWS_DIR=$(CHIP_VIEWS) CHIP_OUT=$(CHIP_DIR) PLATFORM_DIR=$(CHIP_PLATFORM)
 CHIP_OPENROAD = openroad -exit -no_init -threads $(CHIP_THREADS)
 
-.PHONY: chip chip-reference
+.PHONY: chip chip-reference chip-flat
 
 # -----------------------------------------------------------------------------
 # Reference table of the block
@@ -55,3 +55,21 @@ chip:
 		| tee $(CHIP_DIR)/chip_gds.log || { echo "chip: GDS merge FAILED"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "chip: FAIL"; else echo "chip: PASS"; fi; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Flat timing of the block's own paths in the chip
+# -----------------------------------------------------------------------------
+
+# After `make chip`: the block alone and both instances flat with the chip's
+# SPEF, one OpenSTA session a corner and scope. Warning 1655 names the port
+# nodes of the block's SPEF at ports that the chip leaves unconnected (scan,
+# resets, unread outputs); they sit on port nets, whose paths are left out of
+# the comparison.
+chip-flat:
+	@set -o pipefail; for corner in ss ff; do for scope in block chip; do \
+		$(CHIP_ENV) CHIP_CORNER=$$corner CHIP_FLAT_SCOPE=$$scope CHIP_FLAT_ENDPOINTS=2000 \
+			sta -no_splash -exit -threads $(CHIP_THREADS) $(CHIP_FLOW)/chip_flat.tcl 2>&1 \
+			| grep -v 'Warning 1212' | tee $(CHIP_DIR)/chip_flat_$${scope}_$$corner.log \
+			| grep -v 'Warning 1655' || exit 1; \
+	done; done; \
+	$(CHIP_PYTHON) $(CHIP_FLOW)/compare_flat.py $(CHIP_DIR) ss ff 2>&1 | tee $(CHIP_DIR)/compare_flat.log

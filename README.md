@@ -119,6 +119,7 @@ steps each); it was not timed there alone at 8 jobs.
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF with their early-arc libraries, netlist, SPEF, SDC of both modes, spare map (`iqeq_spares.tsv`) and layout picture |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff` run and the project's own scripts |
 | `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from the views alone (after `make views`) |
+| `make chip-flat` | the block's own setup and hold endpoints at SS and FF, alone and flat in both instances of the routed chip (after `make chip`) |
 | `make unit-image`, `make worst-paths`, `make clock-targets`, `make hold-census` | reports on the final layout: units shaded with the spares in red, worst paths per mode and corner, SRAM clock leads and port skew, hold buffers by class |
 | `make worst-paths-record RUN=N` | the worst-path excerpts as the run record runs/rN_worst_paths.rst |
 | `make cases`, `make bench`, `make mutants` | vectors from the model, and those checks alone |
@@ -134,7 +135,8 @@ this block: only its verdict SIGNOFF PASS counts as signed off. It also needs
 Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts and the ASAP7
 platform in `$FLOW_HOME`, KLayout, Verilator, Icarus Verilog, Python 3,
 ImageMagick's `convert` for the README picture, and GNU make. iqeq is one
-flat level, so no separate flat-timing script is needed.
+flat level, so its own sign-off is flat; `make chip-flat` uses OpenSTA's
+`sta` to time its paths inside the two-instance chip.
 
 The project's own scripts in `signoff/scripts` cover what `signoff` does not
 measure, and `make signoff` runs each of them:
@@ -202,7 +204,11 @@ message.
   placement, so that fall is measured once. The cause of R23's miss, an
   edited net that kept part of its extracted wire, was shown on the flow's
   gcd example and inferred for R23's path; R23's database was not read
-  for it (the record of run R24).
+  for it (the record of run R24). Flat in both instances of the
+  two-instance chip, no hold endpoint of the block fell (-0.00 to +0.80
+  ps, worst +2.93 ps at FF in OpenSTA, `make chip-flat` on R24's views);
+  that chip's clock ports are ideal, and a chip tree with a slower slew at
+  the block's clock pin was not analysed.
 - The clock tree can leave a register on a net beside leaf buffers, as it
   did in runs R22 and R24 (102.7 ps at one clock pin in R22). The ECO moves
   each such register to the nearest leaf buffer (two in R24); the clock
