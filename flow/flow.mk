@@ -45,7 +45,12 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 
 CHECK_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb \
 	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
-	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_check.tcl place_timing.tcl layout_image.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_check.tcl) \
+	$(FLOW_SETTINGS)
+
+PLACE_REPORT_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb \
+	$(IQEQ_REPO)/constraints/iqeq_func.sdc \
+	$(addprefix $(IQEQ_REPO)/flow/,lookup.tcl place_timing.tcl layout_image.tcl) \
 	$(FLOW_SETTINGS)
 
 CTS_INPUTS = $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc \
@@ -145,20 +150,23 @@ VIEWS_RUN = \
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/iqeq.spef
 
 # Fails on an unconstrained endpoint, a constraint or exception that matches
-# nothing, an illegal macro or a supply pin off the grid. Timing and the
-# picture follow only a clean check.
+# nothing, an illegal macro or a supply pin off the grid.
 CHECK_RUN = \
 	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_9_place_check \
-		IQEQ_CHECK_REPORT=$(FLOW_WORK)/place_check.rpt && \
+		IQEQ_CHECK_REPORT=$(FLOW_WORK)/place_check.rpt
+
+# Slow-corner timing and the picture of the placed design, which follow only
+# a clean check. CI leaves them out, since no check reads them.
+PLACE_REPORT_RUN = \
 	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/place_timing.tcl RUN_LOG_NAME_STEM=3_9_place_timing \
 		IQEQ_TIMING_REPORT=$(FLOW_WORK)/place_timing.rpt && \
 	$(ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/layout_image.tcl RUN_LOG_NAME_STEM=3_9_place_image \
 		IQEQ_IMAGE=$(FLOW_WORK)/iqeq_place.png OR_ARGS=-gui
 
-.PHONY: flow place flow-synth flow-floorplan flow-place flow-check flow-clean \
+.PHONY: flow place flow-synth flow-floorplan flow-place flow-check flow-place-report flow-clean \
 	flow-cts flow-route flow-final flow-eco views views-release signoff
 
-flow: flow-check
+flow: flow-place-report
 place: flow
 
 flow-synth:
@@ -173,7 +181,10 @@ flow-place: flow-floorplan
 flow-check: flow-place
 	$(call flow_stage,check,$(CHECK_INPUTS),$(OPENROAD_VERSION),$(FLOW_WORK)/place_check.rpt,$(CHECK_RUN))
 
-flow-cts: flow-check
+flow-place-report: flow-check
+	$(call flow_stage,place-report,$(PLACE_REPORT_INPUTS),$(OPENROAD_VERSION),$(FLOW_WORK)/place_timing.rpt,$(PLACE_REPORT_RUN))
+
+flow-cts: flow-place-report
 	$(call flow_stage,cts,$(CTS_INPUTS),$(OPENROAD_VERSION),$(FLOW_RESULTS)/4_cts.odb,$(CTS_RUN))
 
 flow-route: flow-cts

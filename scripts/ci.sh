@@ -2,6 +2,12 @@
 # ============================================================================
 # ci.sh : checks run on every landing
 # ============================================================================
+#
+# Steps that do not need each other's results run side by side: the model
+# and function checks beside the flow to placement, then the four checks of
+# the placed database together. Each step writes its own log under build/ci,
+# which is printed when the step ends.
+
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,56 +16,87 @@ placed=build/flow/results/asap7/iqeq/base/3_4_place_resized.odb
 passed=0
 failed=0
 failures=()
+declare -A pids
 
-step() {
-  local name=$1
-  shift
-  echo "ci: ---- $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "ci: PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: FAIL $name ($((SECONDS - start)) s)"
-  fi
-}
+mkdir -p build/ci
 
 # The signoff command prints SIGNOFF PARTIAL when --only or --early leaves
 # checks out, and exits non-zero on SIGNOFF FAIL or ERROR.
 signoff_step() {
   local log=$1
   shift
-  signoff "$@" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
+  signoff "$@" >"$log" 2>&1
+  local status=$?
+  cat "$log"
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
-mkdir -p build/ci
+# Starts a step in the background. Its status and seconds go to a file of
+# their own, so that a step that dies without writing one fails.
+start() {
+  local name=$1
+  shift
+  rm -f "build/ci/$name.status"
+  (
+    begin=$SECONDS
+    "$@" >"build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - begin))" >"build/ci/$name.status"
+  ) &
+  pids[$name]=$!
+}
 
-# Model and vectors
-step model make --no-print-directory check-model
+# Waits for a step, prints its log and counts it.
+finish() {
+  local name=$1 status seconds
+  wait "${pids[$name]}"
+  echo "ci: ---- $name"
+  cat "build/ci/$name.log"
+  if ! read -r status seconds <"build/ci/$name.status" 2>/dev/null; then
+    status=missing
+    seconds=?
+  fi
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name ($seconds s, status $status)"
+  fi
+}
 
-# Function: design, bench, mutants, coverage
-step function signoff_step build/ci/function.log run signoff/iqeq.toml \
+# Model and vectors, function (design, bench, mutants, coverage), and the
+# flow through global placement. The flow's metric reports only write report
+# files, which no check here reads, so they are skipped; the placed database
+# is the same without them.
+start model make --no-print-directory check-model
+start function signoff_step build/ci/function.signoff.log run signoff/iqeq.toml \
   --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/signoff/function
+start flow env SKIP_REPORT_METRICS=1 make --no-print-directory flow-place FLOW_CORES="$JOBS"
+finish model
+finish function
+finish flow
 
-# Flow through global placement, with its own constraint and macro checks
-step flow make --no-print-directory flow FLOW_CORES="$JOBS"
-
-# Constraints and taps on the placed database
-step early signoff_step build/ci/early.log run signoff/iqeq.toml \
-  --early "$placed" -j "$JOBS" --out build/signoff/early
-
-# Floorplan and scan targets
-step floorplan scripts/check_floorplan.sh
-
-# Bit-slice registers at their scripted sites, in order
-step bitslice env BITSLICE_DB="$placed" openroad -exit -no_init flow/bitslice_report.tcl
-
-# Spare groups and revision pairs at their fixed sites, held from repair
-step spares env SPARE_DB="$placed" sh signoff/scripts/spare_check.sh
+# Checks of the placed database: the flow's own constraint, macro and supply
+# check, constraints and taps by signoff, floorplan and scan targets,
+# bit-slice registers at their scripted sites, spare groups and revision
+# pairs at their fixed sites and held from repair
+# After a failed flow, flow-check would run the flow again, so it fails
+# at once.
+if [[ " ${failures[*]:-} " == *" flow "* ]]; then
+  start check false
+else
+  start check make --no-print-directory flow-check FLOW_CORES="$JOBS"
+fi
+start early signoff_step build/ci/early.signoff.log run signoff/iqeq.toml --early "$placed" -j "$JOBS" --out build/signoff/early
+start floorplan scripts/check_floorplan.sh
+start bitslice env BITSLICE_DB="$placed" openroad -exit -no_init flow/bitslice_report.tcl
+start spares env SPARE_DB="$placed" sh signoff/scripts/spare_check.sh
+finish check
+finish early
+finish floorplan
+finish bitslice
+finish spares
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

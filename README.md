@@ -94,20 +94,24 @@ make ci
 
 `make ci` (called by `.ci/run`) regenerates the model's vectors and compares
 them with the committed ones, runs `signoff` for lock, design, bench, mutants
-and coverage, runs the flow through global placement (failing on an
-unconstrained endpoint, an unmatched constraint, an illegal macro, an
-unconnected supply, a tie cell that reaches more than 4 loads or an
-unclocked register other than a spare flop), runs `signoff --early` on the
-placed database, the project's floorplan, scan and bit-slice checks, and the
-spare check on the placed database. It took 18.2 minutes on 8 threads on a
-clean clone of commit e723cfd with an empty HOME (7 of 7 steps). On the
-machine of runs R22 and R23 it took 29.7 minutes alone on commit 21ba7d8,
-22.7 of them in the flow to placement, so the 20-minute aim is missed
-there; the same machine's clock tree and routing stages also ran about
-1.5 times longer than R21's. On the machine of run R24 it took 28.9
-minutes at 4 jobs on commit bdf86f6 while R24's flow ran beside it, and
-26.7 minutes at 4 jobs on commit 17af55f beside the release run (7 of 7
-steps each); it was not timed there alone at 8 jobs.
+and coverage, runs the flow through global placement (`make flow-place`),
+then its placement check (`make flow-check`, failing on an unconstrained
+endpoint, an unmatched constraint, an illegal macro, an unconnected supply,
+a tie cell that reaches more than 4 loads or an unclocked register other
+than a spare flop), `signoff --early` on the placed database, the project's
+floorplan, scan and bit-slice checks, and the spare check on the placed
+database. The model and function steps run beside the flow, and the five
+checks of the placed database run side by side; each step's log is printed
+when it ends. CI skips the flow's metric reports (`SKIP_REPORT_METRICS=1`)
+and the placement timing report and picture (`make flow-place-report`),
+which no check reads: its placed database had the same SHA-1 as run R25's,
+which made them.
+
+CI took 20.6 minutes (8 of 8 steps) on a clean clone of this layout at 8
+jobs with an empty HOME, beside run R25's global route at 8 threads on the
+same 15 cores; the flow to placement took 17.7 of them. It was not yet
+timed alone on this machine. Before the steps ran side by side, it took
+26.7 to 29.7 minutes on this machine and 18.2 minutes on an earlier one.
 
 ## Other targets
 
