@@ -217,8 +217,9 @@ or flow check that covers it. Testbench runs are named as the bench's
      - ``signoff/scripts/spare_check.sh`` on the final database, and in CI on
        the placed one (every group at its site and fixed, inputs on tie
        nets, outputs open, no spare resized or buffered): passed on run
-       R20's placed database and on the final ones of runs R21, R22 and
-       R24, and failed on six bad copies of R20's, each on its own item.
+       R20's placed database and on the final ones of runs R21, R22, R24
+       and R25, and failed on six bad copies of R20's, each on its own
+       item.
    * - R-21
      - ID is a constant of the RTL, whose bits synthesis folds into the
        read-data logic, so the revision could not be set in metal alone.
@@ -229,5 +230,5 @@ or flow check that covers it. Testbench runs are named as the bench's
        constants of the RTL (iqeq Widely-Linear IQ-Image Equalizer
        Datasheet, section 13.4).
      - ``signoff/scripts/spare_check.sh`` (each revision pair side by side);
-       the bench's ID reads, which expect 0x49510002; runs R21, R22 and
-       R24 (0x02 read from the final layout).
+       the bench's ID reads, which expect 0x49510002; runs R21, R22, R24
+       and R25 (0x02 read from the final layout).

@@ -571,10 +571,10 @@ the 2,000 worst setup and hold endpoints of each, drops the paths that start
 or end at a port, and compares the endpoints that both list. It fails on a
 missing or unparsed table and on a negative slack inside either instance.
 
-On run R24's views and chip, no hold endpoint fell inside either instance
-(changes from -0.00 to +0.80 ps), the worst hold stayed at +2.93 ps at FF
-and +28.66 ps at SS, and setup changed by -1.04 to +4.06 ps (worst +34.00 ps
-at SS). The chip's clock ports are ideal sources on short wires; a chip
+On the views and chip of runs R24 and R25, which gave the same tables, no
+hold endpoint fell inside either instance (changes from -0.00 to +0.80 ps),
+the worst hold stayed at +2.93 ps at FF and +28.66 ps at SS, and setup
+changed by -1.04 to +4.06 ps (worst +34.00 ps at SS). The chip's clock ports are ideal sources on short wires; a chip
 whose clock tree gives the block's clock pins a slower slew was not
 analysed, and shift mode was not run. OpenSTA here has no crosstalk, so
 these figures sit beside the sign-off's own (+2.9 ps hold at FF), not in
@@ -587,11 +587,13 @@ Release 2.0 has release 1.1's function and ID 0x49510002 (iqeq Interface
 Datasheet, section 9) in a new implementation from synthesis to GDS. It adds
 50 spare groups and a revision field settable in metal (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet, section 13), so that the change after it can be
-made in metal alone (section 14). Its views are those of run R24, the
-build from an empty folder in one invocation that passed every item of
-its sign-off. ``make chip`` passed on R24's views: least chip margin
+made in metal alone (section 14). Its views are those of run R25, the
+build from an empty folder in one invocation that printed SIGNOFF PASS;
+they equal run R24's byte for byte, apart from the date stamps of the GDS
+and the SPEF. ``make chip`` passed on R25's views: least chip margin
 +15.22 ps (hold of u_rx1's AHB inputs at FF), models within 2.92 ps of the
-block's own figures (24 of 24). Run R22's views gave +15.49 ps and 2.92 ps.
+block's own figures (24 of 24), as on R24's. Run R22's views gave +15.49 ps
+and 2.92 ps.
 
 The table gives what changes for the chip against release 1.1.
 
@@ -611,7 +613,7 @@ supply grid         same layers, widths and pitches from the core edge, strap
 registers           unchanged, ID 0x49510002
 scan chains         8 chains stitched anew, 50 spare flops on no chain
                     (section 8)
-timing and power    from release 2.0's sign-off run (R24)
+timing and power    from release 2.0's sign-off run (R25, equal to R24)
 =================== =========================================================
 
 The chip's floorplan, supply straps and instance origins are therefore laid

@@ -82,11 +82,12 @@ Release ID          Built from      Content
 1.1     0x49510002  commit a7462f5  release 1.0 with ECO 1 on its routed
                                     database (section 12.2), signed off by
                                     runs R15 and R19
-2.0     0x49510002  commit bdf86f6  release 1.1's function in a new
+2.0     0x49510002  commit c068621  release 1.1's function in a new
                                     implementation from synthesis to GDS,
                                     with spare cells and a revision field
                                     set in metal (section 13), signed off
-                                    by run R24
+                                    by run R25 (the layout of run R24 at
+                                    commit bdf86f6, repeated exactly)
 ======= =========== =============== =========================================
 
 Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
@@ -710,12 +711,12 @@ because the tree reaches that edge last, and keep at least 271 ps of output
 setup. The input registers lie within 7.7 ps. The sign-off's own bound on
 port skew is 50 ps.
 
-In release 2.0's signed-off layout (run R24), 2 of the 7 SRAM clocks lead
-their slices by 40 to 50 ps at SS, four by 28.1 to 39.9 ps and u_coef1's
-by 55.2 ps; every SRAM input meets hold at FF and setup at SS. The 76 clk
-output registers on the east edge lie 10.6 to 24.9 ps after the mean at SS
-and the 45 input registers 2.6 to 23.8 ps before it, so the port registers
-meet their 30 ps there.
+In release 2.0's signed-off layout (runs R24 and R25), 2 of the 7 SRAM
+clocks lead their slices by 40 to 50 ps at SS, four by 28.1 to 39.9 ps and
+u_coef1's by 55.2 ps; every SRAM input meets hold at FF and setup at SS.
+The 76 clk output registers on the east edge lie 10.6 to 24.9 ps after the
+mean at SS and the 45 input registers 2.6 to 23.8 ps before it, so the port
+registers meet their 30 ps there.
 
 hclk has a tree of its own. In run R6 it reached its registers at 116 ps
 against 412 ps for clk at SS, and in mode shift, where one tester clock drives

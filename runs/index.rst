@@ -17,7 +17,7 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run --record`` and holds the figures of run R24 for release 2.0
+``signoff run --record`` and holds the figures of runs R24 and R25 (equal) for release 2.0
 and of run R19 for ECO 1's configuration of release 1.1, against which
 later whole runs are compared. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
@@ -52,6 +52,7 @@ R21   clean clone, release 2.0       final        +29.1      0            +8.9  
 R22   one invocation, slew misses    final        +28.4      0            +7.9   0        0     12,065
 R23   ECO again on R22, slew fix     final        +28.5      0            -1.0   0        0     12,075
 R24   one invocation, signed off     final        +28.4      0            +2.9   0        0     12,076
+R25   one invocation, SIGNOFF PASS   final        +28.4      0            +2.9   0        0     12,076
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -78,6 +79,7 @@ R24   one invocation, signed off     final        +28.4      0            +2.9  
    r21_release
    r22_release
    r24_release
+   r25_release
    constants
    reset_order
    setup

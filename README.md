@@ -8,7 +8,7 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Layout of release 2.0, run R24, spare groups and revision pairs in red](runs/r24_units.png)
+![Layout of release 2.0, runs R24 and R25 (the same layout), spare groups and revision pairs in red](runs/r24_units.png)
 
 Release 2.0 is the block of this main line. Its function is release 1.1's
 exactly, at every port and in every cycle (ID 0x49510002, SAT_COUNT at
@@ -19,18 +19,21 @@ and an 8-bit revision field settable in V1 and M2 (specification, section
 13), so that the next change can be made in metal alone (integration notes,
 section 14).
 
-**Release 2.0 is signed off by run R24.** Run R24 built it from a fresh
-clone of commit bdf86f6 with an empty build folder, in one invocation of
-`make signoff`: every measured item of the whole `signoff` run passed, and
-its verdict was SIGNOFF FAIL only because the three pending rows that runs
-R22 and R23 had left (two slew items and one hold path) had nothing under
-them. The rows were removed, and `signoff run signoff/iqeq.toml --release`
-on R24's build gave SIGNOFF PASS with 29 checks passed, lock and record
-among them (the record of run R24). All four of the project's scripts passed, and
-`make chip` passed on R24's views. The repair ECO that R24 carries moves
-registers off clock trunk nets, repairs slew to 25% below the limit, and
-estimates each net that it edits from its placement, which run R23 lacked
-when it missed hold by 0.97 ps.
+**Release 2.0 is signed off by run R25.** Run R25 built it from a fresh
+clone of commit c068621 with an empty build folder, in one invocation of
+`make signoff SIGNOFF_ARGS=--record`, which printed SIGNOFF PASS (27
+passed) and whose four scripts all passed. `signoff run signoff/iqeq.toml
+--release` on R25's build then gave SIGNOFF PASS with 29 checks
+passed, lock and record among them (the record of run R25). R25 repeated
+run R24 (commit bdf86f6, the same flow scripts) exactly: every database
+compared had R24's SHA-1, and 96 of the 97 figures of `signoff` equal
+R24's (the other is a simulation time), so the figures below are those of
+both runs. R24's own verdict had been SIGNOFF FAIL only on three pending
+rows with nothing under them (the record of run R24). `make chip` and
+`make chip-flat` passed on R25's views. The repair ECO that release 2.0
+carries moves registers off clock trunk nets, repairs slew to 25% below
+the limit, and estimates each net that it edits from its placement, which
+run R23 lacked when it missed hold by 0.97 ps.
 
 Releases 1.0 and 1.1 build from commit a7462f5, whose README gives their
 tables:
@@ -52,13 +55,13 @@ IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
 Review Findings and the iqeq Integration Notes. `runs/` holds the run table
 and a record of each run that decided something.
 
-## Release 2.0: targets and results, run R24
+## Release 2.0: targets and results, run R25
 
-Every figure is from run R24 and its whole sign-off run, unless the row
-names another run. Slacks, power and IR drop through the SRAMs rest on their
+Every figure is from run R25 and its whole sign-off run, and equals run
+R24's, unless the row names another run. Slacks, power and IR drop through the SRAMs rest on their
 typical-only views, so they are estimates.
 
-| Target | Specification or goal | Measured, run R24 | From |
+| Target | Specification or goal | Measured, run R25 | From |
 |---|---|---|---|
 | Function | release 1.1's, at every port and cycle | 16 of 16 bench runs of release 1.1's frozen testbench on the locked cases, the three power-up runs and `sat_stop` among them; gate-level simulation of the synthesized and final netlists (24 of 24); final netlist proved equal to the synthesized one and to the RTL | `signoff` bench, gatesim, equiv, rtl |
 | Throughput, latency | 250 M pairs/s, at most 13 cycles | 250 pairs/us, 12 cycles for every pair | bench run `workload` |
@@ -81,10 +84,11 @@ typical-only views, so they are estimates.
 | Port registers | within 30 ps of the mean arrival | 45 input registers within 23.8 ps; 76 east output registers 10.6 to 24.9 ps late, all within 30 ps | `make clock-targets` |
 | DRC, LVS | clean | DRC clean on `signoff`'s 125 of 621 windows, LVS clean | `signoff` drc, lvs |
 | Power, IR drop | at most 2% per rail | 49.78 mW at SS on the workload; 0.80% (estimates) | `signoff` power, ir |
-| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: 0 violations, least chip margin +15.22 ps, models within 2.92 ps of the block's own figures (24 of 24) | `make chip` |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS: 0 violations, least chip margin +15.22 ps, models within 2.92 ps of the block's own figures (24 of 24); `make chip-flat` PASS: the block's own endpoints flat in both instances, hold changed by -0.00 to +0.80 ps, worst +2.93 ps at FF in OpenSTA | `make chip`, `make chip-flat` |
 
 The record of run R24 compares release 2.0 with release 1.1 (run R19) and
-with run R22 figure by figure.
+with run R22 figure by figure, and the record of run R25 sets R25 beside
+R24 stage by stage.
 
 ## Test command
 
@@ -107,11 +111,12 @@ and the placement timing report and picture (`make flow-place-report`),
 which no check reads: its placed database had the same SHA-1 as run R25's,
 which made them.
 
-CI took 20.6 minutes (8 of 8 steps) on a clean clone of this layout at 8
-jobs with an empty HOME, beside run R25's global route at 8 threads on the
-same 15 cores; the flow to placement took 17.7 of them. It was not yet
-timed alone on this machine. Before the steps ran side by side, it took
-26.7 to 29.7 minutes on this machine and 18.2 minutes on an earlier one.
+CI took 18.6 minutes (8 of 8 steps) alone on this machine (15 cores), on a
+clean clone of commit b55ed4d at 8 jobs with an empty HOME; the flow to
+placement took 15.9 of them and the placement check 2.7. Beside run R25's
+global route at 8 threads it took 20.6 minutes. Before the steps ran side
+by side, it took 26.7 to 29.7 minutes on this machine and 18.2 minutes on
+an earlier one.
 
 ## Other targets
 
@@ -156,7 +161,7 @@ The constraints set no slew limit on clock paths (no
 `set_max_transition -clock_path`), so no clock-path slew script is needed;
 `signoff`'s clocks check holds clock-pin slew to 60 ps at TT (50.1 ps in
 run R15, 58.2 ps in run R21, 102.7 ps at one pin in run R22, 22.8 ps in
-run R24).
+runs R24 and R25).
 
 ## RTL freeze
 
@@ -193,29 +198,31 @@ message.
   so these runs pass on the old RTL too; the four-state simulation is the
   check that fails there.
 - Five of the seven SRAM clocks lie outside the 40 to 50 ps window at SS
-  after routing (28.1 to 55.2 ps in run R24, 3 of 7 inside in run R22;
-  none inside in release 1.x). The east output registers lie within 30 ps
-  in runs R22 and R24 (10.6 to 24.9 ps in R24) and did not in run R21 (47
+  after routing (28.1 to 55.2 ps in runs R24 and R25, 3 of 7 inside in run
+  R22; none inside in release 1.x). The east output registers lie within
+  30 ps in runs R22, R24 and R25 (10.6 to 24.9 ps in R25) and did not in run R21 (47
   of 76 beyond). Every SRAM and port path meets
   its budget with room. The tree builds neither target by structure, so
   the figures move from one tree to the next, and the specification
   states the measured figures (section 10.6).
-- Hold at FF holds by 2.9 ps in run R24, the least of any signed-off
-  release (6.4 ps in release 1.1), on a scan input in u_engine0/u_update.
-  The repair ECO repairs hold to 10 ps, and from its view to the final
-  report hold at FF fell by 7.1 ps in R24 and by 11 ps in run R23. R24 is
-  the only run of the ECO that estimates its edited nets from their
-  placement, so that fall is measured once. The cause of R23's miss, an
+- Hold at FF holds by 2.9 ps in runs R24 and R25, the least of any
+  signed-off release (6.4 ps in release 1.1), on a scan input in
+  u_engine0/u_update. The repair ECO repairs hold to 10 ps, and from its
+  view to the final report hold at FF fell by 7.1 ps in R24 and by 11 ps in
+  run R23. R25 repeated R24's database exactly, so with the placement
+  estimates that fall is measured on one database only. The cause of R23's miss, an
   edited net that kept part of its extracted wire, was shown on the flow's
   gcd example and inferred for R23's path; R23's database was not read
   for it (the record of run R24). Flat in both instances of the
   two-instance chip, no hold endpoint of the block fell (-0.00 to +0.80
-  ps, worst +2.93 ps at FF in OpenSTA, `make chip-flat` on R24's views);
+  ps, worst +2.93 ps at FF in OpenSTA, `make chip-flat` on the views of
+  runs R24 and R25);
   that chip's clock ports are ideal, and a chip tree with a slower slew at
   the block's clock pin was not analysed.
 - The clock tree can leave a register on a net beside leaf buffers, as it
-  did in runs R22 and R24 (102.7 ps at one clock pin in R22). The ECO moves
-  each such register to the nearest leaf buffer (two in R24); the clock
+  did in runs R22, R24 and R25 (102.7 ps at one clock pin in R22). The ECO
+  moves each such register to the nearest leaf buffer (two in R24 and
+  R25); the clock
   tree stage itself was not changed.
 - The SRAM inputs meet hold at FF through hold buffers: the lead at FF is
   23.8 to 38.8 ps against 50 ps of SRAM hold, and without their buffers
@@ -278,8 +285,12 @@ one hold path missed by 0.97 ps at FF. The ECO then estimated its edited
 nets from their placement, and run R24, one invocation of `make signoff`
 from an empty folder at commit bdf86f6, passed every item, so the pending
 rows were removed and `signoff/pending` is empty (the record of run R24).
-runs/signoff.csv holds R24's figures for `signoff/iqeq.toml` from
-`--record`, beside R19's for ECO 1's configuration of release 1.1.
-`signoff run signoff/iqeq.toml --release` on R24's build gave SIGNOFF
-PASS. Open: no single `make signoff` has yet printed SIGNOFF PASS (R24's
-own run still carried the rows), and CI is over its 20-minute aim.
+Run R25, one invocation of `make signoff` from a fresh clone of commit
+c068621 with an empty build folder, printed SIGNOFF PASS, repeated R24's
+databases exactly, and the release run on its build gave SIGNOFF PASS (the
+record of run R25). runs/signoff.csv holds the figures of R24 and R25 for
+`signoff/iqeq.toml` from `--record`, beside R19's for ECO 1's
+configuration of release 1.1. CI runs its independent steps side by side
+and took 18.6 minutes alone, within its 20-minute aim. What stays open is
+listed under Known weaknesses: hold at FF holds by 2.9 ps, and 5 of 7
+SRAM clocks lie outside the plan's window.
