@@ -198,9 +198,10 @@ buffers by its class.
 7. Not Done or Not Checked
 ==========================
 
-* No single ``make signoff`` invocation has printed SIGNOFF PASS: R24's
+* No single ``make signoff`` invocation had printed SIGNOFF PASS: R24's
   own verdict was FAIL on the three pending rows, and SIGNOFF PASS came
-  from the release run on its build (section 6).
+  from the release run on its build (section 6). Run R25 then did, and
+  repeated R24's layout exactly (the record of run R25).
 * Hold at FF holds by 2.9 ps, the least of any signed-off release so far.
   The ECO's hold margin stays 10 ps; the fall from the repair's view to the
   final report (7.1 ps here) was not measured on any other database with
