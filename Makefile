@@ -63,6 +63,7 @@ ci-function:
 -include flow/flow.mk
 -include flow/reports.mk
 -include flow/chip.mk
+-include flow/eco2.mk
 
 # ----------------------------------------------------------------------------
 # CI

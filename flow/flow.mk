@@ -213,15 +213,36 @@ SIGNOFF_JOBS    ?= $(FLOW_CORES)
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS    ?=
 
-# The scripts run whatever the verdict, and the target fails if signoff or
-# any script does.
-signoff: views-release
+# The scripts run whatever the verdict, and a target fails if signoff or any
+# script does. Release 2.1 (ECO 2) is signed off after release 2.0, whose
+# final database it changes.
+.PHONY: signoff-release signoff-eco2 release
+
+signoff: signoff-release signoff-eco2
+
+signoff-release: views-release
 	@cd $(IQEQ_REPO) && status=0; \
 	$(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$$script || status=1; \
 	done; \
+	exit $$status
+
+signoff-eco2: eco2-views eco2-taps
+	@cd $(IQEQ_REPO) && status=0; \
+	$(SIGNOFF) run signoff/iqeq_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco2 || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		echo "signoff: $$script, release 2.1"; \
+		$(ECO2_SCRIPT_ENV) $$script || status=1; \
+	done; \
+	exit $$status
+
+# The release bars of both configurations, once make signoff has passed
+release:
+	@cd $(IQEQ_REPO) && status=0; \
+	$(SIGNOFF) run signoff/iqeq.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release || status=1; \
+	$(SIGNOFF) run signoff/iqeq_eco2.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_eco2 || status=1; \
 	exit $$status
 
 flow-clean:

@@ -83,6 +83,42 @@ dict for {group cells} $groups {
 }
 
 # -----------------------------------------------------------------------------
+# Cells of a metal change
+# -----------------------------------------------------------------------------
+
+# With a patch table, a spare cell that it names is in use, and both cells
+# of a revision bit that it names are changed.
+set pairs [iqeq_revision_pairs]
+set changes {}
+if {[info exists ::env(SPARE_TABLE)]} {
+    set names {}
+    dict for {group cells} $groups {
+        foreach inst $cells {
+            dict set names [plain [$inst getName]] $inst
+        }
+    }
+    set stream [open $::env(SPARE_TABLE)]
+    foreach line [split [read $stream] \n] {
+        set name [lindex [split $line \t] 0]
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        } elseif {[regexp {^u_regfile/g_revision\[(\d+)\]\.u_bit/u_(high|low)$} $name -> bit]} {
+            dict set changes [dict get $pairs $bit high] changed
+            dict set changes [dict get $pairs $bit low] changed
+        } elseif {[string match {g_spare*} $name]} {
+            if {![dict exists $names $name]} {
+                error "$::env(SPARE_TABLE) names $name, which is no spare cell"
+            }
+            if {[dict exists $free [dict get $names $name]]} {
+                error "$::env(SPARE_TABLE) names $name, which is free in this layout"
+            }
+            dict set changes [dict get $names $name] used
+        }
+    }
+    close $stream
+}
+
+# -----------------------------------------------------------------------------
 # Map
 # -----------------------------------------------------------------------------
 
@@ -117,24 +153,39 @@ dict for {group cells} $groups {
         lappend entries [list $inst [plain $group] [expr {$neighbours eq "" ? "-" : $neighbours}]]
     }
 }
-set pairs [iqeq_revision_pairs]
 dict for {bit pair} $pairs {
     lappend entries [list [dict get $pair high] revision [[dict get $pair low] getName]]
     lappend entries [list [dict get $pair low] revision [[dict get $pair high] getName]]
 }
 
-set stream [open $::env(IQEQ_SPARE_MAP) w]
-puts $stream "# iqeq spare map: spare and revision cells of the final layout, written by flow/spare_map.tcl"
-puts $stream [format "# %d cells: %d in %d spare groups (%d free), %d in %d revision pairs" \
+set columns {instance cell group x_um y_um centre_x_um centre_y_um orient neighbours}
+set summary [format "# %d cells: %d in %d spare groups (%d free), %d in %d revision pairs" \
     [llength $entries] [expr {[llength $entries] - 2 * [dict size $pairs]}] [dict size $groups] \
     [dict size $free] [expr {2 * [dict size $pairs]}] [dict size $pairs]]
-puts $stream "# instance\tcell\tgroup\tx_um\ty_um\tcentre_x_um\tcentre_y_um\torient\tneighbours"
+if {[info exists ::env(SPARE_TABLE)]} {
+    lappend columns change
+    set counts {used 0 changed 0}
+    foreach mark [dict values $changes] {
+        dict incr counts $mark
+    }
+    append summary [format ", %d spare cells used and %d revision cells changed by %s" \
+        [dict get $counts used] [dict get $counts changed] [file tail $::env(SPARE_TABLE)]]
+}
+
+set stream [open $::env(IQEQ_SPARE_MAP) w]
+puts $stream "# iqeq spare map: spare and revision cells of the final layout, written by flow/spare_map.tcl"
+puts $stream $summary
+puts $stream "# [join $columns \t]"
 foreach entry $entries {
     lassign $entry inst group neighbours
     lassign [$inst getLocation] x y
     lassign [centre $inst] centre_x centre_y
-    puts $stream [join [list [$inst getName] [[$inst getMaster] getName] $group \
-        [um $x] [um $y] [um $centre_x] [um $centre_y] [$inst getOrient] $neighbours] \t]
+    set fields [list [$inst getName] [[$inst getMaster] getName] $group \
+        [um $x] [um $y] [um $centre_x] [um $centre_y] [$inst getOrient] $neighbours]
+    if {[info exists ::env(SPARE_TABLE)]} {
+        lappend fields [expr {[dict exists $changes $inst] ? [dict get $changes $inst] : "-"}]
+    }
+    puts $stream [join $fields \t]
 }
 close $stream
 puts "spare_map: [llength $entries] cells, [dict size $free] free spare cells, written to $::env(IQEQ_SPARE_MAP)"

@@ -194,42 +194,11 @@ foreach {class group colour title} $classes {
     }
 }
 
-# SRAM names at their centres
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set name [lindex [split [$inst getName] /] end-1]
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        add_label -position [list $x $y] -anchor center -color white -size 14 $name
-    }
-}
+source [file join [file dirname [info script]] image_labels.tcl]
+iqeq_label_srams $block
+lassign [iqeq_legend $block $classes $members \
+    [list "in no class  [llength $unclassed]" "iqeq $image_db"] 7] area scale
 
-# The legend takes a band below the die, two columns of entries.
-set die     [$block getDieArea]
-set width   [ord::dbu_to_microns [$die dx]]
-set x_min   [ord::dbu_to_microns [$die xMin]]
-set y_min   [ord::dbu_to_microns [$die yMin]]
-set scale   [expr {$width / 1200.0}]
-set row     [expr {24 * $scale}]
-set band    [expr {7 * $row}]
-set entry 0
-foreach {class group colour title} $classes {
-    set x [expr {$x_min + ($entry % 2) * $width / 2.0 + 2.0}]
-    set y [expr {$y_min - (1 + $entry / 2) * $row}]
-    add_label -position [list $x $y] -anchor "left center" -color $colour -size 16 "\u2588\u2588"
-    add_label -position [list [expr {$x + 40 * $scale}] $y] -anchor "left center" -color white -size 14 \
-        "$title  [llength [dict get $members $class]]"
-    incr entry
-}
-foreach text [list "in no class  [llength $unclassed]" "iqeq $image_db"] {
-    set x [expr {$x_min + ($entry % 2) * $width / 2.0 + 2.0}]
-    set y [expr {$y_min - (1 + $entry / 2) * $row}]
-    add_label -position [list [expr {$x + 40 * $scale}] $y] -anchor "left center" -color white -size 14 $text
-    incr entry
-}
-
-set area [list $x_min [expr {$y_min - $band}] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 file delete $image
 save_image -area $area -resolution $scale $image
 if {![file exists $image]} {

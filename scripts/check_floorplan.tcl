@@ -455,7 +455,9 @@ proc check_main {} {
       continue
     }
     set master_name [$master getName]
-    if {[iqeq_is_spare $inst]} {
+    # A spare flop that a metal change has clocked is a scan flop like any
+    # other; one with its clock tied stays apart.
+    if {[iqeq_is_spare $inst] && [check_clock_root [$inst findITerm CLK]] eq ""} {
       incr spare_flops
     } elseif {[string match SDFH* $master_name]} {
       dict set scan_flops $inst [check_clock_root [$inst findITerm CLK]]

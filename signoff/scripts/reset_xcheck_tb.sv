@@ -115,6 +115,16 @@ module reset_xcheck_tb;
     return (^value) === 1'bx;
   endfunction
 
+  // The flop of spare group 27 holds the UPDATE_EN copy, inverted, from ID
+  // 0x49510003 on. It must read 0 from reset until the first sample.
+`ifdef XCHECK_NETLIST
+  wire copy_n = dut.\g_spare[27].u_group/u_flop .QN;
+`else
+  wire copy_n = dut.g_spare[27].u_group.u_flop.QN;
+`endif
+  bit  check_copy     = 1'b0;
+  bit  stream_started = 1'b0;
+
   task automatic report(input string what);
     errors++;
     if (errors <= 10) begin
@@ -128,8 +138,14 @@ module reset_xcheck_tb;
       if (unknown(eq_valid)) begin
         report("eq_valid");
       end
+      // A netlist's scan_out is the last flop of a chain, which has no reset
+`ifndef XCHECK_NETLIST
       if (unknown(scan_out)) begin
         report($sformatf("scan_out = %b", scan_out));
+      end
+`endif
+      if (check_copy && !stream_started && copy_n !== 1'b1) begin
+        report($sformatf("UPDATE_EN copy %b before any sample", !copy_n));
       end
       if (eq_valid === 1'b1) begin
         pairs++;
@@ -229,6 +245,8 @@ module reset_xcheck_tb;
   // Traffic after reset
   // ---------------------------------------------------------------------------
 
+  logic [31:0] read_data;
+
   task automatic ahb(input logic write, input logic [16:0] address, input logic [31:0] data,
                      input logic check_data, input logic may_fail = 1'b0,
                      input logic at_once = 1'b0);
@@ -259,6 +277,7 @@ module reset_xcheck_tb;
         break;
       end
     end while (hreadyout !== 1'b1);
+    read_data = hrdata;
     if (unknown(hresp) || (hresp !== 1'b0 && !may_fail)) begin
       $display("%s response at 0x%h", hresp === 1'b1 ? "ERROR" : "unknown", address);
       errors++;
@@ -273,6 +292,7 @@ module reset_xcheck_tb;
   task automatic sample(input int bin, input logic [15:0] in_phase, input logic [15:0] quadrature);
     @(posedge clk);
     #0.2;
+    stream_started = 1'b1;
     fft_valid = 1'b1;
     fft_index = 12'(bin);
     fft_i     = in_phase;
@@ -315,6 +335,12 @@ module reset_xcheck_tb;
       order = "together";
     end
 
+    // The ID of the release under test, 0x49510001 unless +id= gives another
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      expected_id = 32'h4951_0001;
+    end
+    check_copy = expected_id >= 32'h4951_0003;
+
     // The power-up orders take both resets at the first hclk edge, so that
     // the state is still the start state (unknown, or random in a two-state
     // run) when they fall.
@@ -334,10 +360,6 @@ module reset_xcheck_tb;
     // address phase ends at the first hclk edge after the release: held
     // and served, or ERROR while the core is still in reset (interface
     // 7.4 and 7.6), never unknown.
-    // The ID of the release under test, 0x49510001 unless +id= gives another
-    if (!$value$plusargs("id=%h", expected_id)) begin
-      expected_id = 32'h4951_0001;
-    end
     ahb(1'b0, 17'h00000, 32'd0, 1'b1, 1'b1, 1'b1);
     first_response = hresp === 1'b0 ? "OKAY" : "ERROR";
     if (hresp === 1'b0 && hrdata !== expected_id) begin
@@ -352,6 +374,9 @@ module reset_xcheck_tb;
     // 128 (bins -16 to 15), so that pair 1 leaves with known data.
     ahb(1'b0, 17'h00000, 32'd0, 1'b1);
     ahb(1'b0, 17'h0000C, 32'd0, 1'b1);
+    if (read_data[3] !== 1'b0) begin
+      report($sformatf("STATUS %h after reset, bit 3 not 0", read_data));
+    end
     ahb(1'b0, 17'h00010, 32'd0, 1'b1);
     ahb(1'b1, 17'h00020, 32'h0000_0001, 1'b0);
     ahb(1'b1, 17'h00030, 32'h0000_1000, 1'b0);
@@ -382,9 +407,9 @@ module reset_xcheck_tb;
     end else if (errors > 0) begin
       $display("RESET XCHECK FAIL: %0d unknown or failed outputs (order %0s)", errors, order);
     end else begin
-      $display("order %0s: %0d clk and %0d hclk edges checked, %0d pair(s) out, first read %0s",
+      $display("order %0s: %0d clk and %0d hclk edges checked, %0d pair(s) out, first read %0s%0s",
                order, clk_edges - core_check_edge + 1, hclk_edges - fabric_check_edge + 1, pairs,
-               first_response);
+               first_response, check_copy ? ", UPDATE_EN copy 0" : "");
       $display("RESET XCHECK PASS");
     end
     $finish;

@@ -156,8 +156,10 @@ def main():
             if not same:
                 fail(f"chain {chain}: {instance} is {found} in the netlist, {cell} in the chain file")
             chained.add(instance)
-    # Spare flops stay out of the chains with their clock tied
+    # Spare flops stay out of the chains with their clock tied, until a
+    # metal change connects one and stitches it in
     spares = [name for name in instances if SPARE_FLOP.fullmatch(name)]
+    apart = [name for name in spares if name not in chained]
     unchained = [name for name, item in instances.items()
                  if item[0].startswith("SDF") and name not in chained and name not in spares]
     if unchained:
@@ -279,7 +281,9 @@ def main():
             stream.write(f"    {chain}: return {count};\n")
         stream.write("    default: return 0;\n  endcase\nendfunction\n")
 
-    print(f"scan_flush: {sum(lengths)} scan flops and {sum(latches)} lockup latches in {CHAIN_COUNT} chains, {len(spares)} spare flops apart")
+    used = f", {len(spares) - len(apart)} in the chains" if len(apart) < len(spares) else ""
+    print(f"scan_flush: {sum(lengths)} scan flops and {sum(latches)} lockup latches in {CHAIN_COUNT} chains, "
+          f"{len(apart)} spare flops apart{used}")
     print(f"scan_flush: {len(kept)} of {len(instances)} cells in the shift-mode cone")
 
 
