@@ -232,3 +232,97 @@ or flow check that covers it. Testbench runs are named as the bench's
      - ``signoff/scripts/spare_check.sh`` (each revision pair side by side);
        the bench's ID reads, which expect 0x49510002; runs R21, R22, R24
        and R25 (0x02 read from the final layout).
+
+2. Review of the ECO 2 Plan
+===========================
+
+ECO 2 makes release 2.1 in metal alone (iqeq Widely-Linear IQ-Image
+Equalizer Datasheet, section 14). The table gives the rows of the review of
+its plan, in the form of section 1. Run R26, which several rows name, is the
+sign-off run of release 2.1 and has not been recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - With one engine a pair is dispatched in one symbol of every two, the
+       odd bins in symbols of parity 1 and the even bins in symbols of parity
+       0. A copy of UPDATE_EN loaded at every bin -2048 and set for an odd
+       number of symbols would give the odd pairs one update more than the
+       even ones.
+     - high
+     - The copy is loaded only at a bin -2048 that starts a symbol of parity
+       1, and is held through that symbol and the next. It replaces
+       UPDATE_EN in every dispatch condition, so UPDATE_COUNT and SKIP_COUNT
+       follow it (iqeq Widely-Linear IQ-Image Equalizer Datasheet, section
+       14.1).
+     - ``update_pairs`` (UPDATE_EN set and cleared in mid-symbol of either
+       parity, and by writes that land just before, around and just after
+       the accept of a bin -2048 of each parity, with UPDATE_COUNT,
+       SKIP_COUNT and every pair's write-back compared with the model),
+       which must fail on release 2.0's RTL. The copy's tests in
+       ``model/test_model.py``.
+   * - DR-17
+     - The copy and STATUS bit 3 are built from spare cells in the layout.
+       RTL that described them as new logic would give registers and gates
+       of other names, and equivalence and the rtl check could not match
+       release 2.1's netlist to its RTL.
+     - medium
+     - The RTL patch connects the same spare cells under the layout's names.
+       iqeq_spare_group takes a parameter ROLE (0 spare, 1 the copy, 2
+       STATUS bit 3).
+     - ``signoff`` equiv and rtl with release 2.1's configuration
+       (``signoff/iqeq_eco2.toml``), release 2.1's final netlist against
+       the patched RTL, run R26.
+   * - DR-18
+     - A kept net that gains a spare input as a load slows its kept paths,
+       and a metal change can't resize or buffer them outside the spares.
+       In the placement estimate the path from update_en, clocked about
+       65 ps ahead of the copy's clock leaf, held by only 3.6 ps at FF into
+       the copy without a buffer, and group 28's NOR2 alone gave a slew of
+       265 ps at SS at u_regfile/core_rdata[3].
+     - high
+     - The kept paths through every net that gains a load were timed at SS
+       and FF before the spares were chosen. That added group 27's BUFx4 on
+       update_en for hold and group 28's BUFx4 for the slew. The same paths
+       are timed again on the routed database.
+     - ``make eco2-taps`` (``flow/eco2_taps.tcl``) on the routed databases
+       of releases 2.0 and 2.1, in func and shift at SS and FF. The record
+       of run R26 is to list each net with its kept paths' slack before and
+       after, in both modes.
+   * - DR-19
+     - The stream stops after bin -1 of a symbol whose copy is 1, and the
+       firmware clears UPDATE_EN. No bin -2048 arrives to load the copy, so
+       the symbol's pairs are still dispatched when it resumes, and a
+       coefficient write made 100 clk cycles after the clear can be
+       overwritten.
+     - medium
+     - STATUS bit 3 (UPDATE_ACTIVE) reads the copy. A coefficient write is
+       safe after clearing UPDATE_EN, waiting until bit 3 reads 0, then 100
+       clk cycles. With the stream stopped, the firmware waits for it or
+       resets the core, which clears the copy (iqeq Interface Datasheet,
+       section 8).
+     - ``update_stop`` (the stream stopped with the copy at 1 and UPDATE_EN
+       cleared, STATUS bit 3 read as 1, the same symbol resumed and its
+       pairs dispatched, then a core reset after which STATUS reads 0, and
+       the write procedure checked against the model).
+   * - DR-20
+     - The spare check takes every spare as unused and the revision 0x02 as
+       a constant, so it can't judge release 2.1's database. Told only to
+       pass the used spares, it would miss a used spare left on its tie or a
+       connection that the change does not make.
+     - medium
+     - The check takes the used spares and their connections from the patch
+       table (``eco/connections.tsv``) and the revision from the release's
+       configuration (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
+       section 13.5).
+     - ``signoff/scripts/spare_check.sh`` with the patch table and revision
+       0x03 on release 2.1's final database, run R26. It must be seen to
+       fail on bad copies with a used spare left on its tie, with a
+       connection not in the table, and with revision 0x02.

@@ -13,21 +13,22 @@ iqeq is delivered as one flat hard macro on ASAP7. The chip holds two
 instances, one for each OFDM receive path, and both are placed from the same
 views. The block has no analog content and one supply pair, VDD and VSS.
 
-The block handed off is release 2.0. It has release 1.1's function and ID in a
-new implementation from synthesis to GDS, with spare cells and a revision
-field settable in metal, so that the change after it can be made in metal
-alone (sections 13 and 14). Its sign-off run has not been made yet, so each
-layout and sign-off figure in this document names the run that made it, most
-of them release 1.0's run R15 and release 1.1's run R19. Release 2.0 keeps the
-rules behind those figures, and its own figures will be those of its sign-off
-run.
+The block in service is release 2.0, signed off by run R25. It has release
+1.1's function and ID in a new implementation from synthesis to GDS, with
+spare cells and a revision field settable in metal, so that a change can be
+made in metal alone (sections 13 and 14). Release 2.1 is such a change, made
+by ECO 2 on release 2.0's database with release 2.0's abstract (section 15).
+Each layout and sign-off figure in this document names the run that made it,
+many of them release 1.0's run R15 and release 1.1's run R19, and release 2.0
+keeps the rules behind those figures.
 
 2. Hand-off Views
 =================
 
 ``make views`` builds every view of release 2.0 from a clean checkout into
-``build/views``. The views of releases 1.0 and 1.1 are built from commit
-a7462f5 (section 15). The table lists the files.
+``build/views``. Release 2.1's views are written beside them into
+``build/views_eco2`` (section 15.1), and those of releases 1.0 and 1.1 are
+built from commit a7462f5 (section 16). The table lists the files.
 
 ==================== ======================================================
 File                 Content
@@ -309,7 +310,7 @@ VSS   2.0% (12.6 mV)   0.70% (4.42 mV)  1.30% (8.18 mV)
 
 The chip's share covers every drop between its supply and the block's M9 pin
 shapes, including that along its straps over the instance. Release 1.1's power
-and drop are given in section 15. Release 2.0's will come from its sign-off
+and drop are given in section 16. Release 2.0's will come from its sign-off
 run, and until then the chip's share rests on release 1.0's.
 
 6. Clocks
@@ -423,13 +424,14 @@ Chains      Ports                      Flops Output
 
 A full load therefore takes 991 shift cycles. That simulation shifted four
 patterns through all 8 chains and passed. Release 1.1's chains are given in
-section 15.
+section 16.
 
 Release 2.0's chains are stitched anew from its own placement by the same
-rules, and their lengths will be those of its sign-off run. Its netlist also
+rules, and in run R25 they hold 985 to 996 flops. Its netlist also
 holds 50 spare flops (SDFHx1, instances g_spare[N].u_group/u_flop) that stand
 on no chain, with CLK, D, SE and SI tied low. The chip's test tools must take
-them as unscanned cells with constant inputs.
+them as unscanned cells with constant inputs. In release 2.1 the flop of
+group 27 stands on chain 5 and 49 stay apart (section 15.2).
 
 scan_en is held at 0 in functional mode, and it is also the test enable of
 every clock gate. In test it changes only while both clock pins run at the
@@ -506,10 +508,11 @@ wires.
 ======================
 
 ``make chip`` (flow/chip.mk) places two instances from the views folder alone
-(``CHIP_VIEWS``, by default release 2.0's ``build/views``) and the platform's
-technology files, and writes its results to ``CHIP_DIR`` (by default
-``build/chip``). It runs after ``make views`` and outside CI. The table lists
-its steps, and the target fails when any of them fails or can't run.
+(``CHIP_VIEWS``) and the platform's technology files, and writes its results
+to ``CHIP_DIR``. By default these are release 2.1's ``build/views_eco2`` and
+``build/chip_eco2``, and with ``RELEASE=2.0`` release 2.0's ``build/views``
+and ``build/chip``. It runs after ``make views`` and outside CI. The table
+lists its steps, and the target fails when any of them fails or can't run.
 
 ================ ==============================================================
 Step             Pass condition
@@ -663,12 +666,107 @@ The steps are these:
    from the changed database.
 
 A change can neither resize a cell nor add a buffer outside the spares, so a
-path that misses timing is repaired with the spares and wiring alone. The
-spare check of the sign-off (``signoff/scripts/spare_check.sh``) takes every
-spare as unused, and must be told which spares the change uses before it can
-judge the changed database.
+path that misses timing is repaired with the spares and wiring alone. On
+release 2.0 the spare check of the sign-off
+(``signoff/scripts/spare_check.sh``) takes every spare as unused. On a
+changed database it takes the spares in use and their connections from the
+change's patch table, and the revision from the release's configuration
+(iqeq Widely-Linear IQ-Image Equalizer Datasheet, section 13.5).
 
-15. Release 1.1
+15. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with ECO 2, made in metal alone on release 2.0's
+signed-off database (iqeq Widely-Linear IQ-Image Equalizer Datasheet, section
+14). It takes CTRL.UPDATE_EN per pair of symbols through a copy, adds STATUS
+bit 3 (UPDATE_ACTIVE) and reads ID 0x49510003 (iqeq Interface Datasheet,
+sections 3.5, 4 and 9). Every other function is release 2.0's at every port
+and in every cycle. Release 2.1 is to be signed off by run R26, and its
+layout, timing and power figures will be those of that run.
+
+15.1 Views
+----------
+
+``make views`` writes release 2.1's views into ``build/views_eco2`` beside
+release 2.0's, as section 2 describes. The table lists the files.
+
+============================== ===============================================
+File                           Content
+============================== ===============================================
+iqeq.gds                       layout of release 2.1, equal to release 2.0's
+                               in every layer up to and including M1
+iqeq.lef                       abstract, equal to release 2.0's byte for byte,
+                               and the views step fails otherwise
+iqeq_ss.lib, iqeq_ss_min.lib   timing model at SS, mode func, and its early
+                               arcs, from release 2.1's database
+iqeq_ff.lib, iqeq_ff_min.lib   timing model at FF, mode func, and its early
+                               arcs, from release 2.1's database
+iqeq.v                         final netlist with the change's spare cells
+                               connected, physical-only cells removed
+iqeq.spef                      parasitics extracted from release 2.1's layout
+iqeq_func.sdc, iqeq_shift.sdc  functional and scan shift constraints as
+                               signed off
+iqeq_spares.tsv                spare map, with the spare cells that release
+                               2.1 uses marked as used
+============================== ===============================================
+
+15.2 Changes for the chip
+-------------------------
+
+The abstract, pins, outline, keep-out and supply pins are release 2.0's, so
+the chip keeps its floorplan, supply straps and instance origins. The table
+gives what changes.
+
+=================== =========================================================
+Item                Release 2.1 against release 2.0
+=================== =========================================================
+layers              V1 and every layer above it, inside both instances, from
+                    release 2.1's GDS. Wells, diffusion, poly, contacts and
+                    M1 are kept.
+registers           STATUS bit 3 UPDATE_ACTIVE, ID 0x49510003
+scan chains         the copy's flop g_spare[27].u_group/u_flop joins chain 5
+                    between u_input/expected[10] and u_input/expected[9],
+                    which then holds 994 flops instead of 993 and delivers in
+                    phase where release 2.0's chain 5 delivered inverted.
+                    A full load still takes 996 shift cycles, and 49 spare
+                    flops stay on no chain.
+clock tree          one more sink on clknet_leaf_58_clk_regs, no tree cell
+                    added
+timing and power    from release 2.1's sign-off run (R26)
+=================== =========================================================
+
+The chip's masks therefore change in V1 and above over the two instances, and
+nowhere else. The chip's timing is run again with release 2.1's models, and
+its test program takes chain 5 as given above.
+
+15.3 Firmware
+-------------
+
+In release 2.1 a write to CTRL reaches the update engines only at the next
+bin -2048 that starts a symbol of parity 1 (iqeq Interface Datasheet,
+section 3.5). Firmware writes a coefficient or correlation word by AHB in
+these steps:
+
+1. Write 0 to CTRL.
+2. Read STATUS until bit 3 reads 0. While the stream runs, this takes at most
+   two symbols.
+3. Wait at least 100 clk cycles (100 ns), so that the write-backs of the
+   pairs dispatched before have landed.
+4. Write the word through MEM_ADDR, MEM_DATA0 to MEM_DATA3 and MEM_CMD.
+5. Write 1 to CTRL. Updates start again at the next bin -2048 that starts a
+   symbol of parity 1.
+
+If the stream stops while bit 3 reads 1, bit 3 stays 1 until a bin -2048 of
+parity 1 arrives, and the stopped symbol's pairs are still dispatched when
+it resumes. The firmware then waits for the stream, or resets the core. A
+core reset clears the copy and returns CTRL, LAMBDA and the counters to
+their reset values, so LAMBDA and CTRL are written again after it.
+
+The same steps serve release 2.0, where bit 3 always reads 0 and steps 1 and
+3 are that release's own procedure. ID tells the releases apart (0x49510002
+and 0x49510003).
+
+16. Release 1.1
 ===============
 
 Release 1.1 is release 1.0 with ECO 1, which adds SAT_COUNT at offset 0x28

@@ -29,6 +29,9 @@ The block has one parameter. NUM_ENGINES (1 or 2, default 1) sets the number
 of update engines, and only changes which pairs are dispatched
 (section 3.4).
 
+The document describes revision 2.0. Where revision 2.1 differs, the section
+says so, and section 9 lists the differences.
+
 2. Ports
 ========
 
@@ -200,7 +203,8 @@ positive bin accepted, index above      the pair may be dispatched
 every positive bin accepted before in
 the symbol
 any other positive bin accepted         SEQ_COUNT + 1, not dispatched
-core reset                              flag 0, clean 0, parity 0
+core reset                              flag 0, clean 0, parity 0, and in
+                                        revision 2.1 the UPDATE_EN copy 0
 ======================================= =====================================
 
 The first bin -2048 after a core reset therefore starts a symbol with parity
@@ -213,7 +217,8 @@ accept edge:
 * both bins' profile codes are QAM (4 to 12),
 * the flag is set,
 * the positive bin passes the index order rule above,
-* CTRL.UPDATE_EN is 1,
+* CTRL.UPDATE_EN is 1 in revision 2.0, or the UPDATE_EN copy of
+  section 3.5 is 1 in revision 2.1,
 * with NUM_ENGINES = 1, the dispatch toggle is 0.
 
 The dispatch toggle is set to the new parity at bin -2048 and flips at every
@@ -224,6 +229,32 @@ filtered and output. A dispatched pair's W and P are written back to its
 coefficient and correlation words at the fixed delay given in the block
 specification, computed with the n copied at the symbol's bin -2048.
 
+3.5 UPDATE_EN copy (revision 2.1)
+---------------------------------
+
+Revision 2.1 takes UPDATE_EN for whole pairs of symbols, a symbol of parity 1
+and the symbol of parity 0 after it. At the accept edge of each bin -2048
+that sets the parity from 0 to 1, the block copies CTRL.UPDATE_EN, and it
+holds the copy through that symbol and the next. A bin -2048 that sets the
+parity to 0 leaves the copy as it is. The copy takes the place of UPDATE_EN in
+the dispatch conditions of section 3.4, so UPDATE_COUNT and SKIP_COUNT
+follow the copy and not CTRL. A pair is judged on the copy at its accept
+edge.
+
+A write to CTRL therefore reaches the dispatch of pairs only at the next bin
+-2048 that sets parity 1, and CTRL reads the written value at once. STATUS
+bit 3 reads the copy (section 4).
+
+A core reset clears the copy, and the first bin -2048 after it sets parity 1
+and loads it. Positive bins that arrive between the reset and that bin are
+neither dispatched nor counted in SKIP_COUNT. Revision 2.0 counts those that
+meet every other condition in SKIP_COUNT.
+
+With one engine, each pair is dispatched in one symbol of every two, the odd
+bins in symbols of parity 1 and the even bins in symbols of parity 0.
+Because UPDATE_EN acts on whole symbol pairs, every data pair gets the same
+number of updates.
+
 4. Register Map
 ===============
 
@@ -231,7 +262,9 @@ All registers are 32 bits wide and belong to the core clock domain. Offsets
 are byte addresses on haddr[16:0], and the map is fully decoded. Bits that
 are not listed read 0 and are ignored on write.
 
-The table lists every register with its reset value.
+The table lists every register of revision 2.0 with its reset value.
+Revision 2.1 differs in ID and STATUS bit 3, as the rules below the table
+give.
 
 ====== ============= ========== =========== =====================================
 Offset Name          Access     Reset       Fields
@@ -243,7 +276,8 @@ Offset Name          Access     Reset       Fields
 0x08   LAMBDA        RW         0x00000006  bits 3:0 n, 4 to 8, forgetting
                                             factor 1 - 2^-n
 0x0C   STATUS        RO         0x00000000  bit 0 negative-half complete flag,
-                                            bit 1 symbol parity, bit 2 clean
+                                            bit 1 symbol parity, bit 2 clean,
+                                            bit 3 UPDATE_ACTIVE (revision 2.1)
 0x10   DROP_COUNT    RO, WC     0x00000000  bits 15:0 samples dropped for
                                             spacing
 0x14   SEQ_COUNT     RO, WC     0x00000000  bits 15:0 sequence errors
@@ -267,11 +301,17 @@ data. The other rules are these:
 * A write to ID or STATUS gets OKAY and changes nothing.
 * ID bits 31:8 (0x495100) are fixed. Bits 7:0 are the revision field, which
   a change made in metal alone can set (section 9). ID reads 0x49510002 in
-  revisions 1.1 and 2.0.
+  revisions 1.1 and 2.0, and 0x49510003 in revision 2.1.
+* CTRL reads the written value at once in every revision. In revision 2.0
+  UPDATE_EN acts on each pair at its accept edge, and in revision 2.1 only
+  through the copy of section 3.5.
 * A write to LAMBDA whose bits 3:0 lie outside 4 to 8 gets ERROR and leaves
   LAMBDA unchanged. LAMBDA reads the new value at once, and the engines take
   it at the next accepted bin -2048.
 * STATUS is read live from the symbol tracking of section 3.4.
+* STATUS bit 3 (UPDATE_ACTIVE) is read-only. In revision 2.1 it reads the
+  UPDATE_EN copy of section 3.5, which is 0 after a core reset. In revision
+  2.0 it reads 0.
 * The counters are 16 bits wide and stop at 0xFFFF. An event in the core
   clock cycle in which a clearing write takes effect is counted after the
   clear, so the counter then reads 1 and no event is lost.
@@ -439,8 +479,9 @@ across the core reset.
 A core reset clears the input stage, the pairs in flight, the update engines
 with their pending write-backs, and the register file (CTRL 0, LAMBDA 6,
 counters 0, MEM_ADDR and MEM_DATA 0, a memory access in progress
-abandoned). It keeps the contents of the coefficient, correlation and
-profile memories and of the stored negative half. At the ports this means:
+abandoned), and in revision 2.1 the UPDATE_EN copy. It keeps the contents
+of the coefficient, correlation and profile memories and of the stored
+negative half. At the ports this means:
 
 * samples that meet a reset edge are ignored (section 3.1),
 * a pair whose output load edge t+11 is at or after edge a+2 is lost,
@@ -547,8 +588,13 @@ AHB write and engine write-back The later write wins. An update is computed
 on one pair word                from the word read at its pair's arrival, so an
                                 AHB write between that arrival and the
                                 write-back is overwritten by the update.
-                                Clearing UPDATE_EN and waiting 100 clk cycles
-                                before writing avoids the race.
+                                In revision 2.0, clearing UPDATE_EN and
+                                waiting 100 clk cycles before writing avoids
+                                the race. In revision 2.1, UPDATE_EN is
+                                cleared, STATUS bit 3 is read until it reads
+                                0, and the write follows at least 100 clk
+                                cycles later. That procedure also serves
+                                revision 2.0, where bit 3 reads 0.
 AHB read and engine write-back  The read returns the word from before or after
 on one pair word                the write-back, by the order of their memory
                                 cycles.
@@ -565,9 +611,23 @@ LAMBDA written in mid-symbol    LAMBDA reads the new value at once. The engines
                                 -2048 sampled after the transfer ends copies the
                                 new n, and one sampled before the end of its
                                 address phase copies the old n.
-UPDATE_EN written while pairs   Pairs sampled after the transfer ends see the
-stream                          new value, and pairs sampled before the end of
-                                its address phase see the old value.
+UPDATE_EN written while pairs   In revision 2.0, pairs sampled after the
+stream                          transfer ends see the new value, and pairs
+                                sampled before the end of its address phase
+                                see the old value. In revision 2.1, pairs see
+                                the copy, which takes the new value at the
+                                next bin -2048 that sets parity 1, at most two
+                                symbols later. Such a bin sampled after the
+                                transfer ends copies the new value, and one
+                                sampled before the end of its address phase
+                                copies the old value.
+UPDATE_EN cleared while the     STATUS bit 3 stays 1, since no bin -2048
+stream stops with the copy at 1 arrives to load the copy again. Pairs that
+(revision 2.1)                  arrive before the next bin -2048 of parity 1
+                                are still dispatched, so the stopped symbol's
+                                pairs are dispatched when it resumes. The
+                                firmware waits for the stream, or resets the
+                                core, which clears the copy.
 Counter clear and a counted     The event is counted after the clear.
 event in the same cycle
 Transfers during either reset   As in sections 7.4 to 7.6.
@@ -587,9 +647,14 @@ Revision ID          Change
                      by ECO 1 on the layout of revision 1.0
 2.0      0x49510002  function and ID of revision 1.1 in a new implementation,
                      with spare cells and a revision field settable in metal
+2.1      0x49510003  UPDATE_EN taken per symbol pair through a copy, STATUS
+                     bit 3 UPDATE_ACTIVE, by ECO 2 in metal alone on the
+                     layout of revision 2.0
 ======== =========== =========================================================
 
 Revisions 1.1 and 2.0 have the same function at every port and in every cycle,
-and the same ID, so no register tells them apart. The revision after 2.0 is to
-be made in metal alone on the layout of revision 2.0, which sets ID bits 7:0
-to its own value.
+and the same ID, so no register tells them apart. Revision 2.1 differs from
+revision 2.0 in the dispatch of pairs (sections 3.4 and 3.5), STATUS bit 3
+and ID (section 4), and the race rules on UPDATE_EN (section 8). Everything
+else is revision 2.0's at every port and in every cycle, including the
+latency of 12 cycles, SAT_COUNT and the outcome of every reset.

@@ -67,7 +67,9 @@ Release 1.1's change, the saturation counter SAT_COUNT and the ID 0x49510002,
 is now part of the RTL (section 12.2), as are the spare groups and the
 revision field of section 13. This document describes that RTL, which is
 release 2.0's. Its function is release 1.1's at every port and in every
-cycle.
+cycle. Release 2.1 is made from release 2.0 in metal alone, and its change
+to the RTL, model and testbench is kept as patches to these sources
+(section 14).
 
 1.3 Releases
 ------------
@@ -88,11 +90,16 @@ Release ID          Built from      Content
                                     set in metal (section 13), signed off
                                     by run R25 (the layout of run R24 at
                                     commit bdf86f6, repeated exactly)
+2.1     0x49510003  release 2.0's   ECO 2 in metal alone on release 2.0,
+                    final database  UPDATE_EN taken per symbol pair and
+                                    STATUS bit 3 (section 14), to be signed
+                                    off by run R26
 ======= =========== =============== =========================================
 
 Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
-section 6.1, and offset 0x28 gets ERROR there. The change after release 2.0 is
-to be made in metal alone on release 2.0's database (section 12.1).
+section 6.1, and offset 0x28 gets ERROR there. Release 2.1 is the change after
+release 2.0, made in metal alone on release 2.0's final database (sections
+12.1 and 14).
 
 2. Number Formats
 =================
@@ -195,7 +202,8 @@ A pair is dispatched to an engine only when all of these hold:
 * the negative-half complete flag of the current symbol is set,
 * the positive index is greater than every positive index accepted before in
   this symbol,
-* CTRL.UPDATE_EN is 1,
+* CTRL.UPDATE_EN is 1 (in release 2.1, the copy of it held for the symbol
+  pair, section 14.1),
 * the engine selected by the dispatch toggle is the one chosen (below).
 
 A pair with both codes QAM, the index order holding, UPDATE_EN set and the
@@ -752,7 +760,8 @@ section 14.
 
 A metal-only change can neither resize a cell nor add a buffer, so its new
 paths must meet the specification's timing with the spares where they stand.
-Section 13.2 spaces the groups for that.
+Section 13.2 spaces the groups for that. Release 2.1 is the first such
+change (section 14).
 
 12.2 Release 1.1
 ----------------
@@ -912,5 +921,171 @@ database, and in CI with the placed one, and fails unless:
 * no spare is resized or buffered,
 * each revision pair stands side by side.
 
+On a release made by a metal change, the check takes the spares in use and
+their connections from the change's patch table, and the revision from the
+release's configuration (0x03 for release 2.1). It then fails on a
+used spare left on its tie, on a connection that the table does not give and
+on any other revision value (DR-20).
+
 The hand-off views carry a spare map, which gives each spare cell's instance,
 cell, location and free neighbours (iqeq Integration Notes, section 2).
+
+14. Release 2.1
+===============
+
+Release 2.1 is made by ECO 2 in metal alone on release 2.0's final database,
+under the rules of section 12.1. V1 and every layer above it change. Every
+layer up to and including M1, every cell, its placement and the fill are
+kept, and the abstract equals release 2.0's. The change alters one rule of
+the update, which STATUS bit 3 shows, and sets the revision field. Everything
+else is release 2.0's at every port and in every cycle, which includes the
+latency of 12 cycles, the rate of 250 M pairs/s, SAT_COUNT, every other
+register, the outcome of every reset and that of every race not on
+UPDATE_EN. Release 2.1 is to be signed off by run R26.
+
+14.1 UPDATE_EN per symbol pair
+------------------------------
+
+CTRL.UPDATE_EN takes effect per pair of symbols. The block copies UPDATE_EN
+at each accepted bin -2048 that starts a symbol of parity 1, where the symbol
+parity goes from 0 to 1, and holds the copy through that symbol and the next,
+of parity 0. A pair is dispatched to an update engine only if the copy is 1.
+The copy replaces UPDATE_EN in every condition of section 5.1, so
+UPDATE_COUNT and SKIP_COUNT follow the copy and not the register. CTRL still
+reads the written value at once.
+
+The copy is 0 after a core reset. The first bin -2048 after a core reset
+starts a symbol of parity 1 (section 5.1) and so loads the copy. Positive
+bins that arrive between the reset and that bin are therefore neither
+dispatched nor counted in SKIP_COUNT.
+
+The copy is loaded at the accept edge t+1 of the bin -2048, together with the
+parity (section 6.1). The dispatch-term register of each positive bin samples
+the copy at that bin's accept edge, where release 2.0 samples UPDATE_EN, so
+the copy that counts for a pair is the one at the pair's accept. STATUS bit 3
+(UPDATE_ACTIVE) reads the copy. The register, the timing of a CTRL write
+against the copy and the procedure for a coefficient write are given in the
+iqeq Interface Datasheet, sections 3.5, 4 and 8.
+
+The rule follows from the single engine. With NUM_ENGINES = 1 a pair is
+dispatched in one symbol of every two, the odd bins in symbols of parity 1
+and the even bins in symbols of parity 0 (section 5.1). Only whole symbol
+pairs therefore give every data pair the same number of updates. A copy
+taken at every bin -2048 and set for an odd number of symbols would give the
+odd pairs one update more than the even ones (DR-16).
+
+14.2 Cells and connections
+--------------------------
+
+The change uses 12 spare cells in two groups, one revision pair and three
+pins of kept cells, and adds no cell. Each group is the one nearest the logic
+that it joins. g_spare[27].u_group stands about 9.5 um from the input stage's
+dispatch-term register u_input/terms_s1[1] and holds the copy.
+g_spare[28].u_group stands about 8 um from the register file's read decode
+and merges the copy into STATUS bit 3. The table gives the spare cells in use.
+
+===== ========== ======== =====================================================
+Group Instance   Cell     Function
+===== ========== ======== =====================================================
+27    u_nand2_a  NAND2x1  parity's next state NAND parity inverted, the load of
+                          the copy inverted
+27    u_inv_a    INVx1    load
+27    u_buf      BUFx4    update_en, delayed for hold
+27    u_aoi22    AOI22x1  update_en while loading, else the copy, inverted
+27    u_nor2_a   NOR2x1   with the core reset, the next state of the copy
+27    u_flop     SDFHx1   the copy, on QN
+27    u_inv_b    INVx1    the copy
+28    u_nand2_a  NAND2x1  register index 3 (core address bits 3:2 = 11 and
+                          5:4 = 00), inverted
+28    u_nor2_a   NOR2x1   with the copy's QN, STATUS selected and the copy 1
+28    u_inv_a    INVx1    the other registers' bit-3 term, inverted
+28    u_nor2_b   NOR2x1   that term merged with the STATUS bit, inverted
+28    u_buf      BUFx4    the merged term, driven 70 um to
+                          u_regfile/core_rdata[3]
+===== ========== ======== =====================================================
+
+The table gives the three kept pins that change net. The AO21 and the OAI22
+are the gates that drive the D pin of the register named.
+
+========================================== ==================== ================
+Pin                                        Release 2.0          Release 2.1
+========================================== ==================== ================
+A1 of the AO21 of u_input/terms_s1[1]      update_en            the copy, from
+                                                                group 27's
+                                                                u_inv_b
+SI of u_input/expected[9]                  QN of                QN of group
+                                           u_input/expected[10] 27's flop
+B2 of the OAI22 of u_regfile/core_rdata[3] the other registers' group 28's
+                                           bit-3 term           BUFx4
+========================================== ==================== ================
+
+CTRL's read path keeps update_en, so CTRL reads the register as before. The
+flop's CLK joins clknet_leaf_58_clk_regs, the leaf of clk's ungated register
+tree (the tree that also clocks n_shadow) with the sink nearest group 27, and
+no tree cell is added. Its SE joins the nearest leaf of the scan_en tree.
+With SI and QN as in the table, the flop enters scan chain 5 between
+u_input/expected[10] and u_input/expected[9]. Chain 5 grows from 993 to 994
+flops, and the 8 chains stay within 985 to 996 flops, inside their 5%.
+
+Revision bit 0 is set to 1 in V1 and M2 alone (section 13.4). Its net moves
+from u_regfile/g_revision[0].u_bit/u_low to u_high, so the field reads 0x03
+and ID reads 0x49510003. u_low keeps a net of its own with no load, as the
+unused tie of every other bit does. The TIELO of every spare cell now in use
+stays on its own net with no load. Every other spare cell and tie is
+untouched.
+
+Two of the cells are there for timing. The CTRL register is clocked about
+65 ps ahead of the copy's clock leaf, and without group 27's BUFx4 the path
+from update_en into the copy held by only 3.6 ps at FF in the placement
+estimate. Group 28's NOR2 alone gave a slew of 265 ps at SS at
+u_regfile/core_rdata[3], 70 um away, in the placement estimate, so the BUFx4
+drives that wire. The kept paths through every net that gains a load were
+timed at SS and FF before the spares were chosen, and are timed again on the
+routed database (DR-18).
+
+14.3 Sources
+------------
+
+The change is kept in the main line as a patch table and three patches. The
+patch table (``eco/connections.tsv``) gives every pin whose net changes, with
+the net that it joins and the net that it leaves, and
+``flow/eco2_apply.tcl`` applies it to a copy of release 2.0's final
+database. The build applies ``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/bench.patch`` to a copy of the sources, whose model then generates
+release 2.1's cases.
+
+The RTL patch connects the same spare cells under the layout's names.
+iqeq_spare_group takes a parameter ROLE, 0 for a spare, 1 for the copy and 2
+for STATUS bit 3, so that equivalence and the rtl check compare the same
+registers in the RTL and the layout (DR-17). The model patch takes the rule of
+section 14.1, and the testbench patch expects ID 0x49510003.
+
+14.4 Against release 2.0
+------------------------
+
+The table gives what differs between the two releases.
+
+=============== ===============================================================
+Item            Release 2.1 against release 2.0
+=============== ===============================================================
+dispatch        the copy of UPDATE_EN for the symbol pair in place of
+                UPDATE_EN, in every dispatch and SKIP_COUNT condition
+STATUS          bit 3 UPDATE_ACTIVE reads the copy, where release 2.0 reads 0
+ID              0x49510003, revision bit 0 set
+layers          V1 and above changed, M1 and below kept, abstract equal
+cells           none added, removed, moved or resized, 12 spare cells and one
+                revision pair connected
+clock tree      one more sink on clknet_leaf_58_clk_regs, no tree cell added
+scan            chain 5 of 994 flops, the copy among them
+=============== ===============================================================
+
+14.5 Spares left
+----------------
+
+The 48 other groups are untouched. Group 27 keeps u_nand2_b, u_nor2_b,
+u_inv_c, u_oai22 and u_xor2 free, and group 28 keeps u_nand2_b, u_inv_b,
+u_inv_c, u_aoi22, u_oai22, u_xor2 and u_flop. That leaves 588 of the 600
+spare cells and 49 of the 50 spare flops for a later change. Revision bits 1
+to 7 stand as in release 2.0, and bit 0 can be set back to 0 in V1 and M2.
+The spare map of release 2.1 marks the cells in use (iqeq Integration Notes,
+section 15).
