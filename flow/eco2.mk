@@ -87,11 +87,12 @@ ECO2_RUN = \
 		ECO2_OUTPUT_DB=$(ECO2_RESULTS)/6_0_eco2_connected.odb ECO2_CHANGED_NETS=$(ECO2_RESULTS)/eco2_changed_nets.txt \
 		ECO2_REPORT=$(ECO2_RESULTS)/6_0_eco2_apply.rpt && \
 	$(ECO2_ORFS) run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco2_route.tcl RUN_LOG_NAME_STEM=6_0_eco2_route \
-		ECO2_START_DB=$(ECO2_RESULTS)/6_0_eco2_start.odb ECO2_CONNECTED_DB=$(ECO2_RESULTS)/6_0_eco2_connected.odb \
-		ECO2_CHANGED_NETS=$(ECO2_RESULTS)/eco2_changed_nets.txt ECO2_WORK=$(ECO2_RESULTS)/route \
-		ECO2_ROUTED_DB=$(ECO2_RESULTS)/6_1_fill.odb ECO2_ROUTE_REPORT=$(ECO2_REPORTS)/6_0_eco2_route.rpt \
-		ECO2_THREADS=$(FLOW_CORES) && \
+		ECO2_ROUTE_START=$(ECO2_RESULTS)/6_0_eco2_start.odb ECO2_ROUTE_INPUT=$(ECO2_RESULTS)/6_0_eco2_connected.odb \
+		ECO2_ROUTE_NETS=$(ECO2_RESULTS)/eco2_changed_nets.txt ECO2_ROUTE_WORK=$(ECO2_RESULTS)/route \
+		ECO2_ROUTE_OUTPUT=$(ECO2_RESULTS)/6_1_fill.odb ECO2_ROUTE_REPORT=$(ECO2_REPORTS)/6_0_eco2_route.rpt \
+		ECO2_ROUTE_THREADS=$(FLOW_CORES) && \
 	cp $(ECO2_RESULTS)/6_0_eco2_start.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
+	cp $(ECO2_RESULTS)/6_0_eco2_start.sdc $(ECO2_RESULTS)/5_route.sdc && \
 	$(ECO2_ORFS) do-6_final.sdc do-6_report do-gds
 
 # Each timing model is written in a session of its own corner. The LEF of

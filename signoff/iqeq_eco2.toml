@@ -29,7 +29,7 @@ gds   = "build/flow/results/asap7/iqeq/$variant/6_final.gds"
 start  = "build/flow/results/asap7/iqeq/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1"]
-except = ["g_spare[27].u_group/u_flop"]
+except = ["g_spare[27].u_group.u_flop"]
 reason = "the spare flop of group 27 holds the UPDATE_EN copy and joins the clk leaf nearest it, with no tree cell added; it is the clock tree's only new sink"
 
 # No cell may be added, removed, moved or resized. The bound on rerouted nets
