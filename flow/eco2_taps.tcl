@@ -68,6 +68,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+set clock_nets {}
 set report [open $::env(IQEQ_TAPS_REPORT) w]
 puts $report "Kept paths through changed nets, mode $mode, $corner corner, parasitics [file tail $parasitics]"
 puts $report "Database $::env(IQEQ_TAPS_DB), times in ps"
@@ -96,5 +97,16 @@ foreach name $names {
         set hold [worst min -through $net]
     }
     puts $report [format "%-44s %6d %10s %10s %9s" $name [llength $pins] $setup $hold [max_slew $net]]
+    if {[llength $clock_pins]} {
+        lappend clock_nets $name $clock_pins
+    }
+}
+
+# Late clock arrival at the sinks of each clock net, and their spread
+foreach {name clock_pins} $clock_nets {
+    set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+    set arrivals [lsort -real $arrivals]
+    puts $report [format "clock %s: %d sinks, late arrival %.1f to %.1f ps, spread %.1f ps" $name \
+        [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 close $report
