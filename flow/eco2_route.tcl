@@ -39,6 +39,7 @@ proc eco2_step {name args} {
 # -----------------------------------------------------------------------------
 
 eco2_step hold $openroad -python -exit [file join $flow_dir eco2_route_hold.py]
+eco2_step cells $openroad -python -exit [file join $flow_dir eco2_route_cells.py]
 set route_log [eco2_step route $openroad -exit -no_init [file join $flow_dir eco2_route_drt.tcl]]
 
 # The router's own count of violations, from its last pass

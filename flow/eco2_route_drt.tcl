@@ -5,9 +5,11 @@
 set work $::env(ECO2_ROUTE_WORK)
 
 # Every other net in this DEF is special, so that the routers see its wires
-# as fixed shapes and route only the changed nets.
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
-    read_lef $lef
+# as fixed shapes and route only the changed nets. The cell LEFs are the work
+# folder's copies, whose signal pins have one M1 shape each.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
+    read_lef [file join $work [file tail $lef]]
 }
 read_def [file join $work held.def]
 
@@ -29,7 +31,8 @@ global_route -verbose
 # With the stock access points, the new TIEHI output (revision bit 0) had
 # only one via site, under a held wire, and a short stayed through every
 # stubborn-tile pass. Eight points a pin gave it another. Vias in M1 pins keep
-# most new VIA12 enclosures inside the cell's pin.
+# each new VIA12 enclosure inside the box of its pin, which the cell LEF
+# copies make the pin's own bar.
 detailed_route \
     -output_drc [file join $work route_drc.rpt] \
     -min_access_points 8 \

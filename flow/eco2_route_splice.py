@@ -11,8 +11,8 @@ import odb
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco2_route_wires import (iterm_name, net_pins, overlap, read_paths,  # noqa: E402
-                              rewrite_wire, signature, uncovered)
+from eco2_route_wires import (Path, cell_boxes, iterm_name, net_pins, overlap,  # noqa: E402
+                              read_paths, rewrite_wire, signature, uncovered)
 
 start = os.environ["ECO2_ROUTE_START"]
 source = os.environ["ECO2_ROUTE_INPUT"]
@@ -41,6 +41,14 @@ start_block = load(start).getChip().getBlock()
 db = load(source)
 block = db.getChip().getBlock()
 routed_block = load(os.path.join(work, "routed.odb")).getChip().getBlock()
+start_paths = {}
+
+
+def old_paths(name):
+    if name not in start_paths:
+        start_paths[name] = read_paths(start_block.findNet(name).getWire())
+    return start_paths[name]
+
 
 # -----------------------------------------------------------------------------
 # Splice
@@ -64,11 +72,23 @@ for name, entry in plan.items():
         copied = read_paths(scratch.getWire())
         if not copied:
             problems.append("%s: the router left no wire" % name)
-    rewrite_wire(net, kept, copied)
+    restored = [old_paths(old_net)[index] for old_net, index, _ in entry["restored"]]
+    # The M1 kept on a tie net is written as a wire of the layer's width with
+    # square ends, since parasitic extraction aborted on a wire of one patch.
+    for layer, xlo, ylo, xhi, yhi in entry["patches"]:
+        metal = start_block.getDb().getTech().findLayer(layer)
+        if xhi - xlo != metal.getWidth():
+            fail("%s: kept M1 at %s is not one wire wide" % (name, (xlo, ylo, xhi, yhi)))
+        patch = Path(metal, "ROUTED")
+        patch.kind = "segment"
+        patch.ops = [("point_ext", (xlo + xhi) // 2, ylo, 0), ("point_ext", (xlo + xhi) // 2, yhi, 0)]
+        patch.boxes = patch.rects = [(layer, xlo, ylo, xhi, yhi)]
+        restored.append(patch)
+    rewrite_wire(net, kept, copied + restored)
 
     # Copies must read back exactly as routed, and kept paths as before.
     final = read_paths(net.getWire())
-    if signature(final) != sorted(signature(kept) + signature(copied)):
+    if signature(final) != sorted(signature(kept) + signature(copied) + signature(restored)):
         problems.append("%s: spliced wire differs from its parts" % name)
 
     # Every present pin on one connected wire
@@ -95,8 +115,7 @@ for name, entry in plan.items():
         if len(groups) != 1:
             problems.append("%s: %d pins and paths in %d separate groups" % (name, len(pins), len(groups)))
 
-    # Each new VIA12's M1 enclosure is measured against the M1 of its pin.
-    # Any part outside it is M1 that release 2.0 did not have.
+    # Each new VIA12's M1 enclosure must lie inside the M1 of its pin.
     for path in copied:
         for box in path.boxes:
             if box[0] != "M1":
@@ -106,6 +125,8 @@ for name, entry in plan.items():
                 continue
             landed = [b for boxes in pins.values() for b in boxes if overlap(box, b)]
             added_vias.append((name, box, uncovered(box, landed)))
+            if added_vias[-1][2]:
+                problems.append("%s: new VIA12 at %s runs outside its pin" % (name, box[1:]))
 
     old_net = start_block.findNet(name)
     before[name] = read_paths(old_net.getWire()) if old_net is not None else []
@@ -206,14 +227,52 @@ for name in before:
         else:
             added[name].append(p)
 
+# M1 of either release's changed wires that neither the cells under it nor
+# the other release's wires cover is a change of the M1 mask.
+def shapes_m1(paths_by_net):
+    return [box for paths in paths_by_net.values() for path in paths for box in path.boxes if box[0] == "M1"]
+
+
+m1_added = shapes_m1(added)
+m1_removed = shapes_m1(removed)
+
+# Cells near these shapes, in 5 um squares
+buckets = {}
+SPAN = 5000
+for box in m1_added + m1_removed:
+    for x in range(box[1] // SPAN, box[3] // SPAN + 1):
+        for y in range(box[2] // SPAN, box[4] // SPAN + 1):
+            buckets.setdefault((x, y), [])
+for inst in block.getInsts():
+    bbox = inst.getBBox()
+    for x in range(bbox.xMin() // SPAN, bbox.xMax() // SPAN + 1):
+        for y in range(bbox.yMin() // SPAN, bbox.yMax() // SPAN + 1):
+            if (x, y) in buckets:
+                buckets[(x, y)].append(inst)
+
+
+def cell_m1(box):
+    found = {inst.getId(): inst for x in range(box[1] // SPAN, box[3] // SPAN + 1)
+             for y in range(box[2] // SPAN, box[4] // SPAN + 1) for inst in buckets[(x, y)]}
+    return [b for inst in found.values() for b in cell_boxes(inst, "M1")]
+
+
+m1_change = {"added": [], "removed": []}
+for kind, boxes, other in (("added", m1_added, m1_removed), ("removed", m1_removed, m1_added)):
+    for box in boxes:
+        area = uncovered(box, cell_m1(box) + other)
+        if area:
+            m1_change[kind].append((box, area))
+for kind, found in m1_change.items():
+    for box, area in found:
+        problems.append("M1 %s at %s, %d nm2 outside the cells" % (kind, box[1:], area))
+
 length_before, vias_before = tally(before)
 length_after, vias_after = tally(after)
 length_added, vias_added = tally(added)
 length_removed, vias_removed = tally(removed)
 m1_shapes = sum(1 for paths in list(added.values()) + list(removed.values())
                 for p in paths if p.kind != "via" and p.layer.getName() == "M1")
-if m1_shapes:
-    problems.append("%d M1 wire or patch shapes added or removed" % m1_shapes)
 
 if odb.write_db(db, output) != 1:
     fail("%s not written" % output)
@@ -258,7 +317,8 @@ for layer in layers:
         touched.append(layer)
 lines.append("")
 lines.append("Layers touched: %s" % " ".join(touched))
-lines.append("M1 wire or patch shapes added or removed: %d" % m1_shapes)
+lines.append("M1 wire or patch shapes added or removed: %d, of them %d the M1 of a removed VIA12 kept on a tie net"
+             % (m1_shapes, sum(len(entry["patches"]) for entry in plan.values())))
 lines.append("VIA12, and so M1 enclosures, added %d and removed %d" % (vias_added["V1"], vias_removed["V1"]))
 outside = [(name, box, area) for name, box, area in added_vias if area]
 lines.append("New VIA12 with their M1 enclosure inside the M1 of their pin: %d of %d"
@@ -267,6 +327,10 @@ for name, box, area in outside:
     lines.append("  %s: enclosure %s, %d nm2 outside the pin" % (name, box[1:], area))
 lines.append("Release 2.0's VIA12 on the same nets inside the M1 of their pin: %d of %d"
              % (len([a for a in start_vias if not a]), len(start_vias)))
+restored_count = sum(len(entry["restored"]) for entry in plan.values())
+lines.append("Release 2.0's VIA12 kept on pins of the change: %d" % restored_count)
+lines.append("M1 outside the cells, added %d nm2 and removed %d nm2"
+             % tuple(sum(area for _, area in m1_change[kind]) for kind in ("added", "removed")))
 lines.append("Cells: %d in release 2.0, %d now, %d added, moved or changed" % (cells + (cells_moved,)))
 lines.append("Fill shapes: %d in release 2.0, %d now" % fills)
 lines.append("")

@@ -212,32 +212,41 @@ def iterm_name(iterm):
     return iterm.getInst().getName() + "/" + iterm.getMTerm().getName()
 
 
-def iterm_boxes(iterm):
+def placed(inst, box):
+    """A master's box at an instance's place."""
     # The binding's dbTransform.apply takes no Rect, so the four row
     # orientations are applied here.
-    inst = iterm.getInst()
     bbox = inst.getBBox()
     left, bottom, right, top = bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()
     orient = inst.getOrient()
-    boxes = []
-    for mpin in iterm.getMTerm().getMPins():
-        for box in mpin.getGeometry():
-            layer = box.getTechLayer()
-            if layer is None:
-                continue
-            xlo, ylo, xhi, yhi = box.xMin(), box.yMin(), box.xMax(), box.yMax()
-            if orient == "R0":
-                rect = (left + xlo, bottom + ylo, left + xhi, bottom + yhi)
-            elif orient == "MX":
-                rect = (left + xlo, top - yhi, left + xhi, top - ylo)
-            elif orient == "MY":
-                rect = (right - xhi, bottom + ylo, right - xlo, bottom + yhi)
-            elif orient == "R180":
-                rect = (right - xhi, top - yhi, right - xlo, top - ylo)
-            else:
-                raise ValueError("%s placed %s" % (inst.getName(), orient))
-            boxes.append((layer.getName(),) + rect)
-    return boxes
+    xlo, ylo, xhi, yhi = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    if orient == "R0":
+        rect = (left + xlo, bottom + ylo, left + xhi, bottom + yhi)
+    elif orient == "MX":
+        rect = (left + xlo, top - yhi, left + xhi, top - ylo)
+    elif orient == "MY":
+        rect = (right - xhi, bottom + ylo, right - xlo, bottom + yhi)
+    elif orient == "R180":
+        rect = (right - xhi, top - yhi, right - xlo, top - ylo)
+    else:
+        raise ValueError("%s placed %s" % (inst.getName(), orient))
+    return (box.getTechLayer().getName(),) + rect
+
+
+def iterm_boxes(iterm):
+    inst = iterm.getInst()
+    return [placed(inst, box) for mpin in iterm.getMTerm().getMPins()
+            for box in mpin.getGeometry() if box.getTechLayer() is not None]
+
+
+def cell_boxes(inst, layer):
+    """Every shape of an instance's master on one layer, pins and obstructions."""
+    master = inst.getMaster()
+    boxes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins()
+             for box in mpin.getGeometry()]
+    boxes += list(master.getObstructions())
+    return [placed(inst, box) for box in boxes
+            if box.getTechLayer() is not None and box.getTechLayer().getName() == layer]
 
 
 def bterm_boxes(bterm):
