@@ -160,3 +160,14 @@ ECO2_SCRIPT_ENV = SCAN_VARIANT=eco2 SCAN_WORK=build/scan_flush_eco2 \
 	XCHECK_NETLIST=$(ECO2_RESULTS)/6_final.v \
 	SPARE_DB=$(ECO2_RESULTS)/6_final.odb SPARE_TABLE=$(IQEQ_REPO)/eco/connections.tsv SPARE_REVISION=$(ECO2_REVISION) \
 	SPARE_WORK=build/spare_check_eco2
+
+# Layout XOR of every layer below V1, release 2.0 against 2.1. It stands in
+# for the frozen check's M1 item, which counts each VIA12 as a change of M1.
+ECO2_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+ECO2_LAYERS_RUN = $(ECO2_PYTHON) $(IQEQ_REPO)/flow/eco2_layers.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	$(ECO_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds
+
+.PHONY: eco2-layers
+
+eco2-layers: eco2
+	$(ECO2_LAYERS_RUN)

@@ -236,6 +236,8 @@ signoff-eco2: eco2-views eco2-taps
 		echo "signoff: $$script, release 2.1"; \
 		$(ECO2_SCRIPT_ENV) $$script || status=1; \
 	done; \
+	echo "signoff: layers below V1, release 2.1 against 2.0"; \
+	$(ECO2_LAYERS_RUN) || status=1; \
 	exit $$status
 
 # The release bars of both configurations, once make signoff has passed
