@@ -238,8 +238,8 @@ or flow check that covers it. Testbench runs are named as the bench's
 
 ECO 2 makes release 2.1 in metal alone (iqeq Widely-Linear IQ-Image
 Equalizer Datasheet, section 14). The table gives the rows of the review of
-its plan, in the form of section 1. Run R26, which several rows name, is the
-sign-off run of release 2.1 and has not been recorded yet.
+its plan, in the form of section 1. Run R26, which several rows name, made
+and judged release 2.1 on run R25's build (the record of run R26).
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +265,9 @@ sign-off run of release 2.1 and has not been recorded yet.
      - ``update_pairs`` (UPDATE_EN set and cleared in mid-symbol of either
        parity, and by writes that land just before, around and just after
        the accept of a bin -2048 of each parity, with UPDATE_COUNT,
-       SKIP_COUNT and every pair's write-back compared with the model),
-       which must fail on release 2.0's RTL. The copy's tests in
-       ``model/test_model.py``.
+       SKIP_COUNT and every pair's write-back compared with the model). On
+       release 2.0's RTL it failed on UPDATE_COUNT, 0 where 4 was expected
+       (run R26). The copy's tests in ``model/test_model.py``.
    * - DR-17
      - The copy and STATUS bit 3 are built from spare cells in the layout.
        RTL that described them as new logic would give registers and gates
@@ -294,8 +294,9 @@ sign-off run of release 2.1 and has not been recorded yet.
        are timed again on the routed database.
      - ``make eco2-taps`` (``flow/eco2_taps.tcl``) on the routed databases
        of releases 2.0 and 2.1, in func and shift at SS and FF. The record
-       of run R26 is to list each net with its kept paths' slack before and
-       after, in both modes.
+       of run R26 lists each net with its kept paths' slack before and
+       after; no kept path fell below 189 ps of setup at SS or 11.7 ps of
+       hold at FF.
    * - DR-19
      - The stream stops after bin -1 of a symbol whose copy is 1, and the
        firmware clears UPDATE_EN. No bin -2048 arrives to load the copy, so
@@ -311,7 +312,8 @@ sign-off run of release 2.1 and has not been recorded yet.
      - ``update_stop`` (the stream stopped with the copy at 1 and UPDATE_EN
        cleared, STATUS bit 3 read as 1, the same symbol resumed and its
        pairs dispatched, then a core reset after which STATUS reads 0, and
-       the write procedure checked against the model).
+       the write procedure checked against the model). On release 2.0's
+       RTL it failed on STATUS, 0x7 where 0xF was expected (run R26).
    * - DR-20
      - The spare check takes every spare as unused and the revision 0x02 as
        a constant, so it can't judge release 2.1's database. Told only to
@@ -323,6 +325,8 @@ sign-off run of release 2.1 and has not been recorded yet.
        configuration (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
        section 13.5).
      - ``signoff/scripts/spare_check.sh`` with the patch table and revision
-       0x03 on release 2.1's final database, run R26. It must be seen to
-       fail on bad copies with a used spare left on its tie, with a
-       connection not in the table, and with revision 0x02.
+       0x03 on release 2.1's final database, run R26. It failed on edited
+       copies with a used spare left on its tie, with an unused spare input
+       on a net of the change, and with revision bit 0 left at 0, and on
+       the right database when told to expect 0x02 (the record of run
+       R26).

@@ -681,8 +681,9 @@ signed-off database (iqeq Widely-Linear IQ-Image Equalizer Datasheet, section
 14). It takes CTRL.UPDATE_EN per pair of symbols through a copy, adds STATUS
 bit 3 (UPDATE_ACTIVE) and reads ID 0x49510003 (iqeq Interface Datasheet,
 sections 3.5, 4 and 9). Every other function is release 2.0's at every port
-and in every cycle. Release 2.1 is to be signed off by run R26, and its
-layout, timing and power figures will be those of that run.
+and in every cycle. Release 2.1 was made and judged by run R26 on run
+R25's build and is not yet signed off; its layout, timing and power
+figures are those of that run (the record of run R26).
 
 15.1 Views
 ----------

@@ -92,8 +92,8 @@ Release ID          Built from      Content
                                     commit bdf86f6, repeated exactly)
 2.1     0x49510003  release 2.0's   ECO 2 in metal alone on release 2.0,
                     final database  UPDATE_EN taken per symbol pair and
-                                    STATUS bit 3 (section 14), to be signed
-                                    off by run R26
+                                    STATUS bit 3 (section 14), made and
+                                    judged by run R26, not yet signed off
 ======= =========== =============== =========================================
 
 Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
@@ -941,7 +941,8 @@ the update, which STATUS bit 3 shows, and sets the revision field. Everything
 else is release 2.0's at every port and in every cycle, which includes the
 latency of 12 cycles, the rate of 250 M pairs/s, SAT_COUNT, every other
 register, the outcome of every reset and that of every race not on
-UPDATE_EN. Release 2.1 is to be signed off by run R26.
+UPDATE_EN. Release 2.1 was made and judged by run R26 on run R25's build,
+and is not yet signed off (the record of run R26).
 
 14.1 UPDATE_EN per symbol pair
 ------------------------------

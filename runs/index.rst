@@ -17,9 +17,10 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run --record`` and holds the figures of runs R24 and R25 (equal) for release 2.0
-and of run R19 for ECO 1's configuration of release 1.1, against which
-later whole runs are compared. R11's
+``signoff run --record`` and holds the figures of runs R24 and R25 (equal) for release 2.0,
+of run R26 for ECO 2's configuration of release 2.1 and of run R19 for ECO
+1's configuration of release 1.1, against which later whole runs are
+compared. R26a's DRC count is that of ``signoff``'s routing check. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
 from global placement.
 
@@ -53,6 +54,8 @@ R22   one invocation, slew misses    final        +28.4      0            +7.9  
 R23   ECO again on R22, slew fix     final        +28.5      0            -1.0   0        0     12,075
 R24   one invocation, signed off     final        +28.4      0            +2.9   0        0     12,076
 R25   one invocation, SIGNOFF PASS   final        +28.4      0            +2.9   0        0     12,076
+R26a  ECO 2 on R25, first reroute    final        +28.4      0            +2.9   0        2     12,076
+R26   ECO 2 on R25, release 2.1      final        +28.4      0            +2.9   0        0     12,076
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -80,6 +83,7 @@ R25   one invocation, SIGNOFF PASS   final        +28.4      0            +2.9  
    r22_release
    r24_release
    r25_release
+   r26_eco2
    constants
    reset_order
    setup

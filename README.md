@@ -8,9 +8,36 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Layout of release 2.0, runs R24 and R25 (the same layout), spare groups and revision pairs in red](runs/r24_units.png)
+![Layout of release 2.1, run R26: the spare cells that ECO 2 uses in red, the three kept cells with a new connection in cyan and revision bit 0 in purple](runs/r26_eco2.png)
 
-Release 2.0 is the block of this main line. Its function is release 1.1's
+Release 2.1 is the latest release. It is release 2.0's final database
+changed by ECO 2 in V1 and the layers above it, with every layer up to and
+including M1, every cell and its place kept, and a LEF equal to release
+2.0's (specification, section 14). CTRL.UPDATE_EN now takes effect for
+whole pairs of symbols through a copy held in spare cells, STATUS bit 3
+(UPDATE_ACTIVE) reads that copy, and ID reads 0x49510003 (interface
+datasheet, sections 3.5 and 8). The main line keeps release 2.0's
+sources. ECO 2's RTL, model and bench changes are patches in `eco/` that
+`make` applies to a copy under `build/eco2/src`, and the metal change is
+the patch table `eco/connections.tsv`, which `flow/eco2_apply.tcl` applies
+to release 2.0's final database before `flow/eco2_route.tcl` routes the
+changed nets with every other wire held.
+
+**Release 2.1 is not signed off.** Run R26 made it on run R25's build,
+which `make` recognised as its own, and judged it: `signoff run
+signoff/iqeq_eco2.toml` printed SIGNOFF FAIL with 26 checks passed, on
+three routing misses and one DRC marker of the rerouted nets (corner
+spacing and minimum area on M3 beside held wires), and on the frozen
+check's M1 item, which counts each VIA12 as a change of M1 and so cannot
+pass a change made in V1 (a `tool:` row; the layout XOR of every layer
+below V1 passed in its place). All four rows stand in `signoff/pending`.
+Equivalence with the resynthesized patched RTL, the rtl check, the bench,
+gate-level simulation, mutants, coverage, slack, clocks, LVS, power and IR
+passed, the four scripts passed on release 2.1, its LEF equals release
+2.0's, and `make chip` passed on its views. No clean single `make signoff`
+has built both releases yet (the record of run R26).
+
+Release 2.0 is the block of this main line's sources. Its function is release 1.1's
 exactly, at every port and in every cycle (ID 0x49510002, SAT_COUNT at
 offset 0x28, latency 12): ECO 1's RTL, model and bench changes are part of
 the sources, and release 1.1's testbench and cases judge it unchanged. It is
@@ -54,6 +81,27 @@ The documents in `doc/` are the block specification (iqeq Widely-Linear
 IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
 Review Findings and the iqeq Integration Notes. `runs/` holds the run table
 and a record of each run that decided something.
+
+## Release 2.1: targets and results, run R26
+
+Every figure is from run R26 on run R25's build unless the row names
+another run. Slacks, power and IR drop through the SRAMs rest on their
+typical-only views, so they are estimates.
+
+| Target | Specification or goal | Measured, run R26 | From |
+|---|---|---|---|
+| Function | release 2.0's, with UPDATE_EN per symbol pair, STATUS bit 3 and ID 0x49510003 | 16 of 16 bench runs of the patched bench on the patched model's cases, `update_pairs` (DR-16) and `update_stop` (DR-19) among them, both seen to fail on release 2.0's RTL; gate-level simulation 24 of 24; final netlist proved equal to the resynthesized patched RTL and to the patched RTL | `signoff` bench, gatesim, equiv, rtl |
+| Mutants, coverage | 85% and 70%; 90% of lines and branches | 96.7% and 95.0%; 100% of lines and branches (99.7% and 99.4% from the bench list alone) | `signoff` mutants, coverage |
+| Metal only | every layer up to M1 kept, no cell added, removed, moved or resized | 0, 0, 0, 0 cells; 35 nets rerouted (at most 36); XOR of the 19 GDS layers below V1 empty; frozen passes ports, pins, pin order, outline, placement, base layers and clock tree, and fails on its M1 item (`tool:` row) | `signoff` frozen, goals; `make eco2-layers` |
+| LEF | equal to release 2.0's | byte for byte equal | `make views` |
+| Setup, func and shift | 1000 ps, 30 ps uncertainty, 5% OCV | +28.4 ps at SS, +160.3 at TT, +222.5 at FF | `signoff` slack |
+| Hold, func and shift | 8 ps uncertainty | +8.5 ps at SS, +11.4 at TT, +2.9 at FF; new paths at least +29.5 ps at FF | `signoff` slack, `make eco2-taps` |
+| Routing, DRC | clean | 3 routing misses (2 corner spacing, 1 minimum area, all M3) and 1 DRC marker (M3.S.6), open | `signoff` routing, drc |
+| Scan | 8 chains within 5%, all flushed | 985 to 996 flops, the copy's flop in chain 5 (994); all 8 chains flushed | `layout_targets.sh`, `scan_flush.sh` |
+| Four-state reset | no control output unknown, the copy 0 after reset | 12 of 12 orders on the RTL and 12 of 12 on the final netlist, ID 0x49510003 | `reset_xcheck.sh` |
+| Spares | used cells exactly as the patch table, every other spare as release 2.0 | 12 spare cells in groups 27 and 28, revision 0x03 read from the layout | `spare_check.sh` |
+| Power, IR drop | at most 2% per rail | 49.78 mW; 0.80% (estimates) | `signoff` power, ir |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS, least chip margin +15.22 ps, models within 2.92 ps | `make chip` |
 
 ## Release 2.0: targets and results, run R25
 
@@ -104,19 +152,22 @@ endpoint, an unmatched constraint, an illegal macro, an unconnected supply,
 a tie cell that reaches more than 4 loads or an unclocked register other
 than a spare flop), `signoff --early` on the placed database, the project's
 floorplan, scan and bit-slice checks, and the spare check on the placed
-database. The model and function steps run beside the flow, and the five
-checks of the placed database run side by side; each step's log is printed
-when it ends. CI skips the flow's metric reports (`SKIP_REPORT_METRICS=1`)
+database. For release 2.1 it makes the patched copy of the sources and its
+cases, runs the patched model's tests, and runs `signoff` for lock,
+design, bench, mutants and coverage with `signoff/iqeq_eco2.toml`. The
+model and function steps of both releases run beside the flow, and the
+five checks of the placed database run side by side; each step's log is
+printed when it ends. CI skips the flow's metric reports (`SKIP_REPORT_METRICS=1`)
 and the placement timing report and picture (`make flow-place-report`),
 which no check reads: its placed database had the same SHA-1 as run R25's,
 which made them.
 
-CI took 18.6 minutes (8 of 8 steps) alone on this machine (15 cores), on a
-clean clone of commit b55ed4d at 8 jobs with an empty HOME; the flow to
-placement took 15.9 of them and the placement check 2.7. Beside run R25's
-global route at 8 threads it took 20.6 minutes. Before the steps ran side
-by side, it took 26.7 to 29.7 minutes on this machine and 18.2 minutes on
-an earlier one.
+CI took 16.3 minutes (9 of 9 steps) on a clean clone of commit cc61c93 at
+8 jobs with an empty HOME, beside a run of the ECO 2 stage at 8 threads on
+this machine (15 cores); the flow to placement took 14.0 of them, and
+release 2.1's steps 3.7 beside it. Before release 2.1's steps were added,
+it took 18.6 minutes alone (commit b55ed4d) and 20.6 minutes beside run
+R25's global route.
 
 ## Other targets
 
@@ -125,9 +176,12 @@ an earlier one.
 | `make flow` | flow through global placement into `build/flow` |
 | `make flow-final` | clock tree, routing, fill, final report and GDS |
 | `make flow-eco` | the repair ECO on the routed database, with its own final report and GDS (flow variant `eco`, the signed-off database) |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at SS and FF with their early-arc libraries, netlist, SPEF, SDC of both modes, spare map (`iqeq_spares.tsv`) and layout picture |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff` run and the project's own scripts |
-| `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from the views alone (after `make views`) |
+| `make views` | hand-off views of release 2.0 in `build/views` and of release 2.1 in `build/views_eco2`: GDS, LEF (release 2.1's is compared with 2.0's and must equal it), Liberty at SS and FF with their early-arc libraries, netlist, SPEF, SDC of both modes, spare map (`iqeq_spares.tsv`, with the used cells marked in release 2.1's) and layout picture |
+| `make eco2` | release 2.1: the patched copy of the sources and its cases (`eco2-source`), the patched RTL's synthesis (`eco2-synth`, the reference of equivalence), then the patch table applied to release 2.0's final database, the changed nets routed with every other wire held, the final report and GDS (flow variant `eco2`) |
+| `make eco2-taps`, `make eco2-layers` | kept paths through the changed nets at SS and FF in both modes, releases 2.0 and 2.1 side by side; the layout XOR of every layer below V1 between the two releases' GDS |
+| `make signoff` | everything above from a clean checkout for both releases, then the whole `signoff` run of each configuration and the project's own scripts on each; for release 2.1 also the layout XOR |
+| `make release` | `signoff --release` of both configurations, after `make signoff` |
+| `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from the views alone (after `make views`); release 2.1's views unless `RELEASE=2.0` is given |
 | `make chip-flat` | the block's own setup and hold endpoints at SS and FF, alone and flat in both instances of the routed chip (after `make chip`) |
 | `make unit-image`, `make worst-paths`, `make clock-targets`, `make hold-census` | reports on the final layout: units shaded with the spares in red, worst paths per mode and corner, SRAM clock leads and port skew, hold buffers by class |
 | `make worst-paths-record RUN=N` | the worst-path excerpts as the run record runs/rN_worst_paths.rst |
@@ -155,7 +209,14 @@ measure, and `make signoff` runs each of them:
 | `scan_flush.sh` | shifts four patterns through all 8 chains of the final netlist in Icarus |
 | `reset_xcheck.sh` | four-state simulation from an all-X start, both resets at their minimum lengths released in either order: no control output unknown after reset |
 | `layout_targets.sh` | utilization, outline, keep-out, pin edges, macros and chains; bit-slice sites, order and macro data nets; SLVT share; signal layers and routing in the keep-out, on the final database |
-| `spare_check.sh` | every spare group at its grid site and fixed, spare inputs on their own tie nets, outputs open, no spare resized or buffered, each revision pair side by side and reading 0x02, every row site within 25 um of a group, on the final database |
+| `spare_check.sh` | every spare group at its grid site and fixed, spare inputs on their own tie nets, outputs open, no spare resized or buffered, each revision pair side by side and reading the release's revision, every row site within 25 um of a group, on the final database; for release 2.1 the used cells hold exactly the patch table's connections and every other spare release 2.0's rules |
+
+For release 2.1, `make signoff` runs each script with the settings of
+`ECO2_SCRIPT_ENV` in `flow/eco2.mk` (variant `eco2`, the patched RTL, ID
+0x49510003, the patch table and revision 0x03), and `reset_xcheck.sh` also
+simulates the final netlist and checks that the UPDATE_EN copy is 0 after
+reset. `flow/eco2_layers.py`, the layout XOR below V1, stands in for the
+frozen check's M1 item (section Known weaknesses).
 
 The constraints set no slew limit on clock paths (no
 `set_max_transition -clock_path`), so no clock-path slew script is needed;
@@ -246,7 +307,38 @@ message.
 - The spare cells are not tested before they are used. Their inputs are
   tied and the spare flops are off the scan chains with their clocks tied,
   so no scan pattern reaches them, and a metal change relies on cells that
-  no test has exercised.
+  no test has exercised. Release 2.1 puts group 27's flop into chain 5; the
+  other 49 spare flops stay apart.
+- Release 2.1 (ECO 2):
+  - `signoff`'s frozen check compares M1 by its wire and via objects, so it
+    counts each VIA12 added or removed as a change of M1 and cannot pass a
+    change made in V1; the row stands in `signoff/pending` with the reason
+    `tool:`, and the layout XOR below V1 (`make eco2-layers`) stands in for
+    it. `signoff --release` of release 2.1 therefore fails on that open row.
+  - No clean single invocation of `make signoff` has built both releases:
+    release 2.1 was made and judged on run R25's build (run R26).
+  - The mutant draws of release 2.1 put no mutant in the copy's logic, so
+    the mutant figure says nothing of it; the evidence there is that
+    `update_pairs` and `update_stop` fail on release 2.0's RTL, and that
+    three wrong rules of the copy, replayed in the model, fail them too.
+  - The model takes a CTRL write to land 10 to 29 cycles after it is
+    issued, which bounds how near a bin -2048 a test can place it, so an
+    RTL that sampled the copy a few cycles away from that bin's accept
+    would not be caught. Release 2.0's model applies a CTRL write that is
+    issued before a sample and lands after it at its issue time; the ECO 2
+    model patch applies it when it lands. The same flaw stays in both
+    models for LAMBDA, and no case exercises it.
+  - Release 2.1's bench list holds the two new runs, so `convergence` and
+    `dropout` moved to `[[extra_bench]]`: mutants and coverage run them,
+    gate-level simulation does not.
+  - The reroute reads cell LEFs cut to one M1 bar a pin, which leaves the
+    router fewer access points; a later change could stop with DRT-0073.
+    The scratch database holds the clock trunks without their double
+    spacing rule, so new wires kept only the LEF spacing to them (as
+    `signoff`'s routing check also judges). The stage's own spacing check of
+    kept vias types its 31 nm and 20 nm from the technology LEF.
+  - The four-state check of the final netlist is zero-delay and does not
+    check scan_out.
 - The spare count is a constant of the RTL (50) and the grid follows the
   outline. A change that moves the outline can change the number of grid
   points in the standard-cell area, and the flow then stops (FLW-0961) until
@@ -257,9 +349,11 @@ message.
   212 of the 1,200 spare cells list none (run R20).
 - The spare check compares the loads of the revision nets by cell, not by
   pin, so a swap of equivalent pins on a revision load is not flagged. It
-  takes the revision value 0x02 as a constant, so a metal change of the
-  revision must change the check too. Overlap and legality are left to
-  `signoff`'s placement check.
+  takes the used spares from the patch table through the ECO stage's own
+  script and its report, so it inherits that script's choice of the
+  nearest leaf, and it holds kept nets only to the table's pins, not to
+  their whole pin sets. Overlap and legality are left to `signoff`'s
+  placement check.
 - Placed setup fell from +16.6 ps (release 1.1's run R19) to -22.5 ps (run
   R20 and CI): a multiplier register of u_pi drives 17.7 fF of wire, and
   scan flops are barred from sizing, so the repair after the clock tree
@@ -294,3 +388,16 @@ configuration of release 1.1. CI runs its independent steps side by side
 and took 18.6 minutes alone, within its 20-minute aim. What stays open is
 listed under Known weaknesses: hold at FF holds by 2.9 ps, and 5 of 7
 SRAM clocks lie outside the plan's window.
+
+For release 2.1 (ECO 2), the patches, the patch table and the stage that
+applies it in metal alone were written and run on run R25's build. Run
+R26a's reroute changed the mask of M1 at twelve via enclosures, which the
+layout XOR showed, and the stage was changed so that every old pin via
+stays in place and every new one lies inside its pin; run R26's XOR then
+passed. R26's sign-off left three routing misses and one DRC marker of the
+rerouted nets open, with the frozen check's M1 item as a `tool:` row (the
+record of run R26). What stays open for release 2.1: those misses, whose
+cause is that the reroute's router holds every other net as special shapes
+and does not check corner spacing against them, and one clean
+`make signoff` that builds both releases.
+
