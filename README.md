@@ -10,7 +10,7 @@ OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
 ![Layout of release 2.1, run R26: the spare cells that ECO 2 uses in red, the three kept cells with a new connection in cyan and revision bit 0 in purple](runs/r26_eco2.png)
 
-Release 2.1 is the latest release. It is release 2.0's final database
+Release 2.1 is the next release, not yet signed off. It is release 2.0's final database
 changed by ECO 2 in V1 and the layers above it, with every layer up to and
 including M1, every cell and its place kept, and a LEF equal to release
 2.0's (specification, section 14). CTRL.UPDATE_EN now takes effect for
