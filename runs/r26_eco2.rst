@@ -12,13 +12,14 @@ R26: Release 2.1, ECO 2 in Metal on Release 2.0's Database
 Run R26 made release 2.1 on run R25's build folder, whose release 2.0
 databases ``make`` recognises as its own (every stage of release 2.0
 reported up to date, since the stage hashes follow content). The commands
-were ``make eco2``, ``make eco2-views``, ``make eco2-taps``, the sign-off
-run of ``signoff/iqeq_eco2.toml`` with ``--record``, the project's four
-scripts with release 2.1's settings (``ECO2_SCRIPT_ENV`` of
-``flow/eco2.mk``), ``make release`` and ``make chip`` on release 2.1's
-views, all at 8 threads on the machine of run R25 (15 cores, 47 GB).
-Run R26a is the first database of the same stage, before the fix of
-section 4.
+were ``make eco2`` (commit 8c10b3b), ``make -j2 signoff-eco2
+SIGNOFF_ARGS=--record`` (release 2.1's views and ``eco2-taps`` side by
+side, then the sign-off run of ``signoff/iqeq_eco2.toml`` and the
+project's four scripts with release 2.1's settings, ``ECO2_SCRIPT_ENV`` of
+``flow/eco2.mk``), ``make eco2-layers`` and ``make chip-reference chip``
+on release 2.1's views, at 8 threads (the chip at 3) on the machine of run
+R25 (15 cores, 47 GB), from 15:49 to 17:05. Run R26a is the first database
+of the same stage, before the fix of section 4.
 
 It is not the single ``make signoff`` from a clean clone that signs off a
 release: release 2.0's part of such a run takes about 4 h 40 min (run R25),
