@@ -16,9 +16,9 @@ were ``make eco2`` (commit 8c10b3b), ``make -j2 signoff-eco2
 SIGNOFF_ARGS=--record`` (release 2.1's views and ``eco2-taps`` side by
 side, then the sign-off run of ``signoff/iqeq_eco2.toml`` and the
 project's four scripts with release 2.1's settings, ``ECO2_SCRIPT_ENV`` of
-``flow/eco2.mk``), ``make eco2-layers`` and ``make chip-reference chip``
-on release 2.1's views, at 8 threads (the chip at 3) on the machine of run
-R25 (15 cores, 47 GB), from 15:49 to 17:05. Run R26a is the first database
+``flow/eco2.mk``), ``make eco2-layers``, and ``make chip-reference chip`` and ``make
+chip-flat`` on release 2.1's views, at 8 threads (the chip at 3) on the machine of run
+R25 (15 cores, 47 GB), from 15:49 to 17:29. Run R26a is the first database
 of the same stage, before the fix of section 4.
 
 It is not the single ``make signoff`` from a clean clone that signs off a
@@ -291,7 +291,15 @@ two enclosure pieces kept on tie nets (section 4):
 ``make chip`` on release 2.1's views passed in 5.9 minutes: 0 routing
 violations, least chip margin +15.22 ps, and every port figure of the
 models within 2.92 ps of the block's own (``compare_ports: every figure
-within 5.0 ps``), as on release 2.0's views.
+within 5.0 ps``), as on release 2.0's views. ``make chip-flat`` then timed
+the block's own endpoints alone and flat in both instances of that chip at
+SS and FF in 4.5 minutes and passed: no hold endpoint fell (-0.00 to
++0.80 ps, worst +2.93 ps at FF), and setup moved by -1.04 to +4.06 ps.
+
+.. code-block:: text
+
+   compare_flat: ff hold: u_rx1 worst 2.93 ps over 2366 endpoints; 2264 shared, change -0.00 to +0.80 ps (largest fall at g_pipe[1].u_pipe_slice/q[19]$_DFFE_PP_/D)
+   compare_flat: PASS
 
 The DR-16 and DR-19 runs were seen to fail on release 2.0's RTL with the
 patched bench and cases:
@@ -325,7 +333,6 @@ connected database and on the right one told to expect 0x02:
   no open row, and release 2.1 has four.
 * No clean single ``make signoff`` built both releases: release 2.1 was made
   on run R25's build, which ``make`` recognised as its own.
-* ``make chip-flat`` was not run on release 2.1.
 * The layout XOR ran as ``make eco2-layers``; ``make signoff`` runs it after
   the scripts since commit 86de050, which came after this run's
   sign-off had started.

@@ -101,7 +101,7 @@ typical-only views, so they are estimates.
 | Four-state reset | no control output unknown, the copy 0 after reset | 12 of 12 orders on the RTL and 12 of 12 on the final netlist, ID 0x49510003 | `reset_xcheck.sh` |
 | Spares | used cells exactly as the patch table, every other spare as release 2.0 | 12 spare cells in groups 27 and 28, revision 0x03 read from the layout | `spare_check.sh` |
 | Power, IR drop | at most 2% per rail | 49.78 mW; 0.80% (estimates) | `signoff` power, ir |
-| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS, least chip margin +15.22 ps, models within 2.92 ps | `make chip` |
+| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS, least chip margin +15.22 ps, models within 2.92 ps; `make chip-flat` PASS, hold changed by -0.00 to +0.80 ps flat in both instances, worst +2.93 ps at FF | `make chip`, `make chip-flat` |
 
 ## Release 2.0: targets and results, run R25
 
