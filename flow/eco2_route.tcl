@@ -17,8 +17,11 @@ foreach name {ECO2_ROUTE_START ECO2_ROUTE_INPUT ECO2_ROUTE_NETS} {
     }
 }
 file mkdir $work
-file delete -force $output [file join $work routed.odb] [file join $work held.def]
+file delete -force $output {*}[glob -nocomplain -directory $work routed.odb held.def keepouts.json rules_*.txt check_*.rpt]
 set started [clock seconds]
+if {![info exists ::env(ECO2_ROUTE_ROUNDS)]} {
+    set ::env(ECO2_ROUTE_ROUNDS) 3
+}
 
 # Each step runs in a session of its own, and its log stays in the work
 # folder. A step that fails stops the stage.
@@ -35,27 +38,63 @@ proc eco2_step {name args} {
 }
 
 # -----------------------------------------------------------------------------
-# Held wires, routing and splice
+# Held wires, routing, splice and rule check
 # -----------------------------------------------------------------------------
 
-eco2_step hold $openroad -python -exit [file join $flow_dir eco2_route_hold.py]
+# The router's checker is run again on the spliced result, where every net
+# is a regular one, and its new markers are compared with release 2.0's in
+# the same boxes. A corner that came too near a held wire becomes a keepout,
+# and the round is repeated.
 eco2_step cells $openroad -python -exit [file join $flow_dir eco2_route_cells.py]
-set route_log [eco2_step route $openroad -exit -no_init [file join $flow_dir eco2_route_drt.tcl]]
+set rounds {}
+set checked_boxes {}
+for {set round 1} {$round <= $::env(ECO2_ROUTE_ROUNDS)} {incr round} {
+    set ::env(ECO2_ROUTE_ROUND) $round
+    eco2_step hold_$round $openroad -python -exit [file join $flow_dir eco2_route_hold.py]
+    set route_log [eco2_step route_$round $openroad -exit -no_init [file join $flow_dir eco2_route_drt.tcl]]
 
-# The router's own count of violations, from its last pass
-set stream [open $route_log]
-set route_text [read $stream]
-close $stream
-set counts [regexp -all -inline {Number of violations = (\d+)} $route_text]
-if {[llength $counts] == 0} {
-    error "eco2_route: no violation count in $route_log"
-}
-set violations [lindex $counts end]
-if {$violations != 0} {
-    error "eco2_route: $violations routing violations left, see [file join $work route_drc.rpt]"
-}
+    # The router's own count of violations, from its last pass
+    set stream [open $route_log]
+    set route_text [read $stream]
+    close $stream
+    set counts [regexp -all -inline {Number of violations = (\d+)} $route_text]
+    if {[llength $counts] == 0} {
+        error "eco2_route: no violation count in $route_log"
+    }
+    set violations [lindex $counts end]
+    if {$violations != 0} {
+        error "eco2_route: $violations routing violations left, see [file join $work route_drc.rpt]"
+    }
 
-eco2_step splice $openroad -python -exit [file join $flow_dir eco2_route_splice.py]
+    eco2_step splice_$round $openroad -python -exit [file join $flow_dir eco2_route_splice.py]
+
+    # Release 2.0 is checked again only when the boxes moved.
+    set stream [open [file join $work check_boxes.txt]]
+    set boxes [read $stream]
+    close $stream
+    set checks [list result $output]
+    if {$boxes ne $checked_boxes} {
+        lappend checks start $::env(ECO2_ROUTE_START)
+    }
+    set checked_boxes $boxes
+    foreach {name database} $checks {
+        set ::env(ECO2_CHECK_DB) $database
+        set ::env(ECO2_CHECK_REPORT) [file join $work check_$name.rpt]
+        eco2_step check_${name}_$round $openroad -exit -no_init [file join $flow_dir eco2_route_check.tcl]
+    }
+    file delete -force [file join $work rules_status.txt]
+    eco2_step rules_$round $openroad -python -exit [file join $flow_dir eco2_route_rules.py]
+    set stream [open [file join $work rules_status.txt]]
+    set keepouts [string trim [read $stream]]
+    close $stream
+    lappend rounds $round
+    if {$keepouts == 0} {
+        break
+    }
+}
+if {$keepouts != 0} {
+    error "eco2_route: new rule markers left after $::env(ECO2_ROUTE_ROUNDS) rounds, see [file join $work rules_[expr {$round - 1}].txt]"
+}
 
 # -----------------------------------------------------------------------------
 # Checks on the result
@@ -105,6 +144,14 @@ puts $stream $splice
 puts $stream ""
 puts $stream "Detailed router, last pass: $violations violations"
 puts $stream [join $summary \n]
+puts $stream ""
+puts $stream "Router rule check of the result against release 2.0, in the boxes of the change"
+puts $stream ""
+foreach round $rounds {
+    set rules [open [file join $work rules_$round.txt]]
+    puts $stream [string trimright [read $rules]]
+    close $rules
+}
 puts $stream ""
 puts $stream "check_antennas: $antenna_nets nets in violation"
 close $stream

@@ -45,6 +45,10 @@ changed_ids = {net.getId() for net in changed}
 # Reach of the kept wire offered to a branch beyond its nearest point (nm)
 WINDOW = 1000
 
+# Convex corner to corner spacing (nm), from the corner rules of the
+# technology LEF
+CORNER_SPACING = {"M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
+
 
 def gap(a, b):
     return max(b[1] - a[3], a[1] - b[3], 0) + max(b[2] - a[4], a[2] - b[4], 0)
@@ -157,7 +161,7 @@ for net in changed:
 # 31 nm end to end and 20 nm corner to corner (the M2 end-of-line and corner
 # rules of the technology LEF), also from the kept wire of another net.
 END_TO_END = 31
-CORNER = 20
+CORNER = CORNER_SPACING["M2"]
 pieces = []
 for name, entry in plan.items():
     for old_net, index, pin in entry["restored"]:
@@ -198,18 +202,66 @@ def hold(net, paths):
             odb.dbSBox_create(swire, tech.findLayer(layer), xlo, ylo, xhi, yhi, "NONE")
 
 
+# The router keeps no corner spacing to special shapes. A held shape that a
+# routed corner came too near in an earlier round is widened on every side
+# by the corner spacing less the layer's spacing, within a window of twice
+# the corner spacing around the marker, so that the tracks beside the rest
+# of the shape stay free.
+keepouts = {}
+keepout_file = os.path.join(work, "keepouts.json")
+if os.path.exists(keepout_file):
+    with open(keepout_file) as stream:
+        for entry in json.load(stream):
+            keepouts.setdefault(entry["net"], []).append(entry)
+dbu = tech.getDbUnitsPerMicron()
+
+
+def widen(net, paths):
+    swire = None
+    for entry in keepouts.get(net.getName(), []):
+        layer = entry["layer"]
+        if layer not in CORNER_SPACING:
+            sys.exit("eco2_route: no corner spacing known on %s" % layer)
+        reach = CORNER_SPACING[layer]
+        margin = reach - tech.findLayer(layer).getSpacing()
+        marker = (layer,) + tuple(int(round(float(value) * dbu)) for value in entry["box"])
+        window = (marker[1] - 2 * reach, marker[2] - 2 * reach, marker[3] + 2 * reach, marker[4] + 2 * reach)
+        count = 0
+        for path in paths:
+            for box in path.boxes:
+                if box[0] != layer or gap(box, marker) > 1:
+                    continue
+                xlo, ylo = max(box[1] - margin, window[0]), max(box[2] - margin, window[1])
+                xhi, yhi = min(box[3] + margin, window[2]), min(box[4] + margin, window[3])
+                if xlo < xhi and ylo < yhi:
+                    swire = swire or odb.dbSWire_create(net, "FIXED")
+                    odb.dbSBox_create(swire, tech.findLayer(layer), xlo, ylo, xhi, yhi, "NONE")
+                    count += 1
+        if count == 0:
+            sys.exit("eco2_route: keepout of %s at %s %s meets no shape" % (net.getName(), layer, entry["box"]))
+        print("eco2_route: %s widened by %d nm at %s %s, %d shapes"
+              % (net.getName(), margin, layer, " ".join(entry["box"]), count))
+
+
 held = 0
+widened = set()
 for net in block.getNets():
     net.clearGuides()
     if net.isSpecial() or net.getId() in changed_ids:
         continue
     wire = net.getWire()
     if wire is not None:
-        hold(net, read_paths(wire))
+        paths = read_paths(wire)
+        hold(net, paths)
+        if net.getName() in keepouts:
+            widen(net, paths)
+            widened.add(net.getName())
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print("eco2_route: %d nets held" % held)
+print("eco2_route: %d nets held, %d of them widened" % (held, len(widened)))
+if set(keepouts) - widened:
+    sys.exit("eco2_route: keepouts on %s, not a held net with wires" % sorted(set(keepouts) - widened)[0])
 
 # Changed nets
 def hold_boxes(swire, boxes):

@@ -274,6 +274,46 @@ length_removed, vias_removed = tally(removed)
 m1_shapes = sum(1 for paths in list(added.values()) + list(removed.values())
                 for p in paths if p.kind != "via" and p.layer.getName() == "M1")
 
+# -----------------------------------------------------------------------------
+# Boxes for the rule check
+# -----------------------------------------------------------------------------
+
+# Each added or removed shape, grown by half a micron, marks the 10 um tiles
+# that it meets, and the marked tiles join into strips. The router's checker
+# is then run in these boxes alone, on this result and on release 2.0.
+dbu = db.getTech().getDbUnitsPerMicron()
+tile = 10 * dbu
+margin = dbu // 2
+die = block.getDieArea()
+marked = set()
+for paths in list(added.values()) + list(removed.values()):
+    for path in paths:
+        for _, xlo, ylo, xhi, yhi in path.boxes:
+            for x in range((xlo - margin) // tile, (xhi + margin) // tile + 1):
+                for y in range((ylo - margin) // tile, (yhi + margin) // tile + 1):
+                    marked.add((x, y))
+strips = []
+for y in sorted({y for _, y in marked}):
+    row = sorted(x for x, tile_y in marked if tile_y == y)
+    first = row[0]
+    for previous, x in zip(row, row[1:] + [None]):
+        if x != previous + 1:
+            strips.append([first, previous, y, y])
+            first = x
+check_boxes = []
+for strip in sorted(strips):
+    last = check_boxes[-1] if check_boxes else None
+    if last and last[:2] == strip[:2] and last[3] + 1 == strip[2]:
+        last[3] = strip[3]
+    else:
+        check_boxes.append(strip)
+check_boxes = [(max(first * tile, die.xMin()), max(low * tile, die.yMin()),
+                min((last + 1) * tile, die.xMax()), min((high + 1) * tile, die.yMax()))
+               for first, last, low, high in check_boxes]
+with open(os.path.join(work, "check_boxes.txt"), "w") as stream:
+    for box in check_boxes:
+        stream.write("%d %d %d %d\n" % box)
+
 if odb.write_db(db, output) != 1:
     fail("%s not written" % output)
 
@@ -300,7 +340,6 @@ lines.append("")
 lines.append("Wire length (um) and vias of these nets, release 2.0 against 2.1")
 lines.append("")
 lines.append("  %-6s %10s %10s %10s %10s" % ("layer", "2.0", "2.1", "added", "removed"))
-dbu = db.getTech().getDbUnitsPerMicron()
 layers = [layer.getName() for layer in db.getTech().getLayers()
           if layer.getType() in ("ROUTING", "CUT") and layer.getName() not in ("Pad",)]
 touched = []
@@ -333,6 +372,8 @@ lines.append("M1 outside the cells, added %d nm2 and removed %d nm2"
              % tuple(sum(area for _, area in m1_change[kind]) for kind in ("added", "removed")))
 lines.append("Cells: %d in release 2.0, %d now, %d added, moved or changed" % (cells + (cells_moved,)))
 lines.append("Fill shapes: %d in release 2.0, %d now" % fills)
+lines.append("Boxes for the rule check: %d, %.0f um2"
+             % (len(check_boxes), sum((b[2] - b[0]) * (b[3] - b[1]) for b in check_boxes) / dbu / dbu))
 lines.append("")
 lines.append("Splice problems: %d" % len(problems))
 for problem in problems:

@@ -277,9 +277,10 @@ def prune(paths, pins, departed):
     """Keep the paths that join the net's present pins.
 
     Returns the kept path indices and the present pins that they reach.
-    Leaves that reach no present pin are dropped until none is left. A path
-    on a departed pin goes too when its neighbours stay joined without it, as
-    a via from a through trunk down to a pin does. Patches go with the last
+    Leaves that reach no present pin are dropped until none is left, and so
+    is a via whose upper or lower metal touches nothing else. A path on a
+    departed pin goes too when its neighbours stay joined without it, as a
+    via from a through trunk down to a pin does. Patches go with the last
     path that they touch.
     """
     wires = [i for i, path in enumerate(paths) if path.kind != "patch"]
@@ -312,6 +313,17 @@ def prune(paths, pins, departed):
                     queue.append(k)
         return rest <= seen
 
+    # A trimmed trunk can leave a via joined to the rest on one metal only.
+    # Its other metal would then stay as a lone enclosure, below the
+    # layer's minimum area.
+    def dangling(i):
+        for via, _, _ in paths[i].vias:
+            for layer in (via.getBottomLayer().getName(), via.getTopLayer().getName()):
+                ends = [box for box in paths[i].boxes if box[0] == layer]
+                if not any(overlap(a, b) for a in ends for j in neighbours[i] for b in paths[j].boxes):
+                    return True
+        return False
+
     alive = set(wires)
     changed = True
     while changed:
@@ -319,7 +331,7 @@ def prune(paths, pins, departed):
         for i in sorted(alive):
             if reached[i]:
                 continue
-            if len(neighbours[i]) <= 1 or (i in stranded and redundant(i)):
+            if len(neighbours[i]) <= 1 or dangling(i) or (i in stranded and redundant(i)):
                 alive.discard(i)
                 for j in neighbours[i]:
                     neighbours[j].discard(i)
