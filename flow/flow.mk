@@ -17,7 +17,10 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 # larger latches are barred.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DLLx2_ASAP7* DLLx3_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own targets run one at a time, also under make -j, whose
+# parallel jobs are the two releases' chains after release 2.0's final
+# database (make -j2 signoff).
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(IQEQ_REPO)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \
