@@ -18,7 +18,8 @@ SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
 ``signoff run --record`` and holds the figures of runs R24 and R25 (equal) for release 2.0,
-of run R26 for ECO 2's configuration of release 2.1 and of run R19 for ECO
+of run R26 for ECO 2's configuration of release 2.1 (run R27 wrote the
+same figures for both) and of run R19 for ECO
 1's configuration of release 1.1, against which later whole runs are
 compared. R26a's DRC count is that of ``signoff``'s routing check. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
@@ -56,6 +57,8 @@ R24   one invocation, signed off     final        +28.4      0            +2.9  
 R25   one invocation, SIGNOFF PASS   final        +28.4      0            +2.9   0        0     12,076
 R26a  ECO 2 on R25, first reroute    final        +28.4      0            +2.9   0        2     12,076
 R26   ECO 2 on R25, release 2.1      final        +28.4      0            +2.9   0        0     12,076
+R27a  ECO 2 on R25, rule check       final        +28.4      0            +2.9   0        0     12,076
+R27   one invocation, both releases  final        +28.4      0            +2.9   0        0     12,076
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -84,6 +87,7 @@ R26   ECO 2 on R25, release 2.1      final        +28.4      0            +2.9  
    r24_release
    r25_release
    r26_eco2
+   r27_release
    constants
    reset_order
    setup
