@@ -8,9 +8,9 @@ engine refreshes the matrix and the pair's inverse correlation. The block is one
 flat hard macro on ASAP7 at 1.0 GHz with seven SRAMs, closed with
 OpenROAD-flow-scripts driven by the project's own Tcl hooks.
 
-![Layout of release 2.1, run R26: the spare cells that ECO 2 uses in red, the three kept cells with a new connection in cyan and revision bit 0 in purple](runs/r26_eco2.png)
+![Layout of release 2.1, run R27: the spare cells that ECO 2 uses in red, the three kept cells with a new connection in cyan and revision bit 0 in purple](runs/r27_eco2.png)
 
-Release 2.1 is the next release, not yet signed off. It is release 2.0's final database
+Release 2.1 is the next release. It is release 2.0's final database
 changed by ECO 2 in V1 and the layers above it, with every layer up to and
 including M1, every cell and its place kept, and a LEF equal to release
 2.0's (specification, section 14). CTRL.UPDATE_EN now takes effect for
@@ -23,19 +23,22 @@ the patch table `eco/connections.tsv`, which `flow/eco2_apply.tcl` applies
 to release 2.0's final database before `flow/eco2_route.tcl` routes the
 changed nets with every other wire held.
 
-**Release 2.1 is not signed off.** Run R26 made it on run R25's build,
-which `make` recognised as its own, and judged it: `signoff run
-signoff/iqeq_eco2.toml` printed SIGNOFF FAIL with 26 checks passed, on
-three routing misses and one DRC marker of the rerouted nets (corner
-spacing and minimum area on M3 beside held wires), and on the frozen
-check's M1 item, which counts each VIA12 as a change of M1 and so cannot
-pass a change made in V1 (a `tool:` row; the layout XOR of every layer
-below V1 passed in its place). All four rows stand in `signoff/pending`.
-Equivalence with the resynthesized patched RTL, the rtl check, the bench,
-gate-level simulation, mutants, coverage, slack, clocks, LVS, power and IR
-passed, the four scripts passed on release 2.1, its LEF equals release
-2.0's, and `make chip` passed on its views. No clean single `make signoff`
-has built both releases yet (the record of run R26).
+**Release 2.1 is not signed off by `signoff`: its verdict is SIGNOFF OPEN
+on one `tool:` row.** Run R27 built releases 2.0 and 2.1 from a fresh clone
+of commit cee4633 with an empty build folder, in one invocation of `make
+-j2 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`. For release 2.1,
+`signoff run signoff/iqeq_eco2.toml` passed 27 checks and left only
+the frozen check's M1 item open: that check counts each VIA12 added or
+removed as a change of M1, so no change made in V1 can pass it, and the
+row stands in `signoff/pending` with the reason `tool:`. The layout XOR
+of every GDS layer below V1 between the two releases (`flow/eco2_layers.py`)
+stands in for it and passed. The four scripts passed on release 2.1, its
+LEF equals release 2.0's, and `make chip` and `make chip-flat` passed on
+its views. `signoff run signoff/iqeq_eco2.toml --release` failed on that
+item alone, with 29 checks passed (the record of run R27). Run R26's
+routing and DRC misses of the rerouted nets are gone: the reroute now
+checks its result with the router's rule checker against release 2.0 and
+keeps new corners off held wires.
 
 Release 2.0 is the block of this main line's sources. Its function is release 1.1's
 exactly, at every port and in every cycle (ID 0x49510002, SAT_COUNT at
@@ -57,7 +60,12 @@ compared had R24's SHA-1, and 96 of the 97 figures of `signoff` equal
 R24's (the other is a simulation time), so the figures below are those of
 both runs. R24's own verdict had been SIGNOFF FAIL only on three pending
 rows with nothing under them (the record of run R24). `make chip` and
-`make chip-flat` passed on R25's views. The repair ECO that release 2.0
+`make chip-flat` passed on R25's views. Run R27 (commit cee4633, one `make
+-j2 signoff` from an empty folder, building release 2.1 too) repeated R25's
+release 2.0 databases exactly (final database SHA-1 7e35830e) and printed
+SIGNOFF PASS (27 passed) for `signoff/iqeq.toml`, with the four scripts
+passing; `signoff run signoff/iqeq.toml --release` with signoff 1.6d on
+R25's build at that commit gave SIGNOFF PASS (29 passed). The repair ECO that release 2.0
 carries moves registers off clock trunk nets, repairs slew to 25% below
 the limit, and estimates each net that it edits from its placement, which
 run R23 lacked when it missed hold by 0.97 ps.
@@ -82,26 +90,28 @@ IQ-Image Equalizer Datasheet), the iqeq Interface Datasheet, the iqeq Design
 Review Findings and the iqeq Integration Notes. `runs/` holds the run table
 and a record of each run that decided something.
 
-## Release 2.1: targets and results, run R26
+## Release 2.1: targets and results, run R27
 
-Every figure is from run R26 on run R25's build unless the row names
-another run. Slacks, power and IR drop through the SRAMs rest on their
+Every figure is from run R27, one invocation of `make -j2 signoff` from an
+empty folder that built both releases, unless the row names another run;
+run R27a made the same databases on run R25's build (the record of run
+R27). Slacks, power and IR drop through the SRAMs rest on their
 typical-only views, so they are estimates.
 
-| Target | Specification or goal | Measured, run R26 | From |
+| Target | Specification or goal | Measured, run R27 | From |
 |---|---|---|---|
 | Function | release 2.0's, with UPDATE_EN per symbol pair, STATUS bit 3 and ID 0x49510003 | 16 of 16 bench runs of the patched bench on the patched model's cases, `update_pairs` (DR-16) and `update_stop` (DR-19) among them, both seen to fail on release 2.0's RTL; gate-level simulation 24 of 24; final netlist proved equal to the resynthesized patched RTL and to the patched RTL | `signoff` bench, gatesim, equiv, rtl |
 | Mutants, coverage | 85% and 70%; 90% of lines and branches | 96.7% and 95.0%; 100% of lines and branches (99.7% and 99.4% from the bench list alone) | `signoff` mutants, coverage |
-| Metal only | every layer up to M1 kept, no cell added, removed, moved or resized | 0, 0, 0, 0 cells; 35 nets rerouted (at most 36); XOR of the 19 GDS layers below V1 empty; frozen passes ports, pins, pin order, outline, placement, base layers and clock tree, and fails on its M1 item (`tool:` row) | `signoff` frozen, goals; `make eco2-layers` |
+| Metal only | every layer up to M1 kept, no cell added, removed, moved or resized | 0, 0, 0, 0 cells; 35 nets rerouted (at most 36); XOR of the 19 GDS layers below V1 empty; frozen passes ports, pins, pin order, outline, placement, base layers and clock tree, and its M1 item stays open (`tool:` row) | `signoff` frozen, goals; `make eco2-layers` |
 | LEF | equal to release 2.0's | byte for byte equal | `make views` |
 | Setup, func and shift | 1000 ps, 30 ps uncertainty, 5% OCV | +28.4 ps at SS, +160.3 at TT, +222.5 at FF | `signoff` slack |
 | Hold, func and shift | 8 ps uncertainty | +8.5 ps at SS, +11.4 at TT, +2.9 at FF; new paths at least +29.5 ps at FF | `signoff` slack, `make eco2-taps` |
-| Routing, DRC | clean | 3 routing misses (2 corner spacing, 1 minimum area, all M3) and 1 DRC marker (M3.S.6), open | `signoff` routing, drc |
+| Routing, DRC | clean | clean (run R26 had 2 corner spacings, 1 minimum area and 1 M3.S.6 marker on rerouted nets); the reroute's own rule check found R26's two corners in its first round and none in its second | `signoff` routing, drc; `make eco2` |
 | Scan | 8 chains within 5%, all flushed | 985 to 996 flops, the copy's flop in chain 5 (994); all 8 chains flushed | `layout_targets.sh`, `scan_flush.sh` |
 | Four-state reset | no control output unknown, the copy 0 after reset | 12 of 12 orders on the RTL and 12 of 12 on the final netlist, ID 0x49510003 | `reset_xcheck.sh` |
 | Spares | used cells exactly as the patch table, every other spare as release 2.0 | 12 spare cells in groups 27 and 28, revision 0x03 read from the layout | `spare_check.sh` |
 | Power, IR drop | at most 2% per rail | 49.78 mW; 0.80% (estimates) | `signoff` power, ir |
-| Two instances from the views | placed, routed and timed by the chip | `make chip` PASS, least chip margin +15.22 ps, models within 2.92 ps; `make chip-flat` PASS, hold changed by -0.00 to +0.80 ps flat in both instances, worst +2.93 ps at FF | `make chip`, `make chip-flat` |
+| Two instances from the views | placed, routed and timed by the chip | run R27a, whose views equal R27's: `make chip` PASS, least chip margin +15.22 ps, models within 2.92 ps; `make chip-flat` PASS, hold changed by -0.00 to +0.80 ps flat in both instances, worst +2.93 ps at FF | `make chip`, `make chip-flat` |
 
 ## Release 2.0: targets and results, run R25
 
@@ -178,9 +188,9 @@ R25's global route.
 | `make flow-final` | clock tree, routing, fill, final report and GDS |
 | `make flow-eco` | the repair ECO on the routed database, with its own final report and GDS (flow variant `eco`, the signed-off database) |
 | `make views` | hand-off views of release 2.0 in `build/views` and of release 2.1 in `build/views_eco2`: GDS, LEF (release 2.1's is compared with 2.0's and must equal it), Liberty at SS and FF with their early-arc libraries, netlist, SPEF, SDC of both modes, spare map (`iqeq_spares.tsv`, with the used cells marked in release 2.1's) and layout picture |
-| `make eco2` | release 2.1: the patched copy of the sources and its cases (`eco2-source`), the patched RTL's synthesis (`eco2-synth`, the reference of equivalence), then the patch table applied to release 2.0's final database, the changed nets routed with every other wire held, the final report and GDS (flow variant `eco2`) |
+| `make eco2` | release 2.1: the patched copy of the sources and its cases (`eco2-source`), the patched RTL's synthesis (`eco2-synth`, the reference of equivalence), then the patch table applied to release 2.0's final database, the changed nets routed with every other wire held and checked with the router's rule checker against release 2.0 in the boxes of the change (a corner too near a held wire is rerouted with a keepout, up to 3 rounds; any other new marker stops the stage), the final report and GDS (flow variant `eco2`) |
 | `make eco2-taps`, `make eco2-layers` | kept paths through the changed nets at SS and FF in both modes, releases 2.0 and 2.1 side by side; the layout XOR of every layer below V1 between the two releases' GDS |
-| `make signoff` | everything above from a clean checkout for both releases, then the whole `signoff` run of each configuration and the project's own scripts on each; for release 2.1 also the layout XOR |
+| `make signoff` | everything above from a clean checkout for both releases, then the whole `signoff` run of each configuration and the project's own scripts on each; for release 2.1 also the layout XOR. `make -j2 signoff` runs release 2.1's chain beside release 2.0's views and sign-off once release 2.0's final database exists (the flow's own targets still run one at a time) |
 | `make release` | `signoff --release` of both configurations, after `make signoff` |
 | `make chip-reference`, `make chip` | the block's own port figures, then two instances placed, routed, timed and merged from the views alone (after `make views`); release 2.1's views unless `RELEASE=2.0` is given |
 | `make chip-flat` | the block's own setup and hold endpoints at SS and FF, alone and flat in both instances of the routed chip (after `make chip`) |
@@ -315,9 +325,14 @@ message.
     counts each VIA12 added or removed as a change of M1 and cannot pass a
     change made in V1; the row stands in `signoff/pending` with the reason
     `tool:`, and the layout XOR below V1 (`make eco2-layers`) stands in for
-    it. `signoff --release` of release 2.1 therefore fails on that open row.
-  - No clean single invocation of `make signoff` has built both releases:
-    release 2.1 was made and judged on run R25's build (run R26).
+    it. `signoff --release` of release 2.1 therefore fails on that open row
+    (run R27a, 29 checks passed), and release 2.1's verdict is SIGNOFF
+    OPEN, not PASS. Tried again with signoff 1.6d: the same 25 changes.
+  - The reroute's rule check runs the router's checker in the boxes of the
+    change only (4 boxes, 1,700 um2, in run R27), and it repairs only a
+    corner too near a held wire; any other new marker stops the stage for
+    a change by hand. `signoff`'s routing and drc checks judge the whole
+    database.
   - The mutant draws of release 2.1 put no mutant in the copy's logic, so
     the mutant figure says nothing of it; the evidence there is that
     `update_pairs` and `update_stop` fail on release 2.0's RTL, and that
@@ -396,9 +411,12 @@ R26a's reroute changed the mask of M1 at twelve via enclosures, which the
 layout XOR showed, and the stage was changed so that every old pin via
 stays in place and every new one lies inside its pin; run R26's XOR then
 passed. R26's sign-off left three routing misses and one DRC marker of the
-rerouted nets open, with the frozen check's M1 item as a `tool:` row (the
-record of run R26). What stays open for release 2.1: those misses, whose
-cause is that the reroute's router holds every other net as special shapes
-and does not check corner spacing against them, and one clean
-`make signoff` that builds both releases.
-
+rerouted nets, because the reroute's router holds every other net as
+special shapes and does not check corner spacing against them. The reroute
+now checks its result with the router's rule checker against release 2.0
+and reroutes with keepouts beside held wires, and run R27, one invocation
+of `make -j2 signoff` from a fresh clone of commit cee4633 with an empty
+build folder, built both releases: SIGNOFF PASS for release 2.0, SIGNOFF
+OPEN for release 2.1 with routing and drc clean, the four scripts passing
+on both and the layout XOR on release 2.1 (the record of run R27). What stays open for
+release 2.1 is the frozen check's M1 item, a `tool:` row.
