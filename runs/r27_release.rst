@@ -12,12 +12,11 @@ R27: Releases 2.0 and 2.1 From One Invocation of ``make signoff``
 Run R27 built release 2.0 and release 2.1 from a fresh clone of commit
 cee4633 with an empty build folder, in one invocation of ``make -j2 signoff
 SIGNOFF_ARGS=--record SIGNOFF_JOBS=6``, at 8 flow threads on this machine
-(15 cores, 47 GB), from 18:16 to 22:30 on 2026-12-27 (4 h 13 min), alone on the machine apart
-from run R27a. ``-j2`` lets
-release 2.1's chain (ECO stage, views, kept-path timing) run beside
-release 2.0's views and sign-off once release 2.0's final database
-exists; the flow's own targets run one at a time (commit 7c2406a), and no
-stage hash depends on ``-j``.
+(15 cores, 47 GB), from 18:16 to 22:30 on 2026-12-27 (4 h 13 min), alone
+on the machine apart from run R27a. ``-j2`` lets release 2.1's chain (ECO
+stage, views, kept-path timing) run beside release 2.0's views and
+sign-off once release 2.0's final database exists; the flow's own targets
+run one at a time (commit 7c2406a), and no stage hash depends on ``-j``.
 
 Run R27a made release 2.1 with the same scripts (commit cee4633) on run
 R25's build folder, whose release 2.0 databases ``make`` recognised as its
