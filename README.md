@@ -172,10 +172,10 @@ and the placement timing report and picture (`make flow-place-report`),
 which no check reads: its placed database had the same SHA-1 as run R25's,
 which made them.
 
-CI took 15.3 minutes (9 of 9 steps) on a clean clone of commit 60ecd65 at
-8 jobs with an empty HOME, beside a routing probe of up to 6 threads on
-this machine (15 cores); the flow to placement took 12.8 of them, and
-release 2.1's steps 3.2 beside it. On commit cc61c93, beside a run of the
+CI took 15.4 minutes (9 of 9 steps) alone on a clean clone of commit
+9c4c3dd at 8 jobs with an empty HOME on this machine (15 cores). On commit
+60ecd65 it took 15.3 minutes beside a routing probe of up to 6 threads; the
+flow to placement took 12.8 of them, and release 2.1's steps 3.2 beside it. On commit cc61c93, beside a run of the
 ECO 2 stage at 8 threads, it took 16.3 minutes. Before release 2.1's steps were added,
 it took 18.6 minutes alone (commit b55ed4d) and 20.6 minutes beside run
 R25's global route.
