@@ -204,8 +204,8 @@ over (worst 274.4 ps at SS), port skew 24.9 ps, bench 16 of 16, gatesim 24
 of 24, mutants 96.7% and 95.0%, coverage 100% of lines and branches,
 goals cells added, removed, moved and resized 0 and nets rerouted 35 (at
 most 36), and 53,830 stock DRC markers not judged (4 more than release
-2.0, in the 17 rules that ``signoff`` does not judge; they were not read
-one by one).
+2.0, in the 17 rules that ``signoff`` does not judge; section 8 reads
+them).
 
 The frozen check's M1 item is the one open row: it counts each VIA12 added
 or removed, and the M1 piece kept on a tie net, as a change of M1, while
@@ -303,12 +303,58 @@ at SS, and no kept hold path lost more than 0.7 ps at SS or 0.3 ps at FF
   the databases are the same by SHA-1.
 * ``make chip`` and ``make chip-flat`` ran on R27a's views, which equal
   R27's byte for byte apart from the SPEF's date line and the GDS's date
-  stamps (the GDS was not compared).
+  records (section 8).
 * The reroute's rule check runs the router's checker in the boxes of the
   change only (4 boxes, 1,700 um2); ``signoff``'s routing and drc checks
   judged the whole database. It repairs only corner spacing against held
   wires.
-* The four extra stock DRC markers of release 2.1 (53,830 against 53,826),
-  in rules that ``signoff`` does not judge, were not read one by one.
+* The four extra stock DRC markers of release 2.1 (53,830 against 53,826)
+  lie in a rule that ``signoff`` does not judge, on vias of two rerouted
+  nets (section 8); the ECO stage does not avoid that rule.
 * The layout picture runs/r27_eco2.png is the one that R27 drew; it shows
   the cells, which equal R26's, not the wires.
+
+8. Read After the Run
+=====================
+
+R27's and R27a's outputs were read further, with no stage run again.
+
+Stock DRC markers. The sorted marker lists of R27's two ``signoff`` drc
+checks (``violations.txt`` of release 2.0 and of release 2.1) differ only by four markers that release 2.1 adds, and none that
+it removes. All four are V5.M6.AUX.2 (a V5 cut as wide as its M6 across
+the wire), the rule that release 2.0 breaks 2,964 times, and each lies on
+a VIA56 that the reroute added, found by its centre in the final DEF that
+the frozen check writes:
+
+.. code-block:: text
+
+   V5.M6.AUX.2 103.632 57.536 103.656 57.568    read_bit3_drive_n  VIA56 ( 103644 57552 )
+   V5.M6.AUX.2 106.608 57.344 106.632 57.376    read_bit3_drive_n  VIA56 ( 106620 57360 )
+   V5.M6.AUX.2 106.608 57.536 106.632 57.568    read_bit3_drive_n  VIA56 ( 106620 57552 )
+   V5.M6.AUX.2 91.68 111.936 91.704 111.968     update_copy        VIA56 ( 91692 111952 )
+
+Release 2.0's 2,964 markers of the rule are left by the flow's own
+routing, and the ECO stage, like the flow, does nothing to avoid the rule.
+The windows of both checks are the same 125 (their GDS have the same
+boxes).
+
+Views of R27 and R27a. The GDS of both releases, read record by record,
+are the same in R27's and R27a's build folders except for the 110 date
+fields of the library and structure headers; without those records their
+SHA-1 are equal (release 2.0 1e7ae9da5945, release 2.1 5bd0bafa781c). The
+SPEF differ only in the ``*DATE`` line. The LEF, netlists, Liberty, SDC
+and spare maps are equal byte for byte. ``make chip``, ``make chip-flat``
+and ``make release`` therefore judged the same views and databases as R27
+would have.
+
+Frozen M1 item, tried again. ``signoff run signoff/iqeq_eco2.toml --only
+frozen`` with signoff 1.6d on R27a's database (equal to R27's) took 206 s
+and gave the same result: ports, pins, pin order, outline, placement, base
+layers and clock tree passed, and layer/M1 counted 25 changes, the first
+five ``tie_aoi22 (wire new at 83.169 112.12)`` and ``VIA12 gone`` on
+``tie_buf``, ``tie_flop``, ``tie_inv_a`` and ``tie_inv_b`` of group 27.
+In the final DEF, group 27's tie_aoi22 net keeps only its M1 piece,
+``M1 ( 83169 112120 0 ) ( * 112142 0 )``, the enclosure of the VIA12 that
+release 2.0 had at (83169, 112131); it keeps the mask of M1 whole, and
+the check counts it as a new wire.
+
