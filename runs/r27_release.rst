@@ -320,8 +320,8 @@ at SS, and no kept hold path lost more than 0.7 ps at SS or 0.3 ps at FF
 R27's and R27a's outputs were read further, with no stage run again.
 
 Stock DRC markers. The sorted marker lists of R27's two ``signoff`` drc
-checks (``violations.txt`` of release 2.0 and of release 2.1) differ only by four markers that release 2.1 adds, and none that
-it removes. All four are V5.M6.AUX.2 (a V5 cut as wide as its M6 across
+checks (``violations.txt`` of release 2.0 and of release 2.1) differ
+only by four markers that release 2.1 adds, and none that it removes. All four are V5.M6.AUX.2 (a V5 cut as wide as its M6 across
 the wire), the rule that release 2.0 breaks 2,964 times, and each lies on
 a VIA56 that the reroute added, found by its centre in the final DEF that
 the frozen check writes:
@@ -339,9 +339,9 @@ The windows of both checks are the same 125 (their GDS have the same
 boxes).
 
 Views of R27 and R27a. The GDS of both releases, read record by record,
-are the same in R27's and R27a's build folders except for the 110 date
-fields of the library and structure headers; without those records their
-SHA-1 are equal (release 2.0 1e7ae9da5945, release 2.1 5bd0bafa781c). The
+are the same in R27's and R27a's build folders except for 110 library
+and structure header records, which carry the dates; without the header
+records their SHA-1 are equal (release 2.0 1e7ae9da5945, release 2.1 5bd0bafa781c). The
 SPEF differ only in the ``*DATE`` line. The LEF, netlists, Liberty, SDC
 and spare maps are equal byte for byte. ``make chip``, ``make chip-flat``
 and ``make release`` therefore judged the same views and databases as R27
@@ -350,8 +350,8 @@ would have.
 Frozen M1 item, tried again. ``signoff run signoff/iqeq_eco2.toml --only
 frozen`` with signoff 1.6d on R27a's database (equal to R27's) took 206 s
 and gave the same result: ports, pins, pin order, outline, placement, base
-layers and clock tree passed, and layer/M1 counted 25 changes, the first
-five ``tie_aoi22 (wire new at 83.169 112.12)`` and ``VIA12 gone`` on
+layers and clock tree passed, and layer/M1 counted 25 changes, the five
+that it prints ``tie_aoi22 (wire new at 83.169 112.12)`` and ``VIA12 gone`` on
 ``tie_buf``, ``tie_flop``, ``tie_inv_a`` and ``tie_inv_b`` of group 27.
 In the final DEF, group 27's tie_aoi22 net keeps only its M1 piece,
 ``M1 ( 83169 112120 0 ) ( * 112142 0 )``, the enclosure of the VIA12 that
