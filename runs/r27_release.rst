@@ -358,3 +358,7 @@ In the final DEF, group 27's tie_aoi22 net keeps only its M1 piece,
 release 2.0 had at (83169, 112131); it keeps the mask of M1 whole, and
 the check counts it as a new wire.
 
+Tried once more with the same version on the same database (output folder
+``build/signoff/e5_frozen``): 190 s, the same eight items passed and the
+same 25 changes of layer/M1, printed in the same words.
+
