@@ -47,10 +47,10 @@
       "+test=ahb_stream",
       "+test=midsymbol",
       "+test=extremes",
-      "+test=convergence",
-      "+test=dropout",
       "+test=cdc_sweep",
-      "+test=cdc_sweep +hclk_phase_ps=1700"
+      "+test=cdc_sweep +hclk_phase_ps=1700",
+      "+test=update_pairs",
+      "+test=update_stop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -248,11 +248,12 @@ class Case:
             self.last_sample = None
         return reset
 
-    def power_on(self, n=None, ctrl=1):
+    def power_on(self, n=None, ctrl=1, identify=True):
         self.fabric_reset()
         self.core_reset()
         self.mark(40)
-        self.read(REG_ID, expect=model.ID_VALUE, blocking=True)
+        if identify:
+            self.read(REG_ID, expect=model.ID_VALUE, blocking=True)
         self.read(REG_LAMBDA, expect=model.LAMBDA_RESET, blocking=True)
         self.configure(n, ctrl)
 
@@ -608,7 +609,7 @@ def case_random():
     items = negative_half(values) + [(-1, values[-5])]
     case.stream(items, spacing)
     expect["seq"] += 1
-    case.blocking_read(REG_STATUS, 2, wait=16)
+    case.blocking_read(REG_STATUS, 0xA, wait=16)
     order = [k for k in pairs if k != 7]
     order.insert(order.index(13) + 1, 13)
     order.insert(order.index(13) + 2, 11)
@@ -631,7 +632,7 @@ def case_random():
         case.fail("no drop in symbol 2")
     expect["drop"] += 1
     expect["seq"] += 3
-    case.blocking_read(REG_STATUS, 0, wait=16)
+    case.blocking_read(REG_STATUS, 0x8, wait=16)
     tally(case.stream(positive_bins(values, pairs[:8]), spacing))
     case.counters(**expect)
 
@@ -643,7 +644,7 @@ def case_random():
     records = case.stream(items, spacing)
     tally(records)
     expect["seq"] += 12
-    case.blocking_read(REG_STATUS, 2, wait=16)
+    case.blocking_read(REG_STATUS, 0xA, wait=16)
     case.counters(**expect)
 
     # symbol 4: clean, with probes on both sides of the write-back edge,
@@ -652,7 +653,7 @@ def case_random():
     case.mark()
     values = make()
     case.stream(negative_half(values), spacing)
-    case.blocking_read(REG_STATUS, 5, wait=16)
+    case.blocking_read(REG_STATUS, 0xD, wait=16)
     records = case.stream(positive_bins(values, pairs[:3]), spacing)
     edge = model.WRITEBACK_EDGE_OFFSET
     records.append(probe(records, 2, edge, values))
@@ -755,8 +756,8 @@ def case_reset_core():
     case.configure(n, 1, wait=40)
     case.stream(positive_bins(values, pairs[:16]))
     counts = case.counters()
-    if counts["update"] != 0 or counts["skip"] == 0:
-        case.fail("negative half broken by the reset still dispatches")
+    if counts["update"] != 0 or counts["skip"] != 0:
+        case.fail("pairs after the reset count before a copy of UPDATE_EN")
 
     # symbol 3: reset whose first edge is the write-back edge of a pair, so
     # its update is lost, and the output edge of a later pair
@@ -1967,6 +1968,252 @@ def case_sat_stop():
 
 
 # ----------------------------------------------------------------------------
+# UPDATE_EN copy: pairs and their symbols
+# ----------------------------------------------------------------------------
+
+# Bins 0 to 8 in every symbol, so that with one engine the odd pairs meet
+# toggle 0 in parity-1 symbols and the even ones in parity-0 symbols. Bin 0
+# and bin -2048 stay excluded.
+COPY_PAIRS = list(range(1, 9))
+COPY_ODD = COPY_PAIRS[0::2]
+COPY_EVEN = COPY_PAIRS[1::2]
+COPY_BINS = [0] + COPY_PAIRS
+COPY_P = [16000, 16000, 0, 0]
+
+# Edges after the issue of a CTRL write on an idle bus: the first on which
+# it may land, and the last.
+CTRL_LAND_FIRST = model.ADDRESS_MIN + model.LAND_MIN
+CTRL_LAND_LAST = model.ADDRESS_MAX + model.REGISTER_LAND_MAX
+
+
+class CopyCase(Case):
+    """A case on the pairs of COPY_PAIRS with W = I and one P each."""
+
+    def __init__(self, name, seed, n):
+        Case.__init__(self, name, seed)
+        self.power_on(n=n, ctrl=1, identify=False)
+        for k in COPY_PAIRS:
+            self.set_code(k, 6)
+            self.set_code(-k, 6)
+        self.write_profile(Case.profile_words(COPY_BINS))
+        self.write_pairs({k: IDENTITY for k in COPY_BINS},
+                         {k: COPY_P for k in COPY_PAIRS})
+        self.idle()
+        self.mismatches = {k: Mismatch(1.0 + self.random.uniform(-0.05, 0.05),
+                                       self.random.uniform(-0.06, 0.06))
+                           for k in COPY_BINS}
+        self.expect = {"drop": 0, "seq": 0, "skip": 0, "update": 0}
+
+    def values(self):
+        return symbol(self.random, COPY_BINS, lambda k: self.mismatches[k],
+                      lambda index: 6, filler_code=6)
+
+    def positives(self, values, operation=None, after=None):
+        """Bins 0 to 8, with a bus operation after the given bin."""
+        records = []
+        for k in COPY_BINS:
+            records.append(self.sample(k, values[k]))
+            if k == after:
+                operation()
+        return records
+
+    def judge(self, records, dispatched=(), skipped=()):
+        got = ([r["pair"] for r in records if r.get("dispatched")],
+               [r["pair"] for r in records if r.get("skipped")])
+        if got != (list(dispatched), list(skipped)):
+            self.fail("dispatched %s and skipped %s, not %s and %s"
+                      % (got + (list(dispatched), list(skipped))))
+        self.expect["update"] += len(dispatched)
+        self.expect["skip"] += len(skipped)
+        self.expect["seq"] += sum(1 for r in records
+                                  if r["accepted"] and "pair" in r
+                                  and not r["order"])
+
+    def clean_symbol(self, operation=None, negative_at=None, after=None,
+                     start=None):
+        """Every negative bin in order, then bins 0 to 8."""
+        values = self.values()
+        items = negative_half(values)
+        if start is not None:
+            start(values[-2048])
+            items = items[1:]
+        if negative_at is not None:
+            self.stream(items[:negative_at])
+            operation()
+            items = items[negative_at:]
+            operation = None
+        self.stream(items)
+        return self.positives(values, operation, after)
+
+    def broken_symbol(self, operation=None, after=None, start=None):
+        """Bin -2048 and the two image groups, so the flag stays clear and
+        bins -8 to -1 count in SEQ_COUNT."""
+        values = self.values()
+        items = short_symbol(values, [0, 255], [])
+        if start is not None:
+            start(values[-2048])
+            items = items[1:]
+        self.stream(items)
+        self.expect["seq"] += 8
+        return self.positives(values, operation, after)
+
+    def ctrl_at(self, value, delay):
+        """A CTRL write, then bin -2048 accepted the given edges after its
+        issue."""
+        def start(x):
+            self.idle()
+            issue = self.model.cycle
+            self.write(REG_CTRL, value)
+            record = self.sample(-2048, x, wait=issue + delay - 2
+                                 - self.model.cycle)
+            if record["capture"] + 1 != issue + delay:
+                self.fail("bin -2048 misplaced against the CTRL write")
+        return start
+
+    def check(self, status=None):
+        self.counters(**self.expect)
+        if status is not None:
+            self.blocking_read(REG_STATUS, status)
+
+    def check_pairs(self):
+        for k in COPY_PAIRS:
+            self.check_word(MEM_COEF, k)
+            self.check_word(MEM_CORR, k)
+
+
+# ----------------------------------------------------------------------------
+# update_pairs: UPDATE_EN set and cleared in mid-symbol and at bin -2048
+# ----------------------------------------------------------------------------
+
+def case_update_pairs():
+    case = CopyCase("update_pairs", 1313, 5)
+
+    def ctrl(value):
+        return lambda: case.write(REG_CTRL, value)
+
+    # symbols 1 and 2: cleared in the parity-1 negative half, set again in
+    # the parity-0 positive half
+    case.mark()
+    case.judge(case.clean_symbol(ctrl(0), negative_at=1000), COPY_ODD)
+    case.check(status=0xF)
+    case.blocking_read(REG_CTRL, 0)
+    case.mark()
+    case.judge(case.clean_symbol(ctrl(1), after=4), COPY_EVEN)
+    case.check(status=0xD)
+    case.check_pairs()
+
+    # symbols 3 and 4, broken: cleared in the parity-1 positive half, and
+    # set by a write that meets the parity-0 bin -2048
+    case.mark()
+    case.judge(case.broken_symbol(ctrl(0), after=3), skipped=COPY_ODD)
+    case.mark()
+    middle = (CTRL_LAND_FIRST + CTRL_LAND_LAST) // 2
+    case.judge(case.broken_symbol(start=case.ctrl_at(1, middle)),
+               skipped=COPY_EVEN)
+    case.check(status=0x8)
+
+    # symbols 5 and 6: cleared by a write that lands right after the
+    # parity-1 bin -2048, set in the positive half, cleared again in the
+    # parity-0 negative half
+    case.mark()
+    case.judge(case.clean_symbol(ctrl(1), after=2,
+                                 start=case.ctrl_at(0, CTRL_LAND_FIRST - 1)),
+               COPY_ODD)
+    case.mark()
+    case.judge(case.clean_symbol(ctrl(0), negative_at=1500), COPY_EVEN)
+    case.check(status=0xD)
+
+    # symbols 7 and 8, broken: set by a write that lands right after the
+    # parity-1 bin -2048, so the copy stays 0
+    case.mark()
+    case.judge(case.broken_symbol(start=case.ctrl_at(1, CTRL_LAND_FIRST - 1)))
+    case.check(status=0x2)
+    case.mark()
+    case.judge(case.broken_symbol(ctrl(0), after=6))
+
+    # symbols 9 and 10: set by a write that has certainly landed at the
+    # parity-1 bin -2048
+    case.mark()
+    case.judge(case.clean_symbol(start=case.ctrl_at(1, CTRL_LAND_LAST + 1)),
+               COPY_ODD)
+    case.mark()
+    case.judge(case.clean_symbol(ctrl(0), negative_at=600), COPY_EVEN)
+    case.check(status=0xD)
+    case.blocking_read(REG_CTRL, 0)
+    case.check_pairs()
+    case.blocking_read(REG_ID, model.ID_VALUE)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# update_stop: the stream stops after bin -1 with the copy at 1
+# ----------------------------------------------------------------------------
+
+UPDATE_STOP_IDLE = 400
+UPDATE_STOP_SAFE = 100
+
+
+def case_update_stop():
+    case = CopyCase("update_stop", 1414, 6)
+
+    # symbol 1 stops after bin -1, and UPDATE_EN is cleared in the pause
+    case.mark()
+    values = case.values()
+    case.stream(negative_half(values))
+    case.write(REG_CTRL, 0, blocking=True)
+    case.blocking_read(REG_CTRL, 0)
+    case.blocking_read(REG_STATUS, 0xF)
+    case.idle(UPDATE_STOP_IDLE)
+    case.blocking_read(REG_STATUS, 0xF)
+
+    # the same symbol resumes, and its pairs still update
+    case.mark()
+    case.judge(case.positives(values), COPY_ODD)
+    case.check(status=0xF)
+    for k in COPY_ODD:
+        case.check_word(MEM_COEF, k)
+        case.check_word(MEM_CORR, k)
+
+    # a core reset clears the copy
+    case.mark()
+    case.core_reset(follow_up=2)
+    case.blocking_read(REG_STATUS, 0)
+    case.blocking_read(REG_CTRL, 0)
+    case.counters(drop=0, seq=0, skip=0, update=0, sat=0)
+    case.expect = {"drop": 0, "seq": 0, "skip": 0, "update": 0}
+
+    # the first bin -2048 after the reset has parity 1 and loads the copy
+    case.configure(6, 1)
+    case.mark()
+    case.judge(case.clean_symbol(), COPY_ODD)
+    case.check(status=0xF)
+
+    # cleared, then safe for a coefficient write once STATUS bit 3 reads 0
+    # and 100 cycles have passed
+    case.write(REG_CTRL, 0, blocking=True)
+    case.mark()
+    case.judge(case.clean_symbol(), COPY_EVEN)
+    case.check(status=0xD)
+    case.mark()
+    case.judge(case.broken_symbol())
+    case.check(status=0x2)
+    written = [-2000, 900, 300, -300, 500, 200, -2000, -900]
+    case.idle(UPDATE_STOP_SAFE)
+    case.write_pairs({COPY_PAIRS[0]: written}, {})
+    case.idle()
+    case.mark()
+    case.judge(case.clean_symbol())
+    case.check_word(MEM_COEF, COPY_PAIRS[0], expect=arith.pack_coef(written))
+    case.check_pairs()
+    case.blocking_read(REG_ID, model.ID_VALUE)
+    case.write(REG_ID, 0, blocking=True)
+    case.blocking_read(REG_ID, model.ID_VALUE)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1984,6 +2231,8 @@ CASES = [
     ("dropout", case_dropout, check_dropout, 0),
     ("cdc_sweep", case_cdc_sweep, None, 0),
     ("sat_stop", case_sat_stop, None, 0),
+    ("update_pairs", case_update_pairs, None, 0),
+    ("update_stop", case_update_stop, None, 0),
 ]
 
 

@@ -65,7 +65,7 @@ REG_MEM_CMD = 0x24
 REG_SAT_COUNT = 0x28
 REG_MEM_DATA = (0x30, 0x34, 0x38, 0x3C)
 
-ID_VALUE = 0x49510002
+ID_VALUE = 0x49510003
 LAMBDA_RESET = 6
 COUNT_MAX = 0xFFFF
 
@@ -308,11 +308,14 @@ class IqeqModel:
         self.expected = None
         self.parity = 0
         self.toggle = 0
+        self.update_copy = 0
         self.max_positive = None
         self.last_positive = None
         self.n_shadow = LAMBDA_RESET
         self.last_accept = None
         self.ctrl = 0
+        self.ctrl_landed = 0
+        self.ctrl_writes = []
         self.n = LAMBDA_RESET
         self.counts = {name: 0 for name in COUNTERS.values()}
         self.saturated = [0, 0]
@@ -469,6 +472,17 @@ class IqeqModel:
                 self.pending[key] = keep
             else:
                 del self.pending[key]
+        keep = []
+        for write in self.ctrl_writes:
+            if write.closes_epoch:
+                past = time[0] > write.epoch
+            else:
+                past = self.difference((write.epoch, write.high), time)[0] >= 2
+            if past and not keep:
+                self.ctrl_landed = write.value
+            else:
+                keep.append(write)
+        self.ctrl_writes = keep
         while self.pending_outputs:
             record = self.pending_outputs[0]
             low, _ = self.difference(record.time, time)
@@ -580,6 +594,10 @@ class IqeqModel:
         if index == -2048:
             self.parity ^= 1
             self.toggle = self.parity
+            if self.parity:
+                self.update_copy = self.update_en_at(self.now(accept))
+                self.touch(("reg", REG_CTRL), accept, accept,
+                           "UPDATE_EN copy")
             self.flag = 0
             self.clean = 1
             self.expected = -2047
@@ -596,6 +614,18 @@ class IqeqModel:
             self.flag = 0
             self.count("seq", 1, accept, capture + EVENT_EDGE_LAST)
         self.touch(("reg", REG_STATUS), accept, accept, "negative bin")
+
+    def update_en_at(self, time):
+        """UPDATE_EN as the stream sees it, with CTRL writes still landing.
+
+        A write issued before a sample may land after its accept edge, so
+        the register value of the bus side is not the one that counts.
+        """
+        value = self.ctrl_landed
+        for write in self.ctrl_writes:
+            if self.write_visible(write, time, "UPDATE_EN copy"):
+                value = write.value
+        return value
 
     def read_code(self, profile_index, edge):
         word = self.read_memory(MEM_PROFILE, profile_index >> 4,
@@ -654,14 +684,13 @@ class IqeqModel:
                 errors = (slice_pos[2:], slice_neg[2:])
                 record["decisions"] = (slice_pos[:2], slice_neg[:2])
 
-        # dispatch terms, UPDATE_EN sampled at the accept edge
+        # dispatch terms, the UPDATE_EN copy taken at the accept edge
         if code_pos is None or code_neg is None:
             known = [c for c in (code_pos, code_neg) if c is not None]
             qam = False if any(not arith.is_qam(c) for c in known) else None
         else:
             qam = arith.is_qam(code_pos) and arith.is_qam(code_neg)
-        update_en = self.ctrl & 1
-        self.touch(("reg", REG_CTRL), accept, accept, "dispatch decision")
+        update_en = self.update_copy
         qualified = bool(order_ok and update_en and engine_ok)
         if qam is None:
             dispatch = None if qualified and flag else False
@@ -688,6 +717,7 @@ class IqeqModel:
         record["dispatched"] = dispatch
         record["skipped"] = skip
         record["toggle"] = toggle
+        record["copy"] = update_en
         record["flag"] = flag
         record["order"] = order_ok
 
@@ -1247,6 +1277,10 @@ class IqeqModel:
         if addr == REG_CTRL:
             self.register_window(("reg", REG_CTRL), transfer, blocking, what)
             self.ctrl = data & 1
+            low, high = transfer.land
+            self.ctrl_writes.append(PendingWrite(
+                self.epoch, low, low if blocking else high, self.ctrl, what,
+                closes_epoch=blocking))
         elif addr == REG_LAMBDA:
             if not arith.N_MIN <= data & 0xF <= arith.N_MAX:
                 return True
@@ -1318,7 +1352,8 @@ class IqeqModel:
         if addr == REG_STATUS:
             self.register_window(("reg", REG_STATUS), transfer, blocking,
                                  what)
-            return self.flag | (self.parity << 1) | (self.clean << 2)
+            return (self.flag | (self.parity << 1) | (self.clean << 2)
+                    | (self.update_copy << 3))
         if addr in COUNTERS:
             self.register_window(("reg", addr), transfer, blocking, what)
             return self.counts[COUNTERS[addr]]

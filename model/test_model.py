@@ -520,12 +520,123 @@ def test_timing_dependent_write_raises():
     m = loaded_model([1])
     negative_half(m)
     m.sample(3, 0, 100, 0)
+    # positive bins take the copy, so a CTRL write beside them is safe
     m.ahb_write(0, model.REG_CTRL, 0, nonblocking=True)
+    assert m.sample(14, 1, 100, 0)["dispatched"]
+    m.sample(3, -2048, 100, 0)
+    m.idle_wait(0)
+    m.ahb_write(0, model.REG_CTRL, 1, nonblocking=True)
     try:
-        m.sample(14, 1, 100, 0)
+        m.sample(14, -2048, 100, 0)
     except model.AmbiguityError:
         return
-    raise AssertionError("CTRL write racing a dispatch decision accepted")
+    raise AssertionError("CTRL write racing the UPDATE_EN copy accepted")
+
+
+# ----------------------------------------------------------------------------
+# UPDATE_EN copy
+# ----------------------------------------------------------------------------
+
+def status(m):
+    return m.ahb_read(0, model.REG_STATUS)[1]
+
+
+def positive_half(m, pairs=range(0, 9)):
+    records = [m.sample(3, k, 9000, -3000) for k in pairs]
+    return [r["pair"] for r in records if r["dispatched"]], \
+        [r["pair"] for r in records if r["skipped"]]
+
+
+def test_update_copy_per_symbol_pair():
+    m = loaded_model(range(9))
+    negative_half(m)
+    m.ahb_write(0, model.REG_CTRL, 0)
+    assert m.ahb_read(0, model.REG_CTRL)[1] == 0
+    assert status(m) == 0xF
+    assert positive_half(m)[0] == [1, 3, 5, 7]
+
+    # the copy holds through the parity-0 symbol
+    negative_half(m)
+    m.ahb_write(0, model.REG_CTRL, 1)
+    assert status(m) == 0xD
+    assert positive_half(m)[0] == [0, 2, 4, 6, 8]
+
+    # and is loaded again at the parity-1 bin -2048 only
+    m.ahb_write(0, model.REG_CTRL, 0)
+    m.idle_wait(0)
+    negative_half(m)
+    m.ahb_write(0, model.REG_CTRL, 1)
+    assert status(m) == 0x7
+    assert positive_half(m)[0] == []
+    negative_half(m)
+    assert positive_half(m)[0] == []
+    negative_half(m)
+    assert status(m) == 0xF
+    assert m.counts == {"drop": 0, "seq": 0, "skip": 0, "update": 9}
+
+
+def test_skip_follows_copy():
+    m = loaded_model(range(9))
+    negative_half(m, skip=(-5,))
+    m.ahb_write(0, model.REG_CTRL, 0)
+    assert positive_half(m)[1] == [1, 3, 5, 7]
+    m.ahb_write(0, model.REG_CTRL, 1)
+    m.sample(3, -2048, 0, 0)
+    m.ahb_write(0, model.REG_CTRL, 0)
+    assert positive_half(m)[1] == [0, 2, 4, 6, 8]
+    m.sample(3, -2048, 0, 0)
+    m.ahb_write(0, model.REG_CTRL, 1)
+    assert positive_half(m) == ([], [])
+    assert m.counts["skip"] == 9 and m.counts["update"] == 0
+
+
+def test_update_copy_after_core_reset():
+    m = loaded_model(range(9))
+    negative_half(m)
+    assert status(m) == 0xF
+    m.core_reset(0, model.CORE_RESET_MIN_CYCLES)
+    m.idle_wait(20)
+    assert status(m) == 0
+    m.ahb_write(0, model.REG_CTRL, 1)
+    m.idle_wait(0)
+    assert positive_half(m) == ([], [])
+    # the first bin -2048 after the reset has parity 1 and loads the copy
+    negative_half(m)
+    assert status(m) == 0xF
+    assert positive_half(m)[0] == [1, 3, 5, 7]
+
+
+def test_update_copy_write_timing():
+    # a CTRL write issued at s lands within edges s + 10 to s + 29
+    earliest = model.ADDRESS_MIN + model.LAND_MIN
+    latest = model.ADDRESS_MAX + model.REGISTER_LAND_MAX
+    for delay, copy in ((earliest - 1, 0), (latest + 1, 1)):
+        m = loaded_model(range(9))
+        m.ahb_write(0, model.REG_CTRL, 0)
+        m.idle_wait(40)
+        issue = m.cycle
+        m.ahb_write(0, model.REG_CTRL, 1, nonblocking=True)
+        record = m.sample(issue + delay - 2 - m.cycle, -2048, 0, 0)
+        assert record["capture"] + 1 == issue + delay
+        assert m.update_copy == copy and m.ctrl == 1
+    for delay in (earliest, latest):
+        m = loaded_model(range(9))
+        m.idle_wait(40)
+        issue = m.cycle
+        m.ahb_write(0, model.REG_CTRL, 0, nonblocking=True)
+        try:
+            m.sample(issue + delay - 2 - m.cycle, -2048, 0, 0)
+        except model.AmbiguityError:
+            continue
+        raise AssertionError("bin -2048 at s + %d accepted" % delay)
+
+    # a parity-0 bin -2048 takes no copy, so the write may meet it
+    m = loaded_model(range(9))
+    negative_half(m)
+    issue = m.cycle
+    m.ahb_write(0, model.REG_CTRL, 0, nonblocking=True)
+    m.sample(issue + earliest - 2 - m.cycle, -2048, 0, 0)
+    assert (m.parity, m.update_copy) == (0, 1)
 
 
 def test_transfer_across_core_reset():
@@ -670,7 +781,7 @@ def test_sat_clear_range():
 
 def test_sat_register_map():
     m = started_model()
-    assert m.ahb_read(0, model.REG_ID)[1] == 0x49510002
+    assert m.ahb_read(0, model.REG_ID)[1] == 0x49510003
     assert m.ahb_read(0, model.REG_SAT_COUNT) == (False, 0)
     assert m.ahb_read(0, 0x2C)[0] is True
     assert m.ahb_write(0, 0x2C, 1) is True

@@ -122,6 +122,7 @@ module iqeq #(
   logic         status_flag;
   logic         status_parity;
   logic         status_clean;
+  logic         status_update;
 
   logic         mem_req;
   logic [1:0]   mem_sel;
@@ -203,6 +204,7 @@ module iqeq #(
     .status_flag   (status_flag),
     .status_parity (status_parity),
     .status_clean  (status_clean),
+    .status_update (status_update),
     .mem_req       (mem_req),
     .mem_sel       (mem_sel),
     .mem_addr      (mem_addr),
@@ -252,6 +254,7 @@ module iqeq #(
     .status_flag   (status_flag),
     .status_parity (status_parity),
     .status_clean  (status_clean),
+    .status_update (status_update),
     .accept_pos    (accept_pos),
     .accept_neg    (accept_neg),
     .port_bin      (port_bin),

@@ -22,6 +22,7 @@ module iqeq_input #(
   output logic        status_flag,
   output logic        status_parity,
   output logic        status_clean,
+  output logic        status_update,
 
   // Accept edge t+1, from the port registers
   output logic        accept_pos,
@@ -177,6 +178,26 @@ module iqeq_input #(
   assign status_clean  = clean;
 
   // ---------------------------------------------------------------------------
+  // UPDATE_EN per symbol pair
+  // ---------------------------------------------------------------------------
+
+  // The copy of UPDATE_EN loads at the bin -2048 that starts a parity-1
+  // symbol and holds through that symbol and the next, so that a pair is
+  // dispatched with updates only for whole symbol pairs. It is 0 after core
+  // reset; the first symbol after a reset has parity 1 and loads it.
+  logic update_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_copy <= 1'b0;
+    end else if (symbol_start && !parity) begin
+      update_copy <= update_en;
+    end
+  end
+
+  assign status_update = update_copy;
+
+  // ---------------------------------------------------------------------------
   // Event pulses
   // ---------------------------------------------------------------------------
 
@@ -229,7 +250,7 @@ module iqeq_input #(
       sample_s1       <= port_sample;
       terms_s1.flag   <= flag;
       terms_s1.order  <= order_ok;
-      terms_s1.enable <= update_en;
+      terms_s1.enable <= update_copy;
       terms_s1.engine <= toggle;
     end
   end

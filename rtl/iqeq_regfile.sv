@@ -23,6 +23,7 @@ module iqeq_regfile (
   input  logic         status_flag,
   input  logic         status_parity,
   input  logic         status_clean,
+  input  logic         status_update,
   output logic         mem_req,
   output logic [1:0]   mem_sel,
   output logic [10:0]  mem_addr,
@@ -49,7 +50,7 @@ module iqeq_regfile (
   localparam logic [3:0] INDEX_DATA2    = 4'd14;
   localparam logic [3:0] INDEX_DATA3    = 4'd15;
 
-  localparam logic [31:0] BLOCK_ID      = 32'h4951_0002;
+  localparam logic [31:0] BLOCK_ID      = 32'h4951_0003;
   localparam logic [3:0]  LAMBDA_RESET  = 4'd6;
 
   localparam int COUNTERS = 4;
@@ -197,7 +198,7 @@ module iqeq_regfile (
       INDEX_ID:       read_value = {BLOCK_ID[31:8], revision};
       INDEX_CTRL:     read_value = {31'd0, update_en};
       INDEX_LAMBDA:   read_value = {28'd0, lambda_n};
-      INDEX_STATUS:   read_value = {29'd0, status_clean, status_parity, status_flag};
+      INDEX_STATUS:   read_value = {28'd0, status_update, status_clean, status_parity, status_flag};
       INDEX_DROP:     read_value = {16'd0, count[0]};
       INDEX_SEQ:      read_value = {16'd0, count[1]};
       INDEX_SKIP:     read_value = {16'd0, count[2]};

@@ -63,6 +63,14 @@ plusargs = [
   "+test=power_together +power_up=together +hclk_phase_ps=500 +verilator+rand+reset+2 +verilator+seed+6",
 ]
 
+# Two runs of release 2.0's bench list, which the bench list holds no room
+# for beside the two runs of the UPDATE_EN copy. They count for mutants and
+# coverage, but gate-level simulation runs only the bench list.
+[[extra_bench]]
+top      = "iqeq_tb"
+files    = ["tb/iqeq_tb.sv"]
+plusargs = ["+test=convergence", "+test=dropout"]
+
 # SAT_COUNT driven past 0xFFFF by 65,807 saturated pairs, which stops there
 [[extra_bench]]
 top      = "iqeq_tb"
