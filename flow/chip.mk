@@ -5,19 +5,9 @@
 CHIP_REPO     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHIP_FLOW     := $(CHIP_REPO)/flow/chip
 
-# The chip places the latest release, 2.1, unless RELEASE=2.0 is given.
-RELEASE       ?= 2.1
-ifeq ($(RELEASE),2.0)
 CHIP_VARIANT  = eco
 CHIP_VIEWS    ?= $(CHIP_REPO)/build/views
 CHIP_DIR      ?= $(CHIP_REPO)/build/chip
-else ifeq ($(RELEASE),2.1)
-CHIP_VARIANT  = eco2
-CHIP_VIEWS    ?= $(CHIP_REPO)/build/views_eco2
-CHIP_DIR      ?= $(CHIP_REPO)/build/chip_eco2
-else
-$(error RELEASE is 2.0 or 2.1, not $(RELEASE))
-endif
 CHIP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHIP_THREADS  ?= 3
 CHIP_PYTHON   ?= $(or $(PYTHON_EXE),python3)

@@ -2,7 +2,7 @@
 # spare_check.tcl : spare groups and revision bits of a layout
 # ============================================================================
 
-set revision_expected 0x02
+set revision_expected 0x03
 set group_shift       15.0
 set coverage_limit    25.0
 set sample_step       1.0
@@ -50,20 +50,10 @@ proc find_inst {block name} {
 # Databases
 # ----------------------------------------------------------------------------
 
-set variables {SPARE_DB SPARE_SITES SPARE_SYNTH}
-if {[info exists ::env(SPARE_TABLE)]} {
-  lappend variables SPARE_TABLE SPARE_CONNECTIONS
-}
-foreach variable $variables {
+foreach variable {SPARE_DB SPARE_SITES SPARE_SYNTH} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
     give_up "cannot read the file named by $variable"
   }
-}
-if {[info exists ::env(SPARE_REVISION)]} {
-  set revision_expected $::env(SPARE_REVISION)
-}
-if {![regexp {^0x[0-9a-fA-F]{2}$} $revision_expected]} {
-  give_up "SPARE_REVISION '$revision_expected' is not a byte such as 0x03"
 }
 
 # The synthesized netlist goes into a database of its own, so both can be
@@ -162,70 +152,6 @@ dict for {name cell} $expected {
 }
 if {[dict size $groups] == 0} {
   give_up "no spare group in the netlist $::env(SPARE_SYNTH)"
-}
-
-# ----------------------------------------------------------------------------
-# Patch table
-# ----------------------------------------------------------------------------
-
-# A metal change names its pins in the patch table. flow/eco2_apply.tcl has
-# resolved the table on the released database, and its report gives each
-# row's instance and the net after the change, open for none.
-proc read_lines {path} {
-  set stream [open $path]
-  set lines [split [read -nonewline $stream] \n]
-  close $stream
-  return $lines
-}
-
-set table {}
-set listed {}
-if {[info exists ::env(SPARE_TABLE)]} {
-  set number 0
-  foreach line [read_lines $::env(SPARE_TABLE)] {
-    incr number
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    set fields [split $line \t]
-    if {[llength $fields] != 4 || ![regexp {^(new|net|pin|leaf|clock) \S+$|^none$} [lindex $fields 2]]} {
-      give_up "$::env(SPARE_TABLE):$number not parsed: $line"
-    }
-    dict set table $number [dict create reference [lindex $fields 2]]
-  }
-  foreach line [read_lines $::env(SPARE_CONNECTIONS)] {
-    if {![regexp {^(\d+)\s+(\S+)\s+(\w+)\s+(\S+)\s+->\s+(\S+)$} $line -> number inst pin before after]} {
-      continue
-    }
-    if {![dict exists $table $number] || [dict exists $table $number inst]} {
-      give_up "$::env(SPARE_CONNECTIONS) gives line $number, which is no row of the table or given twice"
-    }
-    dict set table $number inst [plain $inst]
-    dict set table $number pin $pin
-    dict set table $number after $after
-    dict set listed [plain $inst]/$pin $number
-  }
-  dict for {number row} $table {
-    if {![dict exists $row inst]} {
-      give_up "$::env(SPARE_CONNECTIONS) has no row for line $number of the table"
-    }
-  }
-  if {[dict size $table] == 0} {
-    give_up "no row in $::env(SPARE_TABLE)"
-  }
-}
-
-# Pins that the table names, or that share a net with one in the netlist,
-# are held to the table instead of the rules of unused spares
-set affected {}
-dict for {name cell} $expected {
-  dict for {pin terminals} [dict get $cell pins] {
-    foreach terminal [concat $name/$pin $terminals] {
-      if {[dict exists $listed $terminal]} {
-        dict set affected $name/$pin 1
-      }
-    }
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -459,9 +385,6 @@ dict for {group members} $groups {
     set gate_inputs {}
     foreach iterm [signal_iterms [dict get $expected $gate inst]] {
       set pin [[$iterm getMTerm] getName]
-      if {[dict exists $listed $gate/$pin]} {
-        continue
-      }
       if {[$iterm isOutputSignal]} {
         incr outputs
         set others [dict get $expected $gate placed_pins $pin]
@@ -505,55 +428,6 @@ spare_result "spare ties" [expr {$ties > 0 && [llength $stray_ties] == 0}] \
 spare_result "spare outputs" [expr {$outputs > 0 && [llength $connected] == 0}] \
   "[llength $connected] of $outputs gate outputs connected" $connected
 
-# Each pin of the table is on the net that the report gives, and a net that
-# the table makes holds the pins of its own rows alone
-if {[dict size $table] > 0} {
-  set off {}
-  set members {}
-  set made {}
-  set used {}
-  dict for {number row} $table {
-    set name [dict get $row inst]
-    set pin  [dict get $row pin]
-    set want [dict get $row after]
-    set inst [find_inst $block $name]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
-    if {$iterm eq "NULL"} {
-      lappend off "line $number: no pin $name/$pin in the layout"
-      continue
-    }
-    if {[regexp {^g_spare\[(\d+)\]} $name -> group] && [lindex [spare_role $name] 0] eq "spare"} {
-      dict set used $group $name 1
-    }
-    set net [$iterm getNet]
-    set now [expr {$net eq "NULL" ? "open" : [plain [$net getName]]}]
-    set others [other_terminals $iterm]
-    if {[dict get $row reference] eq "none" && [llength $others] > 0} {
-      lappend off "line $number: $name/$pin reaches [join $others {, }], open in the table"
-    } elseif {[dict get $row reference] ne "none" && $now ne $want} {
-      lappend off "line $number: $name/$pin on $now, $want in the table"
-    }
-    if {[lindex [dict get $row reference] 0] eq "new"} {
-      dict lappend members $want $name/$pin
-      if {$now eq $want} {
-        dict set made $want [lsort [concat $name/$pin $others]]
-      }
-    }
-  }
-  set crowded {}
-  dict for {want pins} $members {
-    if {[dict exists $made $want] && [dict get $made $want] ne [lsort $pins]} {
-      lappend crowded "new net $want reaches {[join [dict get $made $want] {, }]}, {[join [lsort $pins] {, }]} in the table"
-    }
-  }
-  set cells [tcl::mathop::+ 0 {*}[lmap group [dict keys $used] {dict size [dict get $used $group]}]]
-  spare_result "table" [expr {[llength $off] + [llength $crowded] == 0}] \
-    [format "%d of %d pins off the nets of the table, %d of %d new nets with other pins, %d spare cells used in groups %s" \
-       [llength $off] [dict size $table] [llength $crowded] [dict size $members] $cells \
-       [join [lsort -integer [dict keys $used]] {, }]] \
-    [concat $off $crowded]
-}
-
 # Every pin of a spare or revision cell meets the same terminals as in the
 # netlist, so no buffer, inverter or other cell has come onto its net. Loads
 # outside the spares are compared by cell only, because repair_timing may
@@ -569,9 +443,6 @@ set added {}
 set pins 0
 dict for {name cell} $expected {
   dict for {pin terminals} [dict get $cell pins] {
-    if {[dict exists $affected $name/$pin]} {
-      continue
-    }
     incr pins
     if {![dict exists $cell placed_pins $pin]} {
       lappend changed "$name/$pin is missing"
@@ -722,7 +593,7 @@ dict for {name cell} $expected {
     lappend loose_cells "cell $name"
   }
   foreach iterm [signal_iterms $inst] {
-    if {[$iterm getNet] ne "NULL" && ![dict exists $affected $name/[[$iterm getMTerm] getName]]} {
+    if {[$iterm getNet] ne "NULL"} {
       dict set nets [$iterm getNet] 1
     }
   }

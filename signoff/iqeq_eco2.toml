@@ -1,166 +1,0 @@
-# ============================================================================
-# iqeq_eco2.toml : sign-off configuration of ECO 2, release 2.1
-# ============================================================================
-
-include = "signoff/iqeq.limits.toml"
-design  = "eco/design.json"
-
-# ----------------------------------------------------------------------------
-# Built files
-# ----------------------------------------------------------------------------
-
-# The patched RTL's netlist, and the database that make eco2 changes in
-# metal from release 2.0's final one
-[vars]
-variant = "eco2"
-
-[files]
-synth = "build/flow/results/asap7/iqeq/eco2/1_2_yosys.v"
-odb   = "build/flow/results/asap7/iqeq/$variant/6_final.odb"
-gds   = "build/flow/results/asap7/iqeq/$variant/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Kept from release 2.0
-# ----------------------------------------------------------------------------
-
-# Every layer up to M1 is release 2.0's, so the chip changes only V1 and the
-# layers above it.
-[frozen]
-start  = "build/flow/results/asap7/iqeq/eco/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1"]
-except = ["g_spare[27].u_group.u_flop"]
-reason = "the spare flop of group 27 holds the UPDATE_EN copy and joins the clk leaf nearest it, with no tree cell added; it is the clock tree's only new sink"
-
-# No cell may be added, removed, moved or resized. The bound on rerouted nets
-# is the count that the patch table gives: the 23 nets whose pins change and
-# the 13 tie and revision nets that the change removes.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 36
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/iqeq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/iqeq_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros, with the project's behavioural models
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram7_2048x39"
-model = ["tb/iqeq_sram_models.sv"]
-
-[[macro]]
-name  = "fakeram7_256x256"
-model = ["tb/iqeq_sram_models.sv"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/iqeq_sram_models.sv"]
-
-# ----------------------------------------------------------------------------
-# Power-up runs, beside the twelve of design.json
-# ----------------------------------------------------------------------------
-
-# Both resets at their minimum lengths from a random start, released core
-# first, fabric first and together. The run names the order, and the bench
-# fails when the case gives another one or the start is not random.
-[[extra_bench]]
-top      = "iqeq_tb"
-files    = ["build/eco2/src/tb/iqeq_tb.sv"]
-plusargs = [
-  "+test=power_core +cases=build/eco2/src/tests/cases +power_up=core +verilator+rand+reset+2 +verilator+seed+4",
-  "+test=power_fabric +cases=build/eco2/src/tests/cases +power_up=fabric +verilator+rand+reset+2 +verilator+seed+5",
-  "+test=power_together +cases=build/eco2/src/tests/cases +power_up=together +hclk_phase_ps=500 +verilator+rand+reset+2 +verilator+seed+6",
-]
-
-# Two runs of release 2.0's bench list, which the bench list of release 2.1
-# holds no room for beside the two runs of the UPDATE_EN copy. They count for
-# mutants and coverage, but gate-level simulation runs only the bench list.
-[[extra_bench]]
-top      = "iqeq_tb"
-files    = ["build/eco2/src/tb/iqeq_tb.sv"]
-plusargs = [
-  "+test=convergence +cases=build/eco2/src/tests/cases",
-  "+test=dropout +cases=build/eco2/src/tests/cases",
-]
-
-# SAT_COUNT driven past 0xFFFF by 65,807 saturated pairs, which stops there
-[[extra_bench]]
-top      = "iqeq_tb"
-files    = ["build/eco2/src/tb/iqeq_tb.sv"]
-plusargs = ["+test=sat_stop +cases=build/eco2/src/tests/cases"]
-
-# ----------------------------------------------------------------------------
-# Scan, added by the flow after synthesis
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "hresetn"]
-modes  = ["func"]
-reason = "each raw reset reaches only its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cdc.u_fabric.request", "u_cdc.u_core.acknowledge", "u_cdc.u_core.reset_flag"]
-reason = "request and acknowledge levels of the four-phase handshake, and the core's reset state for the fabric"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cdc.u_fabric.request_addr", "u_cdc.u_fabric.request_write", "u_cdc.u_fabric.request_size", "u_cdc.u_fabric.request_wdata", "u_cdc.u_core.response_rdata", "u_cdc.u_core.response_error"]
-reason = "handshake payload, held while the request or acknowledge is up and copied once its synchronized level rises"
-
-# ----------------------------------------------------------------------------
-# Netlist structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
-reason = "the slave takes single transfers and decodes NONSEQ and SEQ alike from htrans[1]; burst, protection and lock carry nothing it uses"
-
-[[allow]]
-what   = "constant_output"
-names  = ["eq_index[11]"]
-reason = "a pair is named by its positive bin k, 0 to 2047, so the top bit of the 12-bit index is always 0"
-
-[[allow]]
-what   = "latch"
-names  = ["*lockup*"]
-reason = "the DLLx1 lockup latch where a scan chain passes from hclk to clk registers"
