@@ -4,8 +4,8 @@
 # ============================================================================
 #
 # Steps that do not need each other's results run side by side: the model
-# and function checks of both releases beside the flow to placement, then the
-# checks of the placed database together. Each step writes its own log under build/ci,
+# and function checks beside the flow to placement, then the checks of the
+# placed database together. Each step writes its own log under build/ci,
 # which is printed when the step ends.
 
 set -u
@@ -65,27 +65,19 @@ finish() {
   fi
 }
 
-# Model and vectors, function (design, bench, mutants, coverage), and the
-# flow through global placement. The flow's metric reports only write report
-# files, which no check here reads, so they are skipped; the placed database
-# is the same without them.
+# Model and vectors, release 3.0's RTL against release 2.1's, function
+# (design, bench, mutants, coverage), and the flow through global placement.
+# The flow's metric reports only write report files, which no check here
+# reads, so they are skipped; the placed database is the same without them.
 start model make --no-print-directory check-model
+start lockstep scripts/rtl_lockstep.sh
 start function signoff_step build/ci/function.signoff.log run signoff/iqeq.toml \
   --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/signoff/function
 start flow env SKIP_REPORT_METRICS=1 make --no-print-directory flow-place FLOW_CORES="$JOBS"
 finish model
+finish lockstep
 finish function
 
-# ECO 2 (release 2.1): the patched copy of the sources and its cases, the
-# patched model's own tests, then its design, bench, mutants and coverage.
-# They run while the flow is still placing.
-eco2_function() {
-  make --no-print-directory eco2-source &&
-    (cd build/eco2/src && python3 model/test_model.py) &&
-    signoff_step build/ci/eco2_function.signoff.log run signoff/iqeq_eco2.toml \
-      --only lock,design,bench,mutants,coverage -j "$JOBS" --out build/signoff/eco2_function
-}
-start eco2 eco2_function
 finish flow
 
 # Checks of the placed database: the flow's own constraint, macro and supply
@@ -108,7 +100,6 @@ finish early
 finish floorplan
 finish bitslice
 finish spares
-finish eco2
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
