@@ -94,7 +94,7 @@ lappend lines ""
 # Every figure through an SRAM arc rests on the typical-only SRAM views.
 set early_min $::env(IQEQ_SRAM_EARLY_MIN)
 set early_max $::env(IQEQ_SRAM_EARLY_MAX)
-lappend lines "SRAM clocks against their slice registers (ps, window $early_min to $early_max at slow)"
+lappend lines "SRAM clocks against their slice registers (ps, window $early_min to $early_max at $::env(IQEQ_SRAM_EARLY_CORNER))"
 lappend lines "early: slice mean less SRAM pin; in: worst slack into the SRAM pins; out: worst slack from rd_out"
 lappend lines "hold-buf: hold buffer delay on the worst input hold path; bare: that slack without them"
 lappend lines [format "%-30s %6s %8s %8s %7s %8s %8s %8s %8s %8s %8s" macro slices slices sram early \

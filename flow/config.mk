@@ -121,8 +121,12 @@ export IQEQ_SDC := $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
-export IQEQ_SRAM_EARLY_MIN = 40
-export IQEQ_SRAM_EARLY_MAX = 50
+# Each SRAM's clock leads its slice registers by a window set at the corner
+# where its input hold is checked, FF; at SS the lead is about 1.65 times as
+# long, and the SRAM input setup is checked there at that lead.
+export IQEQ_SRAM_EARLY_CORNER = fast
+export IQEQ_SRAM_EARLY_MIN    = 45
+export IQEQ_SRAM_EARLY_MAX    = 55
 export IQEQ_PORT_SKEW      = 30
 
 # Port budgets count from the built tree, so repair waits for POST_CTS_TCL.

@@ -17,9 +17,7 @@ FLOW_STAMPS  = $(FLOW_WORK)/stamps
 # larger latches are barred.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DLLx2_ASAP7* DLLx3_ASAP7*
 
-# The flow's own targets run one at a time, also under make -j, whose
-# parallel jobs are the two releases' chains after release 2.0's final
-# database (make -j2 signoff).
+# The flow's own targets run one at a time, also under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(IQEQ_REPO)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -209,7 +207,8 @@ views-release: flow-eco
 # -----------------------------------------------------------------------------
 
 # The project's own checks (scan flush, four-state reset simulation, targets
-# that signoff does not measure) each run as one command from the root.
+# that signoff does not measure) each run as one command from the root. The
+# reset simulation takes the hand-off netlist beside the RTL.
 SIGNOFF         ?= signoff
 SIGNOFF_SCRIPTS ?= $(sort $(wildcard $(IQEQ_REPO)/signoff/scripts/*.sh))
 SIGNOFF_JOBS    ?= $(FLOW_CORES)
@@ -217,38 +216,21 @@ SIGNOFF_JOBS    ?= $(FLOW_CORES)
 SIGNOFF_ARGS    ?=
 
 # The scripts run whatever the verdict, and a target fails if signoff or any
-# script does. Release 2.1 (ECO 2) is signed off after release 2.0, whose
-# final database it changes.
-.PHONY: signoff-release signoff-eco2 release
+# script does.
+.PHONY: release
 
-signoff: signoff-release signoff-eco2
-
-signoff-release: views-release
+signoff: views-release
 	@cd $(IQEQ_REPO) && status=0; \
 	$(SIGNOFF) run signoff/iqeq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
-		$$script || status=1; \
+		XCHECK_NETLIST=$(VIEWS_DIR)/iqeq.v $$script || status=1; \
 	done; \
 	exit $$status
 
-signoff-eco2: eco2-views eco2-taps
-	@cd $(IQEQ_REPO) && status=0; \
-	$(SIGNOFF) run signoff/iqeq_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco2 || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-		echo "signoff: $$script, release 2.1"; \
-		$(ECO2_SCRIPT_ENV) $$script || status=1; \
-	done; \
-	echo "signoff: layers below V1, release 2.1 against 2.0"; \
-	$(ECO2_LAYERS_RUN) || status=1; \
-	exit $$status
-
-# The release bars of both configurations, once make signoff has passed
+# The release bar, once make signoff has passed
 release:
-	@cd $(IQEQ_REPO) && status=0; \
-	$(SIGNOFF) run signoff/iqeq.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release || status=1; \
-	$(SIGNOFF) run signoff/iqeq_eco2.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_eco2 || status=1; \
-	exit $$status
+	cd $(IQEQ_REPO) && $(SIGNOFF) run signoff/iqeq.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -17,15 +17,16 @@ iqeq_update
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
 # point of the free clk tree that brings the pin the wanted time ahead of the
-# SRAM's slice registers at the slow corner. Taps are tried in order of the
-# predicted arrival (tap arrival, buffer delay and wire), and the buffer delay
-# is taken again from each trial. The buffer size then trims the rest, at
-# about 10 ps a step.
+# SRAM's slice registers at the corner of the window, FF, where the SRAM's
+# input hold is checked. Taps are tried in order of the predicted arrival
+# (tap arrival, buffer delay and wire), and the buffer delay is taken again
+# from each trial. The buffer size then trims the rest.
+set early_corner $::env(IQEQ_SRAM_EARLY_CORNER)
 set early_min    $::env(IQEQ_SRAM_EARLY_MIN)
 set early_max    $::env(IQEQ_SRAM_EARLY_MAX)
 set early_target [expr {($early_min + $early_max) / 2.0}]
 set reach        [expr {200 * $dbu}]
-set wire_delay   0.25
+set wire_delay   0.15
 
 # Taps: outputs of clock buffers on the ungated clk tree
 set taps {}
@@ -84,9 +85,10 @@ proc iqeq_trim_sram {macro pins buffer} {
 }
 
 proc iqeq_sram_early {macro pins} {
+    set corner $::env(IQEQ_SRAM_EARLY_CORNER)
     iqeq_update
-    set slices [iqeq_mean [lmap pin $pins {iqeq_arrival $pin slow}]]
-    return [expr {$slices - [iqeq_arrival $macro/clk slow]}]
+    set slices [iqeq_mean [lmap pin $pins {iqeq_arrival $pin $corner}]]
+    return [expr {$slices - [iqeq_arrival $macro/clk $corner]}]
 }
 
 set slice_pins [iqeq_sram_slice_pins]
@@ -106,14 +108,14 @@ foreach macro [lsort [dict keys $slice_pins]] {
 
     iqeq_update
     set pins [dict get $slice_pins $macro]
-    set wanted [expr {[iqeq_mean [lmap pin $pins {iqeq_arrival $pin slow}]] - $early_target}]
+    set wanted [expr {[iqeq_mean [lmap pin $pins {iqeq_arrival $pin $early_corner}]] - $early_target}]
 
     # A tap that arrives after the wanted time can never serve.
     set choices {}
     foreach tap $taps {
         lassign $tap net pin x y
         set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-        set arrival [iqeq_arrival $pin slow]
+        set arrival [iqeq_arrival $pin $early_corner]
         if {$distance * $dbu > $reach || $arrival > $wanted - 5} {
             continue
         }
@@ -122,7 +124,7 @@ foreach macro [lsort [dict keys $slice_pins]] {
     if {[llength $choices] == 0} {
         error "no clk tap within reach of $macro/clk"
     }
-    set base_delay 25.0
+    set base_delay 15.0
 
     # The buffer and its net keep one name through the trials.
     set name [string map {/ _} $macro]

@@ -131,16 +131,17 @@ proc iqeq_cell_lines {} {
 
 proc iqeq_clock_lines {} {
     set lines {}
+    set early_corner $::env(IQEQ_SRAM_EARLY_CORNER)
     set early_min $::env(IQEQ_SRAM_EARLY_MIN)
     set early_max $::env(IQEQ_SRAM_EARLY_MAX)
 
-    lappend lines "SRAM clocks against their slice registers (ps, window $early_min to $early_max at slow)"
+    lappend lines "SRAM clocks against their slice registers (ps, window $early_min to $early_max at $early_corner)"
     lappend lines [format "%-32s %-6s %9s %9s %9s" macro corner slices sram early]
     foreach corner {slow fast} {
         dict for {macro values} [iqeq_sram_offsets $corner] {
             lassign $values slices sram early
             set mark ""
-            if {$corner eq "slow" && ($early < $early_min || $early > $early_max)} {
+            if {$corner eq $early_corner && ($early < $early_min || $early > $early_max)} {
                 set mark "  outside"
             }
             lappend lines [format "%-32s %-6s %9.1f %9.1f %9.1f%s" $macro $corner $slices $sram $early $mark]
