@@ -34,6 +34,29 @@ if [ -n "$netlist" ]; then
   echo "reset_xcheck: netlist $netlist"
 fi
 
+id=${XCHECK_ID:-49510003}
+case $id in
+  *[!0-9A-Fa-f]* | "") fail "XCHECK_ID $id is not a hex ID" ;;
+esac
+echo "reset_xcheck: ID 0x$id"
+
+# The UPDATE_EN copy is a register of the RTL from ID 0x49510003 on
+copy_define=""
+[ $((0x$id)) -lt $((0x49510003)) ] || copy_define=-DXCHECK_COPY
+
+# Clock periods in ns as clk:hclk. The minimum resets and the hold-off hold
+# from T(hclk) = T(clk) to T(hclk) = 4 T(clk) (iqeq Integration Notes,
+# section 7.1), and each end of that range is run.
+clocks=${XCHECK_CLOCKS:-1.0:4.0 1.0:1.0}
+[ -n "$clocks" ] || fail "XCHECK_CLOCKS is empty"
+for pair in $clocks; do
+  case $pair in
+    *[!0-9.:]* | *:*:*) fail "clock pair $pair is not clk:hclk in ns" ;;
+    [0-9]*:[0-9]*) ;;
+    *) fail "clock pair $pair is not clk:hclk in ns" ;;
+  esac
+done
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
@@ -59,7 +82,8 @@ compile() {
   fi
 }
 
-compile reset_xcheck "$work/compile.log" "$scripts/reset_xcheck_tb.sv" "$rtl"/*.sv
+# shellcheck disable=SC2086
+compile reset_xcheck "$work/compile.log" $copy_define "$scripts/reset_xcheck_tb.sv" "$rtl"/*.sv
 [ -z "$netlist" ] || compile reset_xcheck_netlist "$work/compile_netlist.log" -DXCHECK_NETLIST \
   "$scripts/reset_xcheck_tb.sv" "$netlist"
 
@@ -68,35 +92,47 @@ compile reset_xcheck "$work/compile.log" "$scripts/reset_xcheck_tb.sv" "$rtl"/*.
 # ----------------------------------------------------------------------------
 
 status=0
+runs=0
 # Power-up with both resets falling together at their minimum lengths and
 # released in each order (core first, together, fabric first), at three
-# phases of hclk; core first with hresetn falling almost one hclk period
-# after rst_n, the latest that the interface datasheet allows; and a fabric
-# reset followed by a core reset.
+# phases of hclk; core first with hresetn falling 0.95 and 0.99 hclk periods
+# after rst_n, the latter just after an hclk edge, so that the slave clears
+# its request as late as the interface datasheet allows; and a fabric reset
+# followed by a core reset. Phases and delays are in hclk periods, and the
+# bench holds hresetn longer where a short hclk period would change the order.
 runs() {
   design=$1
   prefix=$2
-  for run in "order=core_first" "order=core_first hclk_phase=3.7" "order=core_first hclk_phase=1.45" \
-             "order=core_first hresetn_late=3.8" "order=core_first hclk_phase=1.45 hresetn_late=3.8" \
-             "order=together" "order=together hclk_phase=3.7" "order=together hclk_phase=1.45" \
-             "order=fabric_first" "order=fabric_first hclk_phase=3.7" "order=fabric_first hclk_phase=1.45" \
-             "order=fabric_then_core"; do
-    plusargs=$(echo "$run" | sed 's/\([^ ]*\)/+\1/g')
-    log=$work/$(echo "$prefix$run" | tr ' =.' '___').log
-    # shellcheck disable=SC2086
-    vvp -n "$work/$design.vvp" $plusargs +id=${XCHECK_ID:-49510002} >"$log" 2>&1 || true
-    if grep -q "^RESET XCHECK PASS$" "$log" && ! grep -q "FAIL" "$log"; then
-      echo "reset_xcheck: $prefix$run: $(grep '^order' "$log")"
-    else
-      cat "$log"
-      echo "reset_xcheck: $prefix$run: FAIL"
-      status=1
-    fi
+  for pair in $clocks; do
+    clk_period=${pair%:*}
+    hclk_period=${pair#*:}
+    for run in "order=core_first" "order=core_first hclk_phase=0.925" "order=core_first hclk_phase=0.3625" \
+               "order=core_first hresetn_late=0.95" "order=core_first hclk_phase=0.3625 hresetn_late=0.95" \
+               "order=core_first hresetn_late=0.99" "order=core_first hclk_phase=0.925 hresetn_late=0.99" \
+               "order=together" "order=together hclk_phase=0.925" "order=together hclk_phase=0.3625" \
+               "order=fabric_first" "order=fabric_first hclk_phase=0.925" "order=fabric_first hclk_phase=0.3625" \
+               "order=fabric_then_core"; do
+      name="${prefix}clk $clk_period hclk $hclk_period $run"
+      plusargs=$(echo "$run" | sed 's/\([^ ]*\)/+\1/g')
+      log=$work/$(echo "$name" | tr ' =.' '___').log
+      runs=$((runs + 1))
+      # shellcheck disable=SC2086
+      vvp -n "$work/$design.vvp" $plusargs +clk_period="$clk_period" +hclk_period="$hclk_period" \
+        +id="$id" >"$log" 2>&1 || true
+      if grep -q "^RESET XCHECK PASS$" "$log" && ! grep -q "FAIL" "$log"; then
+        echo "reset_xcheck: $name: $(grep '^order' "$log")"
+      else
+        cat "$log"
+        echo "reset_xcheck: $name: FAIL"
+        status=1
+      fi
+    done
   done
 }
 
 runs reset_xcheck ""
 [ -z "$netlist" ] || runs reset_xcheck_netlist "netlist "
+[ "$runs" -gt 0 ] || fail "no run"
 
 [ "$status" -eq 0 ] || fail "an output was unknown, or a transfer failed, after reset"
 echo "RESET XCHECK PASS"

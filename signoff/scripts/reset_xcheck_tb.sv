@@ -6,10 +6,8 @@
 
 module reset_xcheck_tb;
 
-  localparam real CLK_PERIOD  = 1.0;
-  localparam real HCLK_PERIOD = 4.0;
-  localparam int  RST_CYCLES  = 8;
-  localparam int  HRST_CYCLES = 5;
+  localparam int RST_CYCLES  = 8;
+  localparam int HRST_CYCLES = 5;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -79,19 +77,34 @@ module reset_xcheck_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // Periods in ns. The hclk phase and the hresetn delay below are given in
+  // hclk periods, so that one run list serves every clock ratio.
+  real clk_period  = 1.0;
+  real hclk_period = 4.0;
+
   // hclk starts at an odd phase, since the clocks are asynchronous
-  real hclk_phase = 1.3;
+  real hclk_phase = 0.325;
 
   initial begin
+    void'($value$plusargs("clk_period=%f", clk_period));
+    if (clk_period <= 0.0) begin
+      $display("RESET XCHECK FAIL: clk period %f", clk_period);
+      $finish;
+    end
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = !clk;
+    forever #(clk_period / 2) clk = !clk;
   end
 
   initial begin
+    void'($value$plusargs("hclk_period=%f", hclk_period));
     void'($value$plusargs("hclk_phase=%f", hclk_phase));
+    if (hclk_period <= 0.0) begin
+      $display("RESET XCHECK FAIL: hclk period %f", hclk_period);
+      $finish;
+    end
     hclk = 1'b0;
-    #(hclk_phase);
-    forever #(HCLK_PERIOD / 2) hclk = !hclk;
+    #(hclk_phase * hclk_period);
+    forever #(hclk_period / 2) hclk = !hclk;
   end
 
   int clk_edges  = 0;
@@ -115,14 +128,16 @@ module reset_xcheck_tb;
     return (^value) === 1'bx;
   endfunction
 
-  // The flop of spare group 27 holds the UPDATE_EN copy, inverted, from ID
-  // 0x49510003 on. It must read 0 from reset until the first sample.
-`ifdef XCHECK_NETLIST
-  wire copy_n = dut.\g_spare[27].u_group/u_flop .QN;
+  // UPDATE_EN copy, 0 from reset until the first sample. A netlist is
+  // checked through STATUS bit 3 alone, since the register's name there
+  // depends on synthesis.
+`ifdef XCHECK_COPY
+  wire copy       = dut.u_input.update_copy;
+  bit  check_copy = 1'b1;
 `else
-  wire copy_n = dut.g_spare[27].u_group.u_flop.QN;
+  wire copy       = 1'b0;
+  bit  check_copy = 1'b0;
 `endif
-  bit  check_copy     = 1'b0;
   bit  stream_started = 1'b0;
 
   task automatic report(input string what);
@@ -144,8 +159,8 @@ module reset_xcheck_tb;
         report($sformatf("scan_out = %b", scan_out));
       end
 `endif
-      if (check_copy && !stream_started && copy_n !== 1'b1) begin
-        report($sformatf("UPDATE_EN copy %b before any sample", !copy_n));
+      if (check_copy && !stream_started && copy !== 1'b0) begin
+        report($sformatf("UPDATE_EN copy %b before any sample", copy));
       end
       if (eq_valid === 1'b1) begin
         pairs++;
@@ -189,7 +204,7 @@ module reset_xcheck_tb;
     #0.2;
     rst_n = 1'b0;
     core_check_edge = clk_edges + 4;
-    #(RST_CYCLES * CLK_PERIOD);
+    #(RST_CYCLES * clk_period);
     rst_n = 1'b1;
   endtask
 
@@ -198,14 +213,17 @@ module reset_xcheck_tb;
   // at an odd phase of clk. Each is held for its minimum length.
   //   core_first    rst_n released at its minimum, hresetn at its own
   //                 (the core leaves reset while the fabric is still in it)
-  //   together      both released at the same instant, at hresetn's minimum
+  //   together      both released at the same instant, at the later minimum
   //   fabric_first  hresetn released at its minimum, rst_n three hclk
   //                 periods and a bit later (the slave is out of reset and
   //                 the core still in it)
-  // +hresetn_late=D lets hresetn fall D ns after rst_n (interface 7.5
-  // allows up to one hclk period).
+  // +hresetn_late=D lets hresetn fall D hclk periods after rst_n (interface
+  // 7.5 allows up to one).
   task automatic both_resets(input string release_order);
-    real hresetn_late = 0.0;
+    real     hresetn_late = 0.0;
+    bit      core_minimum = 1'b0;
+    realtime core_release;
+    realtime fabric_release;
     void'($value$plusargs("hresetn_late=%f", hresetn_late));
     @(posedge hclk);
     #0.1;
@@ -213,23 +231,46 @@ module reset_xcheck_tb;
     core_check_edge = clk_edges + 4;
     fork
       begin
-        #(RST_CYCLES * CLK_PERIOD);
+        #(RST_CYCLES * clk_period);
+        core_minimum = 1'b1;
         if (release_order != "core_first") begin
           wait (hresetn === 1'b1);
         end
         if (release_order == "fabric_first") begin
-          #(3 * HCLK_PERIOD + 0.3);
+          #(3 * hclk_period + 0.3);
         end
+        core_release = $realtime;
         rst_n = 1'b1;
       end
       begin
-        #(hresetn_late);
+        #(hresetn_late * hclk_period);
         hresetn = 1'b0;
         fabric_check_edge = hclk_edges + 4;
-        #(HRST_CYCLES * HCLK_PERIOD);
+        #(HRST_CYCLES * hclk_period);
+
+        // Below about T(hclk) = 1.6 T(clk) hresetn's minimum ends first. It
+        // is then held longer, to the end of rst_n's for together and three
+        // hclk periods past it for core_first, which at T(hclk) = 4 T(clk)
+        // changes nothing.
+        if (release_order == "together") begin
+          wait (core_minimum);
+        end else if (release_order == "core_first") begin
+          wait (rst_n === 1'b1);
+          if ($realtime < core_release + 3 * hclk_period) begin
+            #(core_release + 3 * hclk_period - $realtime);
+          end
+        end
+        fabric_release = $realtime;
         hresetn = 1'b1;
       end
     join
+
+    if ((release_order == "core_first" && core_release >= fabric_release) ||
+        (release_order == "together" && core_release != fabric_release) ||
+        (release_order == "fabric_first" && core_release <= fabric_release)) begin
+      report($sformatf("%0s not kept: rst_n released at %t, hresetn at %t", release_order,
+                       core_release, fabric_release));
+    end
   endtask
 
   task automatic fabric_reset;
@@ -237,7 +278,7 @@ module reset_xcheck_tb;
     #0.2;
     hresetn = 1'b0;
     fabric_check_edge = hclk_edges + 4;
-    #(HRST_CYCLES * HCLK_PERIOD);
+    #(HRST_CYCLES * hclk_period);
     hresetn = 1'b1;
   endtask
 
@@ -245,7 +286,9 @@ module reset_xcheck_tb;
   // Traffic after reset
   // ---------------------------------------------------------------------------
 
+  // Data and response as the master samples them at the last edge
   logic [31:0] read_data;
+  logic        read_response;
 
   task automatic ahb(input logic write, input logic [16:0] address, input logic [31:0] data,
                      input logic check_data, input logic may_fail = 1'b0,
@@ -277,7 +320,8 @@ module reset_xcheck_tb;
         break;
       end
     end while (hreadyout !== 1'b1);
-    read_data = hrdata;
+    read_data     = hrdata;
+    read_response = hresp;
     if (unknown(hresp) || (hresp !== 1'b0 && !may_fail)) begin
       $display("%s response at 0x%h", hresp === 1'b1 ? "ERROR" : "unknown", address);
       errors++;
@@ -335,11 +379,10 @@ module reset_xcheck_tb;
       order = "together";
     end
 
-    // The ID of the release under test, 0x49510001 unless +id= gives another
+    // The ID of the release under test, 0x49510003 unless +id= gives another
     if (!$value$plusargs("id=%h", expected_id)) begin
-      expected_id = 32'h4951_0001;
+      expected_id = 32'h4951_0003;
     end
-    check_copy = expected_id >= 32'h4951_0003;
 
     // The power-up orders take both resets at the first hclk edge, so that
     // the state is still the start state (unknown, or random in a two-state
@@ -361,9 +404,9 @@ module reset_xcheck_tb;
     // and served, or ERROR while the core is still in reset (interface
     // 7.4 and 7.6), never unknown.
     ahb(1'b0, 17'h00000, 32'd0, 1'b1, 1'b1, 1'b1);
-    first_response = hresp === 1'b0 ? "OKAY" : "ERROR";
-    if (hresp === 1'b0 && hrdata !== expected_id) begin
-      $display("ID read %h right after reset", hrdata);
+    first_response = read_response === 1'b0 ? "OKAY" : "ERROR";
+    if (read_response === 1'b0 && read_data !== expected_id) begin
+      $display("ID read %h right after reset", read_data);
       errors++;
     end
 
@@ -407,9 +450,10 @@ module reset_xcheck_tb;
     end else if (errors > 0) begin
       $display("RESET XCHECK FAIL: %0d unknown or failed outputs (order %0s)", errors, order);
     end else begin
-      $display("order %0s: %0d clk and %0d hclk edges checked, %0d pair(s) out, first read %0s%0s",
-               order, clk_edges - core_check_edge + 1, hclk_edges - fabric_check_edge + 1, pairs,
-               first_response, check_copy ? ", UPDATE_EN copy 0" : "");
+      $display("order %0s, clk %0.2f ns, hclk %0.2f ns: %0d clk and %0d hclk edges checked, %0d pair(s) out, first read %0s%0s",
+               order, clk_period, hclk_period, clk_edges - core_check_edge + 1,
+               hclk_edges - fabric_check_edge + 1, pairs, first_response,
+               check_copy ? ", UPDATE_EN copy 0" : "");
       $display("RESET XCHECK PASS");
     end
     $finish;
