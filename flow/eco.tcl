@@ -29,6 +29,14 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+# The port budgets count from the register at the mean arrival of each
+# clock. The tree stage chose those registers on placement parasitics, and
+# sign-off chooses them on the routed wires, which in run R28 put a scan
+# input's hold 16 ps apart and left it 6.2 ps short in shift. The ECO starts
+# from the constraints of the floorplan and chooses them as sign-off does.
+set ::clock_tree_built 1
+source $::env(IQEQ_SDC)
+
 # Each net that the repair edits is estimated again from its placement, and
 # every other net keeps its extracted parasitics. With no source of estimates
 # the repair warned EST-0027 and an edited net kept part of its extracted
@@ -179,6 +187,44 @@ foreach inst [$block getInsts] {
     lappend lockups $inst
 }
 puts "eco: [llength $lockups] lockup latches, $lockups_restored set back to DLLx1"
+
+# -----------------------------------------------------------------------------
+# SRAM clock leads
+# -----------------------------------------------------------------------------
+
+# The tree stage sets each SRAM's lead on placement parasitics, and the routed
+# wires move it by a few ps (run R28: three of seven just outside the window
+# at FF). A buffer outside the window takes the next size towards it, which
+# is kept if the lead comes nearer the middle of the window.
+set early_corner $::env(IQEQ_SRAM_EARLY_CORNER)
+set early_min    $::env(IQEQ_SRAM_EARLY_MIN)
+set early_max    $::env(IQEQ_SRAM_EARLY_MAX)
+set early_target [expr {($early_min + $early_max) / 2.0}]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+dict for {macro pins} [iqeq_sram_slice_pins] {
+    set buffer [$block findInst clkbuf_sram_[string map {/ _} $macro]]
+    if {$buffer eq "NULL"} {
+        error "no clock buffer of $macro"
+    }
+    set early [lindex [dict get [iqeq_sram_offsets $early_corner] $macro] 2]
+    if {$early >= $early_min && $early <= $early_max} {
+        continue
+    }
+    set size [regsub {_ASAP7_75t_L$} [[$buffer getMaster] getName] {}]
+    set index [expr {[lsearch $buffer_sizes $size] + ($early < $early_min ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $buffer_sizes]} {
+        continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $index]_ASAP7_75t_L]
+    set trial [lindex [dict get [iqeq_sram_offsets $early_corner] $macro] 2]
+    if {abs($trial - $early_target) < abs($early - $early_target)} {
+        puts [format "eco: %s clock buffer %s to %s, %.1f to %.1f ps early at %s" $macro $size \
+            [lindex $buffer_sizes $index] $early $trial $early_corner]
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        puts [format "eco: %s clock buffer kept at %s, %.1f ps early at %s" $macro $size $early $early_corner]
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -70,7 +70,7 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	$(addprefix $(IQEQ_REPO)/flow/,final.tcl final_report.tcl spare_lookup.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc \
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	$(FLOW_RESULTS)/bitslice_sites.tsv $(FLOW_RESULTS)/scan_chains.txt \
 	$(addprefix $(IQEQ_REPO)/flow/,eco.tcl route_check.tcl final.tcl final_report.tcl spare_lookup.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
@@ -124,11 +124,12 @@ FINAL_RUN = $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gd
 
 # The ECO starts from a copy of the final database in a flow variant of its
 # own, and the variant's final report and GDS follow it. Its results are the
-# signed-off database.
+# signed-off database. It reads the constraints of the floorplan, without the
+# tree's reference registers, and sets them again on the routed wires.
 ECO_RUN = \
 	mkdir -p $(ECO_RESULTS) && \
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
+	cp $(FLOW_RESULTS)/2_floorplan.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
 	cp $(FLOW_RESULTS)/bitslice_sites.tsv $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
