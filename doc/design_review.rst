@@ -330,3 +330,130 @@ and judged release 2.1 on run R25's build (the record of run R26).
        on a net of the change, and with revision bit 0 left at 0, and on
        the right database when told to expect 0x02 (the record of run
        R26).
+
+3. Review of the Release 3.0 Plan
+=================================
+
+Release 3.0 writes release 2.1's function into the RTL and implements the
+block afresh (iqeq Widely-Linear IQ-Image Equalizer Datasheet, section 14).
+Its plan was reviewed by reading before any work, and five rows (DR-31 to
+DR-35) came of it. Rows DR-21 and DR-30 come from reviews of two earlier
+plans that were not taken up, a faster speed grade and a power recovery, and
+apply to release 3.0 as well. The table gives the rows in the form of
+section 1. Run R28 is release 3.0's implementation (the record of run R28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - The minimum core reset (7 edges) and the power-up hold-off (12 clk
+       cycles) were derived at T(hclk) = 4 T(clk) alone. The reset needs
+       3 + r edges (r = T(hclk) / T(clk)), so 7 fall short above r = 4, and
+       the hold-off covers hresetn falling up to 17 - 3r clk periods after
+       rst_n, one hclk period only up to r = 4.25. The four-state simulation
+       ran at r = 4 alone and caught only a hold-off of 3 cycles or less.
+     - medium
+     - The reset lengths and the hold-off are stated with their ranges:
+       rst_n 7 edges for r from 1 to 4, hresetn 4 edges for r of 1 or more,
+       the hold-off up to r = 4.25, and above r = 4 rst_n at 3 + r and
+       4r - 10 edges, rounded up (iqeq Interface Datasheet, section 7.2;
+       iqeq Integration Notes, section 7.1). The four-state simulation runs
+       at r = 4 and r = 1, with two core-first runs in which hresetn falls
+       0.95 and 0.99 hclk periods after rst_n.
+     - ``signoff/scripts/reset_xcheck.sh`` (14 runs at each of r = 4 and
+       r = 1, failing if any run fails): 28 of 28 on release 3.0's RTL, 56
+       of 56 on release 2.0's RTL and run R25's final netlist with ID
+       0x49510002. It failed on an RTL copy with a hold-off of 7 cycles
+       (core_req unknown in the 0.99 run at r = 4) and passed with 8, and
+       failed on a copy whose UPDATE_EN copy had no reset.
+   * - DR-30
+     - The lock holds the testbench and cases of the release in work. Run
+       from the project's folder, a build of release 2.0 or 2.1 fails the
+       lock check, since release 2.0's testbench reads ID 0x49510002.
+     - medium
+     - Releases before the one in work are built and judged in a clone
+       outside the project's parent folder, where the lock check does not
+       apply. Their lock results are those of the runs that built them:
+       R15 (1.0), R19 (1.1), R25 (2.0) and R27 (2.1). The README gives the
+       commands.
+     - The README's recipe for releases 2.0 and 2.1, tried in a clone of
+       commit 3876c2d outside the project's parent folder (run R27b, the
+       record of run R28, section 6).
+   * - DR-31
+     - The locked cases let a CTRL write land 10 to 29 clk cycles after it
+       is issued, so a copy loaded a few cycles late, or a STATUS bit 3 that
+       reads a delayed copy, passes every case. Equivalence and the rtl
+       check compare release 3.0's netlist only with its own RTL.
+     - high
+     - ``scripts/rtl_lockstep.sh`` simulates release 3.0's RTL beside
+       release 2.1's (release 2.0's RTL with ECO 2's RTL patch, kept as
+       generated files in ``tests/release_2_1`` with the sums of the files
+       both share) and compares every output port at every clk and hclk
+       edge. CTRL writes and STATUS reads are placed at 81 offsets around
+       bin -2048 of both parities, with streams, LAMBDA writes, core and
+       fabric resets and stream stops with the copy at 1.
+     - ``make lockstep``, in CI: equal at 99,512 and 87,288 clk edges of
+       its two parts. It failed on a copy loaded one cycle late and on
+       STATUS bit 3 read one cycle late (hrdata 0x6 against 0xE at offset
+       +14), on a changed checksum and on a changed reference file.
+   * - DR-32
+     - The lock check reads the lock from beside the checkout's folder, so
+       the README's recipe for older releases, a worktree beside the
+       project, fails lock in ``make signoff`` and ``--release`` for every
+       older release.
+     - medium
+     - The recipe clones into a folder outside the project's parent folder,
+       and the README names the runs that checked each release's lock.
+     - As DR-30.
+   * - DR-33
+     - The AHB wait states (7 or 8), the transfer windows around a core
+       reset and the edge counts of the reset derivation add edges of both
+       clocks, and were given without the clock ratio for which they hold.
+       A four-state run sees only unknowns, so it cannot show a transfer
+       applied twice or a wrong wait-state count.
+     - low
+     - Each figure is derived from the handshake RTL in terms of r and
+       stated for the periods for which it holds: wait states and transfer
+       windows at T(hclk) = 4 T(clk) only, the minimum resets and the
+       hold-off over the range they cover (iqeq Interface Datasheet,
+       sections 5.1, 7.2, 7.5 and 7.6; iqeq Integration Notes, sections 7.1
+       and 7.2, which say what each four-state run can and cannot show).
+     - The testbench's wait-state check at r = 4 (8 in every run);
+       ``signoff/scripts/reset_xcheck.sh`` at r = 4 and r = 1 (first
+       transfer OKAY at r = 4, ERROR at r = 1 when the core leaves reset
+       last, as derived).
+   * - DR-34
+     - The ASAP7 scan flop has only QN, so a write-slice register's QN net
+       drives the SRAM pin and the next scan input. A chain order chosen for
+       hold would add wire to that net, which counts against 40 um.
+     - medium
+     - The slice columns keep their top-to-bottom chain order, and hold in
+       them is repaired with buffers. The census of hold buffers by class
+       is a figure, not a target.
+     - ``flow/bitslice_report.tcl`` in ``signoff/scripts/layout_targets.sh``,
+       run R28: 2,430 registers at their sites (worst 0.000 um), 0 of 52
+       columns out of order, macro data nets at most 8.2 um against 40 um.
+       ``make hold-census`` on runs R25 and R28: 3,038 and 3,062 hold
+       buffers, 1,160 and 1,099 of them on scan shift paths (the record of
+       run R28, section 5).
+   * - DR-35
+     - Hold into the SRAMs is checked at FF, where the lead of the SRAM
+       clock is about 60% of the SS lead. With 40 to 50 ps at SS an SRAM has
+       24 to 30 ps at FF (run R25, u_corr0: 24.3 ps at FF, bare input hold
+       -10.5 ps), so its input hold buffers stay.
+     - medium
+     - The lead is set at FF, 45 to 55 ps, by the clock-tree script's own
+       buffer and tap for each SRAM; SRAM input setup at SS is checked at
+       the resulting lead.
+     - ``make clock-targets`` at SS and FF, run R28: leads of 41.9 to
+       56.7 ps at FF (4 of 7 in the window) and 59.4 to 103.0 ps at SS, bare
+       input hold 14.9 to 39.4 ps at FF with no SRAM input hold buffer
+       (run R25: -11.2 to 16.5 ps, 289 buffers on three SRAMs), input setup
+       77.0 to 128.6 ps at SS. Run R28a trims the buffers of two SRAMs into
+       the window in the ECO (the record of run R28, section 5).

@@ -13,22 +13,26 @@ iqeq is delivered as one flat hard macro on ASAP7. The chip holds two
 instances, one for each OFDM receive path, and both are placed from the same
 views. The block has no analog content and one supply pair, VDD and VSS.
 
-The block in service is release 2.0, signed off by run R25. It has release
-1.1's function and ID in a new implementation from synthesis to GDS, with
-spare cells and a revision field settable in metal, so that a change can be
-made in metal alone (sections 13 and 14). Release 2.1 is such a change, made
-by ECO 2 on release 2.0's database with release 2.0's abstract (section 15).
+This document describes release 3.0, which has release 2.1's function and
+ID 0x49510003 in a new implementation from synthesis to GDS (section 15).
+UPDATE_EN takes effect per pair of symbols through a copy held in an
+ordinary register, and STATUS bit 3 reads that copy. Like release 2.0, it
+carries spare cells and a revision field settable in metal, so that a change
+can be made in metal alone (section 14). Its implementation, run R28, is in
+progress, and its views and figures are not given yet.
+
 Each layout and sign-off figure in this document names the run that made it,
-many of them release 1.0's run R15 and release 1.1's run R19, and release 2.0
-keeps the rules behind those figures.
+many of them release 1.0's run R15, release 1.1's run R19 and release 2.0's
+run R25, and release 3.0 keeps the rules behind those figures. Release 2.0,
+signed off by run R25, is the block in service.
 
 2. Hand-off Views
 =================
 
-``make views`` builds every view of release 2.0 from a clean checkout into
-``build/views``. Release 2.1's views are written beside them into
-``build/views_eco2`` (section 15.1), and those of releases 1.0 and 1.1 are
-built from commit a7462f5 (section 16). The table lists the files.
+``make views`` builds every view of release 3.0 from a clean checkout into
+``build/views``. Releases 2.0 and 2.1 are built from commit 3876c2d
+(section 15.3), and releases 1.0 and 1.1 from commit a7462f5 (section 16).
+The table lists the files.
 
 ==================== ======================================================
 File                 Content
@@ -113,8 +117,9 @@ Release 2.0's outline is computed by the same rule from its own netlist, with
 the spare cells in it (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
 section 10.2). Its development build, run R20, gave a die of 270.000 x
 224.640 um with the core at (2.160, 2.160) to (267.840, 222.480), 0.864 um
-wider than release 1.1's and of the same height. Release 2.0's outline,
-keep-out and open corner will be read from the abstract of its sign-off run.
+wider than release 1.1's and of the same height. Release 3.0's outline is
+computed by the same rule from its own netlist, and its figures, keep-out and
+open corner will be read from the abstract of run R28.
 
 3.2 Abstract
 ------------
@@ -246,9 +251,9 @@ wide, from y = 2.151 to 222.489 um, repeated every 21.6 um. At R0 the VSS
 straps start at x = 3.760 um and the VDD straps at x = 6.360 um, each VDD
 strap 2.6 um east of its VSS strap. At MY the order is reversed, with VDD
 from x = 1.976 um and VSS from x = 4.576 um. The figures are those of run
-R15's abstract (release 1.0, kept by release 1.1). Release 2.0's grid follows
-the same table below from its own core edge, and its MY positions move with
-its width.
+R15's abstract (release 1.0, kept by release 1.1). The grids of releases 2.0
+and 3.0 follow the same table below from their own core edges, and their MY
+positions move with their widths.
 
 Outside the open corner the abstract obstructs every metal up to M9, and the
 chip's grid reaches the block on M9 alone. Each chip M9 strap over an instance
@@ -310,8 +315,8 @@ VSS   2.0% (12.6 mV)   0.70% (4.42 mV)  1.30% (8.18 mV)
 
 The chip's share covers every drop between its supply and the block's M9 pin
 shapes, including that along its straps over the instance. Release 1.1's power
-and drop are given in section 16. Release 2.0's will come from its sign-off
-run, and until then the chip's share rests on release 1.0's.
+and drop are given in section 16. Release 3.0's will come from run R28, and
+until then the chip's share rests on release 1.0's.
 
 6. Clocks
 =========
@@ -343,7 +348,10 @@ are balanced against the arrival at the instance's clock pin plus the
 insertion delay of the models. The models give that delay over the registers
 and SRAM clock pins as an early minimum and a late maximum, with the sign-off
 derates applied. The range between them therefore holds the
-tree's skew and the derates together. The table gives the models written from
+tree's skew and the derates together. The clk range includes the SRAM clock
+pins, which the flow places ahead of their slice registers, 45 to 55 ps at FF
+in release 3.0 (about 75 to 92 ps at SS). Release 2.0's flow set 40 to 50 ps
+at SS. The table gives the models written from
 run R15 (release 1.0) and the mean arrival from run R15's sign-off (ps, rising
 edge). Release 2.0 has a clock tree of its own, and its models give its own
 figures.
@@ -364,8 +372,10 @@ hclk   FF     196.99    233.33    36.34   216.60
 In mode func clk and hclk are asynchronous. Every path between them inside the
 block passes the four-phase handshake or a two-stage synchronizer, and the
 sign-off bounds those paths to one core period and checks no hold on them. No
-port is timed against both clocks, so the chip needs no phase or frequency
-relation between the two pins in this mode.
+port is timed against both clocks, so the chip needs no phase relation
+between the two pins in this mode. The ratio of their periods sets the reset
+and handshake figures, each of which section 7 gives with the ratios for
+which it holds.
 
 In mode shift one tester clock at 100 MHz drives both clock pins in phase, and
 the sign-off times clk and hclk as one synchronous pair, with hold checked
@@ -387,21 +397,125 @@ its shift paths to the block against the budgets of section 9.
 rst_n resets the core and hresetn the AHB-Lite slave. Each is asynchronous at
 its pin and reaches only the first stage of a two-stage synchronizer on its
 clock, and the chip times neither against a clock. Both clocks must run during
-either reset. The table gives the minimum low times at the nominal clock
-frequencies (iqeq Interface Datasheet, section 7.2).
+either reset. The table gives the minimum low times (iqeq Interface
+Datasheet, section 7.2) and the clock ratios r = T(hclk) / T(clk) for which
+they hold.
 
-======== ===== ====================== =================
-Input    Clock Minimum low time       Edges sampled low
-======== ===== ====================== =================
-rst_n    clk   8 clk periods (8 ns)   7
-hresetn  hclk  5 hclk periods (20 ns) 4
-======== ===== ====================== =================
+======== ===== ====================== ================= ==============
+Input    Clock Minimum low time       Edges sampled low Holds for
+======== ===== ====================== ================= ==============
+rst_n    clk   8 clk periods (8 ns)   7                 r from 1 to 4
+hresetn  hclk  5 hclk periods (20 ns) 4                 r of 1 or more
+======== ===== ====================== ================= ==============
 
 At power-up both resets fall together, hresetn no more than one hclk period
 after rst_n (it may fall earlier), and each is held for at least its minimum
 length with both clocks running. They may then be released in either order
 (iqeq Interface Datasheet, section 7.5). The core holds off the fabric's
 request for 12 clk cycles after every core reset, which covers either order.
+
+7.1 Clock ratio
+---------------
+
+The chip runs clk at 1.0 GHz and hclk at 250 MHz, so r = 4, and every figure
+below holds there. The figures that concern transfers are stated for r = 4
+alone, where the testbench checks them, and the table gives what their
+derivation yields at other ratios. The reset figures, the minimum lengths of
+section 7 among them, are stated over the range that their derivation
+covers. The lowest ratio stated is r = 1, with hclk at the clk frequency.
+The table gives the figures beside the minimum lengths.
+
+================== ===================== ============== ========================
+Figure             At r = 4              Stated for     Derivation
+================== ===================== ============== ========================
+register transfer  7 or 8 wait states (8 r = 4          6 + k wait states, where
+                   in every bench run)                  hclk edge k after the
+                                                        request is the first to
+                                                        sample an acknowledge
+                                                        raised 4 to 5 clk
+                                                        periods after it, so 8
+                                                        for r above 2.5 up to 4,
+                                                        7 or 8 above 4 and 9 at
+                                                        r = 2
+transfer that      ERROR at hclk edge    r = 4          hclk edges counted from
+meets a core reset E+4, an end by the                   clk edges, the same at
+                   sixth hclk edge after                every r
+                   clk edge a+2, OKAY
+                   only with no reset
+                   from E to F-3
+first address      ERROR or OKAY, every  r = 4          clk edge b+2 comes 2 to
+phase after rst_n  later one OKAY                       3 clk periods after the
+rises                                                   rise, so r above 3
+power-up hold-off  12 clk edges, for     r up to 4.25   covers hresetn falling
+                   hresetn up to one                    up to 17 - 3r clk
+                   hclk period after                    periods after rst_n,
+                   rst_n                                which is one hclk period
+                                                        (r) at r = 4.25
+new request after  reaches the core at   r of 3 or more edge b+5+3r, and for r
+a core reset alone edge b+17, after the                 below 3 the hold-off can
+                   hold-off                             delay it a few clk
+                                                        cycles
+================== ===================== ============== ========================
+
+The reset lengths and the hold-off therefore hold together for r from 1 to 4.
+Above r = 4 rst_n must be sampled low at 3 + r edges, and above r = 4.25 at
+4r - 10 edges, both rounded up.
+
+The counts come from the handshake RTL, and the iqeq Interface Datasheet
+gives them in full (sections 5.1 and 7.2). The slave raises its request at
+the third hclk edge after an address phase. Each side uses the other's level
+two edges after its synchronizer first samples it, or one edge later when
+the level changes in the resolution window. A core reset that starts as the
+core answers a transfer must outlast the request, which the fabric drops
+less than one hclk period after clk edge a+2 and the core sees by edge
+a+5+r, hence 3 + r edges, rounded up. At power-up the fabric clears its
+request within 3 hclk periods of the fall of hresetn, D clk periods after
+that of rst_n, so the core sees it by edge a+3r+4+D. The hold-off lets the
+core take a request only from edge b+14, at least a+21, which leaves D up to
+17 - 3r. The fabric reset length is set by the master, 4 edges at every
+ratio, and the handshake needs fewer for r above 0.5.
+
+7.2 Reset simulation
+--------------------
+
+The four-state reset simulation (``signoff/scripts/reset_xcheck.sh``) starts
+the RTL, and the final netlist when one is given, from an all-unknown state.
+It applies both resets at their minimum lengths and releases them core first,
+together and fabric first, each at three hclk phases. The core-first order
+also runs with hresetn falling 0.95 and 0.99 hclk periods after rst_n, the
+second just after an hclk edge, so that the slave clears its request as late
+as the power-up rule allows. A last run applies a fabric reset and then a
+core reset. The 14 runs are made at r = 4 and at r = 1, the two ends of the
+range of section 7.1, and the script fails if any run fails. At r = 1 the
+minimum of hresetn ends before that of rst_n, so the together and core-first
+runs hold hresetn longer to keep their order. The script expects ID
+0x49510003 unless XCHECK_ID gives another.
+
+The table gives what the runs can and cannot show.
+
+================== ============================= ==============================
+Runs               Can show                      Cannot show
+================== ============================= ==============================
+every run          an unknown eq_valid, pair     a transfer applied twice, a
+                   output, hreadyout, hresp or   wrong wait-state count or a
+                   core_req after reset, an      wrong value that is known (the
+                   unknown or wrong ID read,     testbench covers these at
+                   STATUS bit 3 other than 0     r = 4), and a sample that
+                   after reset and, on the RTL,  meets a synchronizer's
+                   the UPDATE_EN copy other than resolution window, since every
+                   0 before the first sample     sample resolves at once
+core first,        a hold-off too short for the  a hold-off of 8 to 10 cycles,
+hresetn 0.99 hclk  latest fall of hresetn (a     short of the 11 that the count
+periods late,      copy of the RTL with 7 cycles of the iqeq Interface
+r = 4              failed with core_req unknown, Datasheet, section 7.2, needs
+                   and one with 8 passed)        with its resolution windows
+every run at r = 1 unknowns where the slave      a short hold-off, since at
+                   leaves reset soonest after    this ratio the fabric clears
+                   the core, and the ERROR       its request long before the
+                   answer to the first transfer  core leaves reset
+                   when the core leaves reset
+                   last
+================== ============================= ==============================
 
 8. Scan
 =======
@@ -430,8 +544,9 @@ Release 2.0's chains are stitched anew from its own placement by the same
 rules, and in run R25 they hold 985 to 996 flops. Its netlist also
 holds 50 spare flops (SDFHx1, instances g_spare[N].u_group/u_flop) that stand
 on no chain, with CLK, D, SE and SI tied low. The chip's test tools must take
-them as unscanned cells with constant inputs. In release 2.1 the flop of
-group 27 stands on chain 5 and 49 stay apart (section 15.2).
+them as unscanned cells with constant inputs. Release 3.0's chains are
+stitched anew in run R28 by the same rules, with the UPDATE_EN copy an
+ordinary scan flop and all 50 spare flops on no chain.
 
 scan_en is held at 0 in functional mode, and it is also the test enable of
 every clock gate. In test it changes only while both clock pins run at the
@@ -509,10 +624,9 @@ wires.
 
 ``make chip`` (flow/chip.mk) places two instances from the views folder alone
 (``CHIP_VIEWS``) and the platform's technology files, and writes its results
-to ``CHIP_DIR``. By default these are release 2.1's ``build/views_eco2`` and
-``build/chip_eco2``, and with ``RELEASE=2.0`` release 2.0's ``build/views``
-and ``build/chip``. It runs after ``make views`` and outside CI. The table
-lists its steps, and the target fails when any of them fails or can't run.
+to ``CHIP_DIR``, by default ``build/views`` and ``build/chip``. It runs
+after ``make views`` and outside CI. The table lists its steps, and the
+target fails when any of them fails or can't run.
 
 ================ ==============================================================
 Step             Pass condition
@@ -626,10 +740,10 @@ still hold.
 14. Changes in Metal Alone
 ==========================
 
-The change after release 2.0 is to be made in metal alone on release 2.0's
-signed-off database (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
-section 12.1), so that the block's base layers stay as they are. The table
-gives the layers.
+A change after release 3.0 can be made in metal alone on its signed-off
+database (iqeq Widely-Linear IQ-Image Equalizer Datasheet, section 12.1), so
+that the block's base layers stay as they are, as release 2.1 was made on
+release 2.0's. The table gives the layers.
 
 ===================================== =======================================
 Layers                                In a metal-only change
@@ -666,87 +780,56 @@ The steps are these:
    from the changed database.
 
 A change can neither resize a cell nor add a buffer outside the spares, so a
-path that misses timing is repaired with the spares and wiring alone. On
-release 2.0 the spare check of the sign-off
-(``signoff/scripts/spare_check.sh``) takes every spare as unused. On a
-changed database it takes the spares in use and their connections from the
-change's patch table, and the revision from the release's configuration
-(iqeq Widely-Linear IQ-Image Equalizer Datasheet, section 13.5).
+path that misses timing is repaired with the spares and wiring alone. The
+spare check of the sign-off (``signoff/scripts/spare_check.sh``) takes every
+spare as unused and expects revision 0x03. A change in metal needs a check
+that takes the spares in use and their connections from its patch table, as
+release 2.1's did (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
+section 13.5).
 
-15. Release 2.1
+15. Release 3.0
 ===============
 
-Release 2.1 is release 2.0 with ECO 2, made in metal alone on release 2.0's
-signed-off database (iqeq Widely-Linear IQ-Image Equalizer Datasheet, section
-14). It takes CTRL.UPDATE_EN per pair of symbols through a copy, adds STATUS
-bit 3 (UPDATE_ACTIVE) and reads ID 0x49510003 (iqeq Interface Datasheet,
-sections 3.5, 4 and 9). Every other function is release 2.0's at every port
-and in every cycle. Release 2.1 was made and judged by run R26 on run
-R25's build and is not yet signed off; its layout, timing and power
-figures are those of that run (the record of run R26).
+Release 3.0 has release 2.1's function and ID 0x49510003 (iqeq Interface
+Datasheet, sections 3.5, 4 and 9) in a new implementation from synthesis to
+GDS. The UPDATE_EN copy is an ordinary register of the RTL, and the 50 spare
+groups are all unused (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
+section 14). Its implementation, run R28, is in progress, and its views and
+figures will come from that run.
 
-15.1 Views
-----------
-
-``make views`` writes release 2.1's views into ``build/views_eco2`` beside
-release 2.0's, as section 2 describes. The table lists the files.
-
-============================== ===============================================
-File                           Content
-============================== ===============================================
-iqeq.gds                       layout of release 2.1, equal to release 2.0's
-                               in every layer up to and including M1
-iqeq.lef                       abstract, equal to release 2.0's byte for byte,
-                               and the views step fails otherwise
-iqeq_ss.lib, iqeq_ss_min.lib   timing model at SS, mode func, and its early
-                               arcs, from release 2.1's database
-iqeq_ff.lib, iqeq_ff_min.lib   timing model at FF, mode func, and its early
-                               arcs, from release 2.1's database
-iqeq.v                         final netlist with the change's spare cells
-                               connected, physical-only cells removed
-iqeq.spef                      parasitics extracted from release 2.1's layout
-iqeq_func.sdc, iqeq_shift.sdc  functional and scan shift constraints as
-                               signed off
-iqeq_spares.tsv                spare map, with the spare cells that release
-                               2.1 uses marked as used
-============================== ===============================================
-
-15.2 Changes for the chip
+15.1 Changes for the chip
 -------------------------
 
-The abstract, pins, outline, keep-out and supply pins are release 2.0's, so
-the chip keeps its floorplan, supply straps and instance origins. The table
-gives what changes.
+The table gives what changes for the chip against releases 2.0 and 2.1.
 
-=================== =========================================================
-Item                Release 2.1 against release 2.0
-=================== =========================================================
-layers              V1 and every layer above it, inside both instances, from
-                    release 2.1's GDS. Wells, diffusion, poly, contacts and
-                    M1 are kept.
-registers           STATUS bit 3 UPDATE_ACTIVE, ID 0x49510003
-scan chains         the copy's flop g_spare[27].u_group/u_flop joins chain 5
-                    between u_input/expected[10] and u_input/expected[9],
-                    which then holds 994 flops instead of 993 and delivers in
-                    phase where release 2.0's chain 5 delivered inverted.
-                    A full load still takes 996 shift cycles, and 49 spare
-                    flops stay on no chain.
-clock tree          one more sink on clknet_leaf_58_clk_regs, no tree cell
-                    added
-timing and power    from release 2.1's sign-off run (R26)
-=================== =========================================================
+================== ============================= =============================
+Item               Against release 2.0           Against release 2.1
+================== ============================= =============================
+function           UPDATE_EN per symbol pair,    none
+                   STATUS bit 3 UPDATE_ACTIVE,
+                   ID 0x49510003
+views              every file written again from every file written again from
+                   release 3.0's own layout      release 3.0's own layout
+outline, pins and  the same rules, positions     the same rules, positions
+supply grid        from release 3.0's abstract   from release 3.0's abstract,
+                                                 where release 2.1 kept
+                                                 release 2.0's
+scan chains        stitched anew, the copy an    stitched anew, where release
+                   ordinary scan flop, 50 spare  2.1 added the copy's spare
+                   flops on no chain             flop to chain 5
+timing and power   from run R28                  from run R28
+================== ============================= =============================
 
-The chip's masks therefore change in V1 and above over the two instances, and
-nowhere else. The chip's timing is run again with release 2.1's models, and
-its test program takes chain 5 as given above.
+The chip's floorplan, supply straps and instance origins are therefore laid
+again from release 3.0's abstract, by the rules of sections 3 and 5, and its
+test program takes release 3.0's chains.
 
-15.3 Firmware
+15.2 Firmware
 -------------
 
-In release 2.1 a write to CTRL reaches the update engines only at the next
-bin -2048 that starts a symbol of parity 1 (iqeq Interface Datasheet,
-section 3.5). Firmware writes a coefficient or correlation word by AHB in
-these steps:
+A write to CTRL reaches the update engines only at the next bin -2048 that
+starts a symbol of parity 1 (iqeq Interface Datasheet, section 3.5).
+Firmware writes a coefficient or correlation word by AHB in these steps:
 
 1. Write 0 to CTRL.
 2. Read STATUS until bit 3 reads 0. While the stream runs, this takes at most
@@ -764,8 +847,17 @@ core reset clears the copy and returns CTRL, LAMBDA and the counters to
 their reset values, so LAMBDA and CTRL are written again after it.
 
 The same steps serve release 2.0, where bit 3 always reads 0 and steps 1 and
-3 are that release's own procedure. ID tells the releases apart (0x49510002
-and 0x49510003).
+3 are that release's own procedure. ID tells release 2.0 (0x49510002) from
+releases 2.1 and 3.0 (0x49510003), which no register tells apart.
+
+15.3 Release 2.1
+----------------
+
+Release 2.1 made the change of release 3.0 by ECO 2, in V1 and above on
+release 2.0's signed-off database, with release 2.0's abstract. Commit
+3876c2d builds releases 2.0 and 2.1, release 2.1's views into
+``build/views_eco2``. Release 2.1 is not signed off, with one tool item of
+its sign-off open, and its figures are those of the record of run R27.
 
 16. Release 1.1
 ===============

@@ -29,8 +29,12 @@ The block has one parameter. NUM_ENGINES (1 or 2, default 1) sets the number
 of update engines, and only changes which pairs are dispatched
 (section 3.4).
 
-The document describes revision 2.0. Where revision 2.1 differs, the section
-says so, and section 9 lists the differences.
+The document describes revision 3.0, whose function and ID are those of
+revision 2.1. Section 9 lists the revisions and how they differ.
+
+The figures that count edges of both clocks are given for clk at 1.0 GHz and
+hclk at 250 MHz, where T(hclk) = 4 T(clk). Sections 5.1 and 7 give the clock
+periods for which each of them holds.
 
 2. Ports
 ========
@@ -55,7 +59,8 @@ hresetn     in    1     async      fabric reset, active low
 Both reset inputs may be asserted and released at any time, and released in
 either order. At power-up hresetn must fall no more than one hclk period
 after rst_n (section 7.5). Each passes a two-stage synchronizer on its own
-clock (section 7).
+clock (section 7). The minimum reset lengths and the power-up rule hold for
+T(hclk) from T(clk) to 4 T(clk) (section 7.2).
 
 2.2 Stream
 ----------
@@ -203,8 +208,8 @@ positive bin accepted, index above      the pair may be dispatched
 every positive bin accepted before in
 the symbol
 any other positive bin accepted         SEQ_COUNT + 1, not dispatched
-core reset                              flag 0, clean 0, parity 0, and in
-                                        revision 2.1 the UPDATE_EN copy 0
+core reset                              flag 0, clean 0, parity 0 and the
+                                        UPDATE_EN copy 0
 ======================================= =====================================
 
 The first bin -2048 after a core reset therefore starts a symbol with parity
@@ -217,8 +222,7 @@ accept edge:
 * both bins' profile codes are QAM (4 to 12),
 * the flag is set,
 * the positive bin passes the index order rule above,
-* CTRL.UPDATE_EN is 1 in revision 2.0, or the UPDATE_EN copy of
-  section 3.5 is 1 in revision 2.1,
+* the UPDATE_EN copy of section 3.5 is 1,
 * with NUM_ENGINES = 1, the dispatch toggle is 0.
 
 The dispatch toggle is set to the new parity at bin -2048 and flips at every
@@ -229,17 +233,17 @@ filtered and output. A dispatched pair's W and P are written back to its
 coefficient and correlation words at the fixed delay given in the block
 specification, computed with the n copied at the symbol's bin -2048.
 
-3.5 UPDATE_EN copy (revision 2.1)
----------------------------------
+3.5 UPDATE_EN copy
+------------------
 
-Revision 2.1 takes UPDATE_EN for whole pairs of symbols, a symbol of parity 1
-and the symbol of parity 0 after it. At the accept edge of each bin -2048
-that sets the parity from 0 to 1, the block copies CTRL.UPDATE_EN, and it
-holds the copy through that symbol and the next. A bin -2048 that sets the
-parity to 0 leaves the copy as it is. The copy takes the place of UPDATE_EN in
-the dispatch conditions of section 3.4, so UPDATE_COUNT and SKIP_COUNT
-follow the copy and not CTRL. A pair is judged on the copy at its accept
-edge.
+UPDATE_EN takes effect for whole pairs of symbols, a symbol of parity 1 and
+the symbol of parity 0 after it. At the accept edge of each bin -2048 that
+sets the parity from 0 to 1, the block copies CTRL.UPDATE_EN into a register
+of its input stage, and it holds the copy through that symbol and the next.
+A bin -2048 that sets the parity to 0 leaves the copy as it is. The copy is
+the UPDATE_EN term of the dispatch conditions of section 3.4, so
+UPDATE_COUNT and SKIP_COUNT follow the copy and not CTRL. A pair is judged
+on the copy at its accept edge.
 
 A write to CTRL therefore reaches the dispatch of pairs only at the next bin
 -2048 that sets parity 1, and CTRL reads the written value at once. STATUS
@@ -247,8 +251,7 @@ bit 3 reads the copy (section 4).
 
 A core reset clears the copy, and the first bin -2048 after it sets parity 1
 and loads it. Positive bins that arrive between the reset and that bin are
-neither dispatched nor counted in SKIP_COUNT. Revision 2.0 counts those that
-meet every other condition in SKIP_COUNT.
+neither dispatched nor counted in SKIP_COUNT.
 
 With one engine, each pair is dispatched in one symbol of every two, the odd
 bins in symbols of parity 1 and the even bins in symbols of parity 0.
@@ -262,14 +265,12 @@ All registers are 32 bits wide and belong to the core clock domain. Offsets
 are byte addresses on haddr[16:0], and the map is fully decoded. Bits that
 are not listed read 0 and are ignored on write.
 
-The table lists every register of revision 2.0 with its reset value.
-Revision 2.1 differs in ID and STATUS bit 3, as the rules below the table
-give.
+The table lists every register with its reset value.
 
 ====== ============= ========== =========== =====================================
 Offset Name          Access     Reset       Fields
 ====== ============= ========== =========== =====================================
-0x00   ID            RO         0x49510002  bits 31:8 block identifier, bits
+0x00   ID            RO         0x49510003  bits 31:8 block identifier, bits
                                             7:0 revision field
 0x04   CTRL          RW         0x00000000  bit 0 UPDATE_EN, pairs may be
                                             dispatched
@@ -277,7 +278,7 @@ Offset Name          Access     Reset       Fields
                                             factor 1 - 2^-n
 0x0C   STATUS        RO         0x00000000  bit 0 negative-half complete flag,
                                             bit 1 symbol parity, bit 2 clean,
-                                            bit 3 UPDATE_ACTIVE (revision 2.1)
+                                            bit 3 UPDATE_ACTIVE
 0x10   DROP_COUNT    RO, WC     0x00000000  bits 15:0 samples dropped for
                                             spacing
 0x14   SEQ_COUNT     RO, WC     0x00000000  bits 15:0 sequence errors
@@ -300,18 +301,16 @@ data. The other rules are these:
 
 * A write to ID or STATUS gets OKAY and changes nothing.
 * ID bits 31:8 (0x495100) are fixed. Bits 7:0 are the revision field, which
-  a change made in metal alone can set (section 9). ID reads 0x49510002 in
-  revisions 1.1 and 2.0, and 0x49510003 in revision 2.1.
-* CTRL reads the written value at once in every revision. In revision 2.0
-  UPDATE_EN acts on each pair at its accept edge, and in revision 2.1 only
-  through the copy of section 3.5.
+  a change made in metal alone can set. ID reads 0x49510003, as in revision
+  2.1 (section 9).
+* CTRL reads the written value at once. UPDATE_EN acts on pairs only through
+  the copy of section 3.5.
 * A write to LAMBDA whose bits 3:0 lie outside 4 to 8 gets ERROR and leaves
   LAMBDA unchanged. LAMBDA reads the new value at once, and the engines take
   it at the next accepted bin -2048.
 * STATUS is read live from the symbol tracking of section 3.4.
-* STATUS bit 3 (UPDATE_ACTIVE) is read-only. In revision 2.1 it reads the
-  UPDATE_EN copy of section 3.5, which is 0 after a core reset. In revision
-  2.0 it reads 0.
+* STATUS bit 3 (UPDATE_ACTIVE) reads the UPDATE_EN copy of section 3.5,
+  which is 0 after a core reset.
 * The counters are 16 bits wide and stop at 0xFFFF. An event in the core
   clock cycle in which a clearing write takes effect is counted after the
   clear, so the counter then reads 1 and no event is lost.
@@ -326,11 +325,21 @@ data. The other rules are these:
 The slave takes an address phase when hsel, hready and htrans[1] are all 1
 at an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. Every NONSEQ
 or SEQ transfer is passed to the core on its own, and its data phase has
-wait states (hreadyout low, hresp low) until the core answers. A register
-transfer ends at the eighth or ninth hclk edge after its address phase (7 or
-8 wait states). A MEM_CMD transfer also waits for its memory access
-(section 6). hburst, hprot and hmastlock are ignored, so a burst is served
-as a string of single transfers.
+wait states (hreadyout low, hresp low) until the core answers. A MEM_CMD
+transfer also waits for its memory access (section 6). hburst, hprot and
+hmastlock are ignored, so a burst is served as a string of single
+transfers.
+
+With T(hclk) = 4 T(clk), a register transfer ends at the eighth or ninth
+hclk edge after its address phase (7 or 8 wait states). The count is stated
+for that ratio only, because it adds edges of both clocks, and the
+testbench checks it there. The slave raises its request at the third hclk
+edge after the address phase, the core raises its acknowledge 4 to 5 clk
+periods after the request rises, and the transfer ends at the fourth hclk
+edge after the one that first samples the acknowledge. A register transfer
+therefore has 6 + k wait states, where the k-th hclk edge after the request
+rises is the first that samples the acknowledge. At T(hclk) = 4 T(clk), k
+is 2, which gives 8, and k is 1 only for a slower hclk.
 
 hrdata holds the read data in the last cycle of an OKAY read. It is
 undefined in every other cycle.
@@ -414,40 +423,46 @@ next. Both clocks must run during either reset.
 7.2 Minimum lengths
 -------------------
 
-The table gives the shortest low time of each reset input at the nominal
-clock frequencies, and the number of edges that it guarantees to sample low.
+Below, r is the clock ratio T(hclk) / T(clk), 4 at the nominal
+frequencies. The table gives the shortest low time of each reset input, the
+number of edges that it guarantees to sample low and the ratios for which
+that length holds.
 
-=========== ======================== ====================
-Input       Minimum low time         Edges sampled low
-=========== ======================== ====================
-rst_n       8 clk periods (8 ns)     7
-hresetn     5 hclk periods (20 ns)   4
-=========== ======================== ====================
+=========== ======================== ================= ==================
+Input       Minimum low time         Edges sampled low Holds for
+=========== ======================== ================= ==================
+rst_n       8 clk periods (8 ns)     7                 r from 1 to 4
+hresetn     5 hclk periods (20 ns)   4                 r of 1 or more
+=========== ======================== ================= ==================
 
 A low time of N + 1 periods at any phase gives at least N clean low samples.
+The lowest ratio stated is r = 1, with hclk at the clk frequency.
 
 The core reset length is set by the handshake, because the datapath clears
 in one edge (the reset also opens every clock gate). A core reset can start
 just as the core answers a transfer. The fabric side may still take that
 answer and end the transfer with OKAY, but only if it has not yet seen the
 reset, so it drops its request less than one hclk period after clk edge
-a+2, that is before clk edge a+6. The core's synchronizer shows the drop at
-edge a+9 at the latest, and the core must still be in reset until then, or
-it would run the transfer a second time. With b+2 at least a+9, rst_n must
-be sampled low at 7 edges. (The hold-off below keeps the core from taking
-a request before edge b+14, which adds margin here but does not shorten the
-count.) The same length keeps the core's reset state set for more than one
-hclk period, so the fabric side always sees a core reset and ends a waiting
-transfer with ERROR. For another clock ratio the count is 3 + T(hclk) /
-T(clk) edges.
+a+2, that is before clk edge a+2+r (a+6 at r = 4). The core's synchronizer
+shows the drop at edge a+5+r at the latest, and the core must still be in
+reset until then, or it would run the transfer a second time. With b+2 at
+least a+5+r, rst_n must be sampled low at 3 + r edges, rounded up, which is
+7 for every r up to 4. (The hold-off below keeps the core from taking a
+request before edge b+14, which adds margin here but does not shorten the
+count.) The same length keeps the core's reset state set for 7 clk periods,
+more than one hclk period for r below 7, so the fabric side always sees a
+core reset and ends a waiting transfer with ERROR.
 
 The fabric reset length is set by the master. Let m be the hclk edge at
 which the master first samples hresetn low. The slave's synchronizer samples
 it low at edge m or m+1, so the slave drops a transfer in progress at edge
 m+2 or m+3. A master that leaves reset at edge m+L must find the slave idle
-with hreadyout high, so L is at least 4. The handshake needs less, because
-the first new request after the reset starts at edge b'+4 at the earliest,
-when any answer to the dropped request has already passed.
+with hreadyout high, so L is at least 4, whatever the ratio. The handshake
+needs less, because the first new request after the reset starts at edge
+b'+4 at the earliest, when any answer to the dropped request has already
+passed. The core can raise such an answer until about 2 clk periods after
+the drop, and the slave samples it by edge b'+2, at least 4 hclk periods
+after the drop, for any r above 0.5.
 
 Power-up adds a third bound, which the core meets with a hold-off instead
 of a longer reset, so neither length above grows. Both resets fall at
@@ -460,28 +475,33 @@ a'+2, within 3 hclk periods of the fall. The core's request synchronizer
 samples the cleared level at the next clk edge or, within the resolution
 window, the one after, and shows it two edges later. With a no earlier than
 the fall of rst_n, the core's view of the request is known from clk edge
-a + 3 T(hclk)/T(clk) + 4 + D = a+16+D on. A core reset at its minimum
-length ends at edge b+2 = a+9, before that. After every core reset the core
+a + 3r + 4 + D on (a+16+D at r = 4). A core reset at its minimum length
+ends at edge b+2 = a+9, before that. After every core reset the core
 therefore treats the request as idle for 12 more clk edges and takes it
 from edge b+14, at least a+21, whatever the order in which the two resets
-are released. That covers D up to 5 clk periods, one hclk period with an
-edge to spare. In general rst_n must be sampled low at
-3 T(hclk)/T(clk) + 2 + D - 12 edges for this bound, fewer than the 7 above.
-A new request never reaches the core that early after a core reset alone:
-the slave raises it only after it has seen the core out of reset, more than
-three hclk periods after edge b+2 (section 7.6), so the core first sees it
-at edge b+17. The hold-off delays only a request that the slave kept raised
-across the core reset.
+are released. That covers D up to 17 - 3r clk periods, 5 at r = 4, which is
+one hclk period with an edge to spare. The power-up rule lets D reach one
+hclk period (r clk periods), so the hold-off covers it for r up to 4.25. For
+a larger r, rst_n must be sampled low at 3r + D - 10 edges (4r - 10 with
+D = r) as well as at the 3 + r edges above.
+
+A new request never reaches the core that early after a core reset alone
+when r is 3 or more. The slave raises it only after it has seen the core out
+of reset, more than three hclk periods after edge b+2 (section 7.6), so the
+core first sees it at edge b+5+3r (b+17 at r = 4). The hold-off then delays
+only a request that the slave kept raised across the core reset. For r
+below 3 it can also hold a new request for a few clk cycles, which only adds
+wait states.
 
 7.3 Core reset alone
 --------------------
 
-A core reset clears the input stage, the pairs in flight, the update engines
-with their pending write-backs, and the register file (CTRL 0, LAMBDA 6,
-counters 0, MEM_ADDR and MEM_DATA 0, a memory access in progress
-abandoned), and in revision 2.1 the UPDATE_EN copy. It keeps the contents
-of the coefficient, correlation and profile memories and of the stored
-negative half. At the ports this means:
+A core reset clears the input stage with its UPDATE_EN copy, the pairs in
+flight, the update engines with their pending write-backs, and the register
+file (CTRL 0, LAMBDA 6, counters 0, MEM_ADDR and MEM_DATA 0, a memory
+access in progress abandoned). It keeps the contents of the coefficient,
+correlation and profile memories and of the stored negative half. At the
+ports this means:
 
 * samples that meet a reset edge are ignored (section 3.1),
 * a pair whose output load edge t+11 is at or after edge a+2 is lost,
@@ -526,8 +546,9 @@ both clocks running. They may then be released in either order. The core
 ignores the slave's request until 12 clk edges after its own reset ends
 (section 7.2), by which time the fabric reset has cleared the request and
 the core's synchronizer shows it, so the core never starts a transfer from
-the unknown request and payload of power-up.
-The table gives what happens in each order at the minimum lengths.
+the unknown request and payload of power-up. These rules hold for r from 1
+to 4 (section 7.2). The table gives what happens in each order at the
+minimum lengths.
 
 =============== ========================================= =====================================
 Release order   While only one side is in reset           First transfer
@@ -535,11 +556,12 @@ Release order   While only one side is in reset           First transfer
 rst_n first     The core runs the stream with its reset   An address phase that ends at hclk
 (the minimum    values and takes no transfer: the request edge b' or later is held until the
 lengths give    is idle during the hold-off, and then     slave leaves reset and is served with
-this order)     held low by the slave in reset.           OKAY (section 7.4).
+this order for  held low by the slave in reset.           OKAY (section 7.4).
+r above 1.6)
 together        Neither side runs.                        An address phase that ends at the
                                                           first hclk edge after the release gets
-                                                          ERROR or OKAY, a later one OKAY
-                                                          (section 7.6).
+                                                          ERROR or OKAY, a later one OKAY for r
+                                                          above 3 (section 7.6).
 hresetn first   The slave runs and answers every          ERROR until the slave sees the core
                 transfer with ERROR, since it sees the    out of reset, then OKAY
                 core in reset (section 7.6). No request   (section 7.6).
@@ -562,9 +584,12 @@ ends at hclk edge E and which ends at edge F obeys these rules:
   so it ran once in the core, before the reset.
 * If E falls after clk edge b+2, the transfer is served normally.
 
-Clk edge b+2 comes 2 to 3 ns after rst_n rises. An address phase that ends
-at the first hclk edge after rst_n rises therefore gets ERROR or OKAY, and
-one that ends at any later edge gets OKAY.
+The rules count hclk edges from clk edges, so they hold at any clock ratio.
+Clk edge b+2 comes 2 to 3 clk periods (2 to 3 ns) after rst_n rises. For r
+above 3, an address phase that ends at the first hclk edge after rst_n
+rises therefore gets ERROR or OKAY, and one that ends at any later edge gets
+OKAY. For a smaller r, every address phase that ends within 3 clk periods
+of the rise may get ERROR.
 
 A transfer that gets ERROR because of a core reset may still take effect in
 the core. It may have run before the reset, and then its effect on the
@@ -588,13 +613,10 @@ AHB write and engine write-back The later write wins. An update is computed
 on one pair word                from the word read at its pair's arrival, so an
                                 AHB write between that arrival and the
                                 write-back is overwritten by the update.
-                                In revision 2.0, clearing UPDATE_EN and
-                                waiting 100 clk cycles before writing avoids
-                                the race. In revision 2.1, UPDATE_EN is
-                                cleared, STATUS bit 3 is read until it reads
-                                0, and the write follows at least 100 clk
-                                cycles later. That procedure also serves
-                                revision 2.0, where bit 3 reads 0.
+                                To avoid the race, UPDATE_EN is cleared,
+                                STATUS bit 3 is read until it reads 0, and
+                                the write follows at least 100 clk cycles
+                                later.
 AHB read and engine write-back  The read returns the word from before or after
 on one pair word                the write-back, by the order of their memory
                                 cycles.
@@ -611,19 +633,15 @@ LAMBDA written in mid-symbol    LAMBDA reads the new value at once. The engines
                                 -2048 sampled after the transfer ends copies the
                                 new n, and one sampled before the end of its
                                 address phase copies the old n.
-UPDATE_EN written while pairs   In revision 2.0, pairs sampled after the
-stream                          transfer ends see the new value, and pairs
-                                sampled before the end of its address phase
-                                see the old value. In revision 2.1, pairs see
-                                the copy, which takes the new value at the
-                                next bin -2048 that sets parity 1, at most two
-                                symbols later. Such a bin sampled after the
-                                transfer ends copies the new value, and one
-                                sampled before the end of its address phase
-                                copies the old value.
+UPDATE_EN written while pairs   Pairs see the copy, which takes the new value
+stream                          at the next bin -2048 that sets parity 1, at
+                                most two symbols later. Such a bin sampled
+                                after the transfer ends copies the new value,
+                                and one sampled before the end of its address
+                                phase copies the old value.
 UPDATE_EN cleared while the     STATUS bit 3 stays 1, since no bin -2048
 stream stops with the copy at 1 arrives to load the copy again. Pairs that
-(revision 2.1)                  arrive before the next bin -2048 of parity 1
+                                arrive before the next bin -2048 of parity 1
                                 are still dispatched, so the stopped symbol's
                                 pairs are dispatched when it resumes. The
                                 firmware waits for the stream, or resets the
@@ -650,11 +668,21 @@ Revision ID          Change
 2.1      0x49510003  UPDATE_EN taken per symbol pair through a copy, STATUS
                      bit 3 UPDATE_ACTIVE, by ECO 2 in metal alone on the
                      layout of revision 2.0
+3.0      0x49510003  function and ID of revision 2.1 in a new implementation,
+                     with the UPDATE_EN copy an ordinary register of the
+                     input stage
 ======== =========== =========================================================
 
-Revisions 1.1 and 2.0 have the same function at every port and in every cycle,
-and the same ID, so no register tells them apart. Revision 2.1 differs from
-revision 2.0 in the dispatch of pairs (sections 3.4 and 3.5), STATUS bit 3
-and ID (section 4), and the race rules on UPDATE_EN (section 8). Everything
-else is revision 2.0's at every port and in every cycle, including the
-latency of 12 cycles, SAT_COUNT and the outcome of every reset.
+Revisions 1.1 and 2.0 have the same function at every port and in every
+cycle, and the same ID, so no register tells them apart. The same holds for
+revisions 2.1 and 3.0.
+
+Revisions 2.1 and 3.0 differ from revision 2.0 in the dispatch of pairs
+(sections 3.4 and 3.5), STATUS bit 3 and ID (section 4), and the race rules
+on UPDATE_EN (section 8). Revision 2.0 has no copy. There UPDATE_EN acts on
+each pair at its accept edge, STATUS bit 3 reads 0, and positive bins after
+a core reset that meet every other condition are counted in SKIP_COUNT. The
+procedure of section 8 for a coefficient write also serves revision 2.0,
+since bit 3 reads 0. Everything else is revision 2.0's at every port and in
+every cycle, including the latency of 12 cycles, SAT_COUNT and the outcome
+of every reset.

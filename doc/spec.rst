@@ -35,7 +35,8 @@ The units are listed in data-flow order. Each is one module.
 Unit                Function
 =================== ==========================================================
 input stage         port registers, symbol and half tracking, spacing and
-                    sequence checks, negative-half complete flag
+                    sequence checks, negative-half complete flag, UPDATE_EN
+                    copy
 pairing buffer      256x256 SRAM (8 bins a word), 256-bit write-assembly
                     register, 256-bit read data slice
 pairing crossbar    8:1 lane select of bin -k, pair steering to filter and
@@ -64,12 +65,13 @@ reset simulation showed. A later change needs a reason from a report, a
 review or a failing test, given in its commit message.
 
 Release 1.1's change, the saturation counter SAT_COUNT and the ID 0x49510002,
-is now part of the RTL (section 12.2), as are the spare groups and the
-revision field of section 13. This document describes that RTL, which is
-release 2.0's. Its function is release 1.1's at every port and in every
-cycle. Release 2.1 is made from release 2.0 in metal alone, and its change
-to the RTL, model and testbench is kept as patches to these sources
-(section 14).
+is part of the RTL (section 12.2), as are the spare groups and the revision
+field of section 13, which release 2.0 added. Release 2.1's change, made in
+metal alone on release 2.0, is now written into the RTL as ordinary logic.
+The UPDATE_EN copy is a register of the input stage, STATUS bit 3 reads it,
+and ID reads 0x49510003 (sections 5.6 and 14). This document describes that
+RTL, which is release 3.0's. Its function is release 2.1's at every port and
+in every cycle.
 
 1.3 Releases
 ------------
@@ -84,22 +86,26 @@ Release ID          Built from      Content
 1.1     0x49510002  commit a7462f5  release 1.0 with ECO 1 on its routed
                                     database (section 12.2), signed off by
                                     runs R15 and R19
-2.0     0x49510002  commit c068621  release 1.1's function in a new
+2.0     0x49510002  commit 3876c2d  release 1.1's function in a new
                                     implementation from synthesis to GDS,
                                     with spare cells and a revision field
                                     set in metal (section 13), signed off
                                     by run R25 (the layout of run R24 at
                                     commit bdf86f6, repeated exactly)
 2.1     0x49510003  release 2.0's   ECO 2 in metal alone on release 2.0,
-                    final database  UPDATE_EN taken per symbol pair and
-                                    STATUS bit 3 (section 14), made and
-                                    judged by run R26, not yet signed off
+                    final database, UPDATE_EN taken per symbol pair and
+                    commit 3876c2d  STATUS bit 3, not signed off, one tool
+                                    item open (section 14.2)
+3.0     0x49510003  main line       release 2.1's function in a new
+                                    implementation from synthesis to GDS,
+                                    the UPDATE_EN copy an ordinary register
+                                    (section 14), run R28 in progress
 ======= =========== =============== =========================================
 
 Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
-section 6.1, and offset 0x28 gets ERROR there. Release 2.1 is the change after
-release 2.0, made in metal alone on release 2.0's final database (sections
-12.1 and 14).
+section 6.1, and offset 0x28 gets ERROR there. Releases 2.1 and 3.0 have the
+same function and ID, and differ from release 2.0 in the UPDATE_EN copy and
+STATUS bit 3 (section 5.6).
 
 2. Number Formats
 =================
@@ -202,15 +208,14 @@ A pair is dispatched to an engine only when all of these hold:
 * the negative-half complete flag of the current symbol is set,
 * the positive index is greater than every positive index accepted before in
   this symbol,
-* CTRL.UPDATE_EN is 1 (in release 2.1, the copy of it held for the symbol
-  pair, section 14.1),
+* the UPDATE_EN copy held for the symbol pair is 1 (section 5.6),
 * the engine selected by the dispatch toggle is the one chosen (below).
 
-A pair with both codes QAM, the index order holding, UPDATE_EN set and the
-engine chosen, but the flag clear, is counted in SKIP_COUNT. Every positive
-sample whose index is not greater than the highest positive index accepted in
-the symbol is counted in SEQ_COUNT, whatever its codes. Either way the pair is
-still filtered and output.
+A pair with both codes QAM, the index order holding, the UPDATE_EN copy set
+and the engine chosen, but the flag clear, is counted in SKIP_COUNT. Every
+positive sample whose index is not greater than the highest positive index
+accepted in the symbol is counted in SEQ_COUNT, whatever its codes. Either
+way the pair is still filtered and output.
 
 The dispatch toggle flips on every accepted positive-half sample, and is set
 at bin -2048 to the symbol parity. The symbol parity is 0 after a core reset
@@ -338,6 +343,37 @@ value at 42 fraction bits and saves one multiply in series; the seed table
 holds T[i] and T[i]^2. Each engine has 16 multipliers, all radix-4 Booth with
 carry-save outputs, and clock gates on each window's registers.
 
+5.6 UPDATE_EN copy
+------------------
+
+CTRL.UPDATE_EN takes effect per pair of symbols. The input stage copies
+UPDATE_EN into a register at each accepted bin -2048 that starts a symbol of
+parity 1, where the symbol parity goes from 0 to 1, and holds the copy
+through that symbol and the next, of parity 0. A pair is dispatched to an
+update engine only if the copy is 1. The copy is the UPDATE_EN term of every
+condition of section 5.1, so UPDATE_COUNT and SKIP_COUNT follow the copy and
+not the register. CTRL still reads the written value at once.
+
+The copy is 0 after a core reset. The first bin -2048 after a core reset
+starts a symbol of parity 1 (section 5.1) and so loads the copy. Positive
+bins that arrive between the reset and that bin are therefore neither
+dispatched nor counted in SKIP_COUNT.
+
+The copy is loaded at the accept edge t+1 of the bin -2048, together with
+the parity (section 6.1). The dispatch-term register of each positive bin
+samples the copy at that bin's accept edge, so the copy that counts for a
+pair is the one at the pair's accept. STATUS bit 3 (UPDATE_ACTIVE) reads the
+copy. The register, the timing of a CTRL write against the copy and the
+procedure for a coefficient write are given in the iqeq Interface
+Datasheet, sections 3.5, 4 and 8.
+
+The rule follows from the single engine. With NUM_ENGINES = 1 a pair is
+dispatched in one symbol of every two, the odd bins in symbols of parity 1
+and the even bins in symbols of parity 0 (section 5.1). Only whole symbol
+pairs therefore give every data pair the same number of updates. A copy
+taken at every bin -2048 and set for an odd number of symbols would give the
+odd pairs one update more than the even ones (DR-16).
+
 6. Pipeline and Latency
 =======================
 
@@ -362,7 +398,8 @@ Edge  Registers                             Content
 ===== ===================================== ==================================================
 t     input port registers                  fft_valid (cleared by the core reset), fft_index,
                                             fft_i, fft_q
-t+1   accept history and symbol state       accept or drop, flag, clean, parity, toggle, n copy
+t+1   accept history and symbol state       accept or drop, flag, clean, parity, toggle, n copy,
+                                            UPDATE_EN copy at a bin -2048 of parity 1
 t+1   stage 1 registers                     x(k), k, image lane, dispatch terms
 t+1   SRAM inputs, sampled by the SRAMs     coefficient and correlation word k, buffer word
                                             ((2048 - k) mod 2048) >> 3, profile word of bin k
@@ -484,6 +521,9 @@ acknowledge levels pass two-stage synchronizers, and its payload registers
 are copied by the receiving side once the synchronized level rises, when the
 payload has been stable for at least two cycles of the receiving clock. The
 core's reset state reaches the fabric through a synchronizer of its own.
+Figures that count edges of both clocks depend on the ratio of their
+periods, and the AHB wait states are stated for T(hclk) = 4 T(clk) (iqeq
+Interface Datasheet, section 5.1).
 
 8.2 Resets
 ----------
@@ -499,8 +539,10 @@ has cleared the request, and the core's synchronizer shows it, before the
 core can take it. The two resets may therefore be released in either order
 at their minimum lengths (8 clk periods for rst_n, 5 hclk periods for
 hresetn), as long as hresetn falls no more than one hclk period after rst_n
-at power-up. The minimum lengths, their derivation and the behaviour at the
-ports are given in the iqeq Interface Datasheet, section 7.
+at power-up. The lengths hold for T(hclk) from T(clk) to 4 T(clk), and the
+hold-off covers a late hresetn up to T(hclk) = 4.25 T(clk). The minimum
+lengths, their derivation and the behaviour at the ports are given in the
+iqeq Interface Datasheet, section 7.
 
 8.3 Modes
 ---------
@@ -695,10 +737,14 @@ The clk tree is rooted at the clk pin on the south edge and built with
 BUFx12_ASAP7_75t_L at a clock wire model of M5. Gated branches are levelled
 with the free tree by the tree builder. The SRAM clock pins are taken off clk
 while the tree is built. Each is then fed by a buffer of its own beside the
-pin, from the tap of the free tree that brings the pin 40 to 50 ps ahead of the
-mean arrival at the SRAM's slice registers at SS, and the buffer size trims
-the rest. Every SRAM input needs 50 ps of hold, and the early clock gives the
-read path that time while the write side has over 700 ps to spare (DR-12).
+pin, from the tap of the free tree that brings the pin 45 to 55 ps ahead of the
+mean arrival at the SRAM's slice registers at FF, and the buffer size trims
+the rest. The window is set at FF because the SRAM input hold that it serves
+is checked there. At SS the same lead is about 75 to 92 ps, and the SRAM
+input setup is checked at that lead. Every SRAM input needs 50 ps of hold,
+and the early clock gives the read path that time while the write side has
+over 700 ps to spare (DR-12). Release 2.0's flow set the window at SS, to
+40 to 50 ps.
 
 The tree builder leaves gated branches early against the free tree (the
 engine's window 1 by 41 ps at SS in run R7). BUFx2 delay buffers ahead of
@@ -721,7 +767,8 @@ port skew is 50 ps.
 
 In release 2.0's signed-off layout (runs R24 and R25), 2 of the 7 SRAM
 clocks lead their slices by 40 to 50 ps at SS, four by 28.1 to 39.9 ps and
-u_coef1's by 55.2 ps; every SRAM input meets hold at FF and setup at SS.
+u_coef1's by 55.2 ps, against that release's window of 40 to 50 ps at SS.
+Every SRAM input meets hold at FF and setup at SS there.
 The 76 clk output registers on the east edge lie 10.6 to 24.9 ps after the
 mean at SS and the 45 input registers 2.6 to 23.8 ps before it, so the port
 registers meet their 30 ps there.
@@ -750,18 +797,18 @@ implementation from synthesis.
 12.1 Changes in metal alone
 ---------------------------
 
-The change after release 2.0 is to be made in metal alone on release 2.0's
-database. It may alter V1 and every layer above it (V1, M2 and up). Every layer
-up to and including M1 is kept: wells, diffusion, poly, contacts and M1, and
-with them the placement of every cell and its M1 pins. New logic is built from
-the spare cells and the revision field is set in V1 and M2, both as given in
-section 13. The steps for the chip are given in the iqeq Integration Notes,
-section 14.
+A change after a release from RTL can be made in metal alone on that
+release's database. It may alter V1 and every layer above it (V1, M2 and
+up). Every layer up to and including M1 is kept: wells, diffusion, poly,
+contacts and M1, and with them the placement of every cell and its M1
+pins. New logic is built from the spare cells and the revision field is set
+in V1 and M2, both as given in section 13. The steps for the chip are given
+in the iqeq Integration Notes, section 14.
 
 A metal-only change can neither resize a cell nor add a buffer, so its new
 paths must meet the specification's timing with the spares where they stand.
-Section 13.2 spaces the groups for that. Release 2.1 is the first such
-change (section 14).
+Section 13.2 spaces the groups for that. Release 2.1 was the first such
+change, made on release 2.0 (section 14.2).
 
 12.2 Release 1.1
 ----------------
@@ -787,12 +834,12 @@ off both.
 13. Spare Cells and Revision Field
 ==================================
 
-Release 2.0 contains 50 spare groups spread over the standard-cell area and a
-revision field of eight bits settable in metal, for the change of
-section 12.1. Both are instances of the kit's cells in the RTL
-(iqeq_spare_group and iqeq_revision_bit), so the synthesized netlist,
-equivalence, gate-level simulation, the rtl check and the structure check see
-the same cells as the layout.
+The RTL contains 50 spare groups spread over the standard-cell area and a
+revision field of eight bits settable in metal, as it has since release 2.0,
+for a change made in metal alone (section 12.1). Both are instances of the
+kit's cells in the RTL (iqeq_spare_group and iqeq_revision_bit), so the
+synthesized netlist, equivalence, gate-level simulation, the rtl check and
+the structure check see the same cells as the layout.
 
 13.1 Group content
 ------------------
@@ -902,8 +949,9 @@ bit's net is on the output of one of the two, by the value in the RTL, and the
 other's output is open. After global placement each pair is placed at the free
 site nearest the mean position of its bit's loads, within 20 um, with the high
 cell to the west and the low cell abutting it, and is fixed and held like the
-spares. ID bits 31:8 (0x495100) are constants of the RTL. Release 2.0's field
-is 0x02, so ID reads 0x49510002 as in release 1.1.
+spares. ID bits 31:8 (0x495100) are constants of the RTL. The field is 0x03
+in the RTL, so ID reads 0x49510003 as in release 2.1. Release 2.0's field was
+0x02, and release 2.1 set bit 0 in metal.
 
 A bit is changed in V1 and M2 alone. The M2 wire of the bit's net and its V1
 via move from the output pin of one tie to that of the other in the abutting
@@ -919,174 +967,48 @@ database, and in CI with the placed one, and fails unless:
 * every group stands at its site and is fixed,
 * every spare input is on a tie net and every spare output is open,
 * no spare is resized or buffered,
-* each revision pair stands side by side.
+* each revision pair stands side by side,
+* the revision field read from the layout is 0x03.
 
-On a release made by a metal change, the check takes the spares in use and
-their connections from the change's patch table, and the revision from the
-release's configuration (0x03 for release 2.1). It then fails on a
-used spare left on its tie, on a connection that the table does not give and
-on any other revision value (DR-20).
+Release 2.1's check also took the spares in use and their connections from
+that release's patch table (DR-20). It is kept with release 2.1 at commit
+3876c2d.
 
 The hand-off views carry a spare map, which gives each spare cell's instance,
 cell, location and free neighbours (iqeq Integration Notes, section 2).
 
-14. Release 2.1
+14. Release 3.0
 ===============
 
-Release 2.1 is made by ECO 2 in metal alone on release 2.0's final database,
-under the rules of section 12.1. V1 and every layer above it change. Every
-layer up to and including M1, every cell, its placement and the fill are
-kept, and the abstract equals release 2.0's. The change alters one rule of
-the update, which STATUS bit 3 shows, and sets the revision field. Everything
-else is release 2.0's at every port and in every cycle, which includes the
-latency of 12 cycles, the rate of 250 M pairs/s, SAT_COUNT, every other
-register, the outcome of every reset and that of every race not on
-UPDATE_EN. Release 2.1 was made and judged by run R26 on run R25's build,
-and is not yet signed off (the record of run R26).
+Release 3.0 writes release 2.1's change into the RTL as ordinary logic and is
+implemented afresh from synthesis to GDS. Its function is release 2.1's at
+every port and in every cycle, which includes the latency of 12 cycles, the
+rate of 250 M pairs/s, SAT_COUNT, every register, and the outcome of every
+reset and of every race. Its layout and sign-off figures will come from run
+R28, which is in progress. The layout figures of sections 10 and 13 are
+those of earlier runs, each named with its run.
 
-14.1 UPDATE_EN per symbol pair
+14.1 UPDATE_EN copy in the RTL
 ------------------------------
 
-CTRL.UPDATE_EN takes effect per pair of symbols. The block copies UPDATE_EN
-at each accepted bin -2048 that starts a symbol of parity 1, where the symbol
-parity goes from 0 to 1, and holds the copy through that symbol and the next,
-of parity 0. A pair is dispatched to an update engine only if the copy is 1.
-The copy replaces UPDATE_EN in every condition of section 5.1, so
-UPDATE_COUNT and SKIP_COUNT follow the copy and not the register. CTRL still
-reads the written value at once.
+The copy of section 5.6 is the register update_copy of the input stage
+(iqeq_input). The core reset clears it, and it loads UPDATE_EN at the accept
+edge of a bin -2048 that finds the parity at 0, the one that starts a symbol
+of parity 1. It drives the enable term of the dispatch-term register in place
+of UPDATE_EN. The register file reads it as STATUS bit 3, while its read path
+of CTRL keeps UPDATE_EN, so CTRL reads the written value. The RTL's
+BLOCK_ID is 0x49510003, and ID bits 7:0 come from the revision pairs of
+section 13.4 set to 0x03.
 
-The copy is 0 after a core reset. The first bin -2048 after a core reset
-starts a symbol of parity 1 (section 5.1) and so loads the copy. Positive
-bins that arrive between the reset and that bin are therefore neither
-dispatched nor counted in SKIP_COUNT.
+The 50 spare groups are all unconnected, as in release 2.0, and are placed on
+the same grid under the same rules (section 13).
 
-The copy is loaded at the accept edge t+1 of the bin -2048, together with the
-parity (section 6.1). The dispatch-term register of each positive bin samples
-the copy at that bin's accept edge, where release 2.0 samples UPDATE_EN, so
-the copy that counts for a pair is the one at the pair's accept. STATUS bit 3
-(UPDATE_ACTIVE) reads the copy. The register, the timing of a CTRL write
-against the copy and the procedure for a coefficient write are given in the
-iqeq Interface Datasheet, sections 3.5, 4 and 8.
-
-The rule follows from the single engine. With NUM_ENGINES = 1 a pair is
-dispatched in one symbol of every two, the odd bins in symbols of parity 1
-and the even bins in symbols of parity 0 (section 5.1). Only whole symbol
-pairs therefore give every data pair the same number of updates. A copy
-taken at every bin -2048 and set for an odd number of symbols would give the
-odd pairs one update more than the even ones (DR-16).
-
-14.2 Cells and connections
---------------------------
-
-The change uses 12 spare cells in two groups, one revision pair and three
-pins of kept cells, and adds no cell. Each group is the one nearest the logic
-that it joins. g_spare[27].u_group stands about 9.5 um from the input stage's
-dispatch-term register u_input/terms_s1[1] and holds the copy.
-g_spare[28].u_group stands about 8 um from the register file's read decode
-and merges the copy into STATUS bit 3. The table gives the spare cells in use.
-
-===== ========== ======== =====================================================
-Group Instance   Cell     Function
-===== ========== ======== =====================================================
-27    u_nand2_a  NAND2x1  parity's next state NAND parity inverted, the load of
-                          the copy inverted
-27    u_inv_a    INVx1    load
-27    u_buf      BUFx4    update_en, delayed for hold
-27    u_aoi22    AOI22x1  update_en while loading, else the copy, inverted
-27    u_nor2_a   NOR2x1   with the core reset, the next state of the copy
-27    u_flop     SDFHx1   the copy, on QN
-27    u_inv_b    INVx1    the copy
-28    u_nand2_a  NAND2x1  register index 3 (core address bits 3:2 = 11 and
-                          5:4 = 00), inverted
-28    u_nor2_a   NOR2x1   with the copy's QN, STATUS selected and the copy 1
-28    u_inv_a    INVx1    the other registers' bit-3 term, inverted
-28    u_nor2_b   NOR2x1   that term merged with the STATUS bit, inverted
-28    u_buf      BUFx4    the merged term, driven 70 um to
-                          u_regfile/core_rdata[3]
-===== ========== ======== =====================================================
-
-The table gives the three kept pins that change net. The AO21 and the OAI22
-are the gates that drive the D pin of the register named.
-
-========================================== ==================== ================
-Pin                                        Release 2.0          Release 2.1
-========================================== ==================== ================
-A1 of the AO21 of u_input/terms_s1[1]      update_en            the copy, from
-                                                                group 27's
-                                                                u_inv_b
-SI of u_input/expected[9]                  QN of                QN of group
-                                           u_input/expected[10] 27's flop
-B2 of the OAI22 of u_regfile/core_rdata[3] the other registers' group 28's
-                                           bit-3 term           BUFx4
-========================================== ==================== ================
-
-CTRL's read path keeps update_en, so CTRL reads the register as before. The
-flop's CLK joins clknet_leaf_58_clk_regs, the leaf of clk's ungated register
-tree (the tree that also clocks n_shadow) with the sink nearest group 27, and
-no tree cell is added. Its SE joins the nearest leaf of the scan_en tree.
-With SI and QN as in the table, the flop enters scan chain 5 between
-u_input/expected[10] and u_input/expected[9]. Chain 5 grows from 993 to 994
-flops, and the 8 chains stay within 985 to 996 flops, inside their 5%.
-
-Revision bit 0 is set to 1 in V1 and M2 alone (section 13.4). Its net moves
-from u_regfile/g_revision[0].u_bit/u_low to u_high, so the field reads 0x03
-and ID reads 0x49510003. u_low keeps a net of its own with no load, as the
-unused tie of every other bit does. The TIELO of every spare cell now in use
-stays on its own net with no load. Every other spare cell and tie is
-untouched.
-
-Two of the cells are there for timing. The CTRL register is clocked about
-65 ps ahead of the copy's clock leaf, and without group 27's BUFx4 the path
-from update_en into the copy held by only 3.6 ps at FF in the placement
-estimate. Group 28's NOR2 alone gave a slew of 265 ps at SS at
-u_regfile/core_rdata[3], 70 um away, in the placement estimate, so the BUFx4
-drives that wire. The kept paths through every net that gains a load were
-timed at SS and FF before the spares were chosen, and are timed again on the
-routed database (DR-18).
-
-14.3 Sources
-------------
-
-The change is kept in the main line as a patch table and three patches. The
-patch table (``eco/connections.tsv``) gives every pin whose net changes, with
-the net that it joins and the net that it leaves, and
-``flow/eco2_apply.tcl`` applies it to a copy of release 2.0's final
-database. The build applies ``eco/rtl.patch``, ``eco/model.patch`` and
-``eco/bench.patch`` to a copy of the sources, whose model then generates
-release 2.1's cases.
-
-The RTL patch connects the same spare cells under the layout's names.
-iqeq_spare_group takes a parameter ROLE, 0 for a spare, 1 for the copy and 2
-for STATUS bit 3, so that equivalence and the rtl check compare the same
-registers in the RTL and the layout (DR-17). The model patch takes the rule of
-section 14.1, and the testbench patch expects ID 0x49510003.
-
-14.4 Against release 2.0
-------------------------
-
-The table gives what differs between the two releases.
-
-=============== ===============================================================
-Item            Release 2.1 against release 2.0
-=============== ===============================================================
-dispatch        the copy of UPDATE_EN for the symbol pair in place of
-                UPDATE_EN, in every dispatch and SKIP_COUNT condition
-STATUS          bit 3 UPDATE_ACTIVE reads the copy, where release 2.0 reads 0
-ID              0x49510003, revision bit 0 set
-layers          V1 and above changed, M1 and below kept, abstract equal
-cells           none added, removed, moved or resized, 12 spare cells and one
-                revision pair connected
-clock tree      one more sink on clknet_leaf_58_clk_regs, no tree cell added
-scan            chain 5 of 994 flops, the copy among them
-=============== ===============================================================
-
-14.5 Spares left
+14.2 Release 2.1
 ----------------
 
-The 48 other groups are untouched. Group 27 keeps u_nand2_b, u_nor2_b,
-u_inv_c, u_oai22 and u_xor2 free, and group 28 keeps u_nand2_b, u_inv_b,
-u_inv_c, u_aoi22, u_oai22, u_xor2 and u_flop. That leaves 588 of the 600
-spare cells and 49 of the 50 spare flops for a later change. Revision bits 1
-to 7 stand as in release 2.0, and bit 0 can be set back to 0 in V1 and M2.
-The spare map of release 2.1 marks the cells in use (iqeq Integration Notes,
-section 15).
+Release 2.1 made the same change by ECO 2, in V1 and above on release 2.0's
+final database, with 12 spare cells of groups 27 and 28 and revision bit 0.
+Its abstract equals release 2.0's. It is not signed off, with one tool item
+of the sign-off open, and its patches, patch table, flow stages, sign-off
+configuration and make targets are not in the main line. Commit 3876c2d
+builds it (the record of run R27).

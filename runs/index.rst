@@ -64,8 +64,14 @@ R27   one invocation, both releases  final        +28.4      0            +2.9  
 2. Records
 ==========
 
+The release history gives each release's function, sign-off and figures, and
+the known weaknesses list what the runs left open. The run records follow
+them.
+
 .. toctree::
 
+   releases
+   weaknesses
    r1_first_synthesis
    r2_two_engines
    r3_one_engine
