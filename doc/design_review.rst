@@ -340,7 +340,8 @@ Its plan was reviewed by reading before any work, and five rows (DR-31 to
 DR-35) came of it. Rows DR-21 and DR-30 come from reviews of two earlier
 plans that were not taken up, a faster speed grade and a power recovery, and
 apply to release 3.0 as well. The table gives the rows in the form of
-section 1. Run R28 is release 3.0's implementation (the record of run R28).
+section 1. Runs R28 and R28a are release 3.0's implementation (the record
+of run R28).
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +384,11 @@ section 1. Run R28 is release 3.0's implementation (the record of run R28).
        R15 (1.0), R19 (1.1), R25 (2.0) and R27 (2.1). The README gives the
        commands.
      - The README's recipe for releases 2.0 and 2.1, tried in a clone of
-       commit 3876c2d outside the project's parent folder (run R27b, the
-       record of run R28, section 6).
+       commit 3876c2d outside the project's parent folder, on a build
+       folder copied from run R27 (run R27b, the record of run R28, section
+       7): release 2.0 SIGNOFF PASS, release 2.1 SIGNOFF OPEN on the frozen
+       M1 item, and ``make release`` failing release 2.1 on that item alone,
+       as in run R27.
    * - DR-31
      - The locked cases let a CTRL write land 10 to 29 clk cycles after it
        is issued, so a copy loaded a few cycles late, or a STATUS bit 3 that
@@ -437,11 +441,11 @@ section 1. Run R28 is release 3.0's implementation (the record of run R28).
        them is repaired with buffers. The census of hold buffers by class
        is a figure, not a target.
      - ``flow/bitslice_report.tcl`` in ``signoff/scripts/layout_targets.sh``,
-       run R28: 2,430 registers at their sites (worst 0.000 um), 0 of 52
+       runs R28 and R28a: 2,430 registers at their sites (worst 0.000 um), 0 of 52
        columns out of order, macro data nets at most 8.2 um against 40 um.
-       ``make hold-census`` on runs R25 and R28: 3,038 and 3,062 hold
-       buffers, 1,160 and 1,099 of them on scan shift paths (the record of
-       run R28, section 5).
+       ``make hold-census`` on runs R25 and R28a: 3,038 and 3,071 hold
+       buffers, 1,160 and 1,101 of them on scan shift paths (the record of
+       run R28, section 6).
    * - DR-35
      - Hold into the SRAMs is checked at FF, where the lead of the SRAM
        clock is about 60% of the SS lead. With 40 to 50 ps at SS an SRAM has
@@ -451,9 +455,11 @@ section 1. Run R28 is release 3.0's implementation (the record of run R28).
      - The lead is set at FF, 45 to 55 ps, by the clock-tree script's own
        buffer and tap for each SRAM; SRAM input setup at SS is checked at
        the resulting lead.
-     - ``make clock-targets`` at SS and FF, run R28: leads of 41.9 to
-       56.7 ps at FF (4 of 7 in the window) and 59.4 to 103.0 ps at SS, bare
-       input hold 14.9 to 39.4 ps at FF with no SRAM input hold buffer
-       (run R25: -11.2 to 16.5 ps, 289 buffers on three SRAMs), input setup
-       77.0 to 128.6 ps at SS. Run R28a trims the buffers of two SRAMs into
-       the window in the ECO (the record of run R28, section 5).
+     - ``make clock-targets`` at SS and FF, run R28a: leads of 43.4 to
+       54.4 ps at FF (6 of 7 in the window, u_coef0 at 43.4 ps) and 69.4 to
+       102.9 ps at SS, bare input hold 14.7 to 39.4 ps at FF with no SRAM
+       input hold buffer (run R25: -11.2 to 16.5 ps, 289 buffers on three
+       SRAMs), input setup 70.0 to 132.2 ps at SS. The ECO steps a buffer
+       outside the window one size towards it, which brought two of the
+       three that run R28 left outside into it (the record of run R28,
+       section 6).

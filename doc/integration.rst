@@ -18,8 +18,8 @@ ID 0x49510003 in a new implementation from synthesis to GDS (section 15).
 UPDATE_EN takes effect per pair of symbols through a copy held in an
 ordinary register, and STATUS bit 3 reads that copy. Like release 2.0, it
 carries spare cells and a revision field settable in metal, so that a change
-can be made in metal alone (section 14). Its implementation, run R28, is in
-progress, and its views and figures are not given yet.
+can be made in metal alone (section 14). Its views and figures are those of
+run R28a (section 15.3).
 
 Each layout and sign-off figure in this document names the run that made it,
 many of them release 1.0's run R15, release 1.1's run R19 and release 2.0's
@@ -31,7 +31,7 @@ signed off by run R25, is the block in service.
 
 ``make views`` builds every view of release 3.0 from a clean checkout into
 ``build/views``. Releases 2.0 and 2.1 are built from commit 3876c2d
-(section 15.3), and releases 1.0 and 1.1 from commit a7462f5 (section 16).
+(section 15.4), and releases 1.0 and 1.1 from commit a7462f5 (section 16).
 The table lists the files.
 
 ==================== ======================================================
@@ -118,8 +118,9 @@ the spare cells in it (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
 section 10.2). Its development build, run R20, gave a die of 270.000 x
 224.640 um with the core at (2.160, 2.160) to (267.840, 222.480), 0.864 um
 wider than release 1.1's and of the same height. Release 3.0's outline is
-computed by the same rule from its own netlist, and its figures, keep-out and
-open corner will be read from the abstract of run R28.
+computed by the same rule from its own netlist, and run R28 gave the same
+die and core as run R20. The open corner of release 3.0's abstract (run
+R28a) runs from (227.826, 182.250) to (270.000, 224.640).
 
 3.2 Abstract
 ------------
@@ -315,8 +316,7 @@ VSS   2.0% (12.6 mV)   0.70% (4.42 mV)  1.30% (8.18 mV)
 
 The chip's share covers every drop between its supply and the block's M9 pin
 shapes, including that along its straps over the instance. Release 1.1's power
-and drop are given in section 16. Release 3.0's will come from run R28, and
-until then the chip's share rests on release 1.0's.
+and drop are given in section 16, and release 3.0's in section 15.3.
 
 6. Clocks
 =========
@@ -545,8 +545,9 @@ rules, and in run R25 they hold 985 to 996 flops. Its netlist also
 holds 50 spare flops (SDFHx1, instances g_spare[N].u_group/u_flop) that stand
 on no chain, with CLK, D, SE and SI tied low. The chip's test tools must take
 them as unscanned cells with constant inputs. Release 3.0's chains are
-stitched anew in run R28 by the same rules, with the UPDATE_EN copy an
-ordinary scan flop and all 50 spare flops on no chain.
+stitched anew by the same rules and hold 985 to 996 flops in run R28a, with
+the UPDATE_EN copy (u_input/status_update) flop 780 of chain 5 and all 50
+spare flops on no chain.
 
 scan_en is held at 0 in functional mode, and it is also the test enable of
 every clock gate. In test it changes only while both clock pins run at the
@@ -794,8 +795,8 @@ Release 3.0 has release 2.1's function and ID 0x49510003 (iqeq Interface
 Datasheet, sections 3.5, 4 and 9) in a new implementation from synthesis to
 GDS. The UPDATE_EN copy is an ordinary register of the RTL, and the 50 spare
 groups are all unused (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
-section 14). Its implementation, run R28, is in progress, and its views and
-figures will come from that run.
+section 14). Its views are those of run R28a, whose figures section 15.3
+gives.
 
 15.1 Changes for the chip
 -------------------------
@@ -817,7 +818,7 @@ supply grid        from release 3.0's abstract   from release 3.0's abstract,
 scan chains        stitched anew, the copy an    stitched anew, where release
                    ordinary scan flop, 50 spare  2.1 added the copy's spare
                    flops on no chain             flop to chain 5
-timing and power   from run R28                  from run R28
+timing and power   from run R28a                 from run R28a
 ================== ============================= =============================
 
 The chip's floorplan, supply straps and instance origins are therefore laid
@@ -850,7 +851,28 @@ The same steps serve release 2.0, where bit 3 always reads 0 and steps 1 and
 3 are that release's own procedure. ID tells release 2.0 (0x49510002) from
 releases 2.1 and 3.0 (0x49510003), which no register tells apart.
 
-15.3 Release 2.1
+15.3 Figures of run R28a
+------------------------
+
+The table gives release 3.0's figures that the chip's integration uses, from
+the sign-off of run R28a (``signoff``'s report) and the two-instance check
+on its views. Figures through the SRAMs rest on their typical-only views
+and are estimates.
+
+=========================== ==================================================
+Figure                      Run R28a
+=========================== ==================================================
+die                         270.000 x 224.640 um, as release 2.0
+open corner of the LEF      (227.826, 182.250) to (270.000, 224.640)
+mean clock arrival, SS      clk 368.4 ps, hclk 382.7 ps
+mean clock arrival, FF      clk 229.8 ps, hclk 214.2 ps
+port register skew          32.4 ps at SS, 26.2 ps at TT (at most 50 ps)
+clock pin slew              29.0 ps at TT (at most 60 ps)
+power, workload at SS       49.77 mW
+IR drop                     0.70% on VSS, 0.80% on VDD (at most 2%)
+=========================== ==================================================
+
+15.4 Release 2.1
 ----------------
 
 Release 2.1 made the change of release 3.0 by ECO 2, in V1 and above on

@@ -99,7 +99,7 @@ Release ID          Built from      Content
 3.0     0x49510003  main line       release 2.1's function in a new
                                     implementation from synthesis to GDS,
                                     the UPDATE_EN copy an ordinary register
-                                    (section 14), run R28 in progress
+                                    (section 14), run R28a
 ======= =========== =============== =========================================
 
 Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
@@ -984,9 +984,10 @@ Release 3.0 writes release 2.1's change into the RTL as ordinary logic and is
 implemented afresh from synthesis to GDS. Its function is release 2.1's at
 every port and in every cycle, which includes the latency of 12 cycles, the
 rate of 250 M pairs/s, SAT_COUNT, every register, and the outcome of every
-reset and of every race. Its layout and sign-off figures will come from run
-R28, which is in progress. The layout figures of sections 10 and 13 are
-those of earlier runs, each named with its run.
+reset and of every race. Its layout was made by run R28 and its repair
+ECO again by run R28a, which reached SIGNOFF PASS (the record of run R28).
+The layout figures of sections 10 and 13 are those of earlier runs, each
+named with its run.
 
 14.1 UPDATE_EN copy in the RTL
 ------------------------------

@@ -17,11 +17,12 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run --record`` and holds the figures of runs R24 and R25 (equal) for release 2.0,
-of run R26 for ECO 2's configuration of release 2.1 (run R27 wrote the
-same figures for both) and of run R19 for ECO
-1's configuration of release 1.1, against which later whole runs are
-compared. R26a's DRC count is that of ``signoff``'s routing check. R11's
+``signoff run --record`` and holds the figures of run R28a for release
+3.0, of run R26 for ECO 2's configuration of release 2.1 and of run R19
+for ECO 1's configuration of release 1.1, against which later whole runs
+are compared; release 2.0's figures of runs R24 and R25 stand in commit
+3876c2d's copy. R28's hold is the flow's at FF; its sign-off missed hold
+in shift at SS by 6.2 ps (the record of run R28). R26a's DRC count is that of ``signoff``'s routing check. R11's
 figure is setup on the synthesized netlist with no wires, and R10's area is
 from global placement.
 
@@ -59,6 +60,10 @@ R26a  ECO 2 on R25, first reroute    final        +28.4      0            +2.9  
 R26   ECO 2 on R25, release 2.1      final        +28.4      0            +2.9   0        0     12,076
 R27a  ECO 2 on R25, rule check       final        +28.4      0            +2.9   0        0     12,076
 R27   one invocation, both releases  final        +28.4      0            +2.9   0        0     12,076
+R27b  recipe of 2.0 and 2.1, R27's   final        +28.4      0            +2.9   0        0     12,076
+      build copied
+R28   release 3.0, new RTL and tree  final        +12.9      0            +8.0   0        0     12,078
+R28a  ECO again on R28, release 3.0  final        +1.6       0            +7.1   0        0     12,079
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -94,6 +99,7 @@ them.
    r25_release
    r26_eco2
    r27_release
+   r28_release
    constants
    reset_order
    setup

@@ -18,7 +18,12 @@ Release 3.0 writes ECO 2's function into the RTL. The copy of CTRL.UPDATE_EN
 is an input-stage register, STATUS bit 3 (UPDATE_ACTIVE) reads it, and ID
 reads 0x49510003. The function is release 2.1's at every port, and the lock
 holds release 2.1's testbench and cases, which judge it. The block is
-implemented afresh from synthesis to GDS in run R28, which is in work.
+implemented afresh from synthesis to GDS in run R28, whose sign-off missed
+hold in shift at SS by 6.2 ps at one scan input. Run R28a ran the repair
+ECO again on R28's routed database, with the port budgets chosen on the
+routed wires as sign-off chooses them, and reached SIGNOFF PASS with the
+four scripts passing (the record of run R28). One ``make signoff`` from a
+clean clone with an empty build folder has not been run for release 3.0.
 
 ECO 2's patches, its patch table, its flow stages, its configuration
 (``signoff/iqeq_eco2.toml``), its ``eco2-*`` make targets and its CI step

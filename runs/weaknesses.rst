@@ -6,9 +6,9 @@
 iqeq Known Weaknesses
 #####################
 
-The weaknesses below are known from the runs of releases 1.0 to 2.1, and each
-names the runs that show it. Release 3.0 is implemented afresh in run R28, so
-its own figures for the timing, clock and spare items are not yet known.
+The weaknesses below are known from the runs of releases 1.0 to 3.0, and each
+names the runs that show it. Release 3.0 was implemented afresh in run R28,
+and its repair ECO ran again in run R28a (the record of run R28).
 
 1. Function and Verification
 ============================
@@ -36,6 +36,23 @@ resets can be released in either order.
 
 2. Timing and Clocks
 ====================
+
+Release 3.0 (run R28a) holds setup at SS by 1.6 ps in func, on a register
+path of the update engine, and hold at FF by 7.1 ps. The ECO draws every
+signal wire again, and its setup repair works to 30 ps in its own view, so
+the routed setup of R28's final database (+12.9 ps) was not kept.
+
+In release 3.0 the SRAM leads are set at FF, and no SRAM input has a hold
+buffer. u_coef0's lead is 43.4 ps at FF, below the window of 45 to 55 ps,
+since one size step of its buffer did not bring it nearer, and the leads at
+SS spread from 69.4 to 102.9 ps. Eleven east output registers lie up to
+32.4 ps after the mean arrival at SS, above the plan's 30 ps.
+
+The clock-tree stage writes the port budgets from the registers that it
+finds at the mean arrival on placement parasitics, and the routing and
+final stages read them. Only the ECO chooses them again on the routed wires,
+as sign-off does; in run R28, before it did, hold in shift at SS missed by
+6.2 ps at scan_in[0].
 
 Hold at FF holds by 2.9 ps in runs R24 and R25, the least of any signed-off
 release (6.4 ps in release 1.1), on a scan input in u_engine0/u_update. The
