@@ -100,6 +100,7 @@ them.
    r26_eco2
    r27_release
    r28_release
+   r28a_worst_paths
    constants
    reset_order
    setup
