@@ -114,7 +114,9 @@ project's folder, and that lock now holds release 2.1's testbench and cases.
 An older release must therefore be built in a folder outside the project's
 parent folder, where the lock item is not applicable. The lock results of an
 older release are those of the runs that built it: R15 for release 1.0, R19
-for 1.1, R25 for 2.0 and R27 for 2.1.
+for 1.1, R25 for 2.0 and R27 for 2.1. Run R27b tried the first recipe on a
+build folder copied from R27 and reached R27's verdicts ([the record of run
+R28, section 7](runs/r28_release.rst)); the second was not tried.
 
 ```
 git clone <repository> /var/tmp/iqeq-2.1 && cd /var/tmp/iqeq-2.1
