@@ -80,9 +80,9 @@ and coverage, and the lockstep simulation of release 3.0's RTL against release
 2.1's (`scripts/rtl_lockstep.sh`). The flow runs to global placement, and the
 placed database is checked by the flow's placement check, `signoff --early`,
 the floorplan and scan check, the bit-slice report and the spare check.
-Independent steps run side by side. On a clean clone of commit 493f665 with
-an empty HOME, `JOBS=4 .ci/run` passed 9 of 9 steps in 13.9 minutes, beside
-run R28a's ECO; at 8 jobs alone it was not timed.
+Independent steps run side by side. On a clean clone of commit ccf43ea with
+an empty HOME, `.ci/run` at its 8 jobs passed 9 of 9 steps in 10.1 minutes
+alone on the machine.
 
 ## Build and hand-off
 
