@@ -25,16 +25,16 @@ module iqeq_cdc_core (
 );
 
   // Edges after the core reset before the request may be taken (see the
-  // hold-off below). At power-up, with hresetn falling at most D clk periods
-  // after rst_n, the fabric clears its request by 3 hclk periods after its
-  // fall, and the request synchronizer shows that two clk edges after it
-  // samples it: the request is known at edge a + 3 * 4 + 4 + D = a + 16 + D
-  // at the latest (interface datasheet, section 7.2). The core leaves reset
-  // at edge b + 2, b is at least a + 7, and edge b + 2 + 12 is at least
-  // a + 21, so D may be up to one hclk period (4) with an edge to spare. A
-  // new request after a core reset alone reaches the core at edge b + 17 at
-  // the earliest, after the hold-off.
-  localparam int HOLDOFF_CYCLES = 12;
+  // hold-off below). The fabric withdraws a request once it sees the core in
+  // reset: its synchronizer shows reset_flag by hclk edge a + 2 + 3r, the
+  // request drops one hclk period later, and the request synchronizer shows
+  // the drop at edge a + 5 + 4r, a + 21 at r = 4. The request is first taken
+  // at edge b + 2 + HOLDOFF_CYCLES from its value after edge b + 1 +
+  // HOLDOFF_CYCLES, and b is at least a + 7, so 14 leaves one edge to spare
+  // up to r = 4. The same edge covers power-up, where the request is known
+  // from edge a + 16 + D with hresetn falling D <= 4 clk periods after rst_n
+  // (interface datasheet, section 7.2).
+  localparam int HOLDOFF_CYCLES = 14;
 
   logic       request_sync;
   logic [3:0] holdoff_count;
@@ -56,14 +56,11 @@ module iqeq_cdc_core (
     reset_flag <= rst;
   end
 
-  // Hold-off after the core reset. At power-up the fabric's request and
-  // payload are unknown until the fabric reset has passed its synchronizer,
-  // and a core released at its minimum reset length leaves reset before
-  // that. The request is treated as idle for HOLDOFF_CYCLES edges after the
-  // core reset ends, and taken from edge b + 2 + HOLDOFF_CYCLES on. A core
-  // reset alone only delays a request that the fabric kept raised across
-  // it: a new request reaches the core later than that, since the fabric
-  // raises it only once it has seen the core out of reset.
+  // Hold-off after the core reset. A request raised before the reset ends
+  // is either unknown (power-up) or being withdrawn by the fabric, and must
+  // never be taken. The request is treated as idle for HOLDOFF_CYCLES edges
+  // after the core reset ends. A new request raised after the fabric has seen
+  // the core out of reset is at most delayed by it.
   always_ff @(posedge clk) begin
     if (rst) begin
       holdoff_count <= 4'(HOLDOFF_CYCLES - 1);

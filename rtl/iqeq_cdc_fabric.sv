@@ -28,7 +28,6 @@ module iqeq_cdc_fabric (
   logic acknowledge_sync;
   logic launch;
   logic complete;
-  logic orphan;
 
   // Synchronizers from the core clock
   iqeq_sync u_ack_sync (
@@ -44,21 +43,20 @@ module iqeq_cdc_fabric (
   );
 
   // Request level
-  assign launch   = fab_req & ~request & ~acknowledge_sync & ~fab_done;
+  assign launch   = fab_req & ~core_in_reset & ~request & ~acknowledge_sync & ~fab_done;
   assign complete = request & acknowledge_sync;
 
-  // A request that the slave gave up on (core in reset) stays raised until
-  // the core answers it, and that answer is not passed on. The slave's next
-  // request then waits behind it instead of taking its answer.
+  // The request is withdrawn as soon as the core is seen in reset, in the
+  // same edge in which the slave ends the transfer with ERROR. The core's
+  // hold-off outlasts the withdrawal, so such a transfer never runs after
+  // the reset, and one that the core had answered never runs twice.
   always_ff @(posedge hclk) begin
     if (hrst) begin
       request  <= 1'b0;
-      orphan   <= 1'b0;
       fab_done <= 1'b0;
     end else begin
-      request  <= launch | (request & ~complete);
-      orphan   <= request & ~complete & (orphan | ~fab_req);
-      fab_done <= complete & fab_req & ~orphan;
+      request  <= launch | (request & ~complete & ~core_in_reset);
+      fab_done <= complete & fab_req;
     end
   end
 

@@ -111,7 +111,9 @@ module iqeq_pairbuf (
     end
   end
 
-  assign word_write = write_pending && !rst;
+  // The write of an accepted last bin goes ahead at a core reset edge, since
+  // the reset keeps the stored negative half.
+  assign word_write = write_pending;
 
   // ---------------------------------------------------------------------------
   // Port scheduler, stream only
