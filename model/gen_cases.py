@@ -179,7 +179,8 @@ class Case:
     def write_word(self, memory, address, value, blocking=False):
         for lane in range((MEM_WIDTH[memory] + 31) // 32):
             part = (value >> (32 * lane)) & 0xFFFFFFFF
-            known = lane not in self.model.mem_unknown
+            known = lane not in self.model.mem_unknown and \
+                lane not in self.model.mem_range
             if not known or (self.model.mem_data >> (32 * lane)) \
                     & 0xFFFFFFFF != part:
                 self.write(REG_MEM_DATA[lane], part, blocking=blocking)
@@ -1903,9 +1904,7 @@ def case_cdc_sweep():
         case.read(REG_CTRL, expect=0, blocking=True)
 
     # long core resets across the transfer in flight, with a write of CTRL
-    # that gets ERROR while the core is held. A transfer that the reset
-    # leaves unanswered may still run afterwards, but with its own address
-    # and data, so the refused write never takes effect.
+    # that gets ERROR while the core is held and never takes effect
     case.mark()
     for offset in CDC_HELD_OFFSETS:
         fill(case.model.cycle + 8)
@@ -2214,6 +2213,142 @@ def case_update_stop():
 
 
 # ----------------------------------------------------------------------------
+# reset_last_bin: last bin of a buffer group next to a core reset
+# ----------------------------------------------------------------------------
+
+# First edge a that samples rst_n low, counted from the edge t that samples
+# bin -9. The stimulus gives each operation its own clk cycle, so a reset
+# issued before the bin is first sampled at t - 1 at the latest and one
+# issued after it at t + 1 at the earliest.
+LAST_BIN_OFFSETS = (-1, 1, 2, 3, 4, 5, 6, 7, 8)
+LAST_BIN_PAIRS = list(range(9, 17))
+LAST_BIN_RELEASE = 40
+
+
+def case_reset_last_bin():
+    case = Case("reset_last_bin", 3401)
+    rng = case.random
+    case.power_on(ctrl=0)
+    case.write_profile(Case.profile_words(LAST_BIN_PAIRS))
+    case.write_pairs({k: IDENTITY for k in LAST_BIN_PAIRS}, {})
+    case.idle()
+
+    def group():
+        return [(-k, (rng.between(-30000, 30000), rng.between(-30000, 30000)))
+                for k in reversed(LAST_BIN_PAIRS)]
+
+    # group 254 as stored before the first reset
+    case.mark()
+    stored = group()
+    case.stream(stored)
+
+    for offset in LAST_BIN_OFFSETS:
+        case.mark()
+        sent = group()
+        case.stream(sent[:-1])
+        before = case.model.samples[-1]["capture"]
+        if offset < 0:
+            reset = case.core_reset(case.last_sample + 4 + offset
+                                    - case.model.cycle)
+            last = case.sample(*sent[-1], wait=0)
+        else:
+            last = case.sample(*sent[-1])
+            reset = case.core_reset(offset - 1)
+        if (reset.first_low - last["capture"],
+                last["capture"] - before) != (offset, 4):
+            case.fail("reset at t %+d, bin -9 %d cycles after bin -10"
+                      % (reset.first_low - last["capture"],
+                         last["capture"] - before))
+        if last["accepted"] == (offset < 0):
+            case.fail("bin -9 %s with the reset at t %+d"
+                      % ("accepted" if last["accepted"] else "ignored",
+                         offset))
+        if last["accepted"]:
+            stored = sent
+
+        positives = [(k, (100 * k, -100 * k))
+                     for k in reversed(LAST_BIN_PAIRS)]
+        wait = reset.first_high + LAST_BIN_RELEASE - 1 - case.model.cycle
+        records = [case.sample(*positives[0], wait=wait)]
+        records += case.stream(positives[1:])
+        images = dict(stored)
+        for record in records:
+            if tuple(record["outputs"][2:]) != images[-record["pair"]]:
+                case.fail("pair %d at t %+d leaves eq_neg %s, not %s"
+                          % (record["pair"], offset,
+                             record["outputs"][2:], images[-record["pair"]]))
+    case.counters(drop=0, skip=0, update=0)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# reset_memory: MEM_CMD and LAMBDA writes cut by a core reset
+# ----------------------------------------------------------------------------
+
+# Clk cycles from the MEM_CMD write to the fall of rst_n. The fall then
+# sweeps 8 to 24 ns past the end of the address phase wherever that phase
+# falls in the model's bounds. A wait of 0 to 3 cycles ahead of the write
+# moves it against hclk.
+MEMORY_RESET_DELAYS = range(12, 34)
+MEMORY_PHASES = range(4)
+MEMORY_READ_DELAY = 120
+LAMBDA_RESET_DELAYS = range(4, 33)
+LAMBDA_WRITTEN = 8
+
+# Word 0 holds pair 0's W, nonzero in every lane. Each trial writes word p
+# with its old value plus one in lane 0, so that the lane read accepts the
+# old and the new word and nothing else.
+MEMORY_WORD_0 = [4096, -1234, 567, -89, 321, -2345, 4096, 1111]
+
+
+def memory_word(p):
+    return arith.pack_coef([1000 + p, -200, 30, 7, -5, 11, 4000, p])
+
+
+def case_reset_memory():
+    case = Case("reset_memory", 3402)
+    case.power_on(ctrl=0)
+    word_0 = arith.pack_coef(MEMORY_WORD_0)
+    case.write_word(MEM_COEF, 0, word_0, blocking=True)
+    case.check_word(MEM_COEF, 0, expect=word_0)
+
+    case.mark()
+    p = 0
+    landed = 0
+    for delay in MEMORY_RESET_DELAYS:
+        for phase in MEMORY_PHASES:
+            p += 1
+            old = memory_word(p)
+            case.write_word(MEM_COEF, p, old, blocking=True)
+            case.write(REG_MEM_DATA[0], (old + 1) & 0xFFFFFFFF,
+                       blocking=True)
+            case.write(REG_MEM_CMD, 1, wait=phase, either=True)
+            case.core_reset(delay - 1)
+
+            case.write(REG_MEM_ADDR, 0, wait=MEMORY_READ_DELAY,
+                       blocking=True)
+            case.check_word(MEM_COEF, 0, expect=word_0)
+            value = case.check_word(MEM_COEF, p)
+            span = case.model.mem_range.get(0, 0)
+            if (value, span) not in ((old, 1), (old, 0), (old + 1, 0)):
+                case.fail("word %d reads 0x%X with a span of %d"
+                          % (p, value, span))
+            landed += value == old + 1
+    if not 0 < landed < p:
+        case.fail("word p certainly new in %d of %d trials" % (landed, p))
+
+    case.mark()
+    for delay in LAMBDA_RESET_DELAYS:
+        case.write(REG_LAMBDA, LAMBDA_WRITTEN, either=True)
+        case.core_reset(delay - 1)
+        case.blocking_read(REG_LAMBDA, model.LAMBDA_RESET,
+                           wait=MEMORY_READ_DELAY)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -2233,6 +2368,8 @@ CASES = [
     ("sat_stop", case_sat_stop, None, 0),
     ("update_pairs", case_update_pairs, None, 0),
     ("update_stop", case_update_stop, None, 0),
+    ("reset_last_bin", case_reset_last_bin, None, 0),
+    ("reset_memory", case_reset_memory, None, 0),
 ]
 
 

@@ -44,7 +44,6 @@ LAND_MIN = 6
 REGISTER_LAND_MAX = 20
 MEMORY_LAND_MAX = 24
 FABRIC_HOLD = 2 * HCLK_CYCLES
-ORPHAN_DELAY = 64
 ABORT_EDGES = 6
 ERROR_END = 3 * HCLK_CYCLES
 
@@ -122,6 +121,21 @@ class AmbiguityError(ModelError):
     """Outcome depends on timing that the interface leaves open."""
 
 
+class Alternatives(frozenset):
+    """A memory word that holds one of several known values."""
+
+
+def landed_value(old, write):
+    """Word content after a pending write, which may not have landed."""
+    if not write.maybe:
+        return write.value
+    if old is None or write.value is None:
+        return None
+    values = set(old) if isinstance(old, Alternatives) else {old}
+    values.add(write.value)
+    return values.pop() if len(values) == 1 else Alternatives(values)
+
+
 def encode_op(opcode, wait, payload):
     if not 0 <= wait <= WAIT_MAX:
         raise ModelError("wait %d out of range" % wait)
@@ -191,6 +205,7 @@ class PendingWrite:
         self.writeback = writeback
         self.held = False
         self.cancelled = False
+        self.maybe = False
 
     def span(self):
         return (self.epoch, self.low, self.high, self.closes_epoch)
@@ -220,6 +235,8 @@ class Transfer:
         self.addr = addr
         self.either = either
         self.cut = cut
+        self.memory_write = None
+        self.met_core_reset = False
 
 
 class CoreReset:
@@ -283,7 +300,6 @@ class IqeqModel:
         self.pending = {}
         self.buffer = [[None] * 8 for _ in range(256)]
         self.assembly = [None] * 8
-        self.buffer_write = None
 
         # pipeline and bus
         self.pending_outputs = []
@@ -292,7 +308,6 @@ class IqeqModel:
         self.transfers = []
         self.core_resets = []
         self.fabric_resets = []
-        self.orphan_until = None
         self.core_started = False
         self.fabric_started = False
 
@@ -324,6 +339,7 @@ class IqeqModel:
         self.mem_addr = 0
         self.mem_data = 0
         self.mem_unknown = set()
+        self.mem_range = {}
 
     # ------------------------------------------------------------------------
     # Timeline
@@ -428,11 +444,15 @@ class IqeqModel:
         raise AmbiguityError("%s: pending %s may land either side"
                              % (what, write.source))
 
-    def read_memory(self, memory, address, time, what):
+    def read_memory(self, memory, address, time, what, exact=True):
+        """Word as read at a time. The stream and the engines need one
+        value, so a word with alternatives reads as unknown there."""
         value = self.memory[memory][address]
         for write in self.pending.get((memory, address), []):
             if self.write_visible(write, time, what):
-                value = write.value
+                value = landed_value(value, write)
+        if exact and isinstance(value, Alternatives):
+            return None
         return value
 
     def add_pending(self, memory, address, low, high, value, source,
@@ -465,7 +485,8 @@ class IqeqModel:
                     past = self.difference((write.epoch, write.high),
                                            time)[0] >= 2
                 if past and not keep:
-                    self.memory[key[0]][key[1]] = write.value
+                    self.memory[key[0]][key[1]] = landed_value(
+                        self.memory[key[0]][key[1]], write)
                 else:
                     keep.append(write)
             if keep:
@@ -586,10 +607,7 @@ class IqeqModel:
         position = index + 2048
         self.assembly[position & 7] = (i, q)
         if position & 7 == 7:
-            word = position >> 3
-            self.buffer_write = (self.epoch, capture + 2, word,
-                                 self.buffer[word])
-            self.buffer[word] = list(self.assembly)
+            self.buffer[position >> 3] = list(self.assembly)
 
         if index == -2048:
             self.parity ^= 1
@@ -892,6 +910,7 @@ class IqeqModel:
 
         # transfers that may still be in flight
         unknown_lanes = set()
+        settled = self.now(reset.settled_edge)
         for transfer in self.transfers:
             if self.certain((transfer.epoch, transfer.done[1]), first_edge,
                             0):
@@ -899,12 +918,15 @@ class IqeqModel:
             if not transfer.either:
                 raise AmbiguityError("AHB transfer of 0x%02X may be in flight"
                                      " at a core reset" % transfer.addr)
-            unknown_lanes |= self.unknown_effect(transfer)
-            self.orphan_until = self.now(reset.first_high + ORPHAN_DELAY)
             transfer.done = (transfer.done[0],
                              self.end_at_core_reset(transfer, reset))
+            if self.certain((transfer.epoch, transfer.address[1]), settled,
+                            RESET_MARGIN):
+                self.cut_by_core_reset(transfer, first_edge)
+            else:
+                unknown_lanes |= self.unknown_effect(transfer)
 
-        # pairs, buffer writes and updates from before the reset
+        # pairs and updates from before the reset
         keep = []
         for record in self.pending_outputs:
             if self.at_least(first_edge, record.time, 0, "output kill"):
@@ -912,12 +934,6 @@ class IqeqModel:
             else:
                 keep.append(record)
         self.pending_outputs = keep
-        if self.buffer_write is not None:
-            epoch, edge, word, old = self.buffer_write
-            if self.at_least(first_edge, (epoch, edge), 0,
-                             "buffer write against core reset"):
-                self.buffer[word] = old
-            self.buffer_write = None
         for write in list(self.writebacks()):
             if self.at_least(first_edge, (write.epoch, write.high), 0,
                              "write-back against core reset"):
@@ -983,7 +999,8 @@ class IqeqModel:
                 raise AmbiguityError("AHB transfer of 0x%02X may still be"
                                      " queued at a fabric reset"
                                      % transfer.addr)
-            self.mem_unknown |= self.unknown_effect(transfer)
+            if not transfer.met_core_reset:
+                self.mem_unknown |= self.unknown_effect(transfer)
         self.transfers = []
         self.fabric_resets.append(reset)
         self.estimate += 2
@@ -991,6 +1008,27 @@ class IqeqModel:
             self.follow_up_read(OP_FABRIC_RESET, follow_up, release[0],
                                 release[1], target)
         return reset
+
+    def cut_by_core_reset(self, transfer, first_edge):
+        """A transfer that a core reset meets before it is served.
+
+        It ran in the core before the first reset edge or never runs, so
+        its register effect is gone. Only a memory write may remain.
+        """
+        transfer.met_core_reset = True
+        write = transfer.memory_write
+        if write is None:
+            return
+        if self.certain((write.epoch, write.high), first_edge, 1):
+            return
+        if self.certain(first_edge, (write.epoch, write.low), 0):
+            write.cancelled = True
+            write.source += " (cancelled)"
+            return
+        write.maybe = True
+        write.source += " (old or new)"
+        if write.epoch == first_edge[0]:
+            write.high = min(write.high, first_edge[1] - 1)
 
     @staticmethod
     def check_follow_up(follow_up, target):
@@ -1161,9 +1199,6 @@ class IqeqModel:
             address_high = max(address_high, transfer.done[1])
         address_low, address_high, extra = self.fabric_delay(address_low,
                                                              address_high)
-        if self.orphan_until is not None and not self.certain(
-                self.orphan_until, self.now(address_low), 0):
-            extra += ORPHAN_DELAY
         done_max = MEMORY_DONE_MAX if memory else REGISTER_DONE_MAX
         land_max = MEMORY_LAND_MAX if memory else REGISTER_LAND_MAX
         address = (address_low, address_high)
@@ -1301,6 +1336,7 @@ class IqeqModel:
             self.mem_data &= ~(0xFFFFFFFF << (32 * lane))
             self.mem_data |= (data & 0xFFFFFFFF) << (32 * lane)
             self.mem_unknown.discard(lane)
+            self.mem_range.pop(lane, None)
         return False
 
     def memory_access(self, transfer, blocking, write):
@@ -1314,17 +1350,19 @@ class IqeqModel:
             "write" if write else "read", address, memory)
         width = MEM_WIDTH[memory]
         if write:
-            lanes = {lane for lane in self.mem_unknown if 32 * lane < width}
+            lanes = {lane for lane in self.mem_unknown | set(self.mem_range)
+                     if 32 * lane < width}
             if lanes:
                 raise ModelError("%s with MEM_DATA lanes %s unknown"
                                  % (what, sorted(lanes)))
             value = self.mem_data & ((1 << width) - 1)
             high = land_low if blocking else land_high
-            self.add_pending(memory, address, land_low, high, value, what,
-                             closes_epoch=blocking)
+            transfer.memory_write = self.add_pending(
+                memory, address, land_low, high, value, what,
+                closes_epoch=blocking)
         else:
             value = self.read_memory(memory, address, self.now(land_low),
-                                     what)
+                                     what, exact=False)
             span = (self.epoch, land_low, land_low if blocking else land_high,
                     blocking)
             for pending in self.pending.get(key, []):
@@ -1334,9 +1372,21 @@ class IqeqModel:
             self.add_window(("mem", key), span[1], span[2], blocking, what)
             if value is None:
                 raise ModelError("%s returns a word never written" % what)
-            self.mem_data = value
-            self.mem_unknown = set()
+            self.load_mem_data(value)
         return False
+
+    def load_mem_data(self, value):
+        """MEM_DATA after a read, each lane a range where the word has
+        alternatives."""
+        values = value if isinstance(value, Alternatives) else [value]
+        self.mem_data = 0
+        self.mem_unknown = set()
+        self.mem_range = {}
+        for lane in range(len(REG_MEM_DATA)):
+            parts = [(word >> (32 * lane)) & 0xFFFFFFFF for word in values]
+            self.mem_data |= min(parts) << (32 * lane)
+            if max(parts) != min(parts):
+                self.mem_range[lane] = max(parts) - min(parts)
 
     def apply_read(self, transfer, blocking, addr):
         what = "AHB read of 0x%02X" % addr
@@ -1367,7 +1417,10 @@ class IqeqModel:
         lane = REG_MEM_DATA.index(addr)
         if lane in self.mem_unknown:
             return None
-        return (self.mem_data >> (32 * lane)) & 0xFFFFFFFF
+        low = (self.mem_data >> (32 * lane)) & 0xFFFFFFFF
+        if lane in self.mem_range:
+            return low, low + self.mem_range[lane]
+        return low
 
     def bus_drained(self):
         """Every queued transfer has ended before the next operation."""
@@ -1421,7 +1474,7 @@ class IqeqModel:
         value = self.memory[memory][address]
         for write in sorted(self.pending.get((memory, address), []),
                             key=lambda item: (item.epoch, item.low)):
-            value = write.value
+            value = landed_value(value, write)
         return value
 
     def stim_lines(self):

@@ -648,12 +648,98 @@ def test_transfer_across_core_reset():
         pass
     else:
         raise AssertionError("write in flight at a core reset accepted")
+    # a register write cut by the reset never runs after it
+    for register, value in ((model.REG_MEM_DATA[0], 5),
+                            (model.REG_LAMBDA, 8)):
+        m = started_model()
+        m.ahb_write(0, register, value, nonblocking=True, either=True)
+        m.core_reset(10, model.CORE_RESET_MIN_CYCLES)
+        assert not m.mem_unknown
+        assert m.ahb_read(20, model.REG_MEM_DATA[0])[1] == 0
+        assert m.ahb_read(0, model.REG_LAMBDA)[1] == model.LAMBDA_RESET
+
+
+def test_no_wait_after_core_reset():
     m = started_model()
-    m.ahb_write(0, model.REG_MEM_DATA[0], 5, nonblocking=True, either=True)
-    m.core_reset(10, model.CORE_RESET_MIN_CYCLES)
-    assert 0 in m.mem_unknown
-    m.ahb_write(20, model.REG_MEM_DATA[0], 6)
-    assert m.ahb_read(0, model.REG_MEM_DATA[0])[1] == 6
+    m.ahb_write(0, model.REG_CTRL, 1, nonblocking=True, either=True)
+    reset = m.core_reset(10, model.CORE_RESET_MIN_CYCLES)
+    m.ahb_write(reset.settled_edge + 20 - m.cycle, model.REG_CTRL, 1,
+                nonblocking=True)
+    transfer = m.transfers[-1]
+    assert transfer.done[1] - transfer.address[1] == model.REGISTER_DONE_MAX
+
+
+def memory_write_at_reset(delay):
+    """Word 1 written with a new value, a core reset delay cycles after the
+    MEM_CMD write, then words 0 and 1 read back."""
+    m = started_model()
+    old = {0: 0x11111111_22222222_33333333, 1: 0x0ABC_00000007_0000FFFE}
+    for address, value in old.items():
+        write_word(m, model.MEM_COEF, address, value)
+    m.idle_wait(0)
+    for lane, register in enumerate(model.REG_MEM_DATA):
+        m.ahb_write(0, register, ((old[1] + 1) >> (32 * lane)) & 0xFFFFFFFF)
+    m.ahb_write(0, model.REG_MEM_ADDR, 1)
+    m.ahb_write(0, model.REG_MEM_CMD, 1, nonblocking=True, either=True)
+    m.core_reset(delay - 1, model.CORE_RESET_MIN_CYCLES)
+    words = []
+    for address in (0, 1):
+        m.ahb_write(120, model.REG_MEM_ADDR, address)
+        m.ahb_write(0, model.REG_MEM_CMD, 0)
+        words.append([m.ahb_read(0, lane)[1] for lane in model.REG_MEM_DATA])
+    return m, words
+
+
+def test_memory_write_at_core_reset():
+    # before its access window, inside it, after it
+    for delay, word_1 in ((2, (0x0000FFFE, 0)), (10, (0x0000FFFE, 1)),
+                          (31, (0x0000FFFF, 0))):
+        m, words = memory_write_at_reset(delay)
+        assert words[0] == [0x33333333, 0x22222222, 0x11111111, 0]
+        assert (words[1][0], m.mem_range.get(0, 0)) == word_1
+        assert words[1][1:4] == [0x7, 0xABC, 0]
+    # the lane 0 read of word 1 carries its range to the testbench
+    m, _ = memory_write_at_reset(10)
+    assert (m.ops[-4] >> 72) & 0xFFFF == 1 and (m.ops[-3] >> 72) & 0xFFFF == 0
+    m.ahb_write(0, model.REG_MEM_ADDR, 2)
+    try:
+        m.ahb_write(0, model.REG_MEM_CMD, 1)
+    except model.ModelError:
+        pass
+    else:
+        raise AssertionError("MEM_DATA written back before it is known")
+
+
+def test_queued_memory_write_at_core_reset_raises():
+    # the last transfer may be served after the reset, so the word is open
+    m = started_model()
+    for lane in model.REG_MEM_DATA:
+        m.ahb_write(0, lane, 3, nonblocking=True)
+    m.ahb_write(0, model.REG_MEM_CMD, 1, nonblocking=True, either=True)
+    try:
+        m.core_reset(0, model.CORE_RESET_MIN_CYCLES)
+    except model.AmbiguityError:
+        return
+    raise AssertionError("MEM_CMD write served after a core reset accepted")
+
+
+def test_last_bin_before_core_reset():
+    m = started_model()
+    for index in range(-16, -8):
+        m.sample(3, index, index, 1)
+    # bin -9 one edge before the first low sample of rst_n, then one after
+    for accepted, q in ((True, 2), (False, 3)):
+        for index in range(-16, -9):
+            m.sample(3, index, index, q)
+        if accepted:
+            m.sample(3, -9, -9, q)
+            m.core_reset(0, model.CORE_RESET_MIN_CYCLES)
+        else:
+            m.core_reset(1, model.CORE_RESET_MIN_CYCLES)
+            m.sample(0, -9, -9, q)
+        assert m.samples[-1]["accepted"] == accepted
+        m.idle_wait(40)
+        assert m.buffer[254] == [(index, 2) for index in range(-16, -8)]
 
 
 def test_refused_transfer_ends_early():

@@ -77,6 +77,20 @@ top      = "iqeq_tb"
 files    = ["tb/iqeq_tb.sv"]
 plusargs = ["+test=sat_stop"]
 
+# Last bin of buffer group 254 accepted one to eight edges before the
+# first edge that samples rst_n low, or ignored one edge after it
+[[extra_bench]]
+top      = "iqeq_tb"
+files    = ["tb/iqeq_tb.sv"]
+plusargs = ["+test=reset_last_bin"]
+
+# MEM_CMD writes of word p and LAMBDA writes cut by a core reset, with word
+# 0 and LAMBDA read back after the reset
+[[extra_bench]]
+top      = "iqeq_tb"
+files    = ["tb/iqeq_tb.sv"]
+plusargs = ["+test=reset_memory"]
+
 # ----------------------------------------------------------------------------
 # Scan, added by the flow after synthesis
 # ----------------------------------------------------------------------------
