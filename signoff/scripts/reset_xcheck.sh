@@ -92,6 +92,7 @@ compile reset_xcheck "$work/compile.log" $copy_define "$scripts/reset_xcheck_tb.
 # ----------------------------------------------------------------------------
 
 status=0
+cut_failed=0
 runs=0
 # Power-up with both resets falling together at their minimum lengths and
 # released in each order (core first, together, fabric first), at three
@@ -100,6 +101,10 @@ runs=0
 # its request as late as the interface datasheet allows; and a fabric reset
 # followed by a core reset. Phases and delays are in hclk periods, and the
 # bench holds hresetn longer where a short hclk period would change the order.
+# The mem_cmd_cut run then repeats a MEM_CMD write with rst_n falling a
+# quarter clk period later each time (a whole period on a netlist), from
+# before the slave raises its request to after the core's acknowledge, and
+# reads back coefficient word 0 and the written word after each reset.
 runs() {
   design=$1
   prefix=$2
@@ -111,7 +116,7 @@ runs() {
                "order=core_first hresetn_late=0.99" "order=core_first hclk_phase=0.925 hresetn_late=0.99" \
                "order=together" "order=together hclk_phase=0.925" "order=together hclk_phase=0.3625" \
                "order=fabric_first" "order=fabric_first hclk_phase=0.925" "order=fabric_first hclk_phase=0.3625" \
-               "order=fabric_then_core"; do
+               "order=fabric_then_core" "order=together mem_cmd_cut"; do
       name="${prefix}clk $clk_period hclk $hclk_period $run"
       plusargs=$(echo "$run" | sed 's/\([^ ]*\)/+\1/g')
       log=$work/$(echo "$name" | tr ' =.' '___').log
@@ -119,11 +124,17 @@ runs() {
       # shellcheck disable=SC2086
       vvp -n "$work/$design.vvp" $plusargs +clk_period="$clk_period" +hclk_period="$hclk_period" \
         +id="$id" >"$log" 2>&1 || true
-      if grep -q "^RESET XCHECK PASS$" "$log" && ! grep -q "FAIL" "$log"; then
+      swept=yes
+      case $run in
+        *mem_cmd_cut*) grep -q "MEM_CMD cuts" "$log" || swept=no ;;
+      esac
+      if grep -q "^RESET XCHECK PASS$" "$log" && ! grep -q "FAIL" "$log" && [ "$swept" = yes ]; then
         echo "reset_xcheck: $name: $(grep '^order' "$log")"
       else
         cat "$log"
+        [ "$swept" = yes ] || echo "reset_xcheck: $name: no MEM_CMD cut was made"
         echo "reset_xcheck: $name: FAIL"
+        grep -q "^MEM_CMD CUT FAIL" "$log" && cut_failed=1
         status=1
       fi
     done
@@ -134,5 +145,6 @@ runs reset_xcheck ""
 [ -z "$netlist" ] || runs reset_xcheck_netlist "netlist "
 [ "$runs" -gt 0 ] || fail "no run"
 
+[ "$cut_failed" -eq 0 ] || fail "a MEM_CMD write cut by a core reset changed a word or ran again (MEM_CMD CUT FAIL lines above)"
 [ "$status" -eq 0 ] || fail "an output was unknown, or a transfer failed, after reset"
 echo "RESET XCHECK PASS"

@@ -290,6 +290,9 @@ module reset_xcheck_tb;
   logic [31:0] read_data;
   logic        read_response;
 
+  // Edge E, at which an address phase ends
+  event address_end;
+
   task automatic ahb(input logic write, input logic [16:0] address, input logic [31:0] data,
                      input logic check_data, input logic may_fail = 1'b0,
                      input logic at_once = 1'b0);
@@ -305,6 +308,7 @@ module reset_xcheck_tb;
     hsize  = 3'd2;
     haddr  = address;
     @(posedge hclk);
+    -> address_end;
     #0.2;
     hsel   = 1'b0;
     htrans = 2'b00;
@@ -351,6 +355,154 @@ module reset_xcheck_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // MEM_CMD write cut by a core reset
+  // ---------------------------------------------------------------------------
+
+  // Transfers taken by the core, one core_req pulse each
+  int taken = 0;
+
+  always @(negedge clk) begin
+    if (dut.core_req === 1'b1) begin
+      taken++;
+    end
+  end
+
+  localparam logic [10:0] CUT_WORD = 11'd1366;
+
+  // Word 0, and word CUT_WORD before the first cut
+  logic [127:0] word_zero = {11'd0, 21'h1B_5A3C, 32'h8765_4321, 32'h0F0F_1234, 32'h0000_1000};
+  logic [127:0] cut_old   = {11'd0, 21'h0C_3C3C, 32'h1357_9BDF, 32'h2468_ACE0, 32'h0000_0800};
+
+  int cut_trials    = 0;
+  int cut_not_taken = 0;
+  int cut_taken     = 0;
+  int cut_completed = 0;
+
+  task automatic load_word(input logic [10:0] word, input logic [127:0] data);
+    ahb(1'b1, 17'h00020, {21'd0, word}, 1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb(1'b1, 17'h00030 + 17'(4 * lane), data[32 * lane +: 32], 1'b0);
+    end
+  endtask
+
+  task automatic read_word(input logic [10:0] word, output logic [127:0] data);
+    ahb(1'b1, 17'h00020, {21'd0, word}, 1'b0);
+    ahb(1'b1, 17'h00024, 32'd0, 1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb(1'b0, 17'h00030 + 17'(4 * lane), 32'd0, 1'b1);
+      data[32 * lane +: 32] = read_data;
+    end
+  endtask
+
+  task automatic cut_fail(input real offset, input string path, input string what);
+    errors++;
+    $display("MEM_CMD CUT FAIL: r = %0.2f, rst_n %0.2f ns after E, %0s: %0s",
+             hclk_period / clk_period, offset, path, what);
+  endtask
+
+  // Write of word CUT_WORD, rst_n falling offset ns after E
+  task automatic cut_trial(input real offset);
+    logic [127:0] cut_new;
+    logic [127:0] word;
+    logic         response;
+    int           taken_before;
+    int           taken_at_reset;
+    int           taken_at_rise;
+    string        path;
+
+    cut_trials++;
+    cut_new = {11'd0, 21'(cut_trials), 32'hC0DE_0000 | 32'(cut_trials), ~32'(cut_trials),
+               32'h5A5A_0000 | 32'(cut_trials)};
+    load_word(CUT_WORD, cut_new);
+
+    taken_before = taken;
+    fork
+      ahb(1'b1, 17'h00024, 32'd1, 1'b0, 1'b1);
+      begin
+        @(address_end);
+        #(offset);
+        rst_n = 1'b0;
+        #(RST_CYCLES * clk_period);
+        rst_n = 1'b1;
+        taken_at_rise = taken;
+      end
+
+      // Edge a+2, the first in reset
+      begin
+        @(address_end);
+        #(offset);
+        repeat (3) @(posedge clk);
+        taken_at_reset = taken;
+      end
+    join
+    response = read_response;
+    repeat (120) @(posedge clk);
+
+    if (response === 1'b0) begin
+      path = "completed with OKAY";
+      cut_completed++;
+    end else if (taken_at_reset > taken_before) begin
+      path = "path b (taken before edge a+2)";
+      cut_taken++;
+    end else begin
+      path = "path a (not taken before edge a+2)";
+      cut_not_taken++;
+    end
+
+    // Taken at most once, and never after the reset
+    if (taken - taken_before > 1 || taken != taken_at_rise) begin
+      cut_fail(offset, path, $sformatf("core took it %0d time(s), %0d after the reset", taken - taken_before,
+                                       taken - taken_at_rise));
+    end
+
+    read_word(11'd0, word);
+    if (word !== word_zero) begin
+      cut_fail(offset, path, $sformatf("word 0 reads %h, not %h", word, word_zero));
+      load_word(11'd0, word_zero);
+      ahb(1'b1, 17'h00024, 32'd1, 1'b0);
+    end
+
+    read_word(CUT_WORD, word);
+    if (word !== cut_new && (word !== cut_old || response === 1'b0)) begin
+      cut_fail(offset, path, $sformatf("word %0d reads %h, written %h, old %h", CUT_WORD, word, cut_new,
+                                       cut_old));
+    end
+    cut_old = word;
+  endtask
+
+  // rst_n falls 3r - 4 to 3r + 12 clk periods after E. That runs from
+  // before the slave raises its request, 3 hclk periods after E, to some clk
+  // periods after the core raises its acknowledge. A netlist is stepped in
+  // whole clk periods, not quarters, because it simulates about 15 times
+  // slower and the outcome only changes from one clk edge to the next.
+`ifdef XCHECK_NETLIST
+  localparam int CUT_STEPS = 1;
+`else
+  localparam int CUT_STEPS = 4;
+`endif
+
+  task automatic cut_sweep;
+    real ratio = hclk_period / clk_period;
+    real first = 3.0 * ratio - 4.0 < 1.0 ? 1.0 : 3.0 * ratio - 4.0;
+    real last  = 3.0 * ratio + 12.0;
+
+    load_word(11'd0, word_zero);
+    ahb(1'b1, 17'h00024, 32'd1, 1'b0);
+    load_word(CUT_WORD, cut_old);
+    ahb(1'b1, 17'h00024, 32'd1, 1'b0);
+
+    for (int step = $rtoi(CUT_STEPS * first); step <= $rtoi(CUT_STEPS * last); step++) begin
+      cut_trial(step * clk_period / CUT_STEPS);
+    end
+
+    if (cut_not_taken == 0 || cut_taken == 0) begin
+      errors++;
+      $display("MEM_CMD CUT FAIL: r = %0.2f, path a in %0d and path b in %0d of %0d trials, both are needed",
+               ratio, cut_not_taken, cut_taken, cut_trials);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -358,6 +510,8 @@ module reset_xcheck_tb;
 
   logic [31:0] expected_id;
   string first_response;
+  bit    cut         = 1'b0;
+  string cut_summary = "";
 
   initial begin
     $timeformat(-9, 1, " ns", 10);
@@ -378,6 +532,7 @@ module reset_xcheck_tb;
     if (!$value$plusargs("order=%s", order)) begin
       order = "together";
     end
+    cut = $test$plusargs("mem_cmd_cut");
 
     // The ID of the release under test, 0x49510003 unless +id= gives another
     if (!$value$plusargs("id=%h", expected_id)) begin
@@ -443,25 +598,41 @@ module reset_xcheck_tb;
     ahb(1'b0, 17'h0000C, 32'd0, 1'b1);
     repeat (10) @(posedge clk);
 
+    if (cut) begin
+      cut_sweep();
+      cut_summary = $sformatf(", %0d MEM_CMD cuts (%0d path a, %0d path b, %0d OKAY)", cut_trials,
+                              cut_not_taken, cut_taken, cut_completed);
+    end
+
     if (core_check_edge < 0 || fabric_check_edge < 0) begin
       $display("RESET XCHECK FAIL: a reset was never applied");
     end else if (pairs == 0) begin
       $display("RESET XCHECK FAIL: no pair left the block, so eq_* went unchecked");
     end else if (errors > 0) begin
-      $display("RESET XCHECK FAIL: %0d unknown or failed outputs (order %0s)", errors, order);
+      $display("RESET XCHECK FAIL: %0d unknown or failed outputs (order %0s)%0s", errors, order, cut_summary);
     end else begin
-      $display("order %0s, clk %0.2f ns, hclk %0.2f ns: %0d clk and %0d hclk edges checked, %0d pair(s) out, first read %0s%0s",
+      $display("order %0s, clk %0.2f ns, hclk %0.2f ns: %0d clk and %0d hclk edges checked, %0d pair(s) out, first read %0s%0s%0s",
                order, clk_period, hclk_period, clk_edges - core_check_edge + 1,
                hclk_edges - fabric_check_edge + 1, pairs, first_response,
-               check_copy ? ", UPDATE_EN copy 0" : "");
+               check_copy ? ", UPDATE_EN copy 0" : "", cut_summary);
       $display("RESET XCHECK PASS");
     end
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, longer for the MEM_CMD cuts
   initial begin
-    #20000;
+    real clk_limit;
+    real hclk_limit;
+    clk_limit  = 1.0;
+    hclk_limit = 4.0;
+    void'($value$plusargs("clk_period=%f", clk_limit));
+    void'($value$plusargs("hclk_period=%f", hclk_limit));
+    if ($test$plusargs("mem_cmd_cut")) begin
+      #(20000.0 + 30000.0 * (clk_limit + hclk_limit));
+    end else begin
+      #20000;
+    end
     $display("RESET XCHECK FAIL: watchdog");
     $finish;
   end
