@@ -1153,7 +1153,30 @@ module iqeq_lockstep_tb;
       read_register(ADDR_STATUS, data);
     end
 
-    // Core reset during a CTRL write of 1, which may still land after it
+    // Core reset from 2 edges before to 2 after bin -9, the last bin of
+    // buffer group 254, then bins 9 to 16, which read that group
+    phase_name = "core reset at a last bin";
+    for (int offset = -2; offset <= 2; offset++) begin
+      trial_offset = offset;
+      start_edge = cycle + 8;
+      reset_edge = start_edge + 28 + offset;
+      sent       = 0;
+      while (sent < 8 || cycle < reset_edge) begin
+        if (cycle == reset_edge - 1) begin
+          core_reset(8);
+        end
+        if (sent < 8 && cycle == start_edge - 1 + 4 * sent) begin
+          put_sample(-16 + sent);
+          sent++;
+        end
+        tick();
+      end
+      ticks(8 + 40);
+      send_bins(9, 16, 0);
+      sync_parity();
+    end
+
+    // Core reset during a CTRL write of 1, which must not land after it
     phase_name = "core reset in a write";
     for (int offset = 4; offset <= 28; offset += 8) begin
       trial_offset = offset;
@@ -1233,29 +1256,34 @@ module iqeq_lockstep_tb;
   // --------------------------------------------------------------------------
 
   // +part=sweeps or +part=stream runs half of the stimulus, so that the two
-  // halves can run side by side.
+  // halves can run side by side. +part=resets runs the stream stops and
+  // the reset phases alone.
   string part = "all";
 
   initial begin : sequencer
     void'($value$plusargs("part=%s", part));
-    if (part != "all" && part != "sweeps" && part != "stream") begin
-      bench_fail({"+part=", part, " is not all, sweeps or stream"});
+    if (part != "all" && part != "sweeps" && part != "stream" && part != "resets") begin
+      bench_fail({"+part=", part, " is not all, sweeps, stream or resets"});
     end
     $display("lockstep: part %s, hclk phase %0d ps, clk period 1.0 ns, hclk period 4.0 ns", part, hclk_phase_ps);
     preload();
     power_up();
-    if (part != "stream") begin
+    if (part == "all" || part == "sweeps") begin
       status_sweep();
       ctrl_sweep();
       report_sweeps();
     end
-    if (part != "sweeps") begin
+    if (part == "all" || part == "stream") begin
       find_load_boundary();
       dispatch_symbols();
       stream_stops();
       resets();
       register_tour();
       report_stream();
+    end
+    if (part == "resets") begin
+      stream_stops();
+      resets();
     end
     $display("lockstep: %0d samples, %0d transfers, %0d LAMBDA writes, %0d core resets, %0d fabric resets",
              samples_sent, posted, lambda_writes, core_resets, fabric_resets);
