@@ -163,7 +163,7 @@ or flow check that covers it. Testbench runs are named as the bench's
        transfer from an unknown request with an unknown payload.
      - high
      - The core half of the handshake (``iqeq_cdc_core``) treats the
-       request as idle for 12 clk cycles after every core reset (a counter
+       request as idle for 14 clk cycles after every core reset (a counter
        reset by the core reset), by which time the fabric reset has cleared
        the request and the core's synchronizer shows it. The resets may be
        released in either order; their minimum lengths are unchanged
@@ -361,18 +361,19 @@ of run R28).
        ran at r = 4 alone and caught only a hold-off of 3 cycles or less.
      - medium
      - The reset lengths and the hold-off are stated with their ranges:
-       rst_n 7 edges for r from 1 to 4, hresetn 4 edges for r of 1 or more,
-       the hold-off up to r = 4.25, and above r = 4 rst_n at 3 + r and
+       rst_n 7 edges and the hold-off of 14 clk cycles for r from 1 to 4,
+       hresetn 4 edges for r of 1 or more, and above r = 4 rst_n at
        4r - 10 edges, rounded up (iqeq Interface Datasheet, section 7.2;
        iqeq Integration Notes, section 7.1). The four-state simulation runs
        at r = 4 and r = 1, with two core-first runs in which hresetn falls
        0.95 and 0.99 hclk periods after rst_n.
-     - ``signoff/scripts/reset_xcheck.sh`` (14 runs at each of r = 4 and
-       r = 1, failing if any run fails): 28 of 28 on release 3.0's RTL, 56
-       of 56 on release 2.0's RTL and run R25's final netlist with ID
-       0x49510002. It failed on an RTL copy with a hold-off of 7 cycles
-       (core_req unknown in the 0.99 run at r = 4) and passed with 8, and
-       failed on a copy whose UPDATE_EN copy had no reset.
+     - ``signoff/scripts/reset_xcheck.sh`` (15 runs at each of r = 4 and
+       r = 1, failing if any run fails): 30 of 30 on release 3.0's RTL. RTL
+       copies with a hold-off of 2 to 5 cycles failed (core_req unknown in
+       the 0.99 run at r = 4, or a MEM_CMD transfer taken after the reset)
+       and copies with 6 to 13 passed. The 14 runs of release 2.0's script
+       passed 56 of 56 on its RTL and run R25's final netlist with ID
+       0x49510002, and failed on a copy whose UPDATE_EN copy had no reset.
    * - DR-30
      - The lock holds the testbench and cases of the release in work. Run
        from the project's folder, a build of release 2.0 or 2.1 fails the
@@ -396,16 +397,21 @@ of run R28).
        check compare release 3.0's netlist only with its own RTL.
      - high
      - ``scripts/rtl_lockstep.sh`` simulates release 3.0's RTL beside
-       release 2.1's (release 2.0's RTL with ECO 2's RTL patch, kept as
-       generated files in ``tests/release_2_1`` with the sums of the files
-       both share) and compares every output port at every clk and hclk
-       edge. CTRL writes and STATUS reads are placed at 81 offsets around
-       bin -2048 of both parities, with streams, LAMBDA writes, core and
-       fabric resets and stream stops with the copy at 1.
-     - ``make lockstep``, in CI: equal at 99,512 and 87,288 clk edges of
-       its two parts. It failed on a copy loaded one cycle late and on
-       STATUS bit 3 read one cycle late (hrdata 0x6 against 0xE at offset
-       +14), on a changed checksum and on a changed reference file.
+       release 2.1's (release 2.0's RTL with ECO 2's RTL patch) with the
+       two reset repairs of release 3.0 applied as a patch of their own,
+       kept as generated files in ``tests/release_2_1`` with the sums of
+       the files both share, and compares every output port at every clk
+       and hclk edge. CTRL writes and STATUS reads are placed at 81 offsets
+       around bin -2048 of both parities, with streams, LAMBDA writes, core
+       and fabric resets, a core reset at a negative-half group's last bin,
+       a core reset in a write and stream stops with the copy at 1. Release
+       2.1 without the repair patch, and with each repair taken out, must
+       differ first in the reset phase of the missing repair.
+     - ``make lockstep``, in CI: equal at every compared edge of its two
+       parts. It failed on a copy loaded one cycle late and on STATUS bit 3
+       read one cycle late (hrdata 0x6 against 0xE at offset +14), on a
+       changed checksum, on a changed reference file, on a repair patch
+       with one repair only and on a main line without the buffer repair.
    * - DR-32
      - The lock check reads the lock from beside the checkout's folder, so
        the README's recipe for older releases, a worktree beside the

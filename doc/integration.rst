@@ -13,8 +13,9 @@ iqeq is delivered as one flat hard macro on ASAP7. The chip holds two
 instances, one for each OFDM receive path, and both are placed from the same
 views. The block has no analog content and one supply pair, VDD and VSS.
 
-This document describes release 3.0, which has release 2.1's function and
-ID 0x49510003 in a new implementation from synthesis to GDS (section 15).
+This document describes release 3.0, which has release 2.1's ID 0x49510003
+and its function, except in two cases of a core reset, in a new
+implementation from synthesis to GDS (section 15).
 UPDATE_EN takes effect per pair of symbols through a copy held in an
 ordinary register, and STATUS bit 3 reads that copy. Like release 2.0, it
 carries spare cells and a revision field settable in metal, so that a change
@@ -401,18 +402,19 @@ either reset. The table gives the minimum low times (iqeq Interface
 Datasheet, section 7.2) and the clock ratios r = T(hclk) / T(clk) for which
 they hold.
 
-======== ===== ====================== ================= ==============
+======== ===== ====================== ================= ================
 Input    Clock Minimum low time       Edges sampled low Holds for
-======== ===== ====================== ================= ==============
-rst_n    clk   8 clk periods (8 ns)   7                 r from 1 to 4
+======== ===== ====================== ================= ================
+rst_n    clk   8 clk periods (8 ns)   7                 r from 1 to 4   
 hresetn  hclk  5 hclk periods (20 ns) 4                 r of 1 or more
-======== ===== ====================== ================= ==============
+======== ===== ====================== ================= ================
 
 At power-up both resets fall together, hresetn no more than one hclk period
 after rst_n (it may fall earlier), and each is held for at least its minimum
 length with both clocks running. They may then be released in either order
-(iqeq Interface Datasheet, section 7.5). The core holds off the fabric's
-request for 12 clk cycles after every core reset, which covers either order.
+(iqeq Interface Datasheet, section 7.5). The core takes no request from the
+fabric for 14 clk cycles after every core reset, which covers either order
+and the withdrawal of a request that the core reset cut.
 
 7.1 Clock ratio
 ---------------
@@ -429,10 +431,10 @@ The table gives the figures beside the minimum lengths.
 Figure             At r = 4              Stated for     Derivation
 ================== ===================== ============== ========================
 register transfer  7 or 8 wait states (8 r = 4          6 + k wait states, where
-                   in every bench run)                  hclk edge k after the
-                                                        request is the first to
-                                                        sample an acknowledge
-                                                        raised 4 to 5 clk
+                   in every bench run),                 hclk edge k after the
+                   and with ERROR the                   request is the first to
+                   same wait states and                 sample an acknowledge
+                   an end one edge later                raised 4 to 5 clk
                                                         periods after it, so 8
                                                         for r above 2.5 up to 4,
                                                         7 or 8 above 4 and 9 at
@@ -446,34 +448,43 @@ meets a core reset E+4, an end by the                   clk edges, the same at
 first address      ERROR or OKAY, every  r = 4          clk edge b+2 comes 2 to
 phase after rst_n  later one OKAY                       3 clk periods after the
 rises                                                   rise, so r above 3
-power-up hold-off  12 clk edges, for     r up to 4.25   covers hresetn falling
-                   hresetn up to one                    up to 17 - 3r clk
-                   hclk period after                    periods after rst_n,
-                   rst_n                                which is one hclk period
-                                                        (r) at r = 4.25
-new request after  reaches the core at   r of 3 or more edge b+5+3r, and for r
-a core reset alone edge b+17, after the                 below 3 the hold-off can
-                   hold-off                             delay it a few clk
+hold-off after a   14 clk edges, first   r from 1 to 4  the core sees the
+core reset         take at edge b+16,                   withdrawal by edge
+                   after the withdrawal                 a+5+4r and takes a
+                   of a cut request                     request on its level
+                                                        after edge b+15, at
+                                                        least a+22, so rst_n
+                                                        low for 4r - 10 edges
+power-up hold-off  the same 14 clk       r from 1 to 4  covers hresetn falling
+                   edges, for hresetn                   up to 19 - 3r clk
+                   up to one hclk                       periods after rst_n,
+                   period after rst_n                   which is one hclk period
+                                                        (r) at r = 4.75
+new request after  reaches the core at   r of 11/3 or   edge b+5+3r, and for r
+a core reset alone edge b+17, after the  more           below 11/3 the hold-off
+                   hold-off                             can delay it a few clk
                                                         cycles
 ================== ===================== ============== ========================
 
-The reset lengths and the hold-off therefore hold together for r from 1 to 4.
-Above r = 4 rst_n must be sampled low at 3 + r edges, and above r = 4.25 at
-4r - 10 edges, both rounded up.
+The reset lengths and the hold-off therefore hold together for r from 1 to
+4, with one edge to spare at r = 4. Above r = 4 rst_n must be sampled low at
+4r - 10 edges, rounded up.
 
 The counts come from the handshake RTL, and the iqeq Interface Datasheet
 gives them in full (sections 5.1 and 7.2). The slave raises its request at
 the third hclk edge after an address phase. Each side uses the other's level
 two edges after its synchronizer first samples it, or one edge later when
-the level changes in the resolution window. A core reset that starts as the
-core answers a transfer must outlast the request, which the fabric drops
-less than one hclk period after clk edge a+2 and the core sees by edge
-a+5+r, hence 3 + r edges, rounded up. At power-up the fabric clears its
-request within 3 hclk periods of the fall of hresetn, D clk periods after
-that of rst_n, so the core sees it by edge a+3r+4+D. The hold-off lets the
-core take a request only from edge b+14, at least a+21, which leaves D up to
-17 - 3r. The fabric reset length is set by the master, 4 edges at every
-ratio, and the handshake needs fewer for r above 0.5.
+the level changes in the resolution window. The fabric withdraws its request
+one hclk period after it sees the core in reset, so by clk edge a+2+4r, and
+the core sees the withdrawal by edge a+5+4r. The hold-off lets the core take
+a request only from edge b+16, on its level after edge b+15, at least a+22,
+hence 4r - 10 edges, rounded up. The core's reset state must also stay set
+for more than one hclk period, so that the fabric sees it. At power-up the
+fabric clears its request within 3 hclk periods of the fall of hresetn, D
+clk periods after that of rst_n, so the core sees it by edge a+3r+4+D, which
+the take from edge b+16, at least a+23, covers for D up to 19 - 3r. The
+fabric reset length is set by the master, 4 edges at every ratio, and the
+handshake needs fewer for r above 0.5.
 
 7.2 Reset simulation
 --------------------
@@ -485,8 +496,15 @@ together and fabric first, each at three hclk phases. The core-first order
 also runs with hresetn falling 0.95 and 0.99 hclk periods after rst_n, the
 second just after an hclk edge, so that the slave clears its request as late
 as the power-up rule allows. A last run applies a fabric reset and then a
-core reset. The 14 runs are made at r = 4 and at r = 1, the two ends of the
-range of section 7.1, and the script fails if any run fails. At r = 1 the
+core reset. A further run writes MEM_CMD and lets a core reset cut the
+transfer, with rst_n falling at quarter-period steps over a window that
+spans the core not yet taking the request and the core having answered it
+(65 cuts at r = 4, 57 at r = 1, whole periods on a netlist). It fails
+unless coefficient word 0 keeps its value, the written word holds its old
+or its new value, and the core takes the transfer at most once and never
+after the reset, and it fails if the window did not reach both cases. The
+15 runs are made at r = 4 and at r = 1, the two ends of the range of
+section 7.1, and the script fails if any run fails. At r = 1 the
 minimum of hresetn ends before that of rst_n, so the together and core-first
 runs hold hresetn longer to keep their order. The script expects ID
 0x49510003 unless XCHECK_ID gives another.
@@ -496,19 +514,28 @@ The table gives what the runs can and cannot show.
 ================== ============================= ==============================
 Runs               Can show                      Cannot show
 ================== ============================= ==============================
-every run          an unknown eq_valid, pair     a transfer applied twice, a
-                   output, hreadyout, hresp or   wrong wait-state count or a
-                   core_req after reset, an      wrong value that is known (the
-                   unknown or wrong ID read,     testbench covers these at
-                   STATUS bit 3 other than 0     r = 4), and a sample that
-                   after reset and, on the RTL,  meets a synchronizer's
-                   the UPDATE_EN copy other than resolution window, since every
-                   0 before the first sample     sample resolves at once
-core first,        a hold-off too short for the  a hold-off of 8 to 10 cycles,
-hresetn 0.99 hclk  latest fall of hresetn (a     short of the 11 that the count
-periods late,      copy of the RTL with 7 cycles of the iqeq Interface
-r = 4              failed with core_req unknown, Datasheet, section 7.2, needs
-                   and one with 8 passed)        with its resolution windows
+every run          an unknown eq_valid, pair     a wrong wait-state count or a
+                   output, hreadyout, hresp or   wrong value that is known (the
+                   core_req after reset, an      testbench covers these at
+                   unknown or wrong ID read,     r = 4), and a sample that
+                   STATUS bit 3 other than 0     meets a synchronizer's
+                   after reset and, on the RTL,  resolution window, since every
+                   the UPDATE_EN copy other than sample resolves at once
+                   0 before the first sample
+core first,        a hold-off too short for the  a hold-off of 6 to 13 cycles,
+hresetn 0.99 hclk  latest fall of hresetn (RTL   short of the 14 that the
+periods late,      copies with 2 and 3 cycles    withdrawal count of the iqeq
+r = 4, and the     failed with core_req unknown, Interface Datasheet, section
+MEM_CMD cut        ones with 4 and 5 in the      7.2, needs with its resolution
+                   MEM_CMD cut, and 6 to 13      windows
+                   passed)
+MEM_CMD cut by a   a transfer run after the      a cut at another hclk phase
+core reset, r = 4  reset or run twice, and a     (one phase is swept) or with a
+and r = 1          memory word other than the    synchronizer in its resolution
+                   old or the written one (the   window
+                   RTL before the withdrawal
+                   failed 53 of 65 cuts at r = 4
+                   and 35 of 57 at r = 1)
 every run at r = 1 unknowns where the slave      a short hold-off, since at
                    leaves reset soonest after    this ratio the fabric clears
                    the core, and the ERROR       its request long before the
@@ -791,12 +818,13 @@ section 13.5).
 15. Release 3.0
 ===============
 
-Release 3.0 has release 2.1's function and ID 0x49510003 (iqeq Interface
-Datasheet, sections 3.5, 4 and 9) in a new implementation from synthesis to
-GDS. The UPDATE_EN copy is an ordinary register of the RTL, and the 50 spare
-groups are all unused (iqeq Widely-Linear IQ-Image Equalizer Datasheet,
-section 14). Its views are those of run R28a, whose figures section 15.3
-gives.
+Release 3.0 has release 2.1's ID 0x49510003 and its function, except in two
+cases of a core reset and in the wait states of the first transfers after one
+(iqeq Interface Datasheet, sections 3.5, 4 and 9), in a new implementation
+from synthesis to GDS. The UPDATE_EN copy is an ordinary register of the RTL,
+and the 50 spare groups are all unused (iqeq Widely-Linear IQ-Image Equalizer
+Datasheet, section 14). Its views are those of run R28a, whose figures section
+15.3 gives.
 
 15.1 Changes for the chip
 -------------------------
@@ -806,9 +834,15 @@ The table gives what changes for the chip against releases 2.0 and 2.1.
 ================== ============================= =============================
 Item               Against release 2.0           Against release 2.1
 ================== ============================= =============================
-function           UPDATE_EN per symbol pair,    none
-                   STATUS bit 3 UPDATE_ACTIVE,
-                   ID 0x49510003
+function           UPDATE_EN per symbol pair,    a group whose last bin meets
+                   STATUS bit 3 UPDATE_ACTIVE,   the first core reset edge is
+                   ID 0x49510003, and the reset  written, a transfer cut by a
+                   cases of the other column     core reset never runs after
+                                                 it, and the core takes
+                                                 transfers from clk edge b+16
+                                                 after a core reset (iqeq
+                                                 Interface Datasheet,
+                                                 section 9)
 views              every file written again from every file written again from
                    release 3.0's own layout      release 3.0's own layout
 outline, pins and  the same rules, positions     the same rules, positions

@@ -29,8 +29,9 @@ The block has one parameter. NUM_ENGINES (1 or 2, default 1) sets the number
 of update engines, and only changes which pairs are dispatched
 (section 3.4).
 
-The document describes revision 3.0, whose function and ID are those of
-revision 2.1. Section 9 lists the revisions and how they differ.
+The document describes revision 3.0. It has the ID of revision 2.1 and its
+function, except in two cases of a core reset and in the wait states of the
+first transfers after one. Section 9 lists the revisions and how they differ.
 
 The figures that count edges of both clocks are given for clk at 1.0 GHz and
 hclk at 250 MHz, where T(hclk) = 4 T(clk). Sections 5.1 and 7 give the clock
@@ -178,7 +179,9 @@ for the pair, the cycle that ends at edge t+12.
 Bin k is paired with the stored sample of bin -k, and pair 0 couples bin 0
 with bin -2048. Negative bins are stored in groups of eight, group w holding
 the bins with b + 2048 from 8w to 8w + 7. A group is written to the store
-when its last bin (b + 2048 = 8w + 7) is accepted. Each of the eight
+when its last bin (b + 2048 = 8w + 7) is accepted. The write takes place at
+edge t+2 of that bin, also when t+2 is the first core reset edge (edge a+2
+of section 7.1), so every accepted group is stored. Each of the eight
 positions of the written group holds the last accepted negative bin at that
 position modulo 8, which is the group's own bin whenever the whole group
 was accepted. A positive bin uses its image group as stored when the bin is
@@ -331,15 +334,39 @@ hmastlock are ignored, so a burst is served as a string of single
 transfers.
 
 With T(hclk) = 4 T(clk), a register transfer ends at the eighth or ninth
-hclk edge after its address phase (7 or 8 wait states). The count is stated
-for that ratio only, because it adds edges of both clocks, and the
-testbench checks it there. The slave raises its request at the third hclk
-edge after the address phase, the core raises its acknowledge 4 to 5 clk
-periods after the request rises, and the transfer ends at the fourth hclk
-edge after the one that first samples the acknowledge. A register transfer
-therefore has 6 + k wait states, where the k-th hclk edge after the request
-rises is the first that samples the acknowledge. At T(hclk) = 4 T(clk), k
-is 2, which gives 8, and k is 1 only for a slower hclk.
+hclk edge after its address phase (7 or 8 wait states). A transfer that gets
+ERROR has the same wait states and ends one edge later, with the second
+cycle of its response. A MEM_CMD transfer has 8 to 11 wait states at
+T(hclk) = 4 T(clk). The counts are stated for that ratio only, because they
+add edges of both clocks, and the testbench checks the register transfer's
+count there.
+
+The slave raises its request at the third hclk edge after the address
+phase, the core raises its acknowledge 4 to 5 clk periods after the request
+rises, and the transfer ends at the fourth hclk edge after the one that
+first samples the acknowledge. A register transfer therefore has 6 + k wait
+states, where the k-th hclk edge after the request rises is the first that
+samples the acknowledge. At T(hclk) = 4 T(clk), k is 2, which gives 8, and k
+is 1 only for a slower hclk.
+
+For a MEM_CMD transfer the core raises its acknowledge 3 + g clk periods
+later, 7 + g to 8 + g clk periods after the request rises, where g is the
+number of clk cycles that the access waits for its memory. The register file
+starts the access at the clk edge after the core takes the transfer, and the
+acknowledge rises at the third clk edge after the memory cycle. A read takes
+the first cycle with no stream access and no write-back waiting (section 6).
+A write first loads its word into the memory's write slice, in a cycle with
+no write-back waiting or arriving, and a write-back that arrives before the
+memory cycle takes the slice over, so the word is loaded again. With the
+memory otherwise idle, g is 0 for a read and 1 for a write. In the worst
+case of the port schedule, with the stream at the full input rate, both
+write-back entries queued when the access starts and further write-backs
+arriving as often as the engines can deliver them, g is at most 5 for a read
+and 8 for a write. At T(hclk) = 4 T(clk) a read with g = 0 gives k = 2, or 3
+when the acknowledge meets the second hclk edge, and a write with g = 8
+gives k = 4 or 5. A MEM_CMD transfer therefore has at least 8 wait states,
+and 11 is a bound from the worst case above. The profile memory has no
+write-backs and stays within the same counts.
 
 hrdata holds the read data in the last cycle of an OKAY read. It is
 undefined in every other cycle.
@@ -349,8 +376,8 @@ undefined in every other cycle.
 
 An error uses the two-cycle response, hresp high with hreadyout low, then
 hresp high with hreadyout high. A transfer that gets ERROR has no effect,
-except for the reset cases of section 7. The table lists the transfers that
-get ERROR.
+except that one ended by a core reset may have run once in the core before
+the reset (section 7.6). The table lists the transfers that get ERROR.
 
 =============================================== ==============================
 Transfer                                        Response
@@ -397,8 +424,8 @@ has been written, or MEM_DATA holds the word, when the transfer ends. The
 memories serve the stream first, the engines' write-backs next and MEM_CMD
 last, in cycles that neither of the others claims. A memory access never
 delays the stream or an update, and only adds wait states to its own
-transfer. At the full input rate every memory has at least two free cycles
-in four.
+transfer (section 5.1). At the full input rate every memory has at least two
+free cycles in four.
 
 A typical word write sets MEM_ADDR, writes MEM_DATA0 to MEM_DATA3 and writes
 1 to MEM_CMD. A read sets MEM_ADDR, writes 0 to MEM_CMD and reads MEM_DATA0
@@ -414,7 +441,7 @@ Each reset input passes a two-stage synchronizer. For rst_n, let a be the
 first clk edge that samples it low and b the first clk edge that samples it
 high again. The core is in reset at clk edges a+2 to b+1, where every
 control register is cleared, and works normally from edge b+2, except that
-it takes a transfer from the slave only from edge b+14 (section 7.2). For
+it takes a transfer from the slave only from edge b+16 (section 7.2). For
 hresetn, let a' and b' be the corresponding hclk edges. The AHB slave is in
 reset at hclk edges a'+2 to b'+1. A level change that meets an edge within
 the synchronizer's resolution window may be taken at that edge or at the
@@ -431,7 +458,7 @@ that length holds.
 =========== ======================== ================= ==================
 Input       Minimum low time         Edges sampled low Holds for
 =========== ======================== ================= ==================
-rst_n       8 clk periods (8 ns)     7                 r from 1 to 4
+rst_n       8 clk periods (8 ns)     7                 r from 1 to 4   
 hresetn     5 hclk periods (20 ns)   4                 r of 1 or more
 =========== ======================== ================= ==================
 
@@ -439,19 +466,28 @@ A low time of N + 1 periods at any phase gives at least N clean low samples.
 The lowest ratio stated is r = 1, with hclk at the clk frequency.
 
 The core reset length is set by the handshake, because the datapath clears
-in one edge (the reset also opens every clock gate). A core reset can start
-just as the core answers a transfer. The fabric side may still take that
-answer and end the transfer with OKAY, but only if it has not yet seen the
-reset, so it drops its request less than one hclk period after clk edge
-a+2, that is before clk edge a+2+r (a+6 at r = 4). The core's synchronizer
-shows the drop at edge a+5+r at the latest, and the core must still be in
-reset until then, or it would run the transfer a second time. With b+2 at
-least a+5+r, rst_n must be sampled low at 3 + r edges, rounded up, which is
-7 for every r up to 4. (The hold-off below keeps the core from taking a
-request before edge b+14, which adds margin here but does not shorten the
-count.) The same length keeps the core's reset state set for 7 clk periods,
-more than one hclk period for r below 7, so the fabric side always sees a
-core reset and ends a waiting transfer with ERROR.
+in one edge (the reset also opens every clock gate). The core's reset state
+is set from clk edge a+2 to edge b+2 and reaches the fabric side through a
+synchronizer, which samples it at the first hclk edge after clk edge a+2,
+or within the resolution window at the next, and shows it one hclk period
+later, by clk edge a+2+3r. At the next hclk edge, no later than clk edge
+a+2+4r, the fabric side withdraws its request, and the slave ends a
+transfer that still waits for the core's answer with ERROR. The core's
+request synchronizer samples the withdrawal at the next clk edge or, within
+the resolution window, the one after, and shows it one edge later, by clk
+edge a+5+4r (a+21 at r = 4).
+
+After every core reset the core treats the request as idle for 14 more clk
+edges and takes a request only from edge b+16, on its synchronized level
+after edge b+15. A request raised before the fabric side saw the reset is
+then gone, whether the core had not yet taken it, had abandoned it in the
+reset or had answered it just before, as long as b+15 is at least a+5+4r.
+rst_n must therefore be sampled low at 4r - 10 edges, rounded up. The 7
+edges of the table meet that for every r up to 4, with one edge to spare
+at r = 4, and keep the core's reset state set for 7 clk periods, more than one
+hclk period for r below 7, so the fabric side always sees a core reset. A
+transfer cut by a core reset therefore never runs after it, and no transfer
+runs twice.
 
 The fabric reset length is set by the master. Let m be the hclk edge at
 which the master first samples hresetn low. The slave's synchronizer samples
@@ -464,34 +500,32 @@ passed. The core can raise such an answer until about 2 clk periods after
 the drop, and the slave samples it by edge b'+2, at least 4 hclk periods
 after the drop, for any r above 0.5.
 
-Power-up adds a third bound, which the core meets with a hold-off instead
-of a longer reset, so neither length above grows. Both resets fall at
-power-up with both clocks running, hresetn at most one hclk period after rst_n (it
-may fall earlier), and until the fabric reset has passed its synchronizer
-the slave's request register and payload hold unknown values. Let hresetn
-fall D clk periods after rst_n. The slave samples hresetn low at edge a' no
-more than one hclk period after it falls, and clears its request at edge
-a'+2, within 3 hclk periods of the fall. The core's request synchronizer
-samples the cleared level at the next clk edge or, within the resolution
-window, the one after, and shows it two edges later. With a no earlier than
-the fall of rst_n, the core's view of the request is known from clk edge
-a + 3r + 4 + D on (a+16+D at r = 4). A core reset at its minimum length
-ends at edge b+2 = a+9, before that. After every core reset the core
-therefore treats the request as idle for 12 more clk edges and takes it
-from edge b+14, at least a+21, whatever the order in which the two resets
-are released. That covers D up to 17 - 3r clk periods, 5 at r = 4, which is
-one hclk period with an edge to spare. The power-up rule lets D reach one
-hclk period (r clk periods), so the hold-off covers it for r up to 4.25. For
-a larger r, rst_n must be sampled low at 3r + D - 10 edges (4r - 10 with
-D = r) as well as at the 3 + r edges above.
+Power-up adds a third bound, which the same hold-off meets, so neither
+length above grows. Both resets fall at power-up with both clocks running,
+hresetn at most one hclk period after rst_n (it may fall earlier), and
+until the fabric reset has passed its synchronizer the slave's request
+register and payload hold unknown values. Let hresetn fall D clk periods
+after rst_n. The slave samples hresetn low at edge a' no more than one hclk
+period after it falls, and clears its request at edge a'+2, within 3 hclk
+periods of the fall. The core's request synchronizer samples the cleared
+level at the next clk edge or, within the resolution window, the one after,
+and shows it two edges later. With a no earlier than the fall of rst_n, the
+core's view of the request is known from clk edge a + 3r + 4 + D on
+(a+16+D at r = 4). A core reset at its minimum length
+ends at edge b+2 = a+9, before that. The core takes the request from edge
+b+16, at least a+23, whatever the order in which the two resets are
+released. That covers D up to 19 - 3r clk periods, 7 at r = 4, which is one
+hclk period with 3 edges to spare. The power-up rule lets D reach one hclk
+period (r clk periods), so the hold-off covers it for r up to 4.75. For a
+larger r this bound asks for 4r - 12 edges of rst_n low, fewer than the
+4r - 10 above.
 
-A new request never reaches the core that early after a core reset alone
-when r is 3 or more. The slave raises it only after it has seen the core out
-of reset, more than three hclk periods after edge b+2 (section 7.6), so the
-core first sees it at edge b+5+3r (b+17 at r = 4). The hold-off then delays
-only a request that the slave kept raised across the core reset. For r
-below 3 it can also hold a new request for a few clk cycles, which only adds
-wait states.
+After a core reset alone, a new request reaches the core only after the
+hold-off when r is 11/3 or more. The slave raises it only after it has seen
+the core out of reset, more than three hclk periods after edge b+2
+(section 7.6), so the core takes it at edge b+5+3r at the earliest (b+17 at
+r = 4). For a smaller r the hold-off can hold a new request for a few clk
+cycles, which only adds wait states.
 
 7.3 Core reset alone
 --------------------
@@ -507,9 +541,13 @@ ports this means:
 * a pair whose output load edge t+11 is at or after edge a+2 is lost,
 * an update whose write-back falls at or after edge a+2 is lost, so every
   pair word holds either its old value or a complete update,
+* a negative-half group whose last bin was accepted is written, also when
+  its write edge t+2 is edge a+2 (section 3.3),
 * STATUS reads 0, and no pair is dispatched until a complete negative half
   has arrived after the reset,
-* the AHB slave keeps running, and transfers get ERROR as in section 7.6.
+* the AHB slave keeps running, and transfers get ERROR as in section 7.6,
+* a transfer that waits for the core when the reset starts never runs after
+  it (section 7.6).
 
 7.4 Fabric reset alone
 ----------------------
@@ -537,13 +575,14 @@ ends at edge b' or later.
 
 With both resets asserted, each side clears as in sections 7.3 and 7.4, and
 both sides are in their reset state once both resets have ended. A transfer
-cut by the fabric reset may still complete in the core, before the core
-reset or after it ends.
+cut by the fabric reset may still complete in the core if the core takes it
+before its own reset starts. A transfer that waits for the core when the
+core reset starts never runs after that reset (section 7.6).
 
 At power-up both resets must fall together, hresetn no more than one hclk
 period after rst_n (or earlier), and be held for their minimum lengths with
 both clocks running. They may then be released in either order. The core
-ignores the slave's request until 12 clk edges after its own reset ends
+ignores the slave's request until 14 clk edges after its own reset ends
 (section 7.2), by which time the fabric reset has cleared the request and
 the core's synchronizer shows it, so the core never starts a transfer from
 the unknown request and payload of power-up. These rules hold for r from 1
@@ -558,10 +597,13 @@ rst_n first     The core runs the stream with its reset   An address phase that 
 lengths give    is idle during the hold-off, and then     slave leaves reset and is served with
 this order for  held low by the slave in reset.           OKAY (section 7.4).
 r above 1.6)
-together        Neither side runs.                        An address phase that ends at the
-                                                          first hclk edge after the release gets
-                                                          ERROR or OKAY, a later one OKAY for r
-                                                          above 3 (section 7.6).
+together        Neither side runs.                        An address phase that ends at hclk
+                                                          edge b' or b'+1 counts as ending at
+                                                          b'+1 (section 7.6), more than one hclk
+                                                          period after the release. For r above
+                                                          3 that is after clk edge b+2, so every
+                                                          transfer gets OKAY. For a smaller r
+                                                          the first transfers may get ERROR.
 hresetn first   The slave runs and answers every          ERROR until the slave sees the core
                 transfer with ERROR, since it sees the    out of reset, then OKAY
                 core in reset (section 7.6). No request   (section 7.6).
@@ -582,7 +624,11 @@ ends at hclk edge E and which ends at edge F obeys these rules:
   reset.
 * A transfer that gets OKAY has no core reset between edge E and edge F-3,
   so it ran once in the core, before the reset.
-* If E falls after clk edge b+2, the transfer is served normally.
+* If E falls after clk edge b+2, the transfer is served normally, with more
+  wait states for r below 11/3 (section 7.2).
+
+For a transfer that the slave holds at the end of its own reset (section
+7.4), E in these rules is edge b'+1.
 
 The rules count hclk edges from clk edges, so they hold at any clock ratio.
 Clk edge b+2 comes 2 to 3 clk periods (2 to 3 ns) after rst_n rises. For r
@@ -591,14 +637,13 @@ rises therefore gets ERROR or OKAY, and one that ends at any later edge gets
 OKAY. For a smaller r, every address phase that ends within 3 clk periods
 of the rise may get ERROR.
 
-A transfer that gets ERROR because of a core reset may still take effect in
-the core. It may have run before the reset, and then its effect on the
-registers is cleared while a memory write stays. It may also run once after
-the core reset ends (from clk edge b+14, section 7.2), because the fabric
-side keeps its request until the core answers it, and that answer is
-discarded. A write that got ERROR in this way can therefore still take
-effect after the core reset. The next transfer waits until that answer has
-been given.
+A transfer that gets ERROR because of a core reset never takes effect after
+that reset. It may have run once before it, and then its effect on the
+registers is cleared by the reset while a memory write stays, so the word
+of a MEM_CMD write holds either its old or its written value. The fabric
+side withdraws the request of such a transfer when it sees the core in
+reset, and the core takes no request until the withdrawal has reached it
+(section 7.2), so no transfer runs twice.
 
 8. Concurrent Requests
 ======================
@@ -648,14 +693,22 @@ stream stops with the copy at 1 arrives to load the copy again. Pairs that
                                 core, which clears the copy.
 Counter clear and a counted     The event is counted after the clear.
 event in the same cycle
-Transfers during either reset   As in sections 7.4 to 7.6.
+Transfers during either reset   A transfer runs in the core at most once. One
+                                that waits for the core when a core reset
+                                starts never runs after that reset, and one
+                                cut by a fabric reset may still complete in
+                                the core (sections 7.4 to 7.6).
 =============================== ================================================
 
 9. Revisions
 ============
 
-The ID register names the block and, in bits 7:0, the revision of its
-function. The table lists the revisions.
+The ID register names the block in bits 31:8, and bits 7:0 hold the
+revision field. The field is set by a change made in metal alone, and a new
+implementation keeps the field of the revision whose function it takes
+over. Revision 3.0 is a new implementation, so ID reads 0x49510003 as in
+revision 2.1, although the two differ in the reset cases below. The table
+lists the revisions.
 
 ======== =========== =========================================================
 Revision ID          Change
@@ -668,14 +721,39 @@ Revision ID          Change
 2.1      0x49510003  UPDATE_EN taken per symbol pair through a copy, STATUS
                      bit 3 UPDATE_ACTIVE, by ECO 2 in metal alone on the
                      layout of revision 2.0
-3.0      0x49510003  function and ID of revision 2.1 in a new implementation,
-                     with the UPDATE_EN copy an ordinary register of the
-                     input stage
+3.0      0x49510003  ID of revision 2.1 and its function except in the reset
+                     cases below, in a new implementation with the UPDATE_EN
+                     copy an ordinary register of the input stage
 ======== =========== =========================================================
 
 Revisions 1.1 and 2.0 have the same function at every port and in every
-cycle, and the same ID, so no register tells them apart. The same holds for
-revisions 2.1 and 3.0.
+cycle, and the same ID, so no register tells them apart. Revisions 2.1 and
+3.0 have the same ID as well, and the same function at every port and in
+every cycle except in the cases that the table below gives.
+
+=========================== ============================== =============================
+Case                        Revision 2.1                   Revision 3.0
+=========================== ============================== =============================
+last bin of a negative-half the group is not written, and  the group is written
+group accepted at edge t,   its pairs use the group stored (section 3.3)
+with edge t+2 the first     before
+core reset edge a+2
+transfer that waits for the it may run after the reset     it never runs after the reset
+core when a core reset      from clk edge b+14, a second   (section 7.6)
+starts                      time if the core had answered
+                            it, and a MEM_CMD access then
+                            uses the reset MEM_ADDR and
+                            MEM_DATA. The next transfer
+                            waits for it.
+transfer cut by a fabric    may complete in the core after never runs (section 7.5)
+reset while it waits for    the core reset ends
+the core, with a core reset
+that starts before the core
+takes it
+first transfer that the     from clk edge b+14             from clk edge b+16, which adds
+core takes after a core                                    wait states for r below 11/3
+reset                                                      only (section 7.2)
+=========================== ============================== =============================
 
 Revisions 2.1 and 3.0 differ from revision 2.0 in the dispatch of pairs
 (sections 3.4 and 3.5), STATUS bit 3 and ID (section 4), and the race rules
@@ -683,6 +761,7 @@ on UPDATE_EN (section 8). Revision 2.0 has no copy. There UPDATE_EN acts on
 each pair at its accept edge, STATUS bit 3 reads 0, and positive bins after
 a core reset that meet every other condition are counted in SKIP_COUNT. The
 procedure of section 8 for a coefficient write also serves revision 2.0,
-since bit 3 reads 0. Everything else is revision 2.0's at every port and in
-every cycle, including the latency of 12 cycles, SAT_COUNT and the outcome
-of every reset.
+since bit 3 reads 0. Everything else of revision 2.1 is revision 2.0's at
+every port and in every cycle, including the latency of 12 cycles, SAT_COUNT
+and the outcome of every reset, so revision 3.0 also differs from revision
+2.0 in the reset cases above.

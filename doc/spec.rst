@@ -59,9 +59,10 @@ AHB-Lite slave      fabric-clock protocol engine with a four-phase handshake
 1.2 RTL freeze
 --------------
 
-The RTL was frozen at commit 13ed279. One change followed, at commit 8b10c34,
-for the power-up handshake fault of review row R-17, which the four-state
-reset simulation showed. A later change needs a reason from a report, a
+The RTL was frozen at commit 13ed279. Two changes followed, at commit
+8b10c34 for the power-up handshake fault of review row R-17, which the
+four-state reset simulation showed, and at commit 9b58ce3 for the two core
+reset cases of section 14. A later change needs a reason from a report, a
 review or a failing test, given in its commit message.
 
 Release 1.1's change, the saturation counter SAT_COUNT and the ID 0x49510002,
@@ -71,7 +72,8 @@ metal alone on release 2.0, is now written into the RTL as ordinary logic.
 The UPDATE_EN copy is a register of the input stage, STATUS bit 3 reads it,
 and ID reads 0x49510003 (sections 5.6 and 14). This document describes that
 RTL, which is release 3.0's. Its function is release 2.1's at every port and
-in every cycle.
+in every cycle, except in two cases of a core reset and in the wait states
+of the first transfers after one (section 14).
 
 1.3 Releases
 ------------
@@ -96,7 +98,8 @@ Release ID          Built from      Content
                     final database, UPDATE_EN taken per symbol pair and
                     commit 3876c2d  STATUS bit 3, not signed off, one tool
                                     item open (section 14.2)
-3.0     0x49510003  main line       release 2.1's function in a new
+3.0     0x49510003  main line       release 2.1's function except in two
+                                    core reset cases, in a new
                                     implementation from synthesis to GDS,
                                     the UPDATE_EN copy an ordinary register
                                     (section 14), run R28a
@@ -104,8 +107,10 @@ Release ID          Built from      Content
 
 Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
 section 6.1, and offset 0x28 gets ERROR there. Releases 2.1 and 3.0 have the
-same function and ID, and differ from release 2.0 in the UPDATE_EN copy and
-STATUS bit 3 (section 5.6).
+same ID, and differ from release 2.0 in the UPDATE_EN copy and STATUS bit 3
+(section 5.6). Release 3.0 also differs from both in two core reset cases
+and in the hold-off after a core reset (section 14), and keeps release 2.1's
+ID for the reason given in the iqeq Interface Datasheet, section 9.
 
 2. Number Formats
 =================
@@ -531,16 +536,24 @@ Interface Datasheet, section 5.1).
 Each raw reset reaches only its own two-stage synchronizer, and every flop has
 a synchronous reset or none. A core reset alone clears the stream pipeline,
 the input stage, the engines and the register file, and keeps the SRAM
-contents, so the block keeps its W and P across it. A fabric reset alone
-clears the AHB slave, and the core keeps filtering with its current settings.
-After every core reset the core half of the handshake treats the fabric's
-request as idle for 12 more clk cycles, so that at power-up the fabric reset
-has cleared the request, and the core's synchronizer shows it, before the
+contents, so the block keeps its W and P across it. The pairing buffer's
+word write of a group whose last bin was accepted still takes place when it
+falls on the first reset edge, so every accepted group is stored. A fabric
+reset alone clears the AHB slave, and the core keeps filtering with its
+current settings.
+
+The fabric half of the handshake withdraws its request as soon as it sees
+the core in reset, in the edge in which the slave ends the waiting transfer
+with ERROR, and raises none while it sees the reset. After every core reset
+the core half treats the request as idle for 14 more clk cycles, which
+outlasts that withdrawal, so a transfer cut by a core reset never runs after
+it and no transfer runs twice. At power-up the same hold-off lets the fabric
+reset clear the request, and the core's synchronizer show it, before the
 core can take it. The two resets may therefore be released in either order
 at their minimum lengths (8 clk periods for rst_n, 5 hclk periods for
 hresetn), as long as hresetn falls no more than one hclk period after rst_n
-at power-up. The lengths hold for T(hclk) from T(clk) to 4 T(clk), and the
-hold-off covers a late hresetn up to T(hclk) = 4.25 T(clk). The minimum
+at power-up. The lengths and the hold-off hold for T(hclk) from T(clk) to
+4 T(clk). The minimum
 lengths, their derivation and the behaviour at the ports are given in the
 iqeq Interface Datasheet, section 7.
 
@@ -983,11 +996,29 @@ cell, location and free neighbours (iqeq Integration Notes, section 2).
 Release 3.0 writes release 2.1's change into the RTL as ordinary logic and is
 implemented afresh from synthesis to GDS. Its function is release 2.1's at
 every port and in every cycle, which includes the latency of 12 cycles, the
-rate of 250 M pairs/s, SAT_COUNT, every register, and the outcome of every
-reset and of every race. Its layout was made by run R28 and its repair
-ECO again by run R28a, which reached SIGNOFF PASS (the record of run R28).
-The layout figures of sections 10 and 13 are those of earlier runs, each
-named with its run.
+rate of 250 M pairs/s, SAT_COUNT, every register and the outcome of every
+race, except in the reset cases that the table gives. The iqeq Interface
+Datasheet, section 9, gives their outcome at the ports.
+
+=========================== ==================================================
+Case                        Release 3.0 against release 2.1
+=========================== ==================================================
+last bin of a negative-half the pairing buffer writes the group at edge t+2
+group accepted at edge t,   also when that is the first reset edge (section
+with a core reset from      8.2), where release 2.1 dropped the write
+edge t+2
+transfer that waits for the the fabric half withdraws its request when it sees
+core when a core reset      the core in reset, so the transfer never runs
+starts                      after the reset and none runs twice, where release
+                            2.1 kept the request raised and could run it
+                            after the reset
+hold-off after a core reset 14 clk cycles, the first request taken at edge
+                            b+16, against 12 cycles and edge b+14
+=========================== ==================================================
+
+Its layout was made by run R28 and its repair ECO again by run R28a, which
+reached SIGNOFF PASS (the record of run R28). The layout figures of sections
+10 and 13 are those of earlier runs, each named with its run.
 
 14.1 UPDATE_EN copy in the RTL
 ------------------------------
