@@ -91,6 +91,11 @@ top      = "iqeq_tb"
 files    = ["tb/iqeq_tb.sv"]
 plusargs = ["+test=reset_memory"]
 
+# Bin -9 of group 254 sampled from edge a-8 to a+1 of a core reset
+[[extra_bench]]
+top   = "iqeq_reset_bin_tb"
+files = ["tb/iqeq_reset_bin_tb.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan, added by the flow after synthesis
 # ----------------------------------------------------------------------------
