@@ -72,7 +72,7 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/2_floorplan.sdc \
 	$(FLOW_RESULTS)/bitslice_sites.tsv $(FLOW_RESULTS)/scan_chains.txt \
-	$(addprefix $(IQEQ_REPO)/flow/,eco.tcl route_check.tcl final.tcl final_report.tcl spare_lookup.tcl stage_report.tcl) \
+	$(addprefix $(IQEQ_REPO)/flow/,eco.tcl trim.tcl route_check.tcl final.tcl final_report.tcl spare_lookup.tcl stage_report.tcl) \
 	$(FLOW_SETTINGS)
 
 VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds \
@@ -132,7 +132,15 @@ ECO_RUN = \
 	cp $(FLOW_RESULTS)/2_floorplan.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
 	cp $(FLOW_RESULTS)/bitslice_sites.tsv $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	$(ECO_TRIM_RUN) && \
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# A setup repair on the ECO's extracted wires follows it, which routes only
+# the nets that it edits.
+ECO_TRIM_RUN = \
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_trim_start.odb && \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_trim_start.sdc && \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(IQEQ_REPO)/flow/trim.tcl RUN_LOG_NAME_STEM=6_0_trim
 
 # Each timing model is written in a session of its own corner.
 VIEWS_RUN = \
