@@ -135,8 +135,8 @@ ECO_RUN = \
 	$(ECO_TRIM_RUN) && \
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
-# A setup repair on the ECO's extracted wires follows it, which routes only
-# the nets that it edits.
+# A setup repair on the ECO's extracted wires follows it, with every other
+# guide held.
 ECO_TRIM_RUN = \
 	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_trim_start.odb && \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_trim_start.sdc && \

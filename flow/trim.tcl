@@ -1,5 +1,5 @@
 # =============================================================================
-# trim.tcl : setup repair on the ECO's routed wires
+# trim.tcl : setup repair on the ECO's extracted wires
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -75,7 +75,7 @@ iqeq_stage_report 6_0_trim_repair.rpt "Repaired database, parasitics of the unch
     {iqeq_slack_lines iqeq_cell_lines {iqeq_worst_lines 10}}
 
 # -----------------------------------------------------------------------------
-# Routing of the edited nets
+# Routing
 # -----------------------------------------------------------------------------
 
 set changed 0
@@ -94,14 +94,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "trim: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "trim: $changed cells new, resized or moved, [dict size $touched] nets with new guides"
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_trim.rpt]
 
-# The edited nets lose their wires and are drawn again. Every other wire is
-# kept, so the router works only around the edits.
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+# Every signal wire is drawn again along the guides, which change only for
+# the edited nets. With the other wires kept, the router's first pass put
+# 1,000,197 markers on kept wires inside its windows (run R30a), as it did
+# in the ECO before.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
@@ -136,7 +138,7 @@ check_placement -verbose
 
 set report [open [file join $::env(REPORTS_DIR) 6_0_trim.rpt] w]
 puts $report "cells new, resized or moved: $changed"
-puts $report "nets routed again: [dict size $touched]"
+puts $report "nets with new guides: [dict size $touched]"
 puts $report "antenna rounds: $antenna_rounds"
 close $report
 
