@@ -577,10 +577,58 @@ the UPDATE_EN copy (u_input/status_update) flop 780 of chain 5 and all 50
 spare flops on no chain.
 
 scan_en is held at 0 in functional mode, and it is also the test enable of
-every clock gate. In test it changes only while both clock pins run at the
-tester's rate, and at least 10 ns from any clock edge. The shift clock is
-given in section 6.3. The sign-off times the modes func and shift only, and no
-capture mode is timed.
+every clock gate. In test both clock pins run at the tester's 100 MHz in
+phase (section 6.3), and scan_en must be steady at its pin from 3 ns before
+until 1 ns after every rising edge of the clock pins (iqeq Interface
+Datasheet, section 2.4). The sign-off times the modes func and shift with
+scan_en held by case analysis, and no capture mode is timed.
+
+The two times are set by the scan_en net, which reaches the SE pins of the
+7,948 scan flops and of the 4 clock gates (ICGx1) through a buffer tree. The
+50 spare flops have SE tied low and are not on the net. A change of scan_en
+must reach every SE pin no later than the cell's setup time and the setup
+uncertainty before the clock edge arrives at the cell. The steady time ahead
+of the edge at the pin must therefore be at least the latest scan_en delay
+to the SE pin, plus the setup time and uncertainty, less the clock insertion
+delay to the cell. Likewise the steady time after the edge must be at least
+the insertion delay plus the hold time and the hold uncertainty, less the
+earliest scan_en delay. The uncertainties are those of mode shift (section
+6.1), 30 ps for setup into clk cells, 120 ps into hclk cells and 8 ps for
+hold.
+
+scan_enable.sh, one of the project's sign-off scripts, measures these
+figures on the final layout. It times mode shift with scan_en free, at SS
+and FF in one session each, with the SPEF of the layout, propagated clocks
+and the mode's 5% derates, and judges every SE pin against the rule. The
+table gives the pin that sets each time in run R29 (eco/6_final.odb with
+6_final.spef). Delays count from the scan_en and clock pins.
+
+====== ====== ======== ========= ====== =========== ===========
+Side   Corner scan_en  Clock     Check  Time needed Slack under
+              delay    insertion (ps)   (ns)        the rule
+              (ps)     (ps)                         (ps)
+====== ====== ======== ========= ====== =========== ===========
+setup  SS     992.7    320.3     50.8   0.753       2,246.7
+setup  FF     604.7    203.4     35.3   0.467       2,533.5
+hold   SS     96.4     390.6     7.4    0.310       690.4
+hold   FF     51.8     234.6     3.3    0.194       805.9
+====== ====== ======== ========= ====== =========== ===========
+
+The setup side is set by u_engine0/u_update/scale_total[29], the SE pin that
+scan_en reaches last, and the hold side by
+u_filter/u_sum_pos_i/g_level[5].g_group[0].a[15], the one it reaches first.
+Both are clk flops, and both bind at SS. The clock gates leave more slack, at
+least 2,440.7 ps for setup and 1,018.2 ps for hold at either corner. The rule
+rounds the two needs up to whole nanoseconds with margin, 3 ns against
+0.753 ns ahead of the edge and 1 ns against 0.310 ns after it. The margin
+covers the skew that the chip adds between scan_en and the clock pins on the
+way from the tester, and leaves room for a later layout. The rule holds at the
+block's pins, and the chip derives the tester's timing from it with its own
+delays to scan_en and to the clock pins.
+
+The script fails when any SE pin misses the rule at either corner, when the
+timed SE pins differ from those of the scan flops and clock gates on the
+net, when a loaded net has no parasitics, or when a corner can't be timed.
 
 9. Port Budgets
 ===============

@@ -109,14 +109,17 @@ hrdata      out   32    hclk       read data
 2.4 Test
 --------
 
-The scan ports are used only in scan shift mode. scan_en must stay at 0 in
-functional mode, and in test it may change only while the clock ports are
-driven at the tester's rate, at least 10 ns from any clock edge.
+The scan ports are used only in scan shift mode, in which the tester drives
+both clock ports in phase at 100 MHz. scan_en must stay at 0 in functional
+mode. In test it must be steady at its port from 3 ns before until 1 ns after
+every rising edge of the clock ports, so it can change only in the 6 ns
+between. The iqeq Integration Notes, section 8, give the timing behind these
+figures.
 
 =========== ===== ===== ========== ==========================================
 Port        Dir   Width Clock      Description
 =========== ===== ===== ========== ==========================================
-scan_en     in    1     static     scan shift enable and test enable of every
+scan_en     in    1     clk, hclk  scan shift enable and test enable of every
                                    clock gate, 0 in functional mode
 scan_in     in    8     (scan)     scan chain inputs
 scan_out    out   8     (scan)     scan chain outputs

@@ -569,8 +569,10 @@ Two constraints apply to the flow only, and sign-off never reads them.
 
 * scan_en is timed with ten core periods for setup into clk registers, and
   with 10 ns into hclk registers. The multicycle rests on the interface
-  rule that scan_en is 0 throughout func and changes in test only at least
-  10 ns from any clock edge. Timed at one core period instead, the
+  rule that scan_en is 0 throughout func, and that in test it is steady
+  from 3 ns before until 1 ns after every rising clock edge, which the
+  project's scan_en check measures on the final layout (iqeq Integration
+  Notes, section 8). Timed at one core period instead, the
   7,932 scan enables missed by up to 154 ps (run R6) and took repair time for
   a net that never switches at that rate.
 * The hold checks between clk and hclk stay in. Both clocks rise at time zero
