@@ -465,7 +465,12 @@ scan_flush.sh       four patterns shifted through all 8 chains of the final
                     netlist in Icarus
 reset_xcheck.sh     four-state simulation from an all-X start, both resets at
                     their minimum lengths released in either order, with no
-                    control output unknown after reset
+                    control output unknown after reset, and MEM_CMD writes cut
+                    by a core reset, at T(hclk) = 4 T(clk) and T(clk)
+scan_enable.sh      scan_en timed free at SS and FF against its test rule
+                    (steady from 3 ns before until 1 ns after each rising
+                    clock edge) at every SE and clock-gate test-enable pin of
+                    the final database
 layout_targets.sh   utilization, outline, keep-out, pin edges, macros and
                     chains, bit-slice sites, order and macro data nets, SLVT
                     share, signal layers and routing in the keep-out, on the

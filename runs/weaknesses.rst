@@ -7,8 +7,8 @@ iqeq Known Weaknesses
 #####################
 
 The weaknesses below are known from the runs of releases 1.0 to 3.0, and each
-names the runs that show it. Release 3.0 was implemented afresh in run R28,
-and its repair ECO ran again in run R28a (the record of run R28).
+names the runs that show it. Release 3.0 with its two core reset repairs was
+implemented afresh in runs R30 and R30a (the record of run R30).
 
 1. Function and Verification
 ============================
@@ -17,10 +17,11 @@ Two mutants survive (run record Surviving Mutants). One inverts the clock of
 the pairing buffer's write-path clock gate. It moves the write-assembly
 capture by half a cycle while its data is stable, so no cycle-based test can
 see it. The other drops and restages a held AHB memory write one cycle later
-with the same data. The bench checks the wait states of every register
-transfer, but the interface datasheet gives no count or bound for a memory
-command, and with the mutant the memory commands take the same wait states
-as without it.
+with the same data. The interface datasheet bounds a memory command at 8 to
+11 wait states, and the buffer-write testbench checks that bound, but with
+the mutant the memory commands stay inside it (mutant run at commit
+955a7f8). The bound of 11 comes from the port schedule's worst case and was
+not reached in any run, which saw 8 or 9.
 
 The bench's power-up runs stand in ``[[extra_bench]]``, which the mutants and
 coverage checks run and the bench check does not, because the bench's list of
@@ -30,6 +31,20 @@ on the old RTL too. The four-state simulation is the check that fails there.
 
 The register map has no way to read the pairing buffer.
 
+The locked testbench gives every operation its own clk cycle, so its
+reset_last_bin case cannot put the core reset's first low sample on the edge
+of the group's last bin, and it passes on the RTL before the buffer repair
+too. Only ``tb/iqeq_reset_bin_tb.sv`` shows that repair, at one hclk phase
+and with identity coefficients rather than the model. The locked testbench
+still names the removed handshake logic in a comment on its waits after a
+core reset (an orphaned answer).
+
+The four-state reset simulation cannot tell a hold-off of 6 to 13 cycles
+from the 14 of the derivation: RTL copies with 2 to 5 failed and 6 to 13
+passed. The lockstep comparison runs at T(hclk) = 4 T(clk) only, where the
+longer hold-off never shows at the ports, and its runs against release 2.1
+without the repairs stop at their first difference.
+
 The power-up rule bounds when the resets fall. hresetn must fall no more than
 one hclk period after rst_n (the interface datasheet, section 7.2), and the
 resets can be released in either order.
@@ -37,16 +52,14 @@ resets can be released in either order.
 2. Timing and Clocks
 ====================
 
-Release 3.0 (run R28a) holds setup at SS by 1.6 ps in func, on a register
-path of the update engine, and hold at FF by 7.1 ps. The ECO draws every
-signal wire again, and its setup repair works to 30 ps in its own view, so
-the routed setup of R28's final database (+12.9 ps) was not kept.
-
-In release 3.0 the SRAM leads are set at FF, and no SRAM input has a hold
-buffer. u_coef0's lead is 43.4 ps at FF, below the window of 45 to 55 ps,
-since one size step of its buffer did not bring it nearer, and the leads at
-SS spread from 69.4 to 102.9 ps. Eleven east output registers lie up to
-32.4 ps after the mean arrival at SS, above the plan's 30 ps.
+Release 3.0 (run R30a) holds setup at SS by 30.3 ps and hold at FF by
+7.9 ps. Its ECO drew every wire again and lost 46 ps of setup on a net that
+its slew repair had split, so the ECO stage now ends with a setup repair on
+the extracted wires, which R30a ran by hand inside that stage (the record of
+run R30). u_corr1's SRAM lead is 57.9 ps at FF, above the window of 45 to
+55 ps, and the leads at SS spread from 80.6 to 108.6 ps. Sixteen east output
+registers lie up to 41.9 ps after the mean arrival at SS, above the plan's
+30 ps.
 
 The clock-tree stage writes the port budgets from the registers that it
 finds at the mean arrival on placement parasitics, and the routing and
