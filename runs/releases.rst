@@ -22,8 +22,16 @@ implemented afresh from synthesis to GDS in run R28, whose sign-off missed
 hold in shift at SS by 6.2 ps at one scan input. Run R28a ran the repair
 ECO again on R28's routed database, with the port budgets chosen on the
 routed wires as sign-off chooses them, and reached SIGNOFF PASS with the
-four scripts passing (the record of run R28). One ``make signoff`` from a
-clean clone with an empty build folder has not been run for release 3.0.
+four scripts passing (the record of run R28). Run R29, one ``make
+signoff`` from a clean clone of commit 3397d43 with an empty build folder,
+repeated R28a's recorded figures with SIGNOFF PASS.
+
+Release 3.0 then took two core reset repairs into the RTL: an accepted last
+bin of a negative-half group is stored also at the first reset edge, and a
+transfer cut by a core reset never runs after it or twice. Run R30 laid it
+out from a clean clone, and run R30a, with the setup repair that now ends
+the ECO stage, reached SIGNOFF PASS with the five scripts passing (the
+record of run R30).
 
 ECO 2's patches, its patch table, its flow stages, its configuration
 (``signoff/iqeq_eco2.toml``), its ``eco2-*`` make targets and its CI step
@@ -540,4 +548,4 @@ releases. It gave SIGNOFF PASS for release 2.0 and SIGNOFF OPEN for release
 layout XOR passing on release 2.1 (the record of run R27). What stays open
 for release 2.1 is the frozen check's M1 item, a ``tool:`` row.
 
-Release 3.0 follows in run R28, which is in work (section 1).
+Release 3.0 follows in runs R28 to R30a (section 1).
