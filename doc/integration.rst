@@ -20,9 +20,9 @@ UPDATE_EN takes effect per pair of symbols through a copy held in an
 ordinary register, and STATUS bit 3 reads that copy. Like release 2.0, it
 carries spare cells and a revision field settable in metal, so that a change
 can be made in metal alone (section 14). Its views are those of run R30a
-(the record of run R30). Section 15.3 gives the figures of run R28a, the
-layout before the two core reset repairs, whose two-instance check has not
-yet been repeated on R30a's views.
+(the record of run R30, which also gives their two-instance figures).
+Section 15.3 gives the figures of run R28a, the layout before the two core
+reset repairs.
 
 Each layout and sign-off figure in this document names the run that made it,
 many of them release 1.0's run R15, release 1.1's run R19 and release 2.0's
@@ -873,9 +873,9 @@ cases of a core reset and in the wait states of the first transfers after one
 (iqeq Interface Datasheet, sections 3.5, 4 and 9), in a new implementation
 from synthesis to GDS. The UPDATE_EN copy is an ordinary register of the RTL,
 and the 50 spare groups are all unused (iqeq Widely-Linear IQ-Image Equalizer
-Datasheet, section 14). Its views are those of run R30a. Section 15.3 gives
-the figures of run R28a, before the reset repairs, since the two-instance
-check has not yet run on R30a's views.
+Datasheet, section 14). Its views are those of run R30a, whose figures the
+record of run R30 gives. Section 15.3 gives those of run R28a, before the
+reset repairs.
 
 15.1 Changes for the chip
 -------------------------

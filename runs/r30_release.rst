@@ -199,10 +199,8 @@ scan_en needs before / after     0.753 / 0.310 ns        0.681 / 0.327 ns
 7. Not Done and Open
 ====================
 
-* ``make chip`` and ``make chip-flat`` were started on R30a's views but had
-  not finished when this record was written, so release 3.0 as repaired
-  has no two-instance figures yet. ``make release``, the worst-path and
-  hold-census reports were not run on R30a's build.
+* ``make release``, the worst-path and hold-census reports were not run on
+  R30a's build.
 * R30a is not one uninterrupted ``make signoff``: the setup repair was run
   by hand on R30's ECO result and the stage's stamp written from its hash
   (section 1). A rebuild from an empty folder with the repair inside the

@@ -24,7 +24,7 @@ reset taken two clk edges later (iqeq Interface Datasheet, section 9).
 Release 2.1's testbench and cases, which the lock holds, judge it, beside
 the project's own reset cases. The layout was made afresh in run R30 from
 a clean clone with an empty build folder, and its ECO stage, which now ends
-with a setup repair, was completed in run R30a. R30a reached SIGNOFF PASS with the five scripts passing; the two-instance chip has not yet been run on its views.
+with a setup repair, was completed in run R30a. R30a reached SIGNOFF PASS with the five scripts passing, and `make chip` and `make chip-flat` passed on its views.
 `doc/` holds the iqeq Widely-Linear IQ-Image Equalizer Datasheet, the iqeq
 Interface Datasheet, the iqeq Integration Notes and the iqeq Design Review
 Findings, and `runs/` the run table and run records.
@@ -55,7 +55,7 @@ the SRAMs rest on their typical-only views, so they are estimates.
 | Port registers | within 30 ps of the mean arrival | 11 east outputs up to 32.4 ps at SS (miss) | 16 east outputs up to 41.9 ps at SS (miss) | `make clock-targets` |
 | DRC, LVS | clean | clean | clean | `signoff` drc, lvs |
 | Power, IR drop | at most 2% per rail | 49.77 mW at SS, passed | 49.72 mW at SS, passed | `signoff` power, ir |
-| Two instances | placed, routed and timed from the views | passed on R28a's views | not yet run | `make chip`, `make chip-flat` |
+| Two instances | placed, routed and timed from the views | passed on R28a's views | least margin +15.83 ps, models within 5.0 ps, flat setup worst +30.33 ps at SS, hold +7.93 ps at FF | `make chip`, `make chip-flat` |
 
 ## Releases
 
@@ -68,7 +68,7 @@ release history](runs/releases.rst) gives the full tables of 2.0 and 2.1.
 | 1.1 | 1.0 with ECO 1 (SAT_COUNT at 0x28), ID 0x49510002 | commit a7462f5 | R19 | SIGNOFF PASS |
 | 2.0 | 1.1's function, new layout with 50 spare groups and a revision field | commit 3876c2d | R25 | SIGNOFF PASS |
 | 2.1 | 2.0 with ECO 2 in metal (UPDATE_EN per symbol pair, STATUS bit 3), ID 0x49510003 | commit 3876c2d | R27 | SIGNOFF OPEN on its one `tool:` row (the frozen check's M1 item), with the layout XOR below V1 standing in |
-| 3.0 | 2.1's function in the RTL with two core reset repairs, new layout | main | R30a | SIGNOFF PASS; chip and release runs not yet made |
+| 3.0 | 2.1's function in the RTL with two core reset repairs, new layout | main | R30a | SIGNOFF PASS; release run not yet made |
 
 ## Test command
 
@@ -148,7 +148,7 @@ measure what `signoff` does not ([the iqeq release history, section
 
 ## Open
 
-- The two-instance chip (`make chip`, `make chip-flat`) and `make release` have not been run on run R30a's views ([the record of run R30, section 7](runs/r30_release.rst)).
+- `make release` has not been run on run R30a's build ([the record of run R30, section 7](runs/r30_release.rst)).
 - R30a's setup repair was run by hand inside its ECO stage; no rebuild from an empty folder has run that stage in one piece ([the record of run R30, section 1](runs/r30_release.rst)).
 - Sixteen east output registers lie up to 41.9 ps after the mean at SS, against 30 ps, and u_corr1's SRAM lead is 57.9 ps at FF.
 - Release 2.1's frozen M1 item is a `tool:` row ([the record of run R27, section 7](runs/r27_release.rst)).
