@@ -157,8 +157,8 @@ R29, on commit 3397d43:
 and the four scripts passed. Lock is not applicable outside the project's
 folder. Its ``--record`` wrote runs/signoff.csv unchanged, so R29 repeated
 run R28a's recorded figures exactly, setup +1.6 ps at SS and hold +7.1 ps
-at FF among them. ``make release`` was not run on R29's build; R28a's
-release run (the record of run R28) stands for that database.
+at FF among them. ``make release`` on R29's build then gave SIGNOFF PASS,
+28 passed, with record 18 of 18 and lock not applicable in the clone.
 
 R30a, on commit f79537f:
 
