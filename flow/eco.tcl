@@ -189,18 +189,153 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $lockups] lockup latches, $lockups_restored set back to DLLx1"
 
 # -----------------------------------------------------------------------------
+# Port register clocks
+# -----------------------------------------------------------------------------
+
+# The clock plan puts every clk port register within 30 ps of the mean
+# arrival of clk (specification, clock plan). In run R30 the leaf buffers of
+# the east output registers sat at the far ends of trunk nets that run about
+# 80 to 130 um east from their drivers, and eq_index arrived 41.9 ps after
+# the mean at SS, 41 ps of it wire on the trunk. Another trunk of that
+# level would be as long. The leaf buffers whose port registers lie more
+# than 28 ps after the mean at SS are therefore taken off their trunks and
+# driven by one new buffer among them, fed from the net one level up, at
+# the input of the trunk driver of the latest of them. That replaces a long
+# trunk wire with one buffer and the upper net's branch.
+set port_trigger 28
+
+# Clock pins of the port registers
+set port_pins {}
+foreach path [find_timing_paths -from [get_ports fft_*] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[get_property $path endpoint] instance]
+    dict set port_pins "[get_full_name $inst]/CLK" [[sta::sta_to_db_inst $inst] findITerm CLK]
+}
+foreach path [find_timing_paths -to [get_ports eq_*] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[get_property $path startpoint] instance]
+    dict set port_pins "[get_full_name $inst]/CLK" [[sta::sta_to_db_inst $inst] findITerm CLK]
+}
+
+# Latest port register offset of each leaf net at SS
+proc iqeq_port_leaves {pins} {
+    iqeq_update
+    set mean [mean_clock_arrival clk slow]
+    set leaves {}
+    dict for {pin iterm} $pins {
+        set net [$iterm getNet]
+        set offset [expr {[iqeq_arrival $pin slow] - $mean}]
+        if {![dict exists $leaves $net] || $offset > [dict get $leaves $net]} {
+            dict set leaves $net $offset
+        }
+    }
+    return $leaves
+}
+
+proc iqeq_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set late {}
+set latest_offset -1e9
+set latest_driver ""
+dict for {leaf offset} [iqeq_port_leaves $port_pins] {
+    if {$offset <= $port_trigger} {
+        continue
+    }
+    set driver [iqeq_net_driver $leaf]
+    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]] || [iqeq_clock_root $leaf] ne "clk"} {
+        puts [format "eco: port registers on %s %.1f ps late at SS, not on a leaf buffer of clk" [$leaf getName] $offset]
+        continue
+    }
+    lappend late $driver $offset
+    if {$offset > $latest_offset} {
+        set latest_offset $offset
+        set latest_driver $driver
+    }
+}
+
+set port_clock_buffers 0
+if {[llength $late]} {
+    set trunk_driver [iqeq_net_driver [[$latest_driver findITerm A] getNet]]
+    if {$trunk_driver eq "" || [$trunk_driver findITerm A] eq "NULL"} {
+        error "the trunk of [$latest_driver getName] has no buffer as its driver"
+    }
+    set upper [[$trunk_driver findITerm A] getNet]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set xs {}
+    set ys {}
+    foreach {driver offset} $late {
+        lassign [$driver getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_port_trunk]
+    set branch [odb::dbNet_create $block clknet_port_trunk]
+    $branch setSigType CLOCK
+    set rule [$block findNonDefaultRule clock_trunk]
+    if {$rule ne "NULL"} {
+        $branch setNonDefaultRule $rule
+    }
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {round([iqeq_mean $xs])}] [expr {round([iqeq_mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    foreach {driver offset} $late {
+        set input [$driver findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $branch
+        puts [format "eco: %s moved from %s to clknet_port_trunk, port registers %.1f ps late at SS" \
+            [$driver getName] [$old getName] $offset]
+    }
+    set port_clock_buffers 1
+    puts "eco: clkbuf_port_trunk fed from [$upper getName] at [$trunk_driver getName]"
+
+    # On run R30's routed database the new trunk as BUFx12 took those
+    # registers from 41 ps late to 29 ps early at SS on estimated wires, and
+    # as BUFx2 to 17 ps early. The size that brings the latest of them
+    # nearest the mean is kept.
+    set best ""
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        set trial -1e9
+        dict for {leaf offset} [iqeq_port_leaves $port_pins] {
+            if {[iqeq_net_driver $leaf] in [dict keys $late]} {
+                set trial [expr {max($trial, $offset)}]
+            }
+        }
+        puts [format "eco: clkbuf_port_trunk as %s, port registers behind it up to %.1f ps late at SS" $size $trial]
+        if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+            set best [list $size $trial]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]_ASAP7_75t_L]
+    puts [format "eco: clkbuf_port_trunk kept as %s, %.1f ps late at SS on estimated wires" {*}$best]
+}
+puts "eco: [expr {[llength $late] / 2}] leaf buffers on the new port trunk"
+
+# -----------------------------------------------------------------------------
 # SRAM clock leads
 # -----------------------------------------------------------------------------
 
 # The tree stage sets each SRAM's lead on placement parasitics, and the routed
 # wires move it by a few ps (run R28: three of seven just outside the window
-# at FF). A buffer outside the window takes the next size towards it, which
-# is kept if the lead comes nearer the middle of the window.
+# at FF). The lead does not follow the buffer size in order: on run R30's
+# final database at FF, u_corr1's buffer gave 52.3 ps as BUFx2, 62.1 ps as
+# BUFx3 and 57.9 ps as BUFx4. A buffer outside the window therefore tries
+# every size, and keeps the one that brings the lead nearest the middle of
+# the window.
 set early_corner $::env(IQEQ_SRAM_EARLY_CORNER)
 set early_min    $::env(IQEQ_SRAM_EARLY_MIN)
 set early_max    $::env(IQEQ_SRAM_EARLY_MAX)
 set early_target [expr {($early_min + $early_max) / 2.0}]
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 dict for {macro pins} [iqeq_sram_slice_pins] {
     set buffer [$block findInst clkbuf_sram_[string map {/ _} $macro]]
     if {$buffer eq "NULL"} {
@@ -211,19 +346,18 @@ dict for {macro pins} [iqeq_sram_slice_pins] {
         continue
     }
     set size [regsub {_ASAP7_75t_L$} [[$buffer getMaster] getName] {}]
-    set index [expr {[lsearch $buffer_sizes $size] + ($early < $early_min ? 1 : -1)}]
-    if {$index < 0 || $index >= [llength $buffer_sizes]} {
-        continue
+    set best [list $size $early]
+    foreach trial_size $buffer_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster ${trial_size}_ASAP7_75t_L]
+        set trial [lindex [dict get [iqeq_sram_offsets $early_corner] $macro] 2]
+        if {abs($trial - $early_target) < abs([lindex $best 1] - $early_target)} {
+            set best [list $trial_size $trial]
+        }
     }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $index]_ASAP7_75t_L]
-    set trial [lindex [dict get [iqeq_sram_offsets $early_corner] $macro] 2]
-    if {abs($trial - $early_target) < abs($early - $early_target)} {
-        puts [format "eco: %s clock buffer %s to %s, %.1f to %.1f ps early at %s" $macro $size \
-            [lindex $buffer_sizes $index] $early $trial $early_corner]
-    } else {
-        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-        puts [format "eco: %s clock buffer kept at %s, %.1f ps early at %s" $macro $size $early $early_corner]
-    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]_ASAP7_75t_L]
+    lassign $best best_size best_early
+    puts [format "eco: %s clock buffer %s to %s, %.1f to %.1f ps early at %s" $macro $size \
+        $best_size $early $best_early $early_corner]
 }
 
 # -----------------------------------------------------------------------------
@@ -340,6 +474,7 @@ check_placement -verbose
 set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] w]
 puts $report "lockup latches restored to DLLx1: $lockups_restored"
 puts $report "port buffers added: $port_buffers"
+puts $report "port clock trunk buffers added: $port_clock_buffers"
 puts $report "hold buffers added: $hold_added"
 puts $report "antenna rounds: $antenna_rounds"
 close $report

@@ -22,9 +22,13 @@ cut by a core reset never runs after the reset or twice. Its function is
 release 2.1's in every other case, with the first transfer after a core
 reset taken two clk edges later (iqeq Interface Datasheet, section 9).
 Release 2.1's testbench and cases, which the lock holds, judge it, beside
-the project's own reset cases. The layout was made afresh in run R30 from
-a clean clone with an empty build folder, and its ECO stage, which now ends
-with a setup repair, was completed in run R30a. R30a reached SIGNOFF PASS with the five scripts passing, and `make chip` and `make chip-flat` passed on its views.
+the project's own reset cases. Release 3.0 is not signed off. The sign-off is one `make signoff` from a
+clean checkout with an empty build folder that gives SIGNOFF PASS with every
+own script passing, and none has yet: run R30, the one such run, ended its
+ECO stage 15.2 ps short of setup at SS, and run R30a, which passed, ran the
+ECO stage's setup repair by hand. R30a also left the east output registers
+and one SRAM clock outside the clock plan. signoff/pending lists the three
+misses with their figures.
 `doc/` holds the iqeq Widely-Linear IQ-Image Equalizer Datasheet, the iqeq
 Interface Datasheet, the iqeq Integration Notes and the iqeq Design Review
 Findings, and `runs/` the run table and run records.
@@ -68,7 +72,7 @@ release history](runs/releases.rst) gives the full tables of 2.0 and 2.1.
 | 1.1 | 1.0 with ECO 1 (SAT_COUNT at 0x28), ID 0x49510002 | commit a7462f5 | R19 | SIGNOFF PASS |
 | 2.0 | 1.1's function, new layout with 50 spare groups and a revision field | commit 3876c2d | R25 | SIGNOFF PASS |
 | 2.1 | 2.0 with ECO 2 in metal (UPDATE_EN per symbol pair, STATUS bit 3), ID 0x49510003 | commit 3876c2d | R27 | SIGNOFF OPEN on its one `tool:` row (the frozen check's M1 item), with the layout XOR below V1 standing in |
-| 3.0 | 2.1's function in the RTL with two core reset repairs, new layout | main | R30a | SIGNOFF PASS; release run not yet made |
+| 3.0 | 2.1's function in the RTL with two core reset repairs, new layout | main | R30a | not signed off: R30a passed with its ECO stage's setup repair run by hand, and no run from a clean checkout has passed |
 
 ## Test command
 
