@@ -19,10 +19,10 @@ implementation from synthesis to GDS (section 15).
 UPDATE_EN takes effect per pair of symbols through a copy held in an
 ordinary register, and STATUS bit 3 reads that copy. Like release 2.0, it
 carries spare cells and a revision field settable in metal, so that a change
-can be made in metal alone (section 14). Its views are those of run R30a
-(the record of run R30, which also gives their two-instance figures).
-Section 15.3 gives the figures of run R28a, the layout before the two core
-reset repairs.
+can be made in metal alone (section 14). Its views are those of run R31,
+one ``make signoff`` from a clean checkout (the record of run R31, which also
+gives their two-instance figures), and section 15.3 gives the figures of
+that layout that the chip uses.
 
 Each layout and sign-off figure in this document names the run that made it,
 many of them release 1.0's run R15, release 1.1's run R19 and release 2.0's
@@ -123,7 +123,7 @@ section 10.2). Its development build, run R20, gave a die of 270.000 x
 wider than release 1.1's and of the same height. Release 3.0's outline is
 computed by the same rule from its own netlist, and run R28 gave the same
 die and core as run R20. The open corner of release 3.0's abstract (run
-R28a) runs from (227.826, 182.250) to (270.000, 224.640).
+R31) runs from (227.826, 182.250) to (270.000, 224.640).
 
 3.2 Abstract
 ------------
@@ -296,7 +296,7 @@ crosses it.
 5.2 Power and IR drop
 ---------------------
 
-In run R15 (release 1.0) the sign-off gave 49.7 mW for one instance at SS on
+In run R31 (release 3.0) the sign-off gave 49.7 mW for one instance at SS on
 the workload, about 79 mA at 0.63 V. Of that, 39.7 mW is SRAM power, which is
 only what the SRAMs' typical-only views and their stated power give (3 mW for
 each 2048x39, 4 mW for the 256x256 and 1 mW for the 256x64). The figure is
@@ -307,19 +307,19 @@ The specification limits the static IR drop to 2% of the supply on each rail.
 The drops of the chip's grid and the block's grid add, and the limit is
 shared between them. The chip may use only what the block leaves. The sign-off
 takes the block's drop at SS (0.63 V) with every M9 pin shape held at the
-ideal supply. The table gives the share in run R15, an estimate since it
+ideal supply. The table gives the share in run R31, an estimate since it
 rests on the SRAM power above.
 
 ===== ================ ================ =================
-Rail  Limit            Block, run R15   Left for the chip
+Rail  Limit            Block, run R31   Left for the chip
 ===== ================ ================ =================
-VDD   2.0% (12.6 mV)   0.81% (5.07 mV)  1.19% (7.53 mV)
-VSS   2.0% (12.6 mV)   0.70% (4.42 mV)  1.30% (8.18 mV)
+VDD   2.0% (12.6 mV)   0.80% (5.06 mV)  1.20% (7.54 mV)
+VSS   2.0% (12.6 mV)   0.71% (4.50 mV)  1.29% (8.10 mV)
 ===== ================ ================ =================
 
 The chip's share covers every drop between its supply and the block's M9 pin
 shapes, including that along its straps over the instance. Release 1.1's power
-and drop are given in section 16, and release 3.0's in section 15.3.
+and drop are given in section 16, and release 1.0's in the record of run R15.
 
 6. Clocks
 =========
@@ -352,21 +352,19 @@ insertion delay of the models. The models give that delay over the registers
 and SRAM clock pins as an early minimum and a late maximum, with the sign-off
 derates applied. The range between them therefore holds the
 tree's skew and the derates together. The clk range includes the SRAM clock
-pins, which the flow places ahead of their slice registers, 45 to 55 ps at FF
-in release 3.0 (about 75 to 92 ps at SS). Release 2.0's flow set 40 to 50 ps
-at SS. The table gives the models written from
-run R15 (release 1.0) and the mean arrival from run R15's sign-off (ps, rising
-edge). Release 2.0 has a clock tree of its own, and its models give its own
-figures.
+pins, which the flow places ahead of their slice registers, 48.6 to 53.2 ps
+at FF in run R31 (70.2 to 109.5 ps at SS). The table gives the models
+written from run R31 and the mean arrival from its sign-off (ps, rising
+edge).
 
 ====== ====== ========= ========= ======= ============
 Clock  Corner Insertion Insertion Range   Mean arrival
               minimum   maximum
 ====== ====== ========= ========= ======= ============
-clk    SS     258.95    419.94    160.99  363.66
-clk    FF     164.47    276.94    112.47  226.24
-hclk   SS     352.73    415.04    62.31   387.99
-hclk   FF     196.99    233.33    36.34   216.60
+clk    SS     228.17    448.52    220.35  371.3
+clk    FF     151.34    300.85    149.51  229.5
+hclk   SS     344.58    408.87    64.29   381.0
+hclk   FF     192.44    231.59    39.15   213.5
 ====== ====== ========= ========= ======= ============
 
 6.3 Modes
@@ -574,9 +572,9 @@ rules, and in run R25 they hold 985 to 996 flops. Its netlist also
 holds 50 spare flops (SDFHx1, instances g_spare[N].u_group/u_flop) that stand
 on no chain, with CLK, D, SE and SI tied low. The chip's test tools must take
 them as unscanned cells with constant inputs. Release 3.0's chains are
-stitched anew by the same rules and hold 985 to 996 flops in run R28a, with
-the UPDATE_EN copy (u_input/status_update) flop 780 of chain 5 and all 50
-spare flops on no chain.
+stitched anew by the same rules and hold 985 to 996 flops, 7,947 in all, in
+run R31, with the UPDATE_EN copy (u_input/status_update) flop 788 of chain 5
+and all 50 spare flops on no chain.
 
 scan_en is held at 0 in functional mode, and it is also the test enable of
 every clock gate. In test both clock pins run at the tester's 100 MHz in
@@ -586,7 +584,7 @@ Datasheet, section 2.4). The sign-off times the modes func and shift with
 scan_en held by case analysis, and no capture mode is timed.
 
 The two times are set by the scan_en net, which reaches the SE pins of the
-7,948 scan flops and of the 4 clock gates (ICGx1) through a buffer tree. The
+7,947 scan flops and of the 4 clock gates (ICGx1) through a buffer tree. The
 50 spare flops have SE tied low and are not on the net. A change of scan_en
 must reach every SE pin no later than the cell's setup time and the setup
 uncertainty before the clock edge arrives at the cell. The steady time ahead
@@ -602,7 +600,7 @@ scan_enable.sh, one of the project's sign-off scripts, measures these
 figures on the final layout. It times mode shift with scan_en free, at SS
 and FF in one session each, with the SPEF of the layout, propagated clocks
 and the mode's 5% derates, and judges every SE pin against the rule. The
-table gives the pin that sets each time in run R29 (eco/6_final.odb with
+table gives the pin that sets each time in run R31 (eco/6_final.odb with
 6_final.spef). Delays count from the scan_en and clock pins.
 
 ====== ====== ======== ========= ====== =========== ===========
@@ -610,19 +608,20 @@ Side   Corner scan_en  Clock     Check  Time needed Slack under
               delay    insertion (ps)   (ns)        the rule
               (ps)     (ps)                         (ps)
 ====== ====== ======== ========= ====== =========== ===========
-setup  SS     992.7    320.3     50.8   0.753       2,246.7
-setup  FF     604.7    203.4     35.3   0.467       2,533.5
-hold   SS     96.4     390.6     7.4    0.310       690.4
-hold   FF     51.8     234.6     3.3    0.194       805.9
+setup  SS     935.5    335.0     52.1   0.683       2,317.4
+setup  FF     581.5    203.5     34.3   0.442       2,557.7
+hold   SS     91.3     401.8     7.8    0.326       673.6
+hold   FF     44.6     234.2     2.3    0.200       800.1
 ====== ====== ======== ========= ====== =========== ===========
 
-The setup side is set by u_engine0/u_update/scale_total[29], the SE pin that
-scan_en reaches last, and the hold side by
-u_filter/u_sum_pos_i/g_level[5].g_group[0].a[15], the one it reaches first.
-Both are clk flops, and both bind at SS. The clock gates leave more slack, at
-least 2,440.7 ps for setup and 1,018.2 ps for hold at either corner. The rule
+The setup side is set by u_engine0/u_gain/g_total[86] at SS and
+line_bin[23] at FF, the SE pins that scan_en reaches last against their
+clock, and the hold side by u_coef_store/u_coef_pipe0/q[0] at SS and
+u_filter/u_sum_pos_i/g_level[5].g_group[0].a[14] at FF. All four are clk
+flops, and both sides bind at SS. The clock gates leave more slack, at least
+2,395.5 ps for setup and 1,129.5 ps for hold at either corner. The rule
 rounds the two needs up to whole nanoseconds with margin, 3 ns against
-0.753 ns ahead of the edge and 1 ns against 0.310 ns after it. The margin
+0.683 ns ahead of the edge and 1 ns against 0.326 ns after it. The margin
 covers the skew that the chip adds between scan_en and the clock pins on the
 way from the tester, and leaves room for a later layout. The rule holds at the
 block's pins, and the chip derives the tester's timing from it with its own
@@ -873,9 +872,9 @@ cases of a core reset and in the wait states of the first transfers after one
 (iqeq Interface Datasheet, sections 3.5, 4 and 9), in a new implementation
 from synthesis to GDS. The UPDATE_EN copy is an ordinary register of the RTL,
 and the 50 spare groups are all unused (iqeq Widely-Linear IQ-Image Equalizer
-Datasheet, section 14). Its views are those of run R30a, whose figures the
-record of run R30 gives. Section 15.3 gives those of run R28a, before the
-reset repairs.
+Datasheet, section 14). Its views are those of run R31, one ``make signoff``
+from a clean checkout, whose figures the record of run R31 gives. Section
+15.3 gives those that the chip uses.
 
 15.1 Changes for the chip
 -------------------------
@@ -903,7 +902,7 @@ supply grid        from release 3.0's abstract   from release 3.0's abstract,
 scan chains        stitched anew, the copy an    stitched anew, where release
                    ordinary scan flop, 50 spare  2.1 added the copy's spare
                    flops on no chain             flop to chain 5
-timing and power   from run R28a                 from run R28a
+timing and power   from run R31                  from run R31
 ================== ============================= =============================
 
 The chip's floorplan, supply straps and instance origins are therefore laid
@@ -936,25 +935,26 @@ The same steps serve release 2.0, where bit 3 always reads 0 and steps 1 and
 3 are that release's own procedure. ID tells release 2.0 (0x49510002) from
 releases 2.1 and 3.0 (0x49510003), which no register tells apart.
 
-15.3 Figures of run R28a
-------------------------
+15.3 Figures of run R31
+-----------------------
 
 The table gives release 3.0's figures that the chip's integration uses, from
-the sign-off of run R28a (``signoff``'s report) and the two-instance check
+the sign-off of run R31 (``signoff``'s report) and the two-instance check
 on its views. Figures through the SRAMs rest on their typical-only views
 and are estimates.
 
 =========================== ==================================================
-Figure                      Run R28a
+Figure                      Run R31
 =========================== ==================================================
 die                         270.000 x 224.640 um, as release 2.0
 open corner of the LEF      (227.826, 182.250) to (270.000, 224.640)
-mean clock arrival, SS      clk 368.4 ps, hclk 382.7 ps
-mean clock arrival, FF      clk 229.8 ps, hclk 214.2 ps
-port register skew          32.4 ps at SS, 26.2 ps at TT (at most 50 ps)
-clock pin slew              29.0 ps at TT (at most 60 ps)
-power, workload at SS       49.77 mW
-IR drop                     0.70% on VSS, 0.80% on VDD (at most 2%)
+mean clock arrival, SS      clk 371.3 ps, hclk 381.0 ps
+mean clock arrival, FF      clk 229.5 ps, hclk 213.5 ps
+port register skew          26.7 ps at SS, 20.9 ps at TT, 19.1 ps at FF
+                            (at most 50 ps)
+clock pin slew              23.6 ps at TT (at most 60 ps)
+power, workload at SS       49.72 mW
+IR drop                     0.71% on VSS, 0.80% on VDD (at most 2%)
 =========================== ==================================================
 
 15.4 Release 2.1

@@ -102,7 +102,7 @@ Release ID          Built from      Content
                                     core reset cases, in a new
                                     implementation from synthesis to GDS,
                                     the UPDATE_EN copy an ordinary register
-                                    (section 14), run R30a
+                                    (section 14), run R31
 ======= =========== =============== =========================================
 
 Release 1.0 lacks the saturation flags, the saturation event and SAT_COUNT of
@@ -1018,8 +1018,8 @@ hold-off after a core reset 14 clk cycles, the first request taken at edge
                             b+16, against 12 cycles and edge b+14
 =========================== ==================================================
 
-Its layout was made by run R30 and completed by the setup repair of its
-ECO stage in run R30a, which reached SIGNOFF PASS (the record of run R30). The layout figures of sections
+Its layout was made and signed off by run R31, one ``make signoff`` from a
+clean checkout that gave SIGNOFF PASS (the record of run R31). The layout figures of sections
 10 and 13 are those of earlier runs, each named with its run.
 
 14.1 UPDATE_EN copy in the RTL

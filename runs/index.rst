@@ -17,7 +17,7 @@ reached, so the figure does not exist. WNS and TNS are those of the flow's
 SDC, scan_en paths included; each record gives the register paths too. From
 run R7 on, that SDC times scan_en at ten core periods, and the sign-off
 figures of each run are in its record. runs/signoff.csv is written by
-``signoff run --record`` and holds the figures of run R30a for release
+``signoff run --record`` and holds the figures of run R31 for release
 3.0, of run R26 for ECO 2's configuration of release 2.1 and of run R19
 for ECO 1's configuration of release 1.1, against which later whole runs
 are compared; release 2.0's figures of runs R24 and R25 stand in commit
@@ -67,6 +67,7 @@ R28a  ECO again on R28, release 3.0  final        +1.6       0            +7.1  
 R29   clean clone of 3397d43        final        +1.6       0            +7.1   0        0     12,079
 R30   reset repairs, clean clone     final        -15.2      -264.6       +6.4   0        0     12,007
 R30a  setup repair after R30's ECO   final        +30.3      0            +7.9   0        0     12,007
+R31   clean clone, release 3.0       final        +30.0      0            +8.3   0        0     12,016
 ===== ============================== ============ ========== ============ ====== ======== ===== ===========
 
 2. Records
@@ -80,6 +81,7 @@ them.
 
    releases
    weaknesses
+   r31_release
    r30_release
    r1_first_synthesis
    r2_two_engines

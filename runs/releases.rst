@@ -7,8 +7,8 @@ iqeq Release History
 ####################
 
 iqeq has four releases. Releases 1.0 and 1.1 build from commit a7462f5, and
-releases 2.0 and 2.1 from commit 3876c2d. Release 3.0 is in work on the main
-line. Each release below gives its function, the runs that built and judged
+releases 2.0 and 2.1 from commit 3876c2d. Release 3.0 builds from commit
+f4814ae on the main line. Each release below gives its function, the runs that built and judged
 it, and its figures.
 
 1. Release 3.0
@@ -29,9 +29,13 @@ repeated R28a's recorded figures with SIGNOFF PASS.
 Release 3.0 then took two core reset repairs into the RTL: an accepted last
 bin of a negative-half group is stored also at the first reset edge, and a
 transfer cut by a core reset never runs after it or twice. Run R30 laid it
-out from a clean clone, and run R30a, with the setup repair that now ends
-the ECO stage, reached SIGNOFF PASS with the five scripts passing (the
-record of run R30).
+out from a clean clone and missed setup in its ECO stage, and run R30a, with
+the setup repair that now ends the ECO stage run by hand, reached SIGNOFF
+PASS (the record of run R30). Run R31, one ``make signoff`` from a clean
+clone of commit f4814ae with an empty build folder, rebuilt every stage,
+the ECO stage with its setup repair and its port clock trunk included, and
+signed release 3.0 off with SIGNOFF PASS and the five scripts passing (the
+record of run R31).
 
 ECO 2's patches, its patch table, its flow stages, its configuration
 (``signoff/iqeq_eco2.toml``), its ``eco2-*`` make targets and its CI step

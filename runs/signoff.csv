@@ -2,19 +2,19 @@ name,figure,value
 iqeq,bench_cycles,364596
 iqeq,bench_latency_cycles,12
 iqeq,bench_pairs_per_us,250
-iqeq,cell_area_um2,12007.3
+iqeq,cell_area_um2,12016.1
 iqeq,core_area_um2,58534.6
 iqeq,die_area_um2,60652.8
 iqeq,excepted_endpoints,190
 iqeq,exceptions,14
-iqeq,hold_slack_ns,0.007935
+iqeq,hold_slack_ns,0.008257
 iqeq,max_delays_ns,8.5
 iqeq,period_ns,1
-iqeq,power_mw,49.7236
-iqeq,setup_slack_ns,0.030331
+iqeq,power_mw,49.719
+iqeq,setup_slack_ns,0.03004
 iqeq,synth_cells,89970
 iqeq,timed_endpoints,33198
-iqeq,wire_length_um,557460
+iqeq,wire_length_um,557820
 iqeq_eco1,bench_cycles,364596
 iqeq_eco1,bench_latency_cycles,12
 iqeq_eco1,bench_pairs_per_us,250

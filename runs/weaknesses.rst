@@ -8,7 +8,7 @@ iqeq Known Weaknesses
 
 The weaknesses below are known from the runs of releases 1.0 to 3.0, and each
 names the runs that show it. Release 3.0 with its two core reset repairs was
-implemented afresh in runs R30 and R30a (the record of run R30).
+implemented afresh and signed off in run R31 (the record of run R31).
 
 1. Function and Verification
 ============================
@@ -52,14 +52,16 @@ resets can be released in either order.
 2. Timing and Clocks
 ====================
 
-Release 3.0 (run R30a) holds setup at SS by 30.3 ps and hold at FF by
-7.9 ps. Its ECO drew every wire again and lost 46 ps of setup on a net that
-its slew repair had split, so the ECO stage now ends with a setup repair on
-the extracted wires, which R30a ran by hand inside that stage (the record of
-run R30). u_corr1's SRAM lead is 57.9 ps at FF, above the window of 45 to
-55 ps, and the leads at SS spread from 80.6 to 108.6 ps. Sixteen east output
-registers lie up to 41.9 ps after the mean arrival at SS, above the plan's
-30 ps.
+Release 3.0 (run R31) holds setup at SS by 30.0 ps and hold at FF by
+8.3 ps. Its ECO draws every wire again, and in run R30 it lost 46 ps of
+setup on a net that its slew repair had split, so the ECO stage ends with a
+setup repair on the extracted wires; in R31 that repair resized 4 cells.
+The east output registers' leaf buffers hang on a trunk of their own that
+the ECO adds and sizes on estimated wires, which came out 40 ps earlier
+than the routed wires in R31 (the record of run R31, section 2). Their
+latest register lies 26.7 ps after the mean arrival at SS, within the
+plan's 30 ps, and the SRAM leads at FF lie from 48.6 to 53.2 ps; a later
+layout is not held to these by any check, only by ``make clock-targets``.
 
 The clock-tree stage writes the port budgets from the registers that it
 finds at the mean arrival on placement parasitics, and the routing and

@@ -9,9 +9,9 @@ correlation. The block is one flat hard macro on ASAP7 at 1.0 GHz with seven
 SRAMs. It is built with OpenROAD-flow-scripts and the project's own Tcl stages
 and signed off by the machine's `signoff` command.
 
-<img src="runs/r30_units.png" width="400" alt="Layout of release 3.0, run R30a">
+<img src="runs/r31_units.png" width="400" alt="Layout of release 3.0, run R31">
 
-*Release 3.0's layout (run R30a): cells shaded by unit, spare groups and
+*Release 3.0's layout (run R31): cells shaded by unit, spare groups and
 revision pairs in red.*
 
 Release 3.0 is this main line. It writes ECO 2's function into the RTL (a
@@ -22,13 +22,11 @@ cut by a core reset never runs after the reset or twice. Its function is
 release 2.1's in every other case, with the first transfer after a core
 reset taken two clk edges later (iqeq Interface Datasheet, section 9).
 Release 2.1's testbench and cases, which the lock holds, judge it, beside
-the project's own reset cases. Release 3.0 is not signed off. The sign-off is one `make signoff` from a
-clean checkout with an empty build folder that gives SIGNOFF PASS with every
-own script passing, and none has yet: run R30, the one such run, ended its
-ECO stage 15.2 ps short of setup at SS, and run R30a, which passed, ran the
-ECO stage's setup repair by hand. R30a also left the east output registers
-and one SRAM clock outside the clock plan. signoff/pending lists the three
-misses with their figures.
+the project's own reset cases. Release 3.0 is signed off by run R31, one `make signoff` from a clean clone
+of commit f4814ae with an empty build folder, which rebuilt every stage, the
+ECO stage with its setup repair included, and gave SIGNOFF PASS with the
+five scripts passing. Its views, `make chip` and `make chip-flat` come from
+that build ([the record of run R31](runs/r31_release.rst)).
 `doc/` holds the iqeq Widely-Linear IQ-Image Equalizer Datasheet, the iqeq
 Interface Datasheet, the iqeq Integration Notes and the iqeq Design Review
 Findings, and `runs/` the run table and run records.
@@ -37,29 +35,29 @@ Findings, and `runs/` the run table and run records.
 
 The table sets the requirements' targets against release 3.0 before the
 reset repairs (run R29, a clean clone of commit 3397d43, which repeated run
-R28a's figures) and as repaired (run R30a). Slacks, power and IR drop through
+R28a's figures) and as repaired and signed off (run R31). Slacks, power and IR drop through
 the SRAMs rest on their typical-only views, so they are estimates.
 
-| Target | Specification or goal | Before the repairs (R29) | Release 3.0 (R30a) | From |
+| Target | Specification or goal | Before the repairs (R29) | Release 3.0 (R31) | From |
 |---|---|---|---|---|
 | Function | the interface datasheet, at every port and cycle | bench 16 of 16, gatesim 24 of 24, equiv and rtl passed | bench 16 of 16, gatesim 24 of 24, equiv and rtl passed; equal to release 2.1 with the two reset repairs at every port and edge (`make lockstep`) | `signoff` bench, gatesim, equiv, rtl |
 | Throughput, latency | 250 M pairs/s, at most 13 cycles | 250 pairs/us, 12 cycles | 250 pairs/us, 12 cycles | bench run `workload` |
 | Mutants, coverage | 85% and 70%, 90% of lines and branches | 96.7% and 95.0%, 100% | 96.7% and 95.0%, 100% | `signoff` mutants, coverage |
-| Setup, func | 1000 ps, 30 ps uncertainty, 5% OCV | +1.6 ps at SS | +30.3 ps at SS | `signoff` slack |
-| Hold, func | 8 ps uncertainty | +7.1 ps at FF | +7.9 ps at FF | `signoff` slack |
+| Setup, func | 1000 ps, 30 ps uncertainty, 5% OCV | +1.6 ps at SS | +30.0 ps at SS | `signoff` slack |
+| Hold, func | 8 ps uncertainty | +7.1 ps at FF | +8.3 ps at FF | `signoff` slack |
 | Slew, capacitance, clocks, port skew | Liberty's limits, clock pins 60 ps at TT, port registers within 50 ps | passed | passed | `signoff` electrical, clocks |
-| Cells, area | about 91,000 cells | 89,992 synthesized, 12,079 um2 | 89,970 synthesized, 12,007 um2 | `signoff` size |
+| Cells, area | about 91,000 cells | 89,992 synthesized, 12,079 um2 | 89,970 synthesized, 12,016 um2 | `signoff` size |
 | Outline | 54% starting utilization, 1.2:1 | die 270.000 x 224.640 um | die 270.000 x 224.640 um | `signoff` goals, `layout_targets.sh` |
 | Keep-out, pins, layers, SLVT, bit slices | as the specification | passed | passed | `layout_targets.sh` |
 | Scan | 8 chains within 5%, all flushed | flushed | flushed | `layout_targets.sh`, `scan_flush.sh` |
-| scan_en in test | steady from 3 ns before to 1 ns after each rising edge | 0.753 and 0.310 ns needed at SS | 0.681 and 0.327 ns needed at SS | `scan_enable.sh` |
+| scan_en in test | steady from 3 ns before to 1 ns after each rising edge | 0.753 and 0.310 ns needed at SS | 0.683 and 0.326 ns needed at SS | `scan_enable.sh` |
 | Four-state reset | no control output unknown after reset, no transfer run after a core reset | 14 orders at r = 4 and r = 1 | 15 runs at r = 4 and r = 1, with the MEM_CMD cuts, RTL and netlist | `reset_xcheck.sh` |
 | Spares, revision | about 1% of cell area, ID bits 7:0 in V1 and M2 | 0.81%, revision 0x03 | 0.81%, revision 0x03 | `spare_check.sh` |
-| SRAM clocks early | 45 to 55 ps at FF | 6 of 7 inside | 6 of 7 inside (u_corr1 57.9 ps) | final report |
-| Port registers | within 30 ps of the mean arrival | 11 east outputs up to 32.4 ps at SS (miss) | 16 east outputs up to 41.9 ps at SS (miss) | `make clock-targets` |
+| SRAM clocks early | 45 to 55 ps at FF | 6 of 7 inside, 43.4 to 54.4 ps | 7 of 7 inside, 48.6 to 53.2 ps | final report, `make clock-targets` |
+| Port registers | within 30 ps of the mean arrival | 11 east outputs up to 32.4 ps at SS (miss) | all within, outputs 11.0 to 26.7 ps and inputs -14.9 to -7.5 ps at SS | `make clock-targets` |
 | DRC, LVS | clean | clean | clean | `signoff` drc, lvs |
-| Power, IR drop | at most 2% per rail | 49.77 mW at SS, passed | 49.72 mW at SS, passed | `signoff` power, ir |
-| Two instances | placed, routed and timed from the views | passed on R28a's views | least margin +15.83 ps, models within 5.0 ps, flat setup worst +30.33 ps at SS, hold +7.93 ps at FF | `make chip`, `make chip-flat` |
+| Power, IR drop | at most 2% per rail | 49.77 mW at SS, passed | 49.72 mW at SS, 0.80% on VDD, passed | `signoff` power, ir |
+| Two instances | placed, routed and timed from the views | passed on R28a's views | least margin +15.82 ps, models within 2.56 ps, flat setup worst +30.04 ps at SS, hold +8.26 ps at FF | `make chip`, `make chip-flat` |
 
 ## Releases
 
@@ -72,7 +70,7 @@ release history](runs/releases.rst) gives the full tables of 2.0 and 2.1.
 | 1.1 | 1.0 with ECO 1 (SAT_COUNT at 0x28), ID 0x49510002 | commit a7462f5 | R19 | SIGNOFF PASS |
 | 2.0 | 1.1's function, new layout with 50 spare groups and a revision field | commit 3876c2d | R25 | SIGNOFF PASS |
 | 2.1 | 2.0 with ECO 2 in metal (UPDATE_EN per symbol pair, STATUS bit 3), ID 0x49510003 | commit 3876c2d | R27 | SIGNOFF OPEN on its one `tool:` row (the frozen check's M1 item), with the layout XOR below V1 standing in |
-| 3.0 | 2.1's function in the RTL with two core reset repairs, new layout | main | R30a | not signed off: R30a passed with its ECO stage's setup repair run by hand, and no run from a clean checkout has passed |
+| 3.0 | 2.1's function in the RTL with two core reset repairs, new layout | commit f4814ae (main) | R31 | SIGNOFF PASS |
 
 ## Test command
 
@@ -152,9 +150,7 @@ measure what `signoff` does not ([the iqeq release history, section
 
 ## Open
 
-- `make release` has not been run on run R30a's build ([the record of run R30, section 7](runs/r30_release.rst)).
-- R30a's setup repair was run by hand inside its ECO stage; no rebuild from an empty folder has run that stage in one piece ([the record of run R30, section 1](runs/r30_release.rst)).
-- Sixteen east output registers lie up to 41.9 ps after the mean at SS, against 30 ps, and u_corr1's SRAM lead is 57.9 ps at FF.
+- The worst-path and hold-census reports were not run on run R31's build, and the ECO's port clock trunk is sized on estimated wires that came out 40 ps early against the routed ones ([the record of run R31, section 7](runs/r31_release.rst)).
 - Release 2.1's frozen M1 item is a `tool:` row ([the record of run R27, section 7](runs/r27_release.rst)).
 - Two mutants survive, and the locked testbench cannot place a reset on a bin's own edge ([known weaknesses, section 1](runs/weaknesses.rst)).
 - The spare cells are untested before use ([known weaknesses, section 4](runs/weaknesses.rst)).
